@@ -1,0 +1,56 @@
+# =============================================================================
+# Makefile  Build, test, flow and sign-off targets of the qru block
+# =============================================================================
+
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+JOBS    ?= 8
+
+.PHONY: all cases test-model bench bench-lanes3 function ci signoff views clean
+
+all: function
+
+# -----------------------------------------------------------------------------
+# Model and test cases
+# -----------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# -----------------------------------------------------------------------------
+# Bench on the RTL
+# -----------------------------------------------------------------------------
+
+bench:
+	tb/run_bench.sh 4
+
+bench-lanes3:
+	tb/run_bench.sh 3
+
+function:
+	$(SIGNOFF) run signoff/qru.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+# -----------------------------------------------------------------------------
+# Physical flow
+# -----------------------------------------------------------------------------
+
+include flow/flow.mk
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci: test-model function flow-ci
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+signoff: flow-final
+	$(SIGNOFF) run signoff/qru.toml -j $(JOBS)
+
+clean:
+	rm -rf build/flow build/signoff build/bench

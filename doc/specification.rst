@@ -1,0 +1,401 @@
+==========================================
+qru joining-line QR update engine
+==========================================
+
+.. contents::
+   :depth: 2
+
+1 Design
+========
+
+The qru block rebuilds the per-tone QR factors of a 16-line G.fast vectoring
+group when a line joins. For every tone it projects the joining line's
+crosstalk column *h* through the stored *Q*, forms one complex Householder
+reflection that annihilates the projection below the new diagonal, applies it
+to *Q*, writes the new column of *R*, and then moves the new column from the
+joining index *n* to the target position *t* by *n - t* adjacent column swaps,
+each restored to triangular form by a 2x2 complex Givens rotation.
+
+The block is a flat ASAP7 hard macro with one clock ``clk`` at 1.125 GHz
+(889 ps), one synchronous active-low reset ``rst_n`` and seven SRAM macros.
+Factors and columns enter on a 128-bit AXI4-Stream on the west edge and the
+updated factors leave on a 128-bit AXI4-Stream on the east edge. The ports,
+packets and status words are specified in the qru interface specification.
+
+The sizing parameter ``LANES`` sets the number of complex multiply-accumulate
+lanes. It may be 3 or 4 and is 4 in the delivered block (section 9). Every
+pass that runs on the lanes takes ``ceil(16/LANES)`` times as many cycles as
+at one lane per four rows, so the figures below are given at four lanes with
+the three-lane value where it differs.
+
+2 Number formats and arithmetic
+===============================
+
+2.1 Formats
+-----------
+
+All values are two's complement. A complex value has a real and an imaginary
+part of the same format. Its 32-bit word holds the real part in bits 15:0 and
+the imaginary part in bits 31:16.
+
+The formats in use are listed in the following table.
+
+=========== ====== ========== ===================================================
+Format      Bits   Fraction   Used for
+=========== ====== ========== ===================================================
+Q1.15       16     15         *Q* entries
+Q3.12       16     12         *R* entries, column *h*, projection *p*, alpha
+Q2.14       16     14         reflection vector *x*, update vector *w*, *u*,
+                              Givens *c* and *s*, beta
+=========== ====== ========== ===================================================
+
+2.2 Rounding
+------------
+
+``RND(v, k)`` divides the integer *v* by 2^k and rounds to nearest, ties away
+from zero: ``(v + 2^(k-1)) >> k`` for v >= 0 and ``-((-v + 2^(k-1)) >> k)``
+for v < 0. ``SAT(v)`` clamps to the 16-bit range -32768..32767 and raises the
+tone's saturation flag when it clamps. Every product and every sum of
+products is formed exactly, and ``SAT(RND(...))`` is applied once, where a
+result is written to a bank, a register file or a broadcast register. A
+complex operation rounds the two parts independently.
+
+Coefficients (``x``, ``w``, ``c``, ``s``, beta and the unit phasor ``e``) are
+clamped by ``SAT`` too, but a clamp of a coefficient does not raise the
+saturation flag. Every other clamp (*p*, *u*, alpha, *r* and the entries of
+*Q* and *R*) raises it.
+
+2.3 Inverse square root
+-----------------------
+
+``INVSQRT(X)`` takes an unsigned integer 1 <= X < 2^36 read in units of
+2^-24 and returns a pair (Y, E) with 1/sqrt(X 2^-24) ~ Y 2^(-3-E).
+
+1. ``K`` is the position of the leading one of X (0 to 35) and ``E = K >> 1``.
+2. The mantissa ``MI = X << (14 - 2E)`` when 2E <= 14, else
+   ``MI = X >> (2E - 14)`` (truncating). MI lies in 2^14..2^16-1, so
+   m = MI 2^-14 lies in [1, 4).
+3. The seed index is ``I = MI >> 9`` (32 to 127) and the seed is
+   ``Y0 = ISQRT_SEED[I] = round(4096 / sqrt((I + 0.5) / 32))``, rounding
+   half up, a 12-bit unsigned value.
+4. One Newton step: ``S = Y0 * Y0`` (24 bits),
+   ``T = (MI * S) >> 22`` (truncating, scale 2^-16),
+   ``D = 3 * 2^16 - T`` and ``Y = (Y0 * D + 2^13) >> 14``.
+
+Y is unsigned and lies near 2^15 / sqrt(m), 16384 to 32768. The model and
+the RTL generate the seed table by the same formula, so neither holds a typed
+copy of it.
+
+2.4 Reciprocal
+--------------
+
+``RECIP(X)`` takes an unsigned integer 1 <= X < 2^24 and returns (Z, K) with
+1/X ~ Z 2^(-15-K).
+
+1. ``K`` is the position of the leading one of X.
+2. ``MI = X << (15 - K)`` when K <= 15, else ``X >> (K - 15)``. MI lies in
+   2^15..2^16-1, so m = MI 2^-15 lies in [1, 2).
+3. The seed index is ``I = (MI >> 8) & 127`` and the seed is
+   ``Z0 = RECIP_SEED[I] = round(4096 / (1 + (I + 0.5) / 128))``, rounding half
+   up, a 12-bit unsigned value.
+4. One Newton step: ``T = (MI * Z0) >> 11`` (scale 2^-16),
+   ``D = 2 * 2^16 - T`` and ``Z = (Z0 * D + 2^12) >> 13``.
+
+Z lies near 2^15 / m, 16384 to 32768.
+
+2.5 Projection
+--------------
+
+For every column j = 0..15 of *Q* the projection is
+
+``p[j] = SAT(RND(sum over i=0..15 of conj(Q[i][j]) h[i], 15))``
+
+in Q3.12, with Q1.15 times Q3.12 products summed exactly in units of 2^-27.
+All 16 entries are formed whatever the group size *M*.
+
+2.6 Householder reflection
+--------------------------
+
+With the configuration (M, n, t) of the tone, the reflection is formed from
+the tail p[n..M-1]. The block uses the reflection vector scaled by the tail
+norm, x = v / sigma, instead of the v and tau of the textbook form, because
+every entry of x then lies within 2 in magnitude and fits a 16-bit broadcast
+operand. The reflection is ``H = I - beta x x^H`` with beta =
+sigma / (sigma + |p[n]|), which is the same matrix as ``I - tau v v^H``.
+
+The integer quantities, all exact, are
+
+* ``S2 = sum over j=n..M-1 of (re p[j]^2 + im p[j]^2)`` in units of 2^-24,
+* ``QN = re p[n]^2 + im p[n]^2``.
+
+When S2 = 0 the tail is zero. The tone then takes the identity reflection:
+every x[j], w[j] and alpha are 0, *Q* is unchanged and the tone's zero-tail
+flag is raised. Otherwise:
+
+* ``(YS, ES) = INVSQRT(S2)`` and, when QN > 0, ``(YA, EA) = INVSQRT(QN)``.
+* ``SIG = RND(S2 * YS, 15 + ES)``: sigma in units of 2^-12, below 2^18.
+* ``A = RND(QN * YA, 15 + EA)``: |p[n]| in units of 2^-12, and A = 0 when
+  QN = 0.
+* ``e = SAT(RND(p[n] * YA, 1 + EA))``: the unit phasor p[n]/|p[n]| in Q2.14,
+  and e = 1 (16384 + 0i) when QN = 0.
+* ``x[j] = SAT(RND(p[j] * YS, 1 + ES))`` for j = n+1..M-1, in Q2.14.
+* ``x[n] = SAT(SAT(RND(p[n] * YS, 1 + ES)) + e)``: v[n]/sigma.
+* ``alpha = SAT(RND(-(e * SIG), 14))`` in Q3.12, written to R[n][n].
+* ``(Z, K) = RECIP(SIG + A)`` and ``beta = SAT(RND(SIG * Z, 1 + K))`` in Q2.14.
+* ``w[j] = SAT(RND(beta * conj(x[j]), 14))`` for j = n..M-1, in Q2.14.
+
+x[j] and w[j] are 0 for j < n and j >= M.
+
+2.7 Householder update of Q
+---------------------------
+
+For every row i = 0..15:
+
+* ``u[i] = SAT(RND(sum over j=n..M-1 of Q[i][j] x[j], 15))`` in Q2.14,
+  products in units of 2^-29.
+* ``Q'[i][j] = SAT(RND(Q[i][j] 2^13 - u[i] w[j], 13))`` in Q1.15 for
+  j = n..M-1, products in units of 2^-28. Columns outside n..M-1 are copied.
+
+2.8 New column of R
+-------------------
+
+Column n of *R* becomes p[0..n-1] above the diagonal and alpha on it. The old
+entries of column n are discarded. Every other column keeps its entries.
+
+2.9 Column swaps and Givens rotations
+-------------------------------------
+
+The swaps run for m = n, n-1, ..., t+1. Swap m exchanges columns m-1 and m of
+*R*, so that the new line moves one place to the left, and restores the
+triangular form by a rotation of rows m-1 and m.
+
+Coefficients. The sums ``N[m] = |alpha|^2 + sum over j=m-1..n-1 of |p[j]|^2``
+are exact integers in units of 2^-24 (alpha as rounded). For each swap, with
+``a = p[m-1]`` and ``b = alpha`` at m = n and ``b = r[m+1]`` (real) below it:
+
+* ``(Y, E) = INVSQRT(N[m])``,
+* ``c = SAT(RND(conj(a) * Y, 1 + E))`` and ``s = SAT(RND(conj(b) * Y, 1 + E))``
+  in Q2.14,
+* ``r[m] = SAT(RND(N[m] * Y, 15 + E))`` in Q3.12, real.
+
+When N[m] = 0 the swap uses c = 1 (16384), s = 0 and r[m] = 0.
+
+Rows of R. Let F[k] be row k in final column order: position max(t, k) holds
+p[k], positions max(t, k)+1..n hold the old entries max(t, k)..n-1, and every
+other position keeps its old entry. Rows 0..t-1 of the result are F[0..t-1].
+Each swap uses two 16-entry row vectors indexed by position:
+
+* ``X = F[m-1]``,
+* ``Y`` = the carried row with positions m-1 and m exchanged, where the
+  carried row is, before swap n, row n with alpha at position n and its old
+  entries above n, and after each swap the row ``X'`` below.
+
+For every position j >= m:
+
+* ``X'[j] = SAT(RND(c X[j] + s Y[j], 14))``, and X'[m-1] = r[m],
+* ``Y'[j] = SAT(RND(-conj(s) X[j] + conj(c) Y[j], 14))``.
+
+Y' is row m of the result. X' becomes the carried row, and after the last
+swap it is row t of the result. Without swaps row n is the carried row
+before swap n. Rows n+1..15 keep their old entries.
+
+Columns of Q. The carried column K is column n of the updated *Q* before
+swap n. For every row i:
+
+* ``K'[i] = SAT(RND(Q[i][m-1] conj(c) + K[i] conj(s), 14))``,
+* ``Q''[i][m] = SAT(RND(-Q[i][m-1] s + K[i] c, 14))``,
+
+products in units of 2^-29. Q''[:, m] is column m of the result and K'
+becomes the carried column, which after the last swap is column t of the
+result.
+
+3 Memories
+==========
+
+3.1 Roles
+---------
+
+The seven macros and their roles are listed in the following table. Tone k
+is the k-th factor packet accepted since reset, counted from 0, and is called
+the tone's sequence number. A tone passed through counts too.
+
+=========== ==================== ====================================================
+Instance    Macro                Contents
+=========== ==================== ====================================================
+u_qbank0    fakeram_256x128      Q source bank of even tones
+u_qbank1    fakeram_256x128      Q source bank of odd tones
+u_qbank2    fakeram_256x128      Q result bank of even tones
+u_qbank3    fakeram_256x128      Q result bank of odd tones
+u_rbank0    fakeram_256x64       R of even tones
+u_rbank1    fakeram_256x64       R of odd tones
+u_colbuf    fakeram7_64x256      staged columns, 32 places of two words
+=========== ==================== ====================================================
+
+Every macro has one read-write port with a read latency of one cycle. The
+wrapper of each macro gates its chip enable and write enable with the stall,
+and the project's model of each macro holds ``rd_out`` in every cycle in
+which ``ce_in`` is low and in every write. Read data is registered right
+after the bank multiplexer, in the cycle in which it leaves the macro.
+
+3.2 Address maps
+----------------
+
+A Q bank word holds rows 4g..4g+3 of one column, row 4g+e in bits
+32e+31:32e. Tone k occupies the 64-word slot ``(k >> 1) mod 4`` of its banks,
+and column c, group g lies at word ``64 slot + 4c + g``.
+
+R is stored packed by rows, each row starting on a word: row r occupies
+``ceil((16-r)/2)`` words from word ``B[r] = sum over i<r of ceil((16-i)/2)``,
+72 words in all, and position j of row r lies in word ``B[r] + (j-r) div 2``,
+low half when (j-r) is even. The pad half of the last word of an odd-length
+row is zero. A row therefore never shares a word with another, so a row is
+rewritten without a read-modify-write of its neighbour. Tone k occupies the
+128-word slot ``(k >> 1) mod 2`` of its R bank.
+
+A column occupies place P (0 to 31) of the column buffer, words 2P and 2P+1.
+Word w holds h[8w+e] in bits 32e+31:32e.
+
+3.3 Sharing
+-----------
+
+While tone k is computed, ingress writes tone k+1 into the source bank and R
+bank of the other parity, and egress reads tone k-1 from the three banks of
+the other parity. Tone k-1 and tone k+1 lie in different slots. The pipeline
+(compute and egress) goes first on every macro and ingress waits. Compute and
+egress never address the same macro, and the pipeline's accesses follow a
+static schedule, so no macro is granted twice in a cycle and no bank
+conflict can arise. An assertion in the bank controller checks both.
+
+Tone k+2 is not written before tone k has been computed, and tone k starts
+only when its factor packet has arrived and tone k-2 has left.
+
+3.4 Location map
+----------------
+
+The projection copies every word of the source bank to the result bank. The
+Householder update writes columns n..M-1 of the result bank. Each swap
+reads column m-1 from the result bank and writes column m to the source
+bank, and the carried column is written to column t of the source bank after
+the last swap. Columns t..n of a tone with swaps therefore lie in the source
+bank and all others in the result bank. A tone passed through is read
+entirely from its source bank. A 16-bit location map, one bit a column, is
+kept for each tone and tells egress where each column lies.
+
+4 Schedule
+==========
+
+4.1 Passes
+----------
+
+The passes of one tone run one after another on the lanes. They are listed
+below with their cycles at four lanes (three lanes in brackets).
+
+=============================== ====================================== ============== ===============
+Pass                            Bank traffic                           Broadcast      Cycles
+=============================== ====================================== ============== ===============
+Column load                     2 reads of the column buffer           none           fill
+Projection                      64 reads of the source bank through    h[i]           64 (96)
+                                the corner turn, each word written
+                                unchanged to the result bank
+Turnaround                      none                                   none           at most 24
+Rows above t in final order     R row reads and writes                 none           hidden
+u = Q x, column by column       4 (M-n) reads of the source bank       x[j]           4 (M-n) (6 (M-n))
+Q update, column by column      4 (M-n) reads of the source bank and   w[j]           4 (M-n) (6 (M-n))
+                                4 (M-n) writes of the result bank
+Givens coefficients             none                                   none           hidden
+Swap m, rows                    R row m-1 read, row m written          c, s           16 (24)
+Swap m, columns                 column m-1 read from the result bank,  c, s           16 (24)
+                                column m written to the source bank
+Carried row and column          row t and column t written             none           fill
+=============================== ====================================== ============== ===============
+
+Fills and drains of all passes together take at most 24 cycles, and the swap
+passes of consecutive swaps overlap their bank traffic, so that a tone takes
+at most 240 + 48 (n - t) cycles at four lanes and 360 + 72 (n - t) at three
+lanes. The budget scales with ``ceil(16/LANES) / 4``.
+
+4.2 Lanes
+---------
+
+Lane l (0 to LANES-1) serves rows, columns or row positions
+``l + LANES q`` for q = 0..ceil(16/LANES)-1 and holds one accumulator for
+each. A lane multiplies one operand of its own by the broadcast operand in
+every cycle, adds the exact complex product to an accumulator, and rounds at
+writeback. Indices of 16 and above are idle.
+
+* Projection. Column groups q run in order. For each row block g the corner
+  turn takes the LANES words of columns ``l + LANES q``, group g, and
+  broadcasts h[4g..4g+3] over four cycles.
+* u pass. For column j the column register takes its four words and the
+  lanes accumulate rows ``l + LANES q`` over ceil(16/LANES) cycles.
+* Update. For column j each lane forms Q'[i][j] for its rows from the column
+  register and its rounded u[i]. A write-gather register collects the column
+  and writes whole words.
+* Swaps. The R rotation spreads the row positions over the lanes. Each
+  position takes four cycles (c, s, -conj(s), conj(c)). The Q rotation
+  spreads the rows the same way.
+
+4.3 Turnaround
+--------------
+
+The turnaround runs from the cycle in which the last projection product
+enters its accumulator to the cycle in which x[n] is first broadcast. It is
+at most 24 cycles, not counting stalled cycles, in every configuration and at
+both values of LANES. Its steps are given in section 4.4 with the cycles that
+the RTL takes.
+
+4.4 Turnaround steps
+--------------------
+
+To be completed from the RTL.
+
+5 Stall
+=======
+
+To be completed from the RTL.
+
+6 Reset
+=======
+
+``rst_n`` is sampled into a register at the south edge. That register is the
+reset of every control register of the block, so a reset takes effect one
+cycle after ``rst_n`` falls and ends one cycle after it rises. The port
+outputs ``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with both ``rst_n``
+and the reset register. Every clock gate is open while the reset register is
+low, and reset has priority over the stall in every hold multiplexer, so a
+reset of one cycle reaches every control register even during a stall.
+
+Control state is reset: packet parser, configuration, column buffer places,
+tone descriptors, sequencer, stall, egress counters and output valid. Data
+registers (lane accumulators, operand registers, the corner turn, the row
+and column registers) are not reset and are written before they are read.
+The memories keep their contents.
+
+7 Clocks and modes
+==================
+
+The block has one clock. Its two modes are listed below.
+
+====== ======== ========= ==================================================
+Mode   scan_en  Period    Constraints
+====== ======== ========= ==================================================
+func   0        889 ps    port budgets of the interface specification, 25 ps
+                          setup and 8 ps hold uncertainty
+shift  1        10 ns     scan ports at 40% of the period, same uncertainty
+====== ======== ========= ==================================================
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with
+extracted parasitics, 5% on-chip variation early and late on cells and nets
+and a further 10% on the memories, whose timing views are typical only. Port
+delays count from the mean clock arrival at the registers. The memory clock
+pins hang on the register tree.
+
+Full scan uses SDFHx1 flops in eight chains balanced to within one flop and
+stitched by placement. SDFHx1 has only an inverting output, so a chain
+inverts at every flop and the scan shift test allows for it. Clock gates are
+ICGx1 cells behind the ``qru_clock_gate`` wrapper with ``scan_en`` on their
+test enable, so every flop shifts in mode shift.
+
+The stall register and the broadcast operand register each drive their
+loads across the block in one cycle. Both are closed as single-cycle paths
+without timing exceptions.

@@ -1,0 +1,104 @@
+# ==============================================================================
+# load.tcl  Libraries, layers and state shared by the flow stages
+# ==============================================================================
+
+set flow_root $::env(FLOW_ROOT)
+set flow_dir  $::env(FLOW_DIR)
+set platform  $::env(FLOW_PLATFORM)
+source $flow_root/flow/scripts/settings.tcl
+set_thread_count $threads
+
+# ------------------------------------------------------------------------------
+# Liberty, slow and fast corners
+# ------------------------------------------------------------------------------
+
+set lib_dir $platform/lib/NLDM
+define_corners slow fast
+foreach corner {slow fast} tag {SS FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+
+  # The port driver of the constraints is a regular-Vt buffer
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Physical views
+# ------------------------------------------------------------------------------
+
+proc read_physical {} {
+  global platform macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+  }
+}
+
+# ------------------------------------------------------------------------------
+# State
+# ------------------------------------------------------------------------------
+
+proc load_netlist {netlist} {
+  read_physical
+  read_verilog $netlist
+  link_design qru
+}
+
+proc load_stage {name} {
+  global flow_dir
+  read_db $flow_dir/$name.odb
+}
+
+proc load_constraints {{mode func}} {
+  global flow_root platform dont_use clock_min_layer
+  read_sdc $flow_root/constraints/qru_$mode.sdc
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $dont_use
+}
+
+proc save_stage {name} {
+  global flow_dir
+  write_db $flow_dir/$name.odb
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+proc report_stage {name} {
+  global flow_dir
+  set report $flow_dir/reports/$name.rpt
+  file mkdir $flow_dir/reports
+  puts "timing at $name"
+  foreach corner {slow} {
+    report_worst_slack -max -corner $corner
+    report_tns -max -corner $corner
+  }
+  report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay max -corner slow -group_path_count 1 -digits 1
+  report_design_area
+}
+
+proc macro_instances {} {
+  global macro_masters
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters} {
+      lappend found $inst
+    }
+  }
+  return $found
+}

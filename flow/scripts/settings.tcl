@@ -1,0 +1,46 @@
+# ==============================================================================
+# settings.tcl  Floorplan and flow settings of the qru block
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set utilization      0.53
+set aspect           1.5
+set core_margin_x    1.728
+set core_margin_y    1.620
+set site             asap7sc7p5t
+
+# Macros
+set macro_halo       2.0
+set pin_channel      12.0
+set min_channel      10.0
+set macro_masters    {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
+
+# Pins
+set pin_layer_h      M4
+set pin_layer_v      M5
+set south_span       40.0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set min_layer        M2
+set max_layer        M7
+set clock_min_layer  M4
+set reserved_layer   M7
+set reserved_every   3
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+
+set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_distance     25
+set scan_chains      8
+set slvt_limit       0.28
+set place_density    0.60
+set threads          4
