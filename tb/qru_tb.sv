@@ -1,0 +1,838 @@
+// =============================================================================
+// qru_tb.sv  Self-checking top-level testbench of the qru block
+// =============================================================================
+
+module qru_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef logic [130:0] beat_t;
+
+  typedef enum int {
+    PLAIN,
+    RESET_MID,
+    RESET_STALL
+  } scenario_t;
+
+  typedef enum int {
+    PHASE_START,
+    PHASE_FIRST,
+    PHASE_STALL,
+    PHASE_RESET,
+    PHASE_SECOND,
+    PHASE_DRAIN
+  } phase_t;
+
+  localparam int TONE_BEATS      = 99;
+  localparam int STATUS_POSITION = 98;
+  localparam int START_RESET     = 10;
+  localparam int DRAIN_CYCLES    = 400;
+  localparam int WATCHDOG_CYCLES = 6000;
+  localparam int STALL_CYCLES    = 1500;
+  localparam int STALL_AFTER     = 60;
+  localparam int RESET_BEFORE    = 5;
+  localparam int MAX_REPORTS     = 8;
+  localparam int SKIPPED_TONES   = 3;
+
+  // ===========================================================================
+  // Clock
+  // ===========================================================================
+
+  real  period_ns;
+  real  high_ns;
+  logic clk = 1'b0;
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  logic         rst_n;
+  logic [127:0] s_axis_tdata;
+  logic [1:0]   s_axis_tuser;
+  logic         s_axis_tlast;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic [1:0]   m_axis_tuser;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  qru dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ===========================================================================
+  // Run settings and case files
+  // ===========================================================================
+
+  string     test_name;
+  string     case_folder;
+  string     first_case;
+  string     second_case;
+  int        seed;
+  scenario_t scenario;
+  bit        ingress_gaps;
+  bit        random_ready;
+  bit        budget_check;
+  bit        budget_figure;
+  int        reset_cycles;
+  int        errors;
+
+  beat_t ingress_first[$];
+  beat_t egress_first[$];
+  beat_t ingress_second[$];
+  beat_t egress_second[$];
+
+  function automatic int hex_value(input byte character);
+    if (character >= "0" && character <= "9") return int'(character - "0");
+    if (character >= "a" && character <= "f") return int'(character - "a") + 10;
+    if (character >= "A" && character <= "F") return int'(character - "A") + 10;
+    return -1;
+  endfunction
+
+  // One beat a line: tlast*4 + tuser, then tdata, as 33 hex digits
+  task automatic load_beats(input string path, ref beat_t beats[$], inout bit ok);
+    int            file;
+    int            line_number;
+    int            digits;
+    int            nibble;
+    bit            bad;
+    string         line;
+    logic [131:0]  value;
+
+    if (!ok) return;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("ERROR: cannot open %s", path);
+      ok = 0;
+      return;
+    end
+    line_number = 0;
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0) break;
+      line_number++;
+      if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
+
+      digits = 0;
+      bad    = 0;
+      value  = '0;
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") continue;
+        nibble = hex_value(line[i]);
+        if (nibble < 0) bad = 1;
+        value = {value[127:0], nibble[3:0]};
+        digits++;
+      end
+      if (digits == 0) continue;
+      if (bad || digits != 33 || value[131]) begin
+        $display("ERROR: %s line %0d is not a beat", path, line_number);
+        ok = 0;
+        break;
+      end
+      beats.push_back(value[130:0]);
+    end
+    $fclose(file);
+    if (ok && beats.size() == 0) begin
+      $display("ERROR: %s holds no beats", path);
+      ok = 0;
+    end
+  endtask
+
+  // ===========================================================================
+  // Field names for mismatch reports
+  // ===========================================================================
+
+  function automatic string r_entry_name(input int number);
+    int remaining;
+    remaining = number;
+    for (int row = 0; row < 16; row++) begin
+      if (remaining < 16 - row) return $sformatf("R[%0d][%0d]", row, row + remaining);
+      remaining -= 16 - row;
+    end
+    return "R pad";
+  endfunction
+
+  function automatic string status_differences(input beat_t got, input beat_t expected);
+    string       names[12];
+    int          lsbs[12];
+    int          widths[12];
+    string       text;
+    logic [63:0] got_field;
+    logic [63:0] expected_field;
+    logic [127:0] reserved_mask;
+
+    names  = '{"tone", "M", "n", "t", "swaps", "SAT", "ZERO_TAIL", "NO_COLUMN", "PKT_ERROR", "COL_DROPPED",
+               "COL_DISCARD", "count"};
+    lsbs   = '{0, 16, 24, 28, 32, 40, 41, 42, 43, 44, 45, 48};
+    widths = '{12, 5, 4, 4, 4, 1, 1, 1, 1, 1, 1, 16};
+    text   = "";
+    reserved_mask = '1;
+    for (int field = 0; field < 12; field++) begin
+      got_field      = 64'(got[127:0] >> lsbs[field]) & ((64'd1 << widths[field]) - 1);
+      expected_field = 64'(expected[127:0] >> lsbs[field]) & ((64'd1 << widths[field]) - 1);
+      for (int bit_index = 0; bit_index < widths[field]; bit_index++) reserved_mask[lsbs[field] + bit_index] = 1'b0;
+      if (got_field !== expected_field)
+        text = {text, $sformatf(" %s got %0d expected %0d,", names[field], got_field, expected_field)};
+    end
+    if ((got[127:0] & reserved_mask) !== (expected[127:0] & reserved_mask))
+      text = {text, $sformatf(" reserved bits got %h,", got[127:0] & reserved_mask)};
+    return text;
+  endfunction
+
+  function automatic string beat_differences(input beat_t got, input beat_t expected, input int position);
+    string       text;
+    string       name;
+    int          shown;
+    int          hidden;
+    logic [15:0] got_half;
+    logic [15:0] expected_half;
+
+    text = "";
+    if (got[130] !== expected[130]) text = {text, $sformatf(" tlast got %b expected %b,", got[130], expected[130])};
+    if (got[129:128] !== expected[129:128])
+      text = {text, $sformatf(" tuser got %0d expected %0d,", got[129:128], expected[129:128])};
+    if (position == STATUS_POSITION) return {text, status_differences(got, expected)};
+
+    shown  = 0;
+    hidden = 0;
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int half = 0; half < 2; half++) begin
+        got_half      = got[32 * entry + 16 * half +: 16];
+        expected_half = expected[32 * entry + 16 * half +: 16];
+        if (got_half === expected_half) continue;
+        if (shown == 4) begin
+          hidden++;
+          continue;
+        end
+        if (position < 64) name = $sformatf("Q[%0d][%0d]", 4 * (position % 4) + entry, position / 4);
+        else name = r_entry_name(4 * (position - 64) + entry);
+        text = {text, $sformatf(" %s.%s got %h expected %h,", name, half ? "im" : "re", got_half, expected_half)};
+        shown++;
+      end
+    end
+    if (hidden > 0) text = {text, $sformatf(" and %0d more parts,", hidden)};
+    return text;
+  endfunction
+
+  function automatic string position_name(input int position);
+    if (position < 64) return $sformatf("Q column %0d rows %0d..%0d", position / 4, 4 * (position % 4),
+                                        4 * (position % 4) + 3);
+    if (position < STATUS_POSITION) return $sformatf("R beat %0d", position - 64);
+    return "status";
+  endfunction
+
+  // ===========================================================================
+  // Random sources
+  // ===========================================================================
+
+  logic [31:0] gap_state;
+  logic [31:0] ready_state;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic int gap_random(input int range);
+    gap_state = xorshift(gap_state);
+    return int'(gap_state % 32'(range));
+  endfunction
+
+  function automatic int ready_random(input int range);
+    ready_state = xorshift(ready_state);
+    return int'(ready_state % 32'(range));
+  endfunction
+
+  // ===========================================================================
+  // Run state
+  // ===========================================================================
+
+  phase_t phase;
+  bit     second;
+  int     cycle;
+  int     phase_cycles;
+  int     idle_cycles;
+  int     cycle_limit;
+  int     last_beat_cycle;
+  int     ingress_index;
+  int     egress_index;
+  int     first_taken;
+  int     first_sent;
+  int     mismatches;
+  int     gap_remaining;
+  int     low_remaining;
+  int     burst_remaining;
+  int     burst_kind;
+  int     dipped_index;
+  int     dip_offset;
+  int     ready_dips;
+  logic   ready_last;
+  bit     dip_waiting;
+  int     dip_position;
+  logic [TONE_BEATS-1:0] dip_coverage;
+
+  // Port check state
+  bit     checks_on;
+  logic   rst_n_last;
+  bit     egress_waiting;
+  beat_t  egress_held;
+
+  // Tone intervals
+  int     status_seen;
+  int     last_status_cycle;
+  int     stalled_total;
+  int     last_stalled_total;
+  logic [1:0] ready_delay;
+  int     intervals;
+  int     over_budget;
+  real    worst_percent;
+  int     worst_tone;
+  int     worst_by_swaps[16];
+  int     tones_by_swaps[16];
+
+  function automatic int ingress_length();
+    return second ? ingress_second.size() : ingress_first.size();
+  endfunction
+
+  function automatic beat_t ingress_beat(input int index);
+    return second ? ingress_second[index] : ingress_first[index];
+  endfunction
+
+  function automatic int egress_length();
+    return second ? egress_second.size() : egress_first.size();
+  endfunction
+
+  function automatic beat_t egress_beat(input int index);
+    return second ? egress_second[index] : egress_first[index];
+  endfunction
+
+  function automatic string egress_case();
+    return second ? second_case : first_case;
+  endfunction
+
+  // ===========================================================================
+  // Setup and clock
+  // ===========================================================================
+
+  initial begin
+    bit ok;
+
+    // Design assertions are meaningless until the first reset has acted
+    $assertoff;
+
+    rst_n         = 1'b0;
+    s_axis_tdata  = '0;
+    s_axis_tuser  = '0;
+    s_axis_tlast  = 1'b0;
+    s_axis_tvalid = 1'b0;
+    m_axis_tready = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+
+    phase              = PHASE_START;
+    second             = 0;
+    cycle              = 0;
+    phase_cycles       = 0;
+    idle_cycles        = 0;
+    last_beat_cycle    = 0;
+    ingress_index      = 0;
+    egress_index       = 0;
+    first_taken        = 0;
+    first_sent         = 0;
+    mismatches         = 0;
+    errors             = 0;
+    gap_remaining      = 0;
+    low_remaining      = 0;
+    burst_remaining    = 0;
+    burst_kind         = 0;
+    dipped_index       = -1;
+    ready_dips         = 0;
+    ready_last         = 1'b1;
+    dip_waiting        = 0;
+    dip_position       = 0;
+    dip_coverage       = '0;
+    checks_on          = 0;
+    rst_n_last         = 1'b0;
+    egress_waiting     = 0;
+    egress_held        = '0;
+    status_seen        = 0;
+    last_status_cycle  = 0;
+    stalled_total      = 0;
+    last_stalled_total = 0;
+    ready_delay        = 2'b11;
+    intervals          = 0;
+    over_budget        = 0;
+    worst_percent      = 0.0;
+    worst_tone         = -1;
+    for (int swaps = 0; swaps < 16; swaps++) begin
+      worst_by_swaps[swaps] = 0;
+      tones_by_swaps[swaps] = 0;
+    end
+
+    ok        = 1;
+    period_ns = 0.889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+
+    scenario      = PLAIN;
+    ingress_gaps  = 0;
+    random_ready  = 0;
+    budget_check  = 0;
+    budget_figure = 0;
+    reset_cycles  = 0;
+    second_case   = "";
+    case (test_name)
+      "workload": begin
+        first_case    = "workload";
+        budget_check  = 1;
+        budget_figure = 1;
+      end
+      "backpressure": begin
+        first_case   = "workload";
+        random_ready = 1;
+        budget_check = 1;
+      end
+      "edges": begin
+        first_case   = "edges";
+        ingress_gaps = 1;
+      end
+      "review": begin
+        first_case   = "review";
+        ingress_gaps = 1;
+        random_ready = 1;
+      end
+      "malformed": begin
+        first_case   = "malformed";
+        ingress_gaps = 1;
+      end
+      "colbuf": begin
+        first_case   = "colbuf";
+        ingress_gaps = 1;
+        random_ready = 1;
+      end
+      "reset": begin
+        first_case   = "reset_a";
+        second_case  = "reset_b";
+        scenario     = RESET_MID;
+        reset_cycles = 3;
+      end
+      "stall_reset": begin
+        first_case   = "reset_a";
+        second_case  = "reset_b";
+        scenario     = RESET_STALL;
+        reset_cycles = 1;
+      end
+      default: begin
+        $display("ERROR: unknown test %s", test_name);
+        ok = 0;
+      end
+    endcase
+
+    load_beats({case_folder, "/", first_case, ".in"}, ingress_first, ok);
+    load_beats({case_folder, "/", first_case, ".out"}, egress_first, ok);
+    if (scenario != PLAIN) begin
+      load_beats({case_folder, "/", second_case, ".in"}, ingress_second, ok);
+      load_beats({case_folder, "/", second_case, ".out"}, egress_second, ok);
+    end
+
+    // Seeds of zero would stick the generators
+    gap_state   = 32'h9e3779b9 ^ 32'(seed * 7919);
+    ready_state = 32'h7f4a7c15 ^ 32'(seed * 104729);
+    dip_offset  = (seed * 11) % 33;
+    cycle_limit = 40 * (ingress_first.size() + egress_first.size() + ingress_second.size() + egress_second.size())
+                  + 4 * STALL_CYCLES + 20000;
+
+    $display("qru_tb: test %s, case %s%s, LANES %0d, seed %0d, period %0.3f ns", test_name, first_case,
+             scenario == PLAIN ? "" : {" then ", second_case}, qru_pkg::LANES, seed, period_ns);
+    if (!ok) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // Split the period into whole picoseconds so that it is kept exactly
+    clk     = 1'b0;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    while (ok) begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Port checks
+  // ===========================================================================
+
+  task automatic port_error(input string message);
+    errors++;
+    if (errors <= 2 * MAX_REPORTS) $display("ERROR: cycle %0d: %s", cycle, message);
+  endtask
+
+  // Called once per rising edge with the values that the edge samples
+  task automatic check_ports();
+    beat_t beat;
+    beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+
+    // Ports closed in reset and in the cycle after it
+    if (!rst_n || !rst_n_last) begin
+      if (s_axis_tready !== 1'b0) port_error("s_axis_tready is not low while rst_n is low or in the cycle after");
+      if (m_axis_tvalid !== 1'b0) port_error("m_axis_tvalid is not low while rst_n is low or in the cycle after");
+    end
+
+    if (checks_on) begin
+      if ($isunknown(s_axis_tready)) port_error("s_axis_tready is unknown");
+      if ($isunknown(m_axis_tvalid)) port_error("m_axis_tvalid is unknown");
+
+      // Beat type and tlast
+      if (m_axis_tvalid === 1'b1) begin
+        if ($isunknown({m_axis_tlast, m_axis_tuser})) port_error("m_axis_tuser or m_axis_tlast is unknown");
+        else if (m_axis_tuser == 2'd3) port_error("m_axis_tuser is 3");
+        else if (m_axis_tlast != (m_axis_tuser == 2'd2))
+          port_error($sformatf("m_axis_tlast is %b on a beat of type %0d", m_axis_tlast, m_axis_tuser));
+      end
+
+      // Egress beat held until taken
+      if (egress_waiting && rst_n) begin
+        if (m_axis_tvalid !== 1'b1) port_error("m_axis_tvalid fell before the beat was taken");
+        else if (beat !== egress_held) port_error("m_axis payload changed while m_axis_tready was low");
+      end
+    end
+
+    egress_waiting = (m_axis_tvalid === 1'b1) && (m_axis_tready === 1'b0) && (rst_n === 1'b1);
+    egress_held    = beat;
+    rst_n_last     = rst_n;
+  endtask
+
+  // ===========================================================================
+  // Egress scoreboard
+  // ===========================================================================
+
+  task automatic take_beat(input beat_t got);
+    beat_t expected;
+    int    position;
+    string text;
+
+    last_beat_cycle = cycle;
+    if (egress_index >= egress_length()) begin
+      mismatches++;
+      if (mismatches <= MAX_REPORTS)
+        $display("MISMATCH %s.out: extra beat %0d after the last expected beat, %h", egress_case(), egress_index, got);
+      egress_index++;
+      return;
+    end
+
+    expected = egress_beat(egress_index);
+    position = egress_index % TONE_BEATS;
+    if (got !== expected) begin
+      mismatches++;
+      if (mismatches <= MAX_REPORTS) begin
+        text = beat_differences(got, expected, position);
+        $display("MISMATCH %s.out beat %0d (tone %0d, beat %0d, %s):%s", egress_case(), egress_index,
+                 egress_index / TONE_BEATS, position, position_name(position), text.substr(0, text.len() - 2));
+      end
+    end
+
+    if (position == STATUS_POSITION) note_status(expected);
+    egress_index++;
+  endtask
+
+  // ===========================================================================
+  // Tone interval against the budget
+  // ===========================================================================
+
+  // The stall follows m_axis_tready by two cycles, so a cycle counts as
+  // stalled when m_axis_tready was low two cycles before it.
+  task automatic count_stall();
+    if (!ready_delay[1]) stalled_total++;
+    ready_delay = {ready_delay[0], m_axis_tready === 1'b1};
+  endtask
+
+  // Beat positions that saw m_axis_tready low for exactly one cycle
+  task automatic cover_dips();
+    if (dip_waiting && m_axis_tready === 1'b1) dip_coverage[dip_position] = 1'b1;
+    dip_waiting  = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0 && ready_last === 1'b1 && rst_n === 1'b1;
+    dip_position = egress_index % TONE_BEATS;
+    ready_last   = m_axis_tready;
+  endtask
+
+  task automatic note_status(input beat_t expected);
+    int  interval;
+    int  swaps;
+    int  budget;
+    real percent;
+
+    status_seen++;
+    if (budget_check && !second && status_seen > SKIPPED_TONES) begin
+      interval = (cycle - last_status_cycle) - (stalled_total - last_stalled_total);
+      swaps    = int'(expected[35:32]);
+      budget   = qru_pkg::tone_budget(swaps);
+      percent  = 100.0 * real'(interval) / real'(budget);
+      intervals++;
+      tones_by_swaps[swaps]++;
+      if (interval > worst_by_swaps[swaps]) worst_by_swaps[swaps] = interval;
+      if (percent > worst_percent) begin
+        worst_percent = percent;
+        worst_tone    = status_seen - 1;
+      end
+      if (interval > budget) begin
+        over_budget++;
+        if (over_budget <= MAX_REPORTS)
+          $display("ERROR: tone %0d (%0d swaps) took %0d cycles against a budget of %0d", status_seen - 1, swaps,
+                   interval, budget);
+      end
+    end
+    last_status_cycle  = cycle;
+    last_stalled_total = stalled_total;
+  endtask
+
+  // ===========================================================================
+  // Stimulus
+  // ===========================================================================
+
+  function automatic bit ingress_pause();
+    if (!ingress_gaps) return 0;
+    if (gap_remaining > 0) begin
+      gap_remaining--;
+      return 1;
+    end
+    if (gap_random(400) == 0) begin
+      gap_remaining = 10 + gap_random(150);
+      return 1;
+    end
+    return gap_random(100) < 20;
+  endfunction
+
+  // Single-cycle dips cover every beat position of a tone within 33 tones
+  function automatic bit ready_dip();
+    int position;
+    position = egress_index % TONE_BEATS;
+    if (dipped_index == egress_index) return 0;
+    if ((position % 33) != ((egress_index / TONE_BEATS + dip_offset) % 33)) return 0;
+    dipped_index = egress_index;
+    ready_dips++;
+    return 1;
+  endfunction
+
+  function automatic logic ready_pattern();
+    if (low_remaining > 0) begin
+      low_remaining--;
+      return 1'b0;
+    end
+    if (ready_dip()) return 1'b0;
+    if (ready_random(1000) < 2) begin
+      low_remaining = 40 + ready_random(400);
+      return 1'b0;
+    end
+    if (burst_remaining == 0) begin
+      burst_kind      = ready_random(3);
+      burst_remaining = 50 + ready_random(300);
+    end
+    burst_remaining--;
+    case (burst_kind)
+      0:       return 1'b1;
+      1:       return ready_random(100) >= 10;
+      default: return ready_random(100) >= 50;
+    endcase
+  endfunction
+
+  function automatic logic next_ready();
+    case (phase)
+      PHASE_START:  return 1'b1;
+      PHASE_STALL:  return 1'b0;
+      PHASE_RESET:  return scenario == RESET_STALL ? 1'b0 : 1'b1;
+      PHASE_DRAIN:  return 1'b1;
+      PHASE_SECOND: if (scenario == RESET_STALL && phase_cycles < 2) return 1'b0;
+      default:      ;
+    endcase
+    return random_ready ? ready_pattern() : 1'b1;
+  endfunction
+
+  task automatic offer(input beat_t beat);
+    s_axis_tvalid <= 1'b1;
+    s_axis_tlast  <= beat[130];
+    s_axis_tuser  <= beat[129:128];
+    s_axis_tdata  <= beat[127:0];
+  endtask
+
+  // ===========================================================================
+  // Summary
+  // ===========================================================================
+
+  task automatic finish_run();
+    int    budget;
+    string net_note;
+
+    net_note = random_ready ? ", net of stalled cycles" : "";
+
+    $display("qru_tb: %0d cycles, %0d of %0d ingress beats sent, %0d of %0d egress beats compared, %0d mismatches, %0d port errors",
+             last_beat_cycle - START_RESET, ingress_index, ingress_length(), egress_index, egress_length(), mismatches,
+             errors);
+    if (scenario != PLAIN)
+      $display("qru_tb: before the reset %0d beats of %s.in sent and %0d beats of %s.out taken", first_sent, first_case,
+               first_taken, first_case);
+    if (random_ready)
+      $display("qru_tb: %0d forced m_axis_tready dips, single-cycle dips with a beat waiting at %0d of %0d beat positions",
+               ready_dips, $countones(dip_coverage), TONE_BEATS);
+
+    if (budget_check) begin
+      for (int swaps = 0; swaps < 16; swaps++) begin
+        if (tones_by_swaps[swaps] == 0) continue;
+        budget = qru_pkg::tone_budget(swaps);
+        $display("qru_tb: %2d swaps, %3d tones, worst interval %5d of %5d cycles (%0.1f%%)", swaps,
+                 tones_by_swaps[swaps], worst_by_swaps[swaps], budget,
+                 100.0 * real'(worst_by_swaps[swaps]) / real'(budget));
+      end
+      if (intervals == 0) port_error("no tone interval was measured");
+      else $display("qru_tb: worst tone interval %0.1f%% of budget at tone %0d%s", worst_percent, worst_tone,
+                    net_note);
+      if (budget_figure && intervals > 0) $display("FIGURE tone_budget_pct %0.1f", worst_percent);
+    end
+    $display("FIGURE cycles %0d", last_beat_cycle - START_RESET);
+
+    if (mismatches == 0 && errors == 0 && over_budget == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ===========================================================================
+  // Cycle engine
+  // ===========================================================================
+
+  always @(posedge clk) begin
+    bit ingress_fire;
+    bit egress_fire;
+    bit release_now;
+    bit ingress_done;
+    bit egress_done;
+
+    cycle++;
+    phase_cycles++;
+    check_ports();
+    count_stall();
+    cover_dips();
+
+    // Transfers at this edge
+    ingress_fire = (s_axis_tvalid === 1'b1) && (s_axis_tready === 1'b1);
+    egress_fire  = (m_axis_tvalid === 1'b1) && (m_axis_tready === 1'b1);
+    if (ingress_fire) ingress_index++;
+    if (egress_fire) take_beat({m_axis_tlast, m_axis_tuser, m_axis_tdata});
+    ingress_done = ingress_index >= ingress_length();
+    egress_done  = egress_index >= egress_length();
+
+    // Scenario
+    release_now = 0;
+    case (phase)
+      PHASE_START: begin
+        if (cycle >= START_RESET) begin
+          $asserton;
+          rst_n        <= 1'b1;
+          checks_on    <= 1'b1;
+          phase        = PHASE_FIRST;
+          phase_cycles = 0;
+        end
+      end
+
+      PHASE_FIRST: begin
+        if (scenario == PLAIN && ingress_done && egress_done) begin
+          phase        = PHASE_DRAIN;
+          phase_cycles = 0;
+        end
+        if (scenario == RESET_MID && ingress_index + RESET_BEFORE >= ingress_length()) begin
+          rst_n        <= 1'b0;
+          phase        = PHASE_RESET;
+          phase_cycles = 0;
+        end
+        if (scenario == RESET_STALL && egress_index >= STALL_AFTER) begin
+          phase        = PHASE_STALL;
+          phase_cycles = 0;
+        end
+      end
+
+      PHASE_STALL: begin
+        if (phase_cycles >= STALL_CYCLES) begin
+          rst_n        <= 1'b0;
+          phase        = PHASE_RESET;
+          phase_cycles = 0;
+        end
+      end
+
+      PHASE_RESET: begin
+        if (phase_cycles >= reset_cycles) begin
+          rst_n         <= 1'b1;
+          release_now   = 1;
+          first_taken   = egress_index;
+          first_sent    = ingress_index;
+          second        = 1;
+          ingress_index = 0;
+          egress_index  = 0;
+          status_seen   = 0;
+          phase         = PHASE_SECOND;
+          phase_cycles  = 0;
+        end
+      end
+
+      PHASE_SECOND: begin
+        if (ingress_done && egress_done) begin
+          phase        = PHASE_DRAIN;
+          phase_cycles = 0;
+        end
+      end
+
+      PHASE_DRAIN: begin
+        if (phase_cycles >= DRAIN_CYCLES) finish_run();
+      end
+
+      default: ;
+    endcase
+
+    // Ingress, held until taken except across a reset
+    if (release_now) offer(ingress_beat(0));
+    else if (s_axis_tvalid !== 1'b1 || ingress_fire) begin
+      if (ingress_index < ingress_length() && phase != PHASE_DRAIN && !ingress_pause()) offer(ingress_beat(ingress_index));
+      else s_axis_tvalid <= 1'b0;
+    end
+
+    m_axis_tready <= next_ready();
+
+    // Watchdog
+    if (ingress_fire || egress_fire) idle_cycles = 0;
+    else if (m_axis_tready === 1'b1 && (phase == PHASE_FIRST || phase == PHASE_SECOND)) idle_cycles++;
+    if (idle_cycles >= WATCHDOG_CYCLES) begin
+      $display("ERROR: watchdog: no transfer for %0d cycles with m_axis_tready high, %0d of %0d ingress beats sent, %0d of %0d egress beats of %s.out taken",
+               idle_cycles, ingress_index, ingress_length(), egress_index, egress_length(), egress_case());
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (cycle >= cycle_limit) begin
+      $display("ERROR: time-out after %0d cycles, %0d of %0d egress beats of %s.out taken", cycle, egress_index,
+               egress_length(), egress_case());
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
