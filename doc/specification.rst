@@ -266,8 +266,12 @@ egress never address the same macro, and the pipeline's accesses follow a
 static schedule, so no macro is granted twice in a cycle and no bank
 conflict can arise. An assertion in the bank controller checks both.
 
-Tone k+2 is not written before tone k has been computed, and tone k starts
-only when its factor packet has arrived and tone k-2 has left.
+Ingress may write tone k+2 once tone k has started. Tone k+2 then shares
+the macros of tone k but lies in other slots, and the pipeline goes first on
+them. Tone k starts only when its factor packet has arrived and egress has
+read the last word of tone k-2, whose R slot tone k+2 reuses. Releasing
+ingress at the start rather than the end of tone k keeps the tone after a
+tone passed through within its budget.
 
 3.4 Location map
 ----------------
@@ -352,7 +356,44 @@ To be completed from the RTL.
 5 Stall
 =======
 
-To be completed from the RTL.
+5.1 Stall register
+------------------
+
+The stall is one register in the sequencer. It is set from two registers of
+egress, the registered ``m_axis_tready`` and the egress skid level:
+
+``stall_next = !tready_registered & (skid_level != 0)``
+
+While the stall is high, every stage from the bank read ports through the
+lanes, the scalar unit, the sequencer and the bank write ports to the egress
+read pipeline holds its state, every memory's chip enable is low and ingress
+bank writes wait. Ingress keeps accepting beats into its skid, and the egress
+skid and output register keep running. Bank conflicts cannot arise (section
+3.3), so egress backpressure is the only cause of a stall.
+
+5.2 Egress skid
+---------------
+
+The egress output register loads when ``m_axis_tvalid`` is low or the live
+``m_axis_tready`` is high, so a beat stays on the port until it is taken. The
+skid between the read pipeline and the output register has a registered
+output, so in steady streaming one beat waits in it. The worst case starts
+when the live ``m_axis_tready`` falls in cycle 0, as listed below.
+
+===== ======== ================== ============= ======= ============== ============
+Cycle tready   tready registered  stall_next    stall   push at end    skid level
+===== ======== ================== ============= ======= ============== ============
+0     0        1                  0             0       yes            1
+1     0        0                  1             0       yes            2
+2     0        0                  1             1       no             3
+===== ======== ================== ============= ======= ============== ============
+
+The pipeline pushes for two cycles after the output register stops, so the
+skid holds three beats. The level rises only in a cycle that pushes without
+popping, which needs ``m_axis_tready`` high two cycles earlier, or an empty
+skid, and low now, so three beats are never exceeded. The stall is never
+raised for more cycles than ``m_axis_tready`` is low, and never while the
+skid is empty.
 
 6 Reset
 =======

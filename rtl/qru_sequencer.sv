@@ -1,0 +1,1177 @@
+// =============================================================================
+// qru_sequencer.sv  Tone schedule, bank accesses and global stall
+// =============================================================================
+
+module qru_sequencer #(
+  parameter int LANES = qru_pkg::LANES
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  // Stall
+  input  logic                 stall_request,
+  output logic                 stall,
+
+  // Tone descriptors from ingress
+  input  logic                 desc_valid,
+  input  logic [11:0]          desc_tone,
+  input  logic [4:0]           desc_m,
+  input  logic [3:0]           desc_n,
+  input  logic [3:0]           desc_t,
+  input  logic                 desc_update,
+  input  logic [4:0]           desc_place,
+  input  logic [5:0]           desc_flags,
+  output logic                 desc_take,
+  output logic                 place_free,
+  output logic [4:0]           place_free_index,
+  output logic                 tone_computed,
+
+  // Finished tones to egress
+  output logic                 tone_done,
+  output logic [11:0]          done_tone,
+  output logic [4:0]           done_m,
+  output logic [3:0]           done_n,
+  output logic [3:0]           done_t,
+  output logic [3:0]           done_swaps,
+  output logic [5:0]           done_flags,
+  output logic [15:0]          done_map,
+  output logic                 done_par,
+  input  logic                 tone_released,
+
+  // Compute ports of the bank controller
+  output logic                 cpar,
+  output logic                 cqs_ce,
+  output logic                 cqs_we,
+  output logic [7:0]           cqs_addr,
+  output logic                 cqt_ce,
+  output logic                 cqt_we,
+  output logic [7:0]           cqt_addr,
+  output logic                 cr_ce,
+  output logic                 cr_we,
+  output logic [7:0]           cr_addr,
+  output logic                 cc_ce,
+  output logic [5:0]           cc_addr,
+
+  // Scalar unit
+  output logic                 scalar_start,
+  output logic [4:0]           cfg_m,
+  output logic [3:0]           cfg_n,
+  output logic [3:0]           cfg_t,
+  input  logic [16*32-1:0]     p_file,
+  input  logic                 x_ready,
+  input  logic                 w_ready,
+  input  logic                 alpha_ready,
+  input  logic [31:0]          alpha,
+  input  logic                 zero_tail,
+  input  logic                 scalar_sat,
+  input  logic                 giv_valid,
+  input  logic [15:0]          giv_r,
+  output logic                 giv_take,
+
+  // Lane array: read landing
+  output logic                 land_h,
+  output logic                 land_h_word,
+  output logic                 land_turn,
+  output logic [1:0]           land_turn_word,
+  output logic                 land_column,
+  output logic                 land_column_result,
+  output logic [1:0]           land_column_word,
+  output logic                 land_row,
+  output logic                 land_row_carried,
+  output logic [3:0]           land_row_index,
+  output logic [2:0]           land_row_word,
+
+  // Lane array: row edits and coefficients
+  output logic                 insert,
+  output logic [3:0]           insert_position,
+  output logic [3:0]           insert_limit,
+  output logic [31:0]          insert_value,
+  output logic                 carried_set,
+  output logic [3:0]           carried_position,
+  output logic [15:0]          carried_value,
+  output logic                 coef_load,
+
+  // Lane array: operation
+  output logic                 op_valid,
+  output logic [LANES-1:0]     op_active,
+  output logic [2:0]           op_source,
+  output logic [2:0]           op_slot,
+  output logic [1:0]           op_row,
+  output logic [4:0]           op_zero_position,
+  output logic [2:0]           op_broadcast_source,
+  output logic [3:0]           op_broadcast_index,
+  output logic                 op_conj_own,
+  output logic                 op_conj_broadcast,
+  output logic                 op_negate,
+  output logic [1:0]           op_init,
+  output logic [2:0]           op_destination,
+  output logic                 op_capture,
+  output logic [1:0]           op_shift,
+
+  // Lane array: write data selects
+  output logic                 result_copy,
+  output logic [1:0]           result_word,
+  output logic                 source_carried,
+  output logic [1:0]           source_word,
+  output logic                 row_carried,
+  output logic [3:0]           row_index,
+  output logic [2:0]           row_word,
+
+  input  logic                 lane_sat
+);
+
+  localparam int SLOTS    = (qru_pkg::ROWS + LANES - 1) / LANES;
+  localparam int READS    = 16 * SLOTS;
+  localparam int OP_FIRST = LANES + 2;
+  localparam int OP_LAST  = OP_FIRST + READS - 1;
+  localparam int PC_END   = OP_LAST + 8;
+
+  localparam logic [2:0] SOURCE_TURN    = 3'd0;
+  localparam logic [2:0] SOURCE_COLUMN  = 3'd1;
+  localparam logic [2:0] SOURCE_U       = 3'd2;
+  localparam logic [2:0] SOURCE_ROW     = 3'd3;
+  localparam logic [2:0] SOURCE_CARRIED = 3'd4;
+  localparam logic [2:0] SOURCE_KEPT    = 3'd5;
+
+  localparam logic [2:0] BROADCAST_H = 3'd0;
+  localparam logic [2:0] BROADCAST_X = 3'd1;
+  localparam logic [2:0] BROADCAST_W = 3'd2;
+  localparam logic [2:0] BROADCAST_C = 3'd3;
+  localparam logic [2:0] BROADCAST_S = 3'd4;
+
+  localparam logic [2:0] DEST_NONE    = 3'd0;
+  localparam logic [2:0] DEST_P       = 3'd1;
+  localparam logic [2:0] DEST_U       = 3'd2;
+  localparam logic [2:0] DEST_GATHER  = 3'd3;
+  localparam logic [2:0] DEST_KEPT    = 3'd4;
+  localparam logic [2:0] DEST_CARRIED = 3'd5;
+  localparam logic [2:0] DEST_ROW     = 3'd6;
+
+  localparam logic [1:0] INIT_ZERO   = 2'd0;
+  localparam logic [1:0] INIT_KEEP   = 2'd1;
+  localparam logic [1:0] INIT_ADDEND = 2'd2;
+
+  localparam logic [1:0] SHIFT_15 = 2'd0;
+  localparam logic [1:0] SHIFT_13 = 2'd1;
+  localparam logic [1:0] SHIFT_14 = 2'd2;
+
+  // =========================================================================
+  // Layout helpers
+  // =========================================================================
+
+  // First word of each row in the row-aligned R layout
+  function automatic logic [6:0] row_base(input logic [3:0] r);
+    case (r)
+      4'd0:    return 7'd0;
+      4'd1:    return 7'd8;
+      4'd2:    return 7'd16;
+      4'd3:    return 7'd23;
+      4'd4:    return 7'd30;
+      4'd5:    return 7'd36;
+      4'd6:    return 7'd42;
+      4'd7:    return 7'd47;
+      4'd8:    return 7'd52;
+      4'd9:    return 7'd56;
+      4'd10:   return 7'd60;
+      4'd11:   return 7'd63;
+      4'd12:   return 7'd66;
+      4'd13:   return 7'd68;
+      4'd14:   return 7'd70;
+      default: return 7'd71;
+    endcase
+  endfunction
+
+  // Last word index of a row
+  function automatic logic [2:0] row_last_word(input logic [3:0] r);
+    return 3'((5'd15 - {1'b0, r}) >> 1);
+  endfunction
+
+  // Slot in which the last row of word g is written back
+  function automatic logic [2:0] last_slot(input int g);
+    return 3'((4 * g + 3) / LANES);
+  endfunction
+
+  function automatic logic [LANES-1:0] rows_from(input logic [2:0] slot, input logic [4:0] first);
+    logic [LANES-1:0] active;
+    for (int l = 0; l < LANES; l++) begin
+      active[l] = (l + LANES * int'(slot) < 16) && (l + LANES * int'(slot) >= int'(first));
+    end
+    return active;
+  endfunction
+
+  // =========================================================================
+  // Stall
+  // =========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      stall <= 1'b0;
+    else
+      stall <= stall_request;
+  end
+
+  // =========================================================================
+  // Tone control
+  // =========================================================================
+
+  typedef enum logic [1:0] {
+    TONE_IDLE,
+    TONE_RUN,
+    TONE_DONE
+  } tone_state_t;
+
+  tone_state_t tone_state;
+  logic [1:0]  outstanding;
+  logic [2:0]  tone_count;
+  logic [2:0]  tone_index;
+  logic [11:0] tone_id;
+  logic [4:0]  tone_m;
+  logic [3:0]  tone_n;
+  logic [3:0]  tone_t;
+  logic        tone_update;
+  logic [4:0]  tone_place;
+  logic [5:0]  tone_flags;
+  logic        tone_sat;
+  logic        take;
+  logic        finished;
+  logic        swaps_needed;
+
+  logic [1:0]  qslot;
+  logic        rslot;
+
+  assign qslot        = tone_index[2:1];
+  assign rslot        = tone_index[1];
+  assign cpar         = tone_index[0];
+  assign swaps_needed = tone_n != tone_t;
+
+  assign take      = (tone_state != TONE_RUN) && desc_valid && (outstanding < 2'd2) && !stall;
+  assign desc_take = take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tone_state  <= TONE_IDLE;
+      outstanding <= 2'd0;
+      tone_count  <= 3'd0;
+    end else if (!stall) begin
+      outstanding <= outstanding + {1'b0, take} - {1'b0, tone_released};
+      if (take) begin
+        tone_count <= tone_count + 3'd1;
+        tone_state <= desc_update ? TONE_RUN : TONE_DONE;
+      end else if (tone_state == TONE_RUN && finished) begin
+        tone_state <= TONE_DONE;
+      end else if (tone_state == TONE_DONE) begin
+        tone_state <= TONE_IDLE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && take) begin
+      tone_index  <= tone_count;
+      tone_id     <= desc_tone;
+      tone_m      <= desc_m;
+      tone_n      <= desc_n;
+      tone_t      <= desc_t;
+      tone_update <= desc_update;
+      tone_place  <= desc_place;
+      tone_flags  <= desc_flags;
+    end
+  end
+
+  assign cfg_m = tone_m;
+  assign cfg_n = tone_n;
+  assign cfg_t = tone_t;
+
+  // =========================================================================
+  // Projection
+  // =========================================================================
+
+  logic       projection_on;
+  logic [7:0] pc;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      projection_on <= 1'b0;
+      pc            <= 8'd0;
+    end else if (!stall) begin
+      if (take && desc_update) begin
+        projection_on <= 1'b1;
+        pc            <= 8'd0;
+      end else if (projection_on) begin
+        pc <= pc + 8'd1;
+        if (pc == 8'(PC_END)) projection_on <= 1'b0;
+      end
+    end
+  end
+
+  logic       projection_read;
+  logic       projection_turn;
+  logic [1:0] projection_word;
+  logic [7:0] projection_addr;
+  logic       projection_op;
+  logic [6:0] projection_offset;
+  logic [2:0] projection_group;
+  logic [3:0] projection_column;
+
+  always_comb begin
+    projection_word   = pc[1:0];
+    projection_group  = pc[6:4];
+    projection_column = 4'(int'(projection_word) + LANES * int'(projection_group));
+    projection_turn   = projection_on && (int'(pc) < READS) && (int'(projection_word) < LANES);
+    projection_read   = projection_turn && (int'(projection_word) + LANES * int'(projection_group) < 16);
+    projection_addr   = {qslot, projection_column, pc[3:2]};
+    projection_op     = projection_on && (int'(pc) >= OP_FIRST) && (int'(pc) <= OP_LAST);
+    projection_offset = 7'(int'(pc) - OP_FIRST);
+  end
+
+  assign scalar_start     = projection_on && (pc == 8'd0) && !stall;
+  assign place_free       = projection_on && (pc == 8'd3) && !stall;
+  assign place_free_index = tone_place;
+
+  // =========================================================================
+  // u and update passes
+  // =========================================================================
+
+  typedef enum logic [2:0] {
+    STREAM_IDLE,
+    STREAM_PROLOGUE,
+    STREAM_WAIT,
+    STREAM_RUN,
+    STREAM_DONE
+  } stream_state_t;
+
+  stream_state_t stream_state;
+  logic [2:0]    stream_slot;
+  logic [3:0]    stream_column;
+  logic          stream_update;
+  logic [3:0]    next_column;
+  logic          next_update;
+  logic          has_next;
+  logic [3:0]    last_column;
+
+  assign last_column = 4'(tone_m - 5'd1);
+
+  always_comb begin
+    if (!stream_update) begin
+      has_next    = 1'b1;
+      next_update = (stream_column == last_column);
+      next_column = (stream_column == last_column) ? tone_n : stream_column + 4'd1;
+    end else begin
+      has_next    = (stream_column != last_column);
+      next_update = 1'b1;
+      next_column = stream_column + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_state <= STREAM_IDLE;
+    end else if (!stall) begin
+      if (take) begin
+        stream_state <= STREAM_IDLE;
+      end else begin
+        case (stream_state)
+          STREAM_IDLE: begin
+            if (projection_on && int'(pc) == READS) begin
+              stream_state <= STREAM_PROLOGUE;
+              stream_slot  <= 3'd0;
+            end
+          end
+          STREAM_PROLOGUE: begin
+            stream_slot <= stream_slot + 3'd1;
+            if (int'(stream_slot) == SLOTS - 1) begin
+              stream_state  <= STREAM_WAIT;
+              stream_column <= tone_n;
+              stream_update <= 1'b0;
+            end
+          end
+          STREAM_WAIT: begin
+            if (stream_update ? w_ready : x_ready) begin
+              stream_state <= STREAM_RUN;
+              stream_slot  <= 3'd0;
+            end
+          end
+          STREAM_RUN: begin
+            stream_slot <= stream_slot + 3'd1;
+            if (int'(stream_slot) == SLOTS - 1) begin
+              stream_slot   <= 3'd0;
+              stream_column <= next_column;
+              stream_update <= next_update;
+              if (!has_next)
+                stream_state <= STREAM_DONE;
+              else if (next_update && !stream_update && !w_ready)
+                stream_state <= STREAM_WAIT;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  logic       stream_read;
+  logic [7:0] stream_addr;
+  logic       stream_op;
+
+  always_comb begin
+    stream_op   = (stream_state == STREAM_RUN);
+    stream_read = ((stream_state == STREAM_PROLOGUE) || (stream_state == STREAM_RUN && has_next))
+                  && (stream_slot < 3'd4);
+    if (stream_state == STREAM_PROLOGUE)
+      stream_addr = {qslot, tone_n, stream_slot[1:0]};
+    else
+      stream_addr = {qslot, next_column, stream_slot[1:0]};
+  end
+
+  // =========================================================================
+  // Rows above the target, and the row of the new diagonal
+  // =========================================================================
+
+  typedef enum logic [2:0] {
+    ROWS_IDLE,
+    ROWS_ALPHA,
+    ROWS_READ,
+    ROWS_WAIT,
+    ROWS_INSERT,
+    ROWS_WRITE,
+    ROWS_DONE
+  } rows_state_t;
+
+  rows_state_t rows_state;
+  logic [3:0]  rows_index;
+  logic [2:0]  rows_word;
+  logic        rows_final;
+  logic        rows_delay;
+  logic [2:0]  rows_first;
+  logic [2:0]  rows_last;
+  logic        rows_to_carried;
+
+  // Words covering positions t..n of a row above t; the final item is row n
+  always_comb begin
+    rows_to_carried = rows_final && swaps_needed;
+    if (!rows_final) begin
+      rows_first = 3'((tone_t - rows_index) >> 1);
+      rows_last  = 3'((tone_n - rows_index) >> 1);
+    end else if (swaps_needed) begin
+      rows_first = 3'd0;
+      rows_last  = row_last_word(tone_n);
+    end else begin
+      rows_first = 3'd0;
+      rows_last  = 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rows_state <= ROWS_IDLE;
+    end else if (!stall) begin
+      if (take) begin
+        rows_state <= ROWS_IDLE;
+      end else begin
+        case (rows_state)
+          ROWS_IDLE: begin
+            if (projection_on && pc == 8'(PC_END)) begin
+              rows_index <= (tone_t == 4'd0) ? tone_n : 4'd0;
+              rows_final <= (tone_t == 4'd0);
+              rows_word  <= (tone_t == 4'd0) ? 3'd0 : 3'(tone_t >> 1);
+              if (tone_t == 4'd0 && !swaps_needed)
+                rows_state <= ROWS_ALPHA;
+              else
+                rows_state <= ROWS_READ;
+            end
+          end
+          ROWS_ALPHA: begin
+            if (alpha_ready) rows_state <= ROWS_READ;
+          end
+          ROWS_READ: begin
+            rows_word <= rows_word + 3'd1;
+            if (rows_word == rows_last) begin
+              rows_state <= ROWS_WAIT;
+              rows_delay <= 1'b0;
+            end
+          end
+          ROWS_WAIT: begin
+            rows_delay <= 1'b1;
+            if (rows_delay) begin
+              if (rows_to_carried) rows_state <= ROWS_DONE;
+              else                 rows_state <= ROWS_INSERT;
+            end
+          end
+          ROWS_INSERT: begin
+            rows_state <= ROWS_WRITE;
+            rows_word  <= rows_first;
+          end
+          ROWS_WRITE: begin
+            rows_word <= rows_word + 3'd1;
+            if (rows_word == rows_last) begin
+              if (rows_final) begin
+                rows_state <= ROWS_DONE;
+              end else if (rows_index + 4'd1 == tone_t) begin
+                rows_index <= tone_n;
+                rows_final <= 1'b1;
+                rows_word  <= 3'd0;
+                rows_state <= swaps_needed ? ROWS_READ : ROWS_ALPHA;
+              end else begin
+                rows_index <= rows_index + 4'd1;
+                rows_word  <= 3'((tone_t - rows_index - 4'd1) >> 1);
+                rows_state <= ROWS_READ;
+              end
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // =========================================================================
+  // Swaps
+  // =========================================================================
+
+  typedef enum logic [2:0] {
+    SWAP_IDLE,
+    SWAP_COEF,
+    SWAP_ROWS,
+    SWAP_COLUMNS,
+    SWAP_FINAL,
+    SWAP_WRITE,
+    SWAP_DONE
+  } swap_state_t;
+
+  typedef enum logic [2:0] {
+    TAIL_IDLE,
+    TAIL_WAIT,
+    TAIL_WRITE,
+    TAIL_READ,
+    TAIL_READ_WAIT,
+    TAIL_INSERT
+  } tail_state_t;
+
+  swap_state_t swap_state;
+  logic [3:0]  swap_m;
+  logic [2:0]  swap_slot;
+  logic [1:0]  swap_step;
+  logic [2:0]  swap_fetch;
+  logic [2:0]  swap_count;
+
+  tail_state_t tail_state;
+  logic [1:0]  tail_delay;
+  logic [2:0]  tail_word;
+  logic [3:0]  tail_write_row;
+  logic        tail_write;
+  logic [3:0]  tail_load_row;
+  logic        tail_load;
+
+  logic        tail_start;
+  logic [3:0]  tail_start_write_row;
+  logic        tail_start_write;
+  logic [3:0]  tail_start_load_row;
+  logic        tail_start_load;
+
+  logic [3:0]  delay_valid;
+  logic        pipeline_empty;
+
+  logic [2:0]  final_last;
+
+  assign pipeline_empty = (delay_valid == 4'd0);
+  assign final_last     = (row_last_word(tone_t) > 3'd3) ? row_last_word(tone_t) : 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      swap_state <= SWAP_IDLE;
+    end else if (!stall) begin
+      if (take) begin
+        swap_state <= SWAP_IDLE;
+      end else begin
+        case (swap_state)
+          SWAP_IDLE: begin
+            if (swaps_needed && rows_state == ROWS_DONE && stream_state == STREAM_DONE
+                && pipeline_empty && !projection_on) begin
+              swap_state <= SWAP_COEF;
+              swap_m     <= tone_n;
+            end
+          end
+          SWAP_COEF: begin
+            if (tail_state == TAIL_IDLE && !tail_start && giv_valid) begin
+              swap_state <= SWAP_ROWS;
+              swap_slot  <= 3'(swap_m / 4'(LANES));
+              swap_step  <= 2'd0;
+              swap_fetch <= 3'd0;
+            end
+          end
+          SWAP_ROWS: begin
+            swap_step <= swap_step + 2'd1;
+            if (swap_fetch != 3'd4) swap_fetch <= swap_fetch + 3'd1;
+            if (swap_step == 2'd3) begin
+              swap_slot <= swap_slot + 3'd1;
+              if (int'(swap_slot) == SLOTS - 1) begin
+                swap_state <= SWAP_COLUMNS;
+                swap_slot  <= 3'd0;
+              end
+            end
+          end
+          SWAP_COLUMNS: begin
+            swap_step <= swap_step + 2'd1;
+            if (swap_step == 2'd3) begin
+              swap_slot <= swap_slot + 3'd1;
+              if (int'(swap_slot) == SLOTS - 1) begin
+                if (swap_m - 4'd1 != tone_t) begin
+                  swap_m     <= swap_m - 4'd1;
+                  swap_state <= SWAP_COEF;
+                end else begin
+                  swap_state <= SWAP_FINAL;
+                end
+              end
+            end
+          end
+          SWAP_FINAL: begin
+            if (tail_state == TAIL_IDLE && pipeline_empty) begin
+              swap_state <= SWAP_WRITE;
+              swap_count <= 3'd0;
+            end
+          end
+          SWAP_WRITE: begin
+            swap_count <= swap_count + 3'd1;
+            if (swap_count == final_last) swap_state <= SWAP_DONE;
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // Row traffic of a swap: write back row m, then load the next upper row
+  always_comb begin
+    tail_start           = 1'b0;
+    tail_start_write     = 1'b0;
+    tail_start_write_row = swap_m;
+    tail_start_load      = 1'b0;
+    tail_start_load_row  = swap_m - 4'd2;
+    if (swap_state == SWAP_IDLE && swaps_needed && rows_state == ROWS_DONE
+        && stream_state == STREAM_DONE && pipeline_empty && !projection_on) begin
+      tail_start          = 1'b1;
+      tail_start_load     = 1'b1;
+      tail_start_load_row = tone_n - 4'd1;
+    end else if (swap_state == SWAP_ROWS && swap_step == 2'd3 && int'(swap_slot) == SLOTS - 1) begin
+      tail_start       = 1'b1;
+      tail_start_write = 1'b1;
+      tail_start_load  = (swap_m - 4'd1 != tone_t);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_state <= TAIL_IDLE;
+    end else if (!stall) begin
+      if (take) begin
+        tail_state <= TAIL_IDLE;
+      end else if (tail_start) begin
+        tail_state     <= TAIL_WAIT;
+        tail_delay     <= 2'd0;
+        tail_word      <= 3'd0;
+        tail_write     <= tail_start_write;
+        tail_write_row <= tail_start_write_row;
+        tail_load      <= tail_start_load;
+        tail_load_row  <= tail_start_load_row;
+      end else begin
+        case (tail_state)
+          TAIL_WAIT: begin
+            tail_delay <= tail_delay + 2'd1;
+            if (tail_delay == 2'd2) begin
+              if (tail_write)     tail_state <= TAIL_WRITE;
+              else if (tail_load) tail_state <= TAIL_READ;
+              else                tail_state <= TAIL_IDLE;
+            end
+          end
+          TAIL_WRITE: begin
+            tail_word <= tail_word + 3'd1;
+            if (tail_word == row_last_word(tail_write_row)) begin
+              tail_word  <= 3'd0;
+              tail_state <= tail_load ? TAIL_READ : TAIL_IDLE;
+            end
+          end
+          TAIL_READ: begin
+            tail_word <= tail_word + 3'd1;
+            if (tail_word == row_last_word(tail_load_row)) begin
+              tail_state <= TAIL_READ_WAIT;
+              tail_delay <= 2'd0;
+            end
+          end
+          TAIL_READ_WAIT: begin
+            tail_delay <= tail_delay + 2'd1;
+            if (tail_delay == 2'd1) tail_state <= TAIL_INSERT;
+          end
+          TAIL_INSERT: begin
+            tail_state <= TAIL_IDLE;
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  assign giv_take         = (swap_state == SWAP_COEF) && (tail_state == TAIL_IDLE) && !tail_start
+                            && giv_valid && !stall;
+  assign coef_load        = giv_take;
+  assign carried_set      = giv_take;
+  assign carried_position = swap_m - 4'd1;
+  assign carried_value    = giv_r;
+
+  // =========================================================================
+  // Completion
+  // =========================================================================
+
+  assign finished = !projection_on && (stream_state == STREAM_DONE) && pipeline_empty
+                    && (rows_state == ROWS_DONE) && (!swaps_needed || swap_state == SWAP_DONE);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tone_sat <= 1'b0;
+    end else if (!stall) begin
+      if (take)
+        tone_sat <= 1'b0;
+      else if (tone_state == TONE_RUN && !(projection_on && pc == 8'd0))
+        tone_sat <= tone_sat | lane_sat | scalar_sat;
+    end
+  end
+
+  always_comb begin
+    done_tone  = tone_id;
+    done_m     = tone_update ? tone_m : 5'd0;
+    done_n     = tone_update ? tone_n : 4'd0;
+    done_t     = tone_update ? tone_t : 4'd0;
+    done_swaps = tone_update ? tone_n - tone_t : 4'd0;
+    done_par   = tone_index[0];
+    done_flags = tone_flags;
+    if (tone_update) begin
+      done_flags[qru_pkg::FLAG_SAT]       = tone_sat | lane_sat | scalar_sat;
+      done_flags[qru_pkg::FLAG_ZERO_TAIL] = zero_tail;
+    end
+    for (int j = 0; j < 16; j++) begin
+      done_map[j] = !tone_update || (swaps_needed && j >= int'(tone_t) && j <= int'(tone_n));
+    end
+  end
+
+  assign tone_done = (tone_state == TONE_DONE) && !stall;
+
+  // Ingress is released for tone k+2 when tone k starts, not when it ends. Tone
+  // k+2 lies in other slots than tone k, and tone k-2, whose R slot it shares, has
+  // left before tone k starts. Releasing at the end leaves the tone after a
+  // pass-through waiting for its whole factor packet, which misses the budget.
+  assign tone_computed = take;
+
+  // =========================================================================
+  // Read tags
+  // =========================================================================
+
+  // Each read's use travels with it for the two cycles of bank latency
+  logic [1:0] cc_tag_valid;
+  logic [1:0] cc_tag_word;
+  logic [1:0] cqs_tag_valid;
+  logic [1:0] cqs_tag_turn;
+  logic [1:0] cqs_tag_copy;
+  logic [1:0] cqs_tag_word [2];
+  logic [7:0] cqs_tag_addr [2];
+  logic [1:0] cqt_tag_valid;
+  logic [1:0] cqt_tag_word [2];
+  logic [1:0] cr_tag_valid;
+  logic [1:0] cr_tag_carried;
+  logic [3:0] cr_tag_row [2];
+  logic [2:0] cr_tag_word [2];
+
+  logic       issue_cqs_tag;
+  logic       issue_cqs_turn;
+  logic       issue_cqs_copy;
+  logic [1:0] issue_cqs_word;
+  logic       issue_cqt_read;
+  logic       issue_cr_read;
+  logic       issue_cr_carried;
+  logic [3:0] issue_cr_row;
+  logic [2:0] issue_cr_word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cc_tag_valid  <= 2'd0;
+      cqs_tag_valid <= 2'd0;
+      cqt_tag_valid <= 2'd0;
+      cr_tag_valid  <= 2'd0;
+    end else if (!stall) begin
+      cc_tag_valid  <= {cc_tag_valid[0], cc_ce};
+      cqs_tag_valid <= {cqs_tag_valid[0], issue_cqs_tag};
+      cqt_tag_valid <= {cqt_tag_valid[0], issue_cqt_read};
+      cr_tag_valid  <= {cr_tag_valid[0], issue_cr_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      cc_tag_word     <= {cc_tag_word[0], cc_addr[0]};
+      cqs_tag_turn    <= {cqs_tag_turn[0], issue_cqs_turn};
+      cqs_tag_copy    <= {cqs_tag_copy[0], issue_cqs_copy};
+      cqs_tag_word[1] <= cqs_tag_word[0];
+      cqs_tag_word[0] <= issue_cqs_word;
+      cqs_tag_addr[1] <= cqs_tag_addr[0];
+      cqs_tag_addr[0] <= cqs_addr;
+      cqt_tag_word[1] <= cqt_tag_word[0];
+      cqt_tag_word[0] <= swap_fetch[1:0];
+      cr_tag_carried  <= {cr_tag_carried[0], issue_cr_carried};
+      cr_tag_row[1]   <= cr_tag_row[0];
+      cr_tag_row[0]   <= issue_cr_row;
+      cr_tag_word[1]  <= cr_tag_word[0];
+      cr_tag_word[0]  <= issue_cr_word;
+    end
+  end
+
+  assign land_h             = cc_tag_valid[1];
+  assign land_h_word        = cc_tag_word[1];
+  assign land_turn          = cqs_tag_valid[1] && cqs_tag_turn[1];
+  assign land_turn_word     = cqs_tag_word[1];
+  assign land_column        = (cqs_tag_valid[1] && !cqs_tag_turn[1]) || cqt_tag_valid[1];
+  assign land_column_result = cqt_tag_valid[1];
+  assign land_column_word   = cqt_tag_valid[1] ? cqt_tag_word[1] : cqs_tag_word[1];
+  assign land_row           = cr_tag_valid[1];
+  assign land_row_carried   = cr_tag_carried[1];
+  assign land_row_index     = cr_tag_row[1];
+  assign land_row_word      = cr_tag_word[1];
+
+  // =========================================================================
+  // Result write delay line
+  // =========================================================================
+
+  // Gathered words are written four cycles after the operation of their last row
+  logic       delay_in;
+  logic       delay_in_source;
+  logic [7:0] delay_in_addr;
+  logic [1:0] delay_in_word;
+  logic [3:0] delay_source;
+  logic [7:0] delay_addr [4];
+  logic [1:0] delay_word [4];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      delay_valid <= 4'd0;
+    end else if (!stall) begin
+      delay_valid <= {delay_valid[2:0], delay_in};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      delay_source <= {delay_source[2:0], delay_in_source};
+      delay_addr[0] <= delay_in_addr;
+      delay_word[0] <= delay_in_word;
+      for (int i = 1; i < 4; i++) begin
+        delay_addr[i] <= delay_addr[i-1];
+        delay_word[i] <= delay_word[i-1];
+      end
+    end
+  end
+
+  // =========================================================================
+  // Lane operations
+  // =========================================================================
+
+  always_comb begin
+    op_valid            = 1'b0;
+    op_active           = '0;
+    op_source           = SOURCE_TURN;
+    op_slot             = 3'd0;
+    op_row              = 2'd0;
+    op_zero_position    = 5'd16;
+    op_broadcast_source = BROADCAST_H;
+    op_broadcast_index  = 4'd0;
+    op_conj_own         = 1'b0;
+    op_conj_broadcast   = 1'b0;
+    op_negate           = 1'b0;
+    op_init             = INIT_ZERO;
+    op_destination      = DEST_NONE;
+    op_capture          = 1'b0;
+    op_shift            = SHIFT_15;
+    delay_in            = 1'b0;
+    delay_in_source     = 1'b0;
+    delay_in_addr       = 8'd0;
+    delay_in_word       = 2'd0;
+
+    if (projection_op) begin
+      // conj(Q[i][j]) h[i], one row block of LANES columns every four cycles
+      op_valid            = 1'b1;
+      op_active           = rows_from(projection_offset[6:4], 5'd0);
+      op_source           = SOURCE_TURN;
+      op_slot             = projection_offset[6:4];
+      op_row              = projection_offset[1:0];
+      op_broadcast_source = BROADCAST_H;
+      op_broadcast_index  = projection_offset[3:0];
+      op_conj_own         = 1'b1;
+      op_init             = (projection_offset[3:0] == 4'd0) ? INIT_ZERO : INIT_KEEP;
+      op_destination      = (projection_offset[3:0] == 4'd15) ? DEST_P : DEST_NONE;
+      op_shift            = SHIFT_15;
+    end else if (stream_op && !stream_update) begin
+      // u[i] += Q[i][j] x[j]
+      op_valid            = 1'b1;
+      op_active           = rows_from(stream_slot, 5'd0);
+      op_source           = SOURCE_COLUMN;
+      op_slot             = stream_slot;
+      op_broadcast_source = BROADCAST_X;
+      op_broadcast_index  = stream_column;
+      op_init             = (stream_column == tone_n) ? INIT_ZERO : INIT_KEEP;
+      op_destination      = (stream_column == last_column) ? DEST_U : DEST_NONE;
+      op_shift            = SHIFT_15;
+    end else if (stream_op) begin
+      // Q[i][j] 2^13 - u[i] w[j]
+      op_valid            = 1'b1;
+      op_active           = rows_from(stream_slot, 5'd0);
+      op_source           = SOURCE_U;
+      op_slot             = stream_slot;
+      op_broadcast_source = BROADCAST_W;
+      op_broadcast_index  = stream_column;
+      op_negate           = 1'b1;
+      op_init             = INIT_ADDEND;
+      op_destination      = DEST_GATHER;
+      op_capture          = (stream_column == tone_n) && swaps_needed;
+      op_shift            = SHIFT_13;
+      for (int g = 0; g < 4; g++) begin
+        if (stream_slot == last_slot(g)) begin
+          delay_in      = 1'b1;
+          delay_in_addr = {qslot, stream_column, 2'(g)};
+          delay_in_word = 2'(g);
+        end
+      end
+    end else if (swap_state == SWAP_ROWS) begin
+      // Rows m-1 and m: c X + s Y into the carried row, -conj(s) X + conj(c) Y into row m
+      op_valid          = 1'b1;
+      op_active         = rows_from(swap_slot, {1'b0, swap_m});
+      op_slot           = swap_slot;
+      op_zero_position  = {1'b0, swap_m};
+      op_shift          = SHIFT_14;
+      case (swap_step)
+        2'd0: begin
+          op_source           = SOURCE_ROW;
+          op_broadcast_source = BROADCAST_C;
+          op_init             = INIT_ZERO;
+        end
+        2'd1: begin
+          op_source           = SOURCE_CARRIED;
+          op_broadcast_source = BROADCAST_S;
+          op_init             = INIT_KEEP;
+          op_destination      = DEST_CARRIED;
+        end
+        2'd2: begin
+          op_source           = SOURCE_ROW;
+          op_broadcast_source = BROADCAST_S;
+          op_conj_broadcast   = 1'b1;
+          op_negate           = 1'b1;
+          op_init             = INIT_ZERO;
+        end
+        default: begin
+          op_source           = SOURCE_CARRIED;
+          op_broadcast_source = BROADCAST_C;
+          op_conj_broadcast   = 1'b1;
+          op_init             = INIT_KEEP;
+          op_destination      = DEST_ROW;
+        end
+      endcase
+    end else if (swap_state == SWAP_COLUMNS) begin
+      // Columns m-1 and m: Q conj(c) + K conj(s) is carried, -Q s + K c is column m
+      op_valid          = 1'b1;
+      op_active         = rows_from(swap_slot, 5'd0);
+      op_slot           = swap_slot;
+      op_shift          = SHIFT_14;
+      case (swap_step)
+        2'd0: begin
+          op_source           = SOURCE_COLUMN;
+          op_broadcast_source = BROADCAST_C;
+          op_conj_broadcast   = 1'b1;
+          op_init             = INIT_ZERO;
+        end
+        2'd1: begin
+          op_source           = SOURCE_KEPT;
+          op_broadcast_source = BROADCAST_S;
+          op_conj_broadcast   = 1'b1;
+          op_init             = INIT_KEEP;
+          op_destination      = DEST_KEPT;
+        end
+        2'd2: begin
+          op_source           = SOURCE_COLUMN;
+          op_broadcast_source = BROADCAST_S;
+          op_negate           = 1'b1;
+          op_init             = INIT_ZERO;
+        end
+        default: begin
+          op_source           = SOURCE_KEPT;
+          op_broadcast_source = BROADCAST_C;
+          op_init             = INIT_KEEP;
+          op_destination      = DEST_GATHER;
+          for (int g = 0; g < 4; g++) begin
+            if (swap_slot == last_slot(g)) begin
+              delay_in        = 1'b1;
+              delay_in_source = 1'b1;
+              delay_in_addr   = {qslot, swap_m, 2'(g)};
+              delay_in_word   = 2'(g);
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // =========================================================================
+  // Bank accesses
+  // =========================================================================
+
+  always_comb begin
+    // Column buffer
+    cc_ce   = projection_on && (pc < 8'd2);
+    cc_addr = {tone_place, pc[0]};
+
+    // Source bank
+    cqs_ce         = 1'b0;
+    cqs_we         = 1'b0;
+    cqs_addr       = 8'd0;
+    issue_cqs_tag  = 1'b0;
+    issue_cqs_turn = 1'b0;
+    issue_cqs_copy = 1'b0;
+    issue_cqs_word = 2'd0;
+    source_carried = 1'b0;
+    source_word    = delay_word[3];
+    if (projection_turn) begin
+      cqs_ce         = projection_read;
+      cqs_addr       = projection_addr;
+      issue_cqs_tag  = 1'b1;
+      issue_cqs_turn = 1'b1;
+      issue_cqs_copy = projection_read;
+      issue_cqs_word = projection_word;
+    end else if (stream_read) begin
+      cqs_ce         = 1'b1;
+      cqs_addr       = stream_addr;
+      issue_cqs_tag  = 1'b1;
+      issue_cqs_word = stream_slot[1:0];
+    end else if (delay_valid[3] && delay_source[3]) begin
+      cqs_ce   = 1'b1;
+      cqs_we   = 1'b1;
+      cqs_addr = delay_addr[3];
+    end else if (swap_state == SWAP_WRITE && swap_count < 3'd4) begin
+      cqs_ce         = 1'b1;
+      cqs_we         = 1'b1;
+      cqs_addr       = {qslot, tone_t, swap_count[1:0]};
+      source_carried = 1'b1;
+      source_word    = swap_count[1:0];
+    end
+
+    // Result bank
+    cqt_ce         = 1'b0;
+    cqt_we         = 1'b0;
+    cqt_addr       = 8'd0;
+    issue_cqt_read = 1'b0;
+    result_copy    = 1'b0;
+    result_word    = delay_word[3];
+    if (cqs_tag_valid[1] && cqs_tag_copy[1]) begin
+      cqt_ce      = 1'b1;
+      cqt_we      = 1'b1;
+      cqt_addr    = cqs_tag_addr[1];
+      result_copy = 1'b1;
+    end else if (delay_valid[3] && !delay_source[3]) begin
+      cqt_ce   = 1'b1;
+      cqt_we   = 1'b1;
+      cqt_addr = delay_addr[3];
+    end else if (swap_state == SWAP_ROWS && swap_fetch != 3'd4) begin
+      cqt_ce         = 1'b1;
+      cqt_addr       = {qslot, swap_m - 4'd1, swap_fetch[1:0]};
+      issue_cqt_read = 1'b1;
+    end
+
+    // R bank
+    cr_ce            = 1'b0;
+    cr_we            = 1'b0;
+    cr_addr          = 8'd0;
+    issue_cr_read    = 1'b0;
+    issue_cr_carried = 1'b0;
+    issue_cr_row     = 4'd0;
+    issue_cr_word    = 3'd0;
+    row_carried      = 1'b0;
+    row_index        = 4'd0;
+    row_word         = 3'd0;
+    if (rows_state == ROWS_READ) begin
+      cr_ce            = 1'b1;
+      cr_addr          = {rslot, row_base(rows_index) + 7'(rows_word)};
+      issue_cr_read    = 1'b1;
+      issue_cr_carried = rows_to_carried;
+      issue_cr_row     = rows_index;
+      issue_cr_word    = rows_word;
+    end else if (rows_state == ROWS_WRITE) begin
+      cr_ce     = 1'b1;
+      cr_we     = 1'b1;
+      cr_addr   = {rslot, row_base(rows_index) + 7'(rows_word)};
+      row_index = rows_index;
+      row_word  = rows_word;
+    end else if (tail_state == TAIL_WRITE) begin
+      cr_ce     = 1'b1;
+      cr_we     = 1'b1;
+      cr_addr   = {rslot, row_base(tail_write_row) + 7'(tail_word)};
+      row_index = tail_write_row;
+      row_word  = tail_word;
+    end else if (tail_state == TAIL_READ) begin
+      cr_ce         = 1'b1;
+      cr_addr       = {rslot, row_base(tail_load_row) + 7'(tail_word)};
+      issue_cr_read = 1'b1;
+      issue_cr_row  = tail_load_row;
+      issue_cr_word = tail_word;
+    end else if (swap_state == SWAP_WRITE && swap_count <= row_last_word(tone_t)) begin
+      cr_ce       = 1'b1;
+      cr_we       = 1'b1;
+      cr_addr     = {rslot, row_base(tone_t) + 7'(swap_count)};
+      row_carried = 1'b1;
+      row_index   = tone_t;
+      row_word    = swap_count;
+    end
+  end
+
+  // Row shift-insert
+  always_comb begin
+    insert          = 1'b0;
+    insert_position = tone_t;
+    insert_limit    = tone_n;
+    insert_value    = p_file[32*rows_index +: 32];
+    if (rows_state == ROWS_INSERT) begin
+      insert = 1'b1;
+      if (rows_final) begin
+        insert_position = tone_n;
+        insert_value    = alpha;
+      end
+    end else if (tail_state == TAIL_INSERT) begin
+      insert          = 1'b1;
+      insert_position = tail_load_row;
+      insert_value    = p_file[32*tail_load_row +: 32];
+    end
+  end
+
+  // =========================================================================
+  // Checks
+  // =========================================================================
+
+  // Turnaround, counted from the cycle after the last projection product enters
+  // its accumulator; x[n] is broadcast in the cycle after the first u operation
+  logic [5:0] turnaround;
+  logic       turnaround_on;
+  logic       first_u;
+
+  assign first_u = stream_op && !stream_update && (stream_column == tone_n) && (stream_slot == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      turnaround_on <= 1'b0;
+      turnaround    <= 6'd0;
+    end else if (!stall) begin
+      if (projection_on && int'(pc) == OP_LAST + 2) begin
+        turnaround_on <= 1'b1;
+        turnaround    <= 6'd0;
+      end else if (turnaround_on) begin
+        if (turnaround != 6'h3f) turnaround <= turnaround + 6'd1;
+        if (first_u) turnaround_on <= 1'b0;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset)
+    stall || !first_u || (turnaround_on && turnaround < 6'd23));
+
+endmodule
