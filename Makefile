@@ -6,7 +6,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 JOBS    ?= 8
 
-.PHONY: all cases test-model bench bench-lanes3 function ci signoff views clean
+.PHONY: all cases test-model bench bench-lanes4 function ci signoff views clean
 
 all: function
 
@@ -25,10 +25,10 @@ test-model:
 # -----------------------------------------------------------------------------
 
 bench:
-	tb/run_bench.sh 4
+	tb/run_bench.sh --lanes 3
 
-bench-lanes3:
-	tb/run_bench.sh 3
+bench-lanes4:
+	tb/run_bench.sh --lanes 4
 
 function:
 	$(SIGNOFF) run signoff/qru.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function

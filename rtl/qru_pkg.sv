@@ -3,7 +3,7 @@
 // =============================================================================
 
 `ifndef QRU_LANES
-`define QRU_LANES 4
+`define QRU_LANES 3
 `endif
 
 package qru_pkg;

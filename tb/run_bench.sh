@@ -8,7 +8,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-lanes=4
+lanes=3
 random_init=""
 only=""
 extra=()
@@ -44,10 +44,7 @@ fi
 
 build=build/bench/lanes$lanes
 mkdir -p "$build"
-defines=()
-if [ "$lanes" != 4 ]; then
-  defines=("+define+QRU_LANES=$lanes")
-fi
+defines=("+define+QRU_LANES=$lanes")
 
 echo "building $build"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

@@ -1,0 +1,13 @@
+==========
+qru runs
+==========
+
+Every run that decided something is listed below with the stage it reached.
+WNS, TNS and hold are at the SS corner in mode func unless the record says
+otherwise. Each run has a record of its own in this folder.
+
+===== ================== ============ ========= =========== ========= ========== ========== =============== ========
+Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC        Cell area (um2) Record
+===== ================== ============ ========= =========== ========= ========== ========== =============== ========
+001   d355d02            synthesis    --        --          --        --         --         18,676 / 17,870 001
+===== ================== ============ ========= =========== ========= ========== ========== =============== ========
