@@ -34,6 +34,12 @@ module qru_tb;
   localparam int RESET_BEFORE    = 5;
   localparam int MAX_REPORTS     = 8;
   localparam int SKIPPED_TONES   = 3;
+  localparam int FACTOR_BEATS    = 99;
+  localparam int PACED_FROM      = 2;
+
+  // A factor packet that shares no memory with the pipeline is written at one
+  // bank word a cycle: the header, 64 Q words and 72 R words, plus the skid.
+  localparam int UNCONTENDED_CYCLES = 150;
 
   // ===========================================================================
   // Clock
@@ -102,6 +108,10 @@ module qru_tb;
   beat_t ingress_second[$];
   beat_t egress_second[$];
 
+  // Paced factor packets of the second stream
+  int    paced_start[$];
+  int    paced_tone[$];
+
   function automatic int hex_value(input byte character);
     if (character >= "0" && character <= "9") return int'(character - "0");
     if (character >= "a" && character <= "f") return int'(character - "a") + 10;
@@ -155,6 +165,29 @@ module qru_tb;
     if (ok && beats.size() == 0) begin
       $display("ERROR: %s holds no beats", path);
       ok = 0;
+    end
+  endtask
+
+  // Good factor packets from sequence number PACED_FROM on
+  task automatic find_paced(ref beat_t beats[$]);
+    int start;
+    int factors;
+    bit uniform;
+    start   = 0;
+    factors = 0;
+    uniform = 1;
+    for (int i = 0; i < beats.size(); i++) begin
+      if (beats[i][129:128] != beats[start][129:128]) uniform = 0;
+      if (!beats[i][130]) continue;
+      if (uniform && beats[start][129:128] == 2'd0 && i - start + 1 == FACTOR_BEATS) begin
+        if (factors >= PACED_FROM) begin
+          paced_start.push_back(start);
+          paced_tone.push_back(factors);
+        end
+        factors++;
+      end
+      start   = i + 1;
+      uniform = 1;
     end
   endtask
 
@@ -297,6 +330,7 @@ module qru_tb;
   // Port check state
   bit     checks_on;
   logic   rst_n_last;
+  logic   rst_n_before;
   bit     egress_waiting;
   beat_t  egress_held;
 
@@ -312,6 +346,11 @@ module qru_tb;
   int     worst_tone;
   int     worst_by_swaps[16];
   int     tones_by_swaps[16];
+
+  // Paced factor packets
+  int     paced_next;
+  int     paced_cycle;
+  int     paced_worst;
 
   function automatic int ingress_length();
     return second ? ingress_second.size() : ingress_first.size();
@@ -376,6 +415,7 @@ module qru_tb;
     dip_coverage       = '0;
     checks_on          = 0;
     rst_n_last         = 1'b0;
+    rst_n_before       = 1'b0;
     egress_waiting     = 0;
     egress_held        = '0;
     status_seen        = 0;
@@ -387,6 +427,9 @@ module qru_tb;
     over_budget        = 0;
     worst_percent      = 0.0;
     worst_tone         = -1;
+    paced_next         = 0;
+    paced_cycle        = -1;
+    paced_worst        = 0;
     for (int swaps = 0; swaps < 16; swaps++) begin
       worst_by_swaps[swaps] = 0;
       tones_by_swaps[swaps] = 0;
@@ -458,6 +501,7 @@ module qru_tb;
     if (scenario != PLAIN) begin
       load_beats({case_folder, "/", second_case, ".in"}, ingress_second, ok);
       load_beats({case_folder, "/", second_case, ".out"}, egress_second, ok);
+      if (ok) find_paced(ingress_second);
     end
 
     // Seeds of zero would stick the generators
@@ -503,6 +547,10 @@ module qru_tb;
       if (m_axis_tvalid !== 1'b0) port_error("m_axis_tvalid is not low while rst_n is low or in the cycle after");
     end
 
+    // The ingress is empty after a reset, so it takes beats once the reset has ended
+    if (checks_on && rst_n && rst_n_last && !rst_n_before && s_axis_tready !== 1'b1)
+      port_error("s_axis_tready is not high in the second cycle after rst_n rises");
+
     if (checks_on) begin
       if ($isunknown(s_axis_tready)) port_error("s_axis_tready is unknown");
       if ($isunknown(m_axis_tvalid)) port_error("m_axis_tvalid is unknown");
@@ -524,6 +572,7 @@ module qru_tb;
 
     egress_waiting = (m_axis_tvalid === 1'b1) && (m_axis_tready === 1'b0) && (rst_n === 1'b1);
     egress_held    = beat;
+    rst_n_before   = rst_n_last;
     rst_n_last     = rst_n;
   endtask
 
@@ -671,6 +720,33 @@ module qru_tb;
     return random_ready ? ready_pattern() : 1'b1;
   endfunction
 
+  // After the reset, each paced factor packet waits until the first beat of
+  // the tone before it has left. The pipeline then computes nothing and reads
+  // only memories of the other parity, so ingress never has to wait.
+  function automatic bit ingress_held();
+    if (!second || paced_next >= paced_start.size()) return 0;
+    if (ingress_index != paced_start[paced_next]) return 0;
+    return egress_index <= TONE_BEATS * (paced_tone[paced_next] - 1);
+  endfunction
+
+  task automatic pace_offer();
+    if (!second || paced_next >= paced_start.size()) return;
+    if (ingress_index == paced_start[paced_next] && paced_cycle < 0) paced_cycle = cycle;
+  endtask
+
+  task automatic pace_accept();
+    int cycles;
+    if (!second || paced_next >= paced_start.size()) return;
+    if (ingress_index != paced_start[paced_next] + FACTOR_BEATS) return;
+    cycles = cycle - paced_cycle;
+    if (cycles > paced_worst) paced_worst = cycles;
+    if (cycles > UNCONTENDED_CYCLES)
+      port_error($sformatf("factor packet %0d after the reset took %0d cycles with no competing bank access, limit %0d",
+                           paced_tone[paced_next], cycles, UNCONTENDED_CYCLES));
+    paced_next++;
+    paced_cycle = -1;
+  endtask
+
   task automatic offer(input beat_t beat);
     s_axis_tvalid <= 1'b1;
     s_axis_tlast  <= beat[130];
@@ -691,9 +767,13 @@ module qru_tb;
     $display("qru_tb: %0d cycles, %0d of %0d ingress beats sent, %0d of %0d egress beats compared, %0d mismatches, %0d port errors",
              last_beat_cycle - START_RESET, ingress_index, ingress_length(), egress_index, egress_length(), mismatches,
              errors);
-    if (scenario != PLAIN)
+    if (scenario != PLAIN) begin
       $display("qru_tb: before the reset %0d beats of %s.in sent and %0d beats of %s.out taken", first_sent, first_case,
                first_taken, first_case);
+      $display("qru_tb: %0d of %0d paced factor packets taken, slowest in %0d cycles (limit %0d)", paced_next,
+               paced_start.size(), paced_worst, UNCONTENDED_CYCLES);
+      if (paced_next != paced_start.size()) port_error("not every paced factor packet was taken");
+    end
     if (random_ready)
       $display("qru_tb: %0d forced m_axis_tready dips, single-cycle dips with a beat waiting at %0d of %0d beat positions",
                ready_dips, $countones(dip_coverage), TONE_BEATS);
@@ -738,7 +818,10 @@ module qru_tb;
     // Transfers at this edge
     ingress_fire = (s_axis_tvalid === 1'b1) && (s_axis_tready === 1'b1);
     egress_fire  = (m_axis_tvalid === 1'b1) && (m_axis_tready === 1'b1);
-    if (ingress_fire) ingress_index++;
+    if (ingress_fire) begin
+      ingress_index++;
+      pace_accept();
+    end
     if (egress_fire) take_beat({m_axis_tlast, m_axis_tuser, m_axis_tdata});
     ingress_done = ingress_index >= ingress_length();
     egress_done  = egress_index >= egress_length();
@@ -812,8 +895,12 @@ module qru_tb;
     // Ingress, held until taken except across a reset
     if (release_now) offer(ingress_beat(0));
     else if (s_axis_tvalid !== 1'b1 || ingress_fire) begin
-      if (ingress_index < ingress_length() && phase != PHASE_DRAIN && !ingress_pause()) offer(ingress_beat(ingress_index));
-      else s_axis_tvalid <= 1'b0;
+      if (ingress_index < ingress_length() && phase != PHASE_DRAIN && !ingress_held() && !ingress_pause()) begin
+        offer(ingress_beat(ingress_index));
+        pace_offer();
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
     end
 
     m_axis_tready <= next_ready();
