@@ -5,9 +5,11 @@
 # Run as: openroad -python -exit checks/m7_reserved.py DATABASE
 # Every third M7 track, counted from the first M7 track of the block, belongs
 # to the chip. The obstructions that reserve them are the only shapes allowed
-# there. Signal and clock wires, vias, supply wires and pins are all checked.
+# there. Signal and clock wires, vias, supply wires and pins are all checked,
+# each against the track's wire plus the minimum M7 spacing.
 
 import bisect
+import os
 import sys
 
 import odb
@@ -20,6 +22,8 @@ def fail(message):
 
 if len(sys.argv) < 2:
     fail("no database given")
+if not os.path.isfile(sys.argv[1]):
+    fail(f"no database at {sys.argv[1]}")
 
 db = odb.dbDatabase.create()
 if odb.read_db(db, sys.argv[1]) is None:
@@ -37,6 +41,10 @@ if not tracks:
     fail("the M7 track grid is empty")
 reserved = tracks[0::3]
 half = layer.getWidth() // 2
+
+# A shape must keep the minimum spacing from the chip's wire on the track, so
+# the keep-out is half a wire width plus the spacing, and touching it fails.
+keep_out = half + layer.getSpacing()
 print(f"m7_reserved: {len(tracks)} M7 tracks, {len(reserved)} reserved, "
       f"first at {tracks[0] / block.getDbUnitsPerMicron():.3f} um")
 
@@ -44,8 +52,8 @@ violations = []
 
 
 def check_box(xlo, xhi, what):
-    index = bisect.bisect_left(reserved, xlo - half)
-    if index < len(reserved) and reserved[index] - half < xhi:
+    index = bisect.bisect_left(reserved, xlo - keep_out + 1)
+    if index < len(reserved) and reserved[index] - keep_out < xhi:
         violations.append((what, xlo, xhi, reserved[index]))
 
 
@@ -69,7 +77,7 @@ for net in block.getNets():
     for swire in net.getSWires():
         for sbox in swire.getWires():
             if sbox.isVia():
-                for box in sbox.getViaBoxes():
+                for box in sbox.getViaBoxes([]):
                     if box.getTechLayer() == layer:
                         check_box(box.xMin(), box.xMax(), f"via of {net.getName()}")
             elif sbox.getTechLayer() == layer:
@@ -88,9 +96,11 @@ for net in block.getNets():
         while walker.getNextShape(shape):
             item = shape.shape
             if item.isVia():
-                for box in odb.dbShape_getViaBoxes(item):
+                via = item.getTechVia() or item.getVia()
+                x = shape.point.getX()
+                for box in via.getBoxes():
                     if box.getTechLayer() == layer:
-                        check_box(box.xMin(), box.xMax(), f"via of {net.getName()}")
+                        check_box(x + box.xMin(), x + box.xMax(), f"via of {net.getName()}")
             elif item.getTechLayer() == layer:
                 check_box(item.xMin(), item.xMax(), f"wire of {net.getName()}")
 

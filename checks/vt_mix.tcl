@@ -3,9 +3,14 @@
 # =============================================================================
 #
 # Usage: openroad -exit -no_init checks/vt_mix.tcl with QRU_ODB set to the
-# database. Taps, fill and decap cells are counted like any other cell. The
-# limit is the specification's: SLVT at most 28% of cells.
+# database. Taps, fill and decap cells are left out, as in the sign-off
+# figure placed_cells. The limit is the specification's: SLVT at most 28% of
+# cells.
 
+if {![info exists ::env(QRU_ODB)] || ![file isfile $::env(QRU_ODB)]} {
+  puts "FAIL vt_mix: no database (QRU_ODB)"
+  exit 1
+}
 set odb_file $::env(QRU_ODB)
 set limit_pct 28.0
 
@@ -22,6 +27,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$master getName]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match "DECAP*" $name] || [string match "TAPCELL*" $name] || [string match "FILLER*" $name]} {
+    continue
+  }
   incr total
   if {[string match "*_ASAP7_75t_SL" $name]} {
     incr slvt
