@@ -70,7 +70,7 @@ set_input_delay  {*}$outside -min 0   [get_ports m_axis_tready]
 # Reset and scan, south edge
 # ------------------------------------------------------------------------------
 
-set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -max 150 [get_ports rst_n]
 set_input_delay {*}$outside -min 0   [get_ports rst_n]
 
 # Scan ports keep the shift budget of 40% of the period

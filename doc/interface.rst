@@ -216,7 +216,7 @@ s_axis_tready                                             420 ps
 m_axis_tdata, m_axis_tuser, m_axis_tlast,                 445 ps
 m_axis_tvalid
 m_axis_tready                               400 ps
-rst_n                                       300 ps
+rst_n                                       150 ps
 =========================================== ============= ==============
 
 Every input enters a register at its edge and every output leaves one, with

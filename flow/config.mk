@@ -24,6 +24,6 @@ export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 
 # Mapping for delay
 export ABC_CLOCK_PERIOD_IN_PS = 889
-export ABC_AREA           = 1
-export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc
+export ABC_AREA          ?= 1
+export ADDER_MAP_FILE    ?=
+export SYNTH_ARGS        ?= -noabc

@@ -23,6 +23,36 @@ name = "shift"
 sdc  = ["constraints/qru_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets beyond the locked stream ports
+# -----------------------------------------------------------------------------
+
+# rst_n reaches the gates at s_axis_tready and m_axis_tvalid on the far edges
+# within the period, so its budget leaves room for the output budgets.
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.150]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Scan shift: 40% of the 10 ns period on every port
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# -----------------------------------------------------------------------------
 # Memories, with the project's own behavioural models
 # -----------------------------------------------------------------------------
 

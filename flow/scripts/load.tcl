@@ -12,6 +12,7 @@ set_thread_count $threads
 # Liberty, slow and fast corners
 # ------------------------------------------------------------------------------
 
+source $platform/liberty_suppressions.tcl
 set lib_dir $platform/lib/NLDM
 define_corners slow fast
 foreach corner {slow fast} tag {SS FF} {
@@ -61,7 +62,7 @@ proc load_stage {name} {
 }
 
 proc load_constraints {{mode func}} {
-  global flow_root platform dont_use clock_min_layer
+  global flow_root platform dont_use
   read_sdc $flow_root/constraints/qru_$mode.sdc
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -82,10 +83,8 @@ proc report_stage {name} {
   set report $flow_dir/reports/$name.rpt
   file mkdir $flow_dir/reports
   puts "timing at $name"
-  foreach corner {slow} {
-    report_worst_slack -max -corner $corner
-    report_tns -max -corner $corner
-  }
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
   report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report
   report_checks -path_delay max -corner slow -group_path_count 1 -digits 1

@@ -1,0 +1,20 @@
+# ==============================================================================
+# repair.tcl  Port buffers, electrical and setup repair after placement
+# ==============================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+load_stage 3_2_global_place
+load_constraints
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+report_stage 3_3_design
+
+# Capped in iterations: 2,700 took half an hour at 157k cells
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1200
+estimate_parasitics -placement
+
+save_stage 3_3_repair
+report_stage 3_3_repair
