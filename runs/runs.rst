@@ -10,4 +10,5 @@ otherwise. Each run has a record of its own in this folder.
 Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC        Cell area (um2) Record
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
 001   d355d02            synthesis    --        --          --        --         --         18,676 / 17,870 001
+002   d355d02            placement    -1449.5   -7438.4     --        --         --         29,598          002
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
