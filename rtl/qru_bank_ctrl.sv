@@ -6,6 +6,7 @@ module qru_bank_ctrl (
   input  logic         clk,
   input  logic         reset,
   input  logic         stall,
+  input  logic         test_enable,
 
   // Compute
   input  logic         cpar,
@@ -26,6 +27,9 @@ module qru_bank_ctrl (
   output logic [63:0]  cr_rdata,
   input  logic         cc_ce,
   input  logic [5:0]   cc_addr,
+  input  logic         cqs_write,
+  input  logic         cqt_write,
+  input  logic         cr_write,
   output logic [255:0] cc_rdata,
 
   // Egress
@@ -53,6 +57,16 @@ module qru_bank_ctrl (
   input  logic [255:0] ic_wdata,
   output logic         ic_gnt
 );
+
+  // Control registers hold under the stall through a gated clock
+  logic control_clk;
+
+  qru_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (reset | !stall),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
 
   // ===========================================================================
   // Role to macro mapping
@@ -101,60 +115,127 @@ module qru_bank_ctrl (
   // Macro ports
   // ===========================================================================
 
-  logic [3:0]   q_ce;
-  logic [3:0]   q_we;
-  logic [7:0]   q_addr  [4];
-  logic [127:0] q_wdata [4];
-  logic [127:0] q_rdata [4];
-  logic [1:0]   r_ce;
-  logic [1:0]   r_we;
-  logic [7:0]   r_addr  [2];
-  logic [63:0]  r_wdata [2];
-  logic [63:0]  r_rdata [2];
-  logic         c_ce;
-  logic         c_we;
-  logic [5:0]   c_addr;
-  logic [255:0] c_wdata;
-  logic [255:0] c_rdata;
+  logic [3:0]        q_ce;
+  logic [3:0]        q_we;
+  logic [3:0][7:0]   q_addr;
+  logic [3:0][127:0] q_wdata;
+  logic [127:0]      q_rdata [4];
+  logic [1:0]        r_ce;
+  logic [1:0]        r_we;
+  logic [1:0][7:0]   r_addr;
+  logic [1:0][63:0]  r_wdata;
+  logic [63:0]       r_rdata [2];
+  logic              c_ce;
+  logic              c_we;
+  logic [5:0]        c_addr;
+  logic [255:0]      c_wdata;
+  logic [255:0]      c_rdata;
+
+  logic [3:0]   q_ce_next;
+  logic [3:0]   q_we_next;
+  logic [7:0]   q_addr_next  [4];
+  logic [127:0] q_wdata_next [4];
+  logic [1:0]   r_ce_next;
+  logic [1:0]   r_we_next;
+  logic [7:0]   r_addr_next  [2];
+  logic [63:0]  r_wdata_next [2];
+  logic         c_ce_next;
+  logic         c_we_next;
+  logic [5:0]   c_addr_next;
+  logic [255:0] c_wdata_next;
 
   // Priority compute, egress, ingress
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      q_ce[i]    = q_compute[i] | q_egress[i] | q_ingress[i];
-      q_we[i]    = 1'b1;
-      q_addr[i]  = iq_addr;
-      q_wdata[i] = iq_wdata;
+      q_ce_next[i]    = q_compute[i] | q_egress[i] | q_ingress[i];
+      q_we_next[i]    = 1'b1;
+      q_addr_next[i]  = iq_addr;
+      q_wdata_next[i] = iq_wdata;
+      if (((i < 2) ? cqs_write : cqt_write) && (cpar == i[0]))
+        q_wdata_next[i] = (i < 2) ? cqs_wdata : cqt_wdata;
       if (q_compute[i]) begin
-        q_we[i]    = (i < 2) ? cqs_we : cqt_we;
-        q_addr[i]  = (i < 2) ? cqs_addr : cqt_addr;
-        q_wdata[i] = (i < 2) ? cqs_wdata : cqt_wdata;
+        q_we_next[i]    = (i < 2) ? cqs_we : cqt_we;
+        q_addr_next[i]  = (i < 2) ? cqs_addr : cqt_addr;
       end
       else if (q_egress[i]) begin
-        q_we[i]   = 1'b0;
-        q_addr[i] = eq_addr;
+        q_we_next[i]   = 1'b0;
+        q_addr_next[i] = eq_addr;
       end
     end
 
     for (int i = 0; i < 2; i++) begin
-      r_ce[i]    = r_compute[i] | r_egress[i] | r_ingress[i];
-      r_we[i]    = 1'b1;
-      r_addr[i]  = ir_addr;
-      r_wdata[i] = ir_wdata;
+      r_ce_next[i]    = r_compute[i] | r_egress[i] | r_ingress[i];
+      r_we_next[i]    = 1'b1;
+      r_addr_next[i]  = ir_addr;
+      r_wdata_next[i] = ir_wdata;
+      if (cr_write && (cpar == i[0]))
+        r_wdata_next[i] = cr_wdata;
       if (r_compute[i]) begin
-        r_we[i]    = cr_we;
-        r_addr[i]  = cr_addr;
-        r_wdata[i] = cr_wdata;
+        r_we_next[i]    = cr_we;
+        r_addr_next[i]  = cr_addr;
       end
       else if (r_egress[i]) begin
-        r_we[i]   = 1'b0;
-        r_addr[i] = er_addr;
+        r_we_next[i]   = 1'b0;
+        r_addr_next[i] = er_addr;
       end
     end
 
-    c_ce    = c_compute | c_ingress;
-    c_we    = !c_compute;
-    c_addr  = c_compute ? cc_addr : ic_addr;
-    c_wdata = ic_wdata;
+    c_ce_next    = c_compute | c_ingress;
+    c_we_next    = !c_compute;
+    c_addr_next  = c_compute ? cc_addr : ic_addr;
+    c_wdata_next = ic_wdata;
+  end
+
+  // Port registers: every macro input comes from a flop, the stall gates ce and we
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      q_ce <= '0;
+      q_we <= '0;
+      r_ce <= '0;
+      r_we <= '0;
+      c_ce <= 1'b0;
+      c_we <= 1'b0;
+    end else begin
+      q_ce <= q_ce_next;
+      q_we <= q_we_next;
+      r_ce <= r_ce_next;
+      r_we <= r_we_next;
+      c_ce <= c_ce_next;
+      c_we <= c_we_next;
+    end
+  end
+
+  logic [6:0] port_clk;
+  logic [6:0] port_load;
+
+  assign port_load = {c_ce_next, r_ce_next, q_ce_next};
+
+  for (genvar m = 0; m < 7; m++) begin : g_port
+    qru_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & port_load[m])),
+      .test_enable (test_enable),
+      .gated_clk   (port_clk[m])
+    );
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_q_port
+    always_ff @(posedge port_clk[i]) begin
+      q_addr[i]  <= q_addr_next[i];
+      q_wdata[i] <= q_wdata_next[i];
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_r_port
+    always_ff @(posedge port_clk[4 + i]) begin
+      r_addr[i]  <= r_addr_next[i];
+      r_wdata[i] <= r_wdata_next[i];
+    end
+  end
+
+  always_ff @(posedge port_clk[6]) begin
+    c_addr  <= c_addr_next;
+    c_wdata <= c_wdata_next;
   end
 
   // ===========================================================================
@@ -246,8 +327,25 @@ module qru_bank_ctrl (
   logic       epar_q;
   logic       eq_sel_q;
 
-  always_ff @(posedge clk) begin
+  // Reads in the port registers
+  logic       cqs_issued;
+  logic       cqt_issued;
+  logic       cr_issued;
+  logic       cc_issued;
+  logic       eq_issued;
+  logic       er_issued;
+  logic       cpar_issued;
+  logic       epar_issued;
+  logic       eq_sel_issued;
+
+  always_ff @(posedge control_clk) begin
     if (reset) begin
+      cqs_issued  <= 1'b0;
+      cqt_issued  <= 1'b0;
+      cr_issued   <= 1'b0;
+      cc_issued   <= 1'b0;
+      eq_issued   <= 1'b0;
+      er_issued   <= 1'b0;
       cqs_pending <= 1'b0;
       cqt_pending <= 1'b0;
       cr_pending  <= 1'b0;
@@ -255,22 +353,29 @@ module qru_bank_ctrl (
       eq_pending  <= 1'b0;
       er_pending  <= 1'b0;
     end
-    else if (!stall) begin
-      cqs_pending <= cqs_ce & !cqs_we;
-      cqt_pending <= cqt_ce & !cqt_we;
-      cr_pending  <= cr_ce & !cr_we;
-      cc_pending  <= cc_ce;
-      eq_pending  <= eq_ce;
-      er_pending  <= er_ce;
+    else begin
+      cqs_issued  <= cqs_ce & !cqs_we;
+      cqt_issued  <= cqt_ce & !cqt_we;
+      cr_issued   <= cr_ce & !cr_we;
+      cc_issued   <= cc_ce;
+      eq_issued   <= eq_ce;
+      er_issued   <= er_ce;
+      cqs_pending <= cqs_issued;
+      cqt_pending <= cqt_issued;
+      cr_pending  <= cr_issued;
+      cc_pending  <= cc_issued;
+      eq_pending  <= eq_issued;
+      er_pending  <= er_issued;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      cpar_q   <= cpar;
-      epar_q   <= epar;
-      eq_sel_q <= eq_sel;
-    end
+  always_ff @(posedge control_clk) begin
+    cpar_issued   <= cpar;
+    epar_issued   <= epar;
+    eq_sel_issued <= eq_sel;
+    cpar_q        <= cpar_issued;
+    epar_q        <= epar_issued;
+    eq_sel_q      <= eq_sel_issued;
   end
 
   // Bank multiplexers
@@ -288,21 +393,47 @@ module qru_bank_ctrl (
   assign eq_selected  = q_rdata[eq_macro];
   assign er_selected  = r_rdata[epar_q];
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (cqs_pending)
-        cqs_rdata <= cqs_selected;
-      if (cqt_pending)
-        cqt_rdata <= cqt_selected;
-      if (cr_pending)
-        cr_rdata <= cr_selected;
-      if (cc_pending)
-        cc_rdata <= c_rdata;
-      if (eq_pending)
-        eq_rdata <= eq_selected;
-      if (er_pending)
-        er_rdata <= er_selected;
-    end
+  // Read data registers load through gated clocks
+  logic [6:0] capture;
+  logic [6:0] capture_clk;
+
+  assign capture = {cc_pending, cc_pending, er_pending, eq_pending, cr_pending, cqt_pending, cqs_pending};
+
+  for (genvar g = 0; g < 7; g++) begin : g_capture
+    qru_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & capture[g])),
+      .test_enable (test_enable),
+      .gated_clk   (capture_clk[g])
+    );
+  end
+
+  always_ff @(posedge capture_clk[0]) begin
+    cqs_rdata <= cqs_selected;
+  end
+
+  always_ff @(posedge capture_clk[1]) begin
+    cqt_rdata <= cqt_selected;
+  end
+
+  always_ff @(posedge capture_clk[2]) begin
+    cr_rdata <= cr_selected;
+  end
+
+  always_ff @(posedge capture_clk[3]) begin
+    eq_rdata <= eq_selected;
+  end
+
+  always_ff @(posedge capture_clk[4]) begin
+    er_rdata <= er_selected;
+  end
+
+  always_ff @(posedge capture_clk[5]) begin
+    cc_rdata[127:0] <= c_rdata[127:0];
+  end
+
+  always_ff @(posedge capture_clk[6]) begin
+    cc_rdata[255:128] <= c_rdata[255:128];
   end
 
   // ===========================================================================
@@ -316,6 +447,17 @@ module qru_bank_ctrl (
   assign pipeline_hit = {c_compute, r_compute, q_compute};
   assign egress_hit   = {1'b0, r_egress, q_egress};
   assign ingress_hit  = {c_ingress_gnt, r_ingress_gnt, q_ingress_gnt};
+
+  // The write data selects must cover every compute write
+  write_select_q : assert property (@(posedge clk) disable iff (reset)
+    stall || !(cqs_ce && cqs_we) || cqs_write);
+  write_select_t : assert property (@(posedge clk) disable iff (reset)
+    stall || !(cqt_ce && cqt_we) || cqt_write);
+  write_select_r : assert property (@(posedge clk) disable iff (reset)
+    stall || !(cr_ce && cr_we) || cr_write);
+  write_select_only : assert property (@(posedge clk) disable iff (reset)
+    stall || ((!cqs_write || (cqs_ce && cqs_we)) && (!cqt_write || (cqt_ce && cqt_we))
+              && (!cr_write || (cr_ce && cr_we))));
 
   for (genvar m = 0; m < 7; m++) begin : g_macro_checks
     macro_shared : assert property (@(posedge clk) disable iff (reset)

@@ -6,6 +6,7 @@ module qru_egress (
   input  logic         clk,
   input  logic         reset,
   input  logic         stall,
+  input  logic         test_enable,
 
   // Stream
   output logic [127:0] m_axis_tdata,
@@ -52,6 +53,20 @@ module qru_egress (
   assign done_event = tone_done & !stall;
 
   // ===========================================================================
+  // Read pipeline clock
+  // ===========================================================================
+
+  // Issue and read pipeline registers hold under the stall through a gated clock
+  logic pipeline_clk;
+
+  qru_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (reset | !stall),
+    .test_enable (test_enable),
+    .gated_clk   (pipeline_clk)
+  );
+
+  // ===========================================================================
   // Computed tone queue
   // ===========================================================================
 
@@ -71,7 +86,7 @@ module qru_egress (
       tone_queue[queue_write] <= {done_tone, done_m, done_n, done_t, done_swaps, done_flags, done_map};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       queue_write    <= 2'd0;
       queue_issue    <= 2'd0;
@@ -80,7 +95,7 @@ module qru_egress (
       queue_unissued <= 3'd0;
       done_parity    <= 1'b0;
     end
-    else if (!stall) begin
+    else begin
       if (done_event) begin
         queue_write <= queue_write + 2'd1;
         done_parity <= !done_parity;
@@ -125,12 +140,12 @@ module qru_egress (
   assign er_ce   = (issue_phase == SLOT_R);
   assign er_addr = {issue_tone[1], r_word};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       issue_phase <= SLOT_NONE;
       issue_tone  <= 3'd0;
     end
-    else if (!stall) begin
+    else begin
       case (issue_phase)
         SLOT_NONE : begin
           if (queue_unissued != 3'd0)
@@ -152,27 +167,25 @@ module qru_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (issue_phase != SLOT_Q)
-        q_word <= 6'd0;
-      else
-        q_word <= q_word + 6'd1;
+  always_ff @(posedge pipeline_clk) begin
+    if (issue_phase != SLOT_Q)
+      q_word <= 6'd0;
+    else
+      q_word <= q_word + 6'd1;
 
-      if (issue_phase != SLOT_R) begin
-        r_word        <= 7'd0;
-        r_row         <= 4'd0;
+    if (issue_phase != SLOT_R) begin
+      r_word        <= 7'd0;
+      r_row         <= 4'd0;
+      r_word_in_row <= 3'd0;
+    end
+    else begin
+      r_word <= r_word + 7'd1;
+      if (r_row_end) begin
+        r_row         <= r_row + 4'd1;
         r_word_in_row <= 3'd0;
       end
       else begin
-        r_word <= r_word + 7'd1;
-        if (r_row_end) begin
-          r_row         <= r_row + 4'd1;
-          r_word_in_row <= 3'd0;
-        end
-        else begin
-          r_word_in_row <= r_word_in_row + 3'd1;
-        end
+        r_word_in_row <= r_word_in_row + 3'd1;
       end
     end
   end
@@ -181,7 +194,10 @@ module qru_egress (
   // Read pipeline
   // ===========================================================================
 
-  // Stage 1 on rd_out, stage 2 in the read data registers
+  // Stage 0 in the port registers, stage 1 on rd_out, stage 2 in the read data registers
+  logic [1:0] stage0_slot;
+  logic       stage0_single;
+  logic       stage0_last;
   logic [1:0] stage1_slot;
   logic       stage1_single;
   logic       stage1_last;
@@ -189,24 +205,26 @@ module qru_egress (
   logic       stage2_single;
   logic       stage2_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
+      stage0_slot <= SLOT_NONE;
       stage1_slot <= SLOT_NONE;
       stage2_slot <= SLOT_NONE;
     end
-    else if (!stall) begin
-      stage1_slot <= issue_phase;
+    else begin
+      stage0_slot <= issue_phase;
+      stage1_slot <= stage0_slot;
       stage2_slot <= stage1_slot;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      stage1_single <= r_single;
-      stage1_last   <= (r_word == 7'd71);
-      stage2_single <= stage1_single;
-      stage2_last   <= stage1_last;
-    end
+  always_ff @(posedge pipeline_clk) begin
+    stage0_single <= r_single;
+    stage0_last   <= (r_word == 7'd71);
+    stage1_single <= stage0_single;
+    stage1_last   <= stage0_last;
+    stage2_single <= stage1_single;
+    stage2_last   <= stage1_last;
   end
 
   assign tone_released = !stall & (stage2_slot == SLOT_R) & stage2_last;

@@ -270,14 +270,15 @@ module qru_ingress (
   // An entry that starts a word in the last slot of a beat waits in carry.
   logic [31:0] entry [4];
   logic [3:0]  r_row;
+  logic [4:0]  r_length;
+  logic [4:0]  r_length_less_one;
+  logic [4:0]  r_length_less_two;
   logic [3:0]  r_position;
   logic [1:0]  r_entry;
   logic [6:0]  r_word;
   logic        carry_valid;
   logic [31:0] carry;
 
-  logic [4:0]  row_length;
-  logic [4:0]  next_length;
   logic [63:0] r_data;
   logic [2:0]  entry_next;
   logic [4:0]  position_step;
@@ -285,19 +286,18 @@ module qru_ingress (
   logic [4:0]  position_next;
   logic        take_carry;
   logic        beat_done;
+  logic        row_advance;
 
   always_comb begin
     for (int e = 0; e < 4; e++)
       entry[e] = head_data[32 * e +: 32];
-
-    row_length = 5'd16 - {1'b0, r_row};
 
     if (carry_valid) begin
       r_data        = {entry[r_entry], carry};
       entry_next    = {1'b0, r_entry} + 3'd1;
       position_step = {1'b0, r_position} + 5'd1;
     end
-    else if ({1'b0, r_position} == row_length - 5'd1) begin
+    else if ({1'b0, r_position} == r_length_less_one) begin
       r_data        = {32'd0, entry[r_entry]};
       entry_next    = {1'b0, r_entry} + 3'd1;
       position_step = {1'b0, r_position} + 5'd1;
@@ -308,7 +308,8 @@ module qru_ingress (
       position_step = {1'b0, r_position} + 5'd2;
     end
 
-    if (position_step == row_length) begin
+    row_advance = (position_step == r_length);
+    if (row_advance) begin
       row_next      = r_row + 4'd1;
       position_next = 5'd0;
     end
@@ -317,9 +318,9 @@ module qru_ingress (
       position_next = position_step;
     end
 
-    next_length = 5'd16 - {1'b0, row_next};
-    take_carry  = (entry_next == 3'd3) && (position_next != next_length - 5'd1);
-    beat_done   = (entry_next == 3'd4) || take_carry;
+    take_carry = (entry_next == 3'd3)
+                 && (row_advance ? (r_length_less_two != 5'd0) : (position_step != r_length_less_one));
+    beat_done  = (entry_next == 3'd4) || take_carry;
   end
 
   // ===========================================================================
@@ -425,21 +426,29 @@ module qru_ingress (
     end
   end
 
-  // R packing state
+  // R packing state, row lengths kept beside the row
   always_ff @(posedge clk) begin
     if (search) begin
-      r_row       <= 4'd0;
-      r_position  <= 4'd0;
-      r_entry     <= 2'd0;
-      r_word      <= 7'd0;
-      carry_valid <= 1'b0;
+      r_row             <= 4'd0;
+      r_length          <= 5'd16;
+      r_length_less_one <= 5'd15;
+      r_length_less_two <= 5'd14;
+      r_position        <= 4'd0;
+      r_entry           <= 2'd0;
+      r_word            <= 7'd0;
+      carry_valid       <= 1'b0;
     end
     else if (load_r) begin
-      r_row       <= row_next;
-      r_position  <= take_carry ? position_next[3:0] + 4'd1 : position_next[3:0];
-      r_entry     <= beat_done ? 2'd0 : entry_next[1:0];
-      r_word      <= r_word + 7'd1;
-      carry_valid <= take_carry;
+      r_row             <= row_next;
+      if (row_advance) begin
+        r_length          <= r_length_less_one;
+        r_length_less_one <= r_length_less_two;
+        r_length_less_two <= r_length_less_two - 5'd1;
+      end
+      r_position        <= take_carry ? position_next[3:0] + 4'd1 : position_next[3:0];
+      r_entry           <= beat_done ? 2'd0 : entry_next[1:0];
+      r_word            <= r_word + 7'd1;
+      carry_valid       <= take_carry;
       if (take_carry)
         carry <= entry[3];
     end

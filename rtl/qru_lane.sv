@@ -37,6 +37,16 @@ module qru_lane #(
   localparam logic [1:0] INIT_KEEP   = 2'd1;
   localparam logic [1:0] INIT_ADDEND = 2'd2;
 
+  // Control registers hold under the stall through a gated clock
+  logic control_clk;
+
+  qru_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (reset | !stall),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
   // =========================================================================
   // Operand stage
   // =========================================================================
@@ -51,40 +61,57 @@ module qru_lane #(
   logic [3:0]  o_negate;
   logic [31:0] own;
   logic [31:0] o_addend;
-  logic [31:0] u_value [SLOTS];
+  logic [SLOTS-1:0][31:0] u_value;
   logic [31:0] u_selected;
 
+  logic        w_write_u;
+  logic [2:0]  w_slot;
+  logic [31:0] w_result;
+
+  // A rounded u still in the result register is forwarded
   always_comb begin
     u_selected = u_value[0];
     for (int q = 1; q < SLOTS; q++) begin
       if (op_slot == 3'(q)) u_selected = u_value[q];
     end
+    if (w_write_u && w_slot == op_slot) u_selected = w_result;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       o_valid <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       o_valid <= op_valid;
     end
   end
 
   // Sign of each partial product, order rr, ii, ri, ir
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      o_active    <= op_active;
-      o_slot      <= op_slot;
-      o_init      <= op_init;
-      o_write     <= op_write;
-      o_write_u   <= op_write_u;
-      o_shift     <= op_shift;
-      o_negate[0] <= op_negate;
-      o_negate[1] <= !(op_conj_own ^ op_conj_broadcast ^ op_negate);
-      o_negate[2] <= op_conj_broadcast ^ op_negate;
-      o_negate[3] <= op_conj_own ^ op_negate;
-      own         <= op_use_u ? u_selected : op_operand;
-      o_addend    <= op_addend;
-    end
+  always_ff @(posedge control_clk) begin
+    o_active    <= op_active;
+    o_slot      <= op_slot;
+    o_init      <= op_init;
+    o_write     <= op_write;
+    o_write_u   <= op_write_u;
+    o_shift     <= op_shift;
+    o_negate[0] <= op_negate;
+    o_negate[1] <= !(op_conj_own ^ op_conj_broadcast ^ op_negate);
+    o_negate[2] <= op_conj_broadcast ^ op_negate;
+    o_negate[3] <= op_conj_own ^ op_negate;
+  end
+
+  // Operand and addend load through a gated clock
+  logic operand_clk;
+
+  qru_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (reset | (!stall & op_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    own      <= op_use_u ? u_selected : op_operand;
+    o_addend <= op_addend;
   end
 
   // =========================================================================
@@ -94,16 +121,19 @@ module qru_lane #(
   logic               p_valid;
   logic               p_active;
   logic [2:0]         p_slot;
-  logic [1:0]         p_init;
   logic               p_write;
   logic               p_write_u;
   logic [1:0]         p_shift;
   logic [3:0]         p_negate;
   logic [31:0]        p_addend;
-  logic signed [31:0] p_rr;
-  logic signed [31:0] p_ii;
-  logic signed [31:0] p_ri;
-  logic signed [31:0] p_ir;
+  logic signed [23:0] p_rr_high;
+  logic signed [24:0] p_rr_low;
+  logic signed [23:0] p_ii_high;
+  logic signed [24:0] p_ii_low;
+  logic signed [23:0] p_ri_high;
+  logic signed [24:0] p_ri_low;
+  logic signed [23:0] p_ir_high;
+  logic signed [24:0] p_ir_low;
 
   logic signed [15:0] own_re;
   logic signed [15:0] own_im;
@@ -115,24 +145,21 @@ module qru_lane #(
   assign broadcast_re = broadcast[15:0];
   assign broadcast_im = broadcast[31:16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       p_valid <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       p_valid <= o_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      p_active  <= o_active;
-      p_slot    <= o_slot;
-      p_init    <= o_init;
-      p_write   <= o_write;
-      p_write_u <= o_write_u;
-      p_shift   <= o_shift;
-      p_negate  <= o_negate;
-    end
+  always_ff @(posedge control_clk) begin
+    p_active  <= o_active;
+    p_slot    <= o_slot;
+    p_write   <= o_write;
+    p_write_u <= o_write_u;
+    p_shift   <= o_shift;
+    p_negate  <= o_negate;
   end
 
   // Products and addend load through a gated clock
@@ -146,10 +173,14 @@ module qru_lane #(
   );
 
   always_ff @(posedge product_clk) begin
-    p_rr     <= own_re * broadcast_re;
-    p_ii     <= own_im * broadcast_im;
-    p_ri     <= own_re * broadcast_im;
-    p_ir     <= own_im * broadcast_re;
+    p_rr_high <= own_re * $signed(broadcast_re[15:8]);
+    p_rr_low  <= own_re * $signed({1'b0, broadcast_re[7:0]});
+    p_ii_high <= own_im * $signed(broadcast_im[15:8]);
+    p_ii_low  <= own_im * $signed({1'b0, broadcast_im[7:0]});
+    p_ri_high <= own_re * $signed(broadcast_im[15:8]);
+    p_ri_low  <= own_re * $signed({1'b0, broadcast_im[7:0]});
+    p_ir_high <= own_im * $signed(broadcast_re[15:8]);
+    p_ir_low  <= own_im * $signed({1'b0, broadcast_re[7:0]});
     p_addend <= o_addend;
   end
 
@@ -172,73 +203,90 @@ module qru_lane #(
   logic [ACC-1:0] sum_re;
   logic [ACC-1:0] sum_im;
 
-  always_comb begin
-    kept_re = acc_re[0];
-    kept_im = acc_im[0];
-    for (int q = 1; q < SLOTS; q++) begin
-      if (p_slot == 3'(q)) begin
-        kept_re = acc_re[q];
-        kept_im = acc_im[q];
-      end
+  // Accumulator and addend selects, one-hot
+  logic [SLOTS-1:0] p_keep;
+  logic [SLOTS-1:0] p_pick;
+  logic             p_use_addend;
+
+  always_ff @(posedge control_clk) begin
+    for (int q = 0; q < SLOTS; q++) begin
+      p_keep[q] <= o_init == INIT_KEEP && o_slot == 3'(q);
+      p_pick[q] <= o_slot == 3'(q);
     end
+    p_use_addend <= o_init == INIT_ADDEND;
   end
 
   always_comb begin
-    case (p_init)
-      INIT_KEEP: begin
-        base_re = kept_re;
-        base_im = kept_im;
-      end
-      INIT_ADDEND: begin
-        base_re = {{(ACC - 29){p_addend[15]}}, p_addend[15:0], 13'd0};
-        base_im = {{(ACC - 29){p_addend[31]}}, p_addend[31:16], 13'd0};
-      end
-      default: begin
-        base_re = '0;
-        base_im = '0;
-      end
-    endcase
+    kept_re = '0;
+    kept_im = '0;
+    for (int q = 0; q < SLOTS; q++) begin
+      kept_re = kept_re | ({ACC{p_keep[q]}} & acc_re[q]);
+      kept_im = kept_im | ({ACC{p_keep[q]}} & acc_im[q]);
+    end
+    base_re = kept_re | ({ACC{p_use_addend}} & {{(ACC - 29){p_addend[15]}}, p_addend[15:0], 13'd0});
+    base_im = kept_im | ({ACC{p_use_addend}} & {{(ACC - 29){p_addend[31]}}, p_addend[31:16], 13'd0});
   end
 
-  // Three-operand sums; a negated term adds its two's-complement one at bit 0
-  function automatic logic [ACC-1:0] add3(
-    input logic [ACC-1:0] base,
-    input logic [31:0]    first,
-    input logic           first_negate,
-    input logic [31:0]    second,
-    input logic           second_negate
+  // Products are split on the halves of the broadcast to shorten the multiply,
+  // and the four partial products are summed here in carry-save form
+  function automatic logic [2*ACC-1:0] compress(
+    input logic [ACC-1:0] first,
+    input logic [ACC-1:0] second,
+    input logic [ACC-1:0] third
   );
-    logic [ACC-1:0] term_a;
-    logic [ACC-1:0] term_b;
     logic [ACC-1:0] partial;
     logic [ACC-1:0] carry;
-    term_a  = {{(ACC - 32){first[31]}}, first} ^ {ACC{first_negate}};
-    term_b  = {{(ACC - 32){second[31]}}, second} ^ {ACC{second_negate}};
-    partial = base ^ term_a ^ term_b;
-    carry   = {((base[ACC-2:0] & term_a[ACC-2:0]) | (base[ACC-2:0] & term_b[ACC-2:0])
-              | (term_a[ACC-2:0] & term_b[ACC-2:0])), first_negate};
-    return partial + carry + {{(ACC - 1){1'b0}}, second_negate};
+    partial = first ^ second ^ third;
+    carry   = {((first[ACC-2:0] & second[ACC-2:0]) | (first[ACC-2:0] & third[ACC-2:0])
+              | (second[ACC-2:0] & third[ACC-2:0])), 1'b0};
+    return {carry, partial};
   endfunction
 
-  assign sum_re = add3(base_re, p_rr, p_negate[0], p_ii, p_negate[1]);
-  assign sum_im = add3(base_im, p_ri, p_negate[2], p_ir, p_negate[3]);
+  // A negated partial product adds its two's-complement one through the bias
+  function automatic logic [ACC-1:0] accumulate(
+    input logic [ACC-1:0] base,
+    input logic [23:0]    first_high,
+    input logic [24:0]    first_low,
+    input logic           first_negate,
+    input logic [23:0]    second_high,
+    input logic [24:0]    second_low,
+    input logic           second_negate
+  );
+    logic [ACC-1:0] term [4];
+    logic [ACC-1:0] bias;
+    logic [ACC-1:0] level_a [2];
+    logic [ACC-1:0] level_b [2];
+    logic [ACC-1:0] level_c [2];
+    logic [ACC-1:0] level_d [2];
+    term[0] = {{(ACC - 32){first_high[23]}}, first_high, 8'd0} ^ {ACC{first_negate}};
+    term[1] = {{(ACC - 25){first_low[24]}}, first_low} ^ {ACC{first_negate}};
+    term[2] = {{(ACC - 32){second_high[23]}}, second_high, 8'd0} ^ {ACC{second_negate}};
+    term[3] = {{(ACC - 25){second_low[24]}}, second_low} ^ {ACC{second_negate}};
+    bias    = ACC'({first_negate & second_negate, first_negate ^ second_negate, 1'b0});
+    {level_a[1], level_a[0]} = compress(base, term[0], term[1]);
+    {level_b[1], level_b[0]} = compress(term[2], term[3], bias);
+    {level_c[1], level_c[0]} = compress(level_a[0], level_a[1], level_b[0]);
+    {level_d[1], level_d[0]} = compress(level_c[0], level_c[1], level_b[1]);
+    return level_d[0] + level_d[1];
+  endfunction
 
-  always_ff @(posedge clk) begin
+  assign sum_re = accumulate(base_re, p_rr_high, p_rr_low, p_negate[0], p_ii_high, p_ii_low, p_negate[1]);
+  assign sum_im = accumulate(base_im, p_ri_high, p_ri_low, p_negate[2], p_ir_high, p_ir_low, p_negate[3]);
+
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       a_valid <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       a_valid <= p_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      a_active  <= p_active;
-      a_slot    <= p_slot;
-      a_write   <= p_write;
-      a_write_u <= p_write_u;
-      a_shift   <= p_shift;
-    end
+  always_ff @(posedge control_clk) begin
+    a_active  <= p_active;
+    a_slot    <= p_slot;
+    a_write   <= p_write;
+    a_write_u <= p_write_u;
+    a_shift   <= p_shift;
   end
 
   // Accumulator banks, one gate each
@@ -247,7 +295,7 @@ module qru_lane #(
 
     qru_clock_gate u_acc_gate (
       .clk         (clk),
-      .enable      (reset | (!stall & p_valid & (p_slot == 3'(q)))),
+      .enable      (reset | (!stall & p_valid & p_pick[q])),
       .test_enable (test_enable),
       .gated_clk   (acc_clk)
     );
@@ -293,34 +341,80 @@ module qru_lane #(
       return {1'b1, 16'h7fff};
   endfunction
 
-  logic [ACC-1:0] final_re;
-  logic [ACC-1:0] final_im;
-  logic [16:0]    rounded_re;
-  logic [16:0]    rounded_im;
+  logic [SLOTS-1:0] a_pick;
+  logic [ACC-1:0]   final_re;
+  logic [ACC-1:0]   final_im;
+  logic [16:0]      rounded_re;
+  logic [16:0]      rounded_im;
 
-  always_comb begin
-    final_re = acc_re[0];
-    final_im = acc_im[0];
-    for (int q = 1; q < SLOTS; q++) begin
-      if (a_slot == 3'(q)) begin
-        final_re = acc_re[q];
-        final_im = acc_im[q];
-      end
+  always_ff @(posedge control_clk) begin
+    for (int q = 0; q < SLOTS; q++) begin
+      a_pick[q] <= p_slot == 3'(q);
     end
   end
 
-  assign rounded_re   = round_saturate(final_re, a_shift);
-  assign rounded_im   = round_saturate(final_im, a_shift);
-  assign result       = {rounded_im[15:0], rounded_re[15:0]};
-  assign result_valid = a_valid & a_active & (a_write | a_write_u);
-  assign result_sat   = result_valid & (rounded_re[16] | rounded_im[16]);
+  always_comb begin
+    final_re = '0;
+    final_im = '0;
+    for (int q = 0; q < SLOTS; q++) begin
+      final_re = final_re | ({ACC{a_pick[q]}} & acc_re[q]);
+      final_im = final_im | ({ACC{a_pick[q]}} & acc_im[q]);
+    end
+  end
+
+  assign rounded_re = round_saturate(final_re, a_shift);
+  assign rounded_im = round_saturate(final_im, a_shift);
+
+  // Result register
+  logic w_valid;
+  logic w_sat;
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      w_valid   <= 1'b0;
+      w_sat     <= 1'b0;
+      w_write_u <= 1'b0;
+    end else begin
+      w_valid   <= a_valid & a_active & (a_write | a_write_u);
+      w_sat     <= a_valid & a_active & (a_write | a_write_u) & (rounded_re[16] | rounded_im[16]);
+      w_write_u <= a_valid & a_write_u;
+    end
+  end
+
+  logic result_clk;
+
+  qru_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (reset | (!stall & a_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    w_slot <= a_slot;
+  end
+
+  always_ff @(posedge result_clk) begin
+    w_result <= {rounded_im[15:0], rounded_re[15:0]};
+  end
+
+  assign result       = w_result;
+  assign result_valid = w_valid;
+  assign result_sat   = w_sat;
 
   // Rounded u, one per slot
-  always_ff @(posedge clk) begin
-    if (!stall && a_valid && a_write_u) begin
-      for (int q = 0; q < SLOTS; q++) begin
-        if (a_slot == 3'(q)) u_value[q] <= result;
-      end
+  for (genvar q = 0; q < SLOTS; q++) begin : g_u
+    logic u_clk;
+
+    qru_clock_gate u_u_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & w_write_u & (w_slot == 3'(q)))),
+      .test_enable (test_enable),
+      .gated_clk   (u_clk)
+    );
+
+    always_ff @(posedge u_clk) begin
+      u_value[q] <= w_result;
     end
   end
 

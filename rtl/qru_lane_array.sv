@@ -106,65 +106,144 @@ module qru_lane_array #(
   localparam logic [2:0] DEST_CARRIED = 3'd5;
   localparam logic [2:0] DEST_ROW     = 3'd6;
 
+  localparam int SLOTS = (qru_pkg::ROWS + LANES - 1) / LANES;
+
   // =========================================================================
   // Registers
   // =========================================================================
 
-  logic [31:0]  broadcast;
-  logic [31:0]  coef_c_q;
-  logic [31:0]  coef_s_q;
-  logic [31:0]  h       [16];
-  logic [127:0] turn_hold [LANES];
-  logic [127:0] turn     [LANES];
-  logic [31:0]  column  [16];
-  logic [31:0]  gather  [16];
-  logic [31:0]  row     [16];
-  logic [31:0]  carried [16];
-  logic [31:0]  kept    [16];
-
-  function automatic logic [31:0] pick(input logic [31:0] file [16], input int index);
-    if (index < 16)
-      return file[index];
-    else
-      return 32'd0;
-  endfunction
+  logic [31:0]             broadcast;
+  logic [31:0]             coef_c_q;
+  logic [31:0]             coef_s_q;
+  logic [15:0][31:0]       h;
+  logic [LANES-1:0][127:0] turn_hold;
+  logic [LANES-1:0][127:0] turn;
+  logic [15:0][31:0]       column;
+  logic [15:0][31:0]       gather;
+  logic [15:0][31:0]       row;
+  logic [15:0][31:0]       carried;
+  logic [15:0][31:0]       kept;
 
   function automatic logic [31:0] entry(input logic [16*32-1:0] file, input logic [3:0] index);
     return file[32*index +: 32];
   endfunction
 
+  // Control registers hold under the stall through a gated clock
+  logic control_clk;
+
+  qru_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (reset | !stall),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
   // =========================================================================
   // Broadcast operand
   // =========================================================================
 
-  // One register drives every lane; it is never duplicated or pipelined.
-  always_ff @(posedge clk) begin
-    if (!stall && op_valid) begin
-      case (op_broadcast_source)
-        BROADCAST_H: broadcast <= h[op_broadcast_index];
-        BROADCAST_X: broadcast <= entry(x_file, op_broadcast_index);
-        BROADCAST_W: broadcast <= entry(w_file, op_broadcast_index);
-        BROADCAST_C: broadcast <= coef_c_q;
-        default:     broadcast <= coef_s_q;
-      endcase
+  // Operation word, one cycle ahead of its operand stage
+  logic             op_valid_q;
+  logic [LANES-1:0] op_active_q;
+  logic [2:0]       op_slot_q;
+  logic             op_use_u_q;
+  logic             op_conj_own_q;
+  logic             op_conj_broadcast_q;
+  logic             op_negate_q;
+  logic [1:0]       op_init_q;
+  logic [2:0]       op_destination_q;
+  logic             op_capture_q;
+  logic [1:0]       op_shift_q;
+  logic [15:0]      broadcast_pick_h;
+  logic [15:0]      broadcast_pick_x;
+  logic [15:0]      broadcast_pick_w;
+  logic             broadcast_pick_c;
+  logic             broadcast_pick_s;
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      op_valid_q <= 1'b0;
+    end else begin
+      op_valid_q <= op_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && coef_load) begin
-      coef_c_q <= coef_c;
-      coef_s_q <= coef_s;
+  always_ff @(posedge control_clk) begin
+    op_active_q         <= op_active;
+    op_slot_q           <= op_slot;
+    op_use_u_q          <= op_source == SOURCE_U;
+    op_conj_own_q       <= op_conj_own;
+    op_conj_broadcast_q <= op_conj_broadcast;
+    op_negate_q         <= op_negate;
+    op_init_q           <= op_init;
+    op_destination_q    <= op_destination;
+    op_capture_q        <= op_capture;
+    op_shift_q          <= op_shift;
+    for (int i = 0; i < 16; i++) begin
+      broadcast_pick_h[i] <= op_broadcast_source == BROADCAST_H && op_broadcast_index == 4'(i);
+      broadcast_pick_x[i] <= op_broadcast_source == BROADCAST_X && op_broadcast_index == 4'(i);
+      broadcast_pick_w[i] <= op_broadcast_source == BROADCAST_W && op_broadcast_index == 4'(i);
     end
+    broadcast_pick_c <= op_broadcast_source == BROADCAST_C;
+    broadcast_pick_s <= op_broadcast_source == BROADCAST_S;
+  end
+
+  // One register drives every lane; it is never duplicated or pipelined.
+  logic [31:0] broadcast_next;
+
+  always_comb begin
+    broadcast_next = '0;
+    for (int i = 0; i < 16; i++) begin
+      broadcast_next = broadcast_next | ({32{broadcast_pick_h[i]}} & h[i])
+                                      | ({32{broadcast_pick_x[i]}} & entry(x_file, 4'(i)))
+                                      | ({32{broadcast_pick_w[i]}} & entry(w_file, 4'(i)));
+    end
+    broadcast_next = broadcast_next | ({32{broadcast_pick_c}} & coef_c_q) | ({32{broadcast_pick_s}} & coef_s_q);
+  end
+
+  logic broadcast_clk;
+  logic coef_clk;
+
+  qru_clock_gate u_broadcast_gate (
+    .clk         (clk),
+    .enable      (reset | (!stall & op_valid_q)),
+    .test_enable (test_enable),
+    .gated_clk   (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    broadcast <= broadcast_next;
+  end
+
+  qru_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (reset | (!stall & coef_load)),
+    .test_enable (test_enable),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    coef_c_q <= coef_c;
+    coef_s_q <= coef_s;
   end
 
   // =========================================================================
   // Column h
   // =========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!stall && land_h) begin
+  for (genvar k = 0; k < 2; k++) begin : g_h
+    logic h_clk;
+
+    qru_clock_gate u_h_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & land_h & (land_h_word == 1'(k)))),
+      .test_enable (test_enable),
+      .gated_clk   (h_clk)
+    );
+
+    always_ff @(posedge h_clk) begin
       for (int e = 0; e < 8; e++) begin
-        h[8 * land_h_word + e] <= cc_rdata[32*e +: 32];
+        h[8 * k + e] <= cc_rdata[32*e +: 32];
       end
     end
   end
@@ -174,17 +253,36 @@ module qru_lane_array #(
   // =========================================================================
 
   // The last word of a block goes straight into the turn with the held ones
-  always_ff @(posedge clk) begin
-    if (!stall && land_turn) begin
-      if (land_turn_word == 2'(LANES - 1)) begin
-        for (int l = 0; l < LANES - 1; l++) begin
-          turn[l] <= turn_hold[l];
-        end
-        turn[LANES-1] <= cqs_rdata;
-      end else begin
-        for (int l = 0; l < LANES - 1; l++) begin
-          if (land_turn_word == 2'(l)) turn_hold[l] <= cqs_rdata;
-        end
+  for (genvar l = 0; l < LANES; l++) begin : g_turn
+    logic turn_clk;
+
+    qru_clock_gate u_turn_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & land_turn & (land_turn_word == 2'(LANES - 1)))),
+      .test_enable (test_enable),
+      .gated_clk   (turn_clk)
+    );
+
+    if (l == LANES - 1) begin : g_last
+      always_ff @(posedge turn_clk) begin
+        turn[l] <= cqs_rdata;
+      end
+    end else begin : g_held
+      logic hold_clk;
+
+      qru_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (reset | (!stall & land_turn & (land_turn_word == 2'(l)))),
+        .test_enable (test_enable),
+        .gated_clk   (hold_clk)
+      );
+
+      always_ff @(posedge hold_clk) begin
+        turn_hold[l] <= cqs_rdata;
+      end
+
+      always_ff @(posedge turn_clk) begin
+        turn[l] <= turn_hold[l];
       end
     end
   end
@@ -193,10 +291,19 @@ module qru_lane_array #(
   // Column register
   // =========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!stall && land_column) begin
+  for (genvar k = 0; k < 4; k++) begin : g_column
+    logic column_clk;
+
+    qru_clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & land_column & (land_column_word == 2'(k)))),
+      .test_enable (test_enable),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
       for (int e = 0; e < 4; e++) begin
-        column[4 * land_column_word + e] <= land_column_result ? cqt_rdata[32*e +: 32] : cqs_rdata[32*e +: 32];
+        column[4 * k + e] <= land_column_result ? cqt_rdata[32*e +: 32] : cqs_rdata[32*e +: 32];
       end
     end
   end
@@ -210,22 +317,45 @@ module qru_lane_array #(
   logic [LANES-1:0] lane_sat;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [31:0] operand;
-    logic [31:0] addend;
-    int          index;
+    logic [3:0]       pick_turn;
+    logic [SLOTS-1:0] pick_slot;
+    logic [SLOTS-1:0] pick_column;
+    logic [SLOTS-1:0] pick_row;
+    logic [SLOTS-1:0] pick_carried;
+    logic [SLOTS-1:0] pick_kept;
+    logic [31:0]      operand;
+    logic [31:0]      addend;
 
-    assign index  = l + LANES * int'(op_slot);
-    assign addend = pick(column, index);
+    // Operand selects, per lane
+    always_ff @(posedge control_clk) begin
+      for (int r = 0; r < 4; r++) begin
+        pick_turn[r] <= op_source == SOURCE_TURN && op_row == 2'(r);
+      end
+      for (int q = 0; q < SLOTS; q++) begin
+        pick_slot[q]    <= op_slot == 3'(q) && l + LANES * q < 16;
+        pick_column[q]  <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_COLUMN;
+        pick_row[q]     <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_ROW;
+        pick_kept[q]    <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_KEPT;
+        pick_carried[q] <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_CARRIED
+                           && op_zero_position != 5'(l + LANES * q);
+      end
+    end
 
     always_comb begin
-      case (op_source)
-        SOURCE_TURN:    operand = turn[l][32*op_row +: 32];
-        SOURCE_COLUMN:  operand = pick(column, index);
-        SOURCE_ROW:     operand = pick(row, index);
-        SOURCE_CARRIED: operand = (index == int'(op_zero_position)) ? 32'd0 : pick(carried, index);
-        SOURCE_KEPT:    operand = pick(kept, index);
-        default:        operand = 32'd0;
-      endcase
+      operand = '0;
+      addend  = '0;
+      for (int r = 0; r < 4; r++) begin
+        operand = operand | ({32{pick_turn[r]}} & turn[l][32*r +: 32]);
+      end
+      for (int q = 0; q < SLOTS; q++) begin
+        if (l + LANES * q < 16) begin
+          addend  = addend | ({32{pick_slot[q]}} & column[l + LANES * q]);
+          operand = operand | ({32{pick_column[q]}} & column[l + LANES * q])
+                            | ({32{pick_row[q]}} & row[l + LANES * q])
+                            | ({32{pick_carried[q]}} & carried[l + LANES * q])
+                            | ({32{pick_kept[q]}} & kept[l + LANES * q]);
+        end
+      end
     end
 
     qru_lane #(
@@ -235,19 +365,19 @@ module qru_lane_array #(
       .reset             (reset),
       .stall             (stall),
       .test_enable       (test_enable),
-      .op_valid          (op_valid),
-      .op_active         (op_active[l]),
+      .op_valid          (op_valid_q),
+      .op_active         (op_active_q[l]),
       .op_operand        (operand),
-      .op_use_u          (op_source == SOURCE_U),
-      .op_slot           (op_slot),
+      .op_use_u          (op_use_u_q),
+      .op_slot           (op_slot_q),
       .op_addend         (addend),
-      .op_conj_own       (op_conj_own),
-      .op_conj_broadcast (op_conj_broadcast),
-      .op_negate         (op_negate),
-      .op_init           (op_init),
-      .op_write          ((op_destination != DEST_NONE) && (op_destination != DEST_U)),
-      .op_write_u        (op_destination == DEST_U),
-      .op_shift          (op_shift),
+      .op_conj_own       (op_conj_own_q),
+      .op_conj_broadcast (op_conj_broadcast_q),
+      .op_negate         (op_negate_q),
+      .op_init           (op_init_q),
+      .op_write          ((op_destination_q != DEST_NONE) && (op_destination_q != DEST_U)),
+      .op_write_u        (op_destination_q == DEST_U),
+      .op_shift          (op_shift_q),
       .broadcast         (broadcast),
       .result_valid      (lane_valid[l]),
       .result            (lane_result[l]),
@@ -262,137 +392,180 @@ module qru_lane_array #(
   logic [2:0] o_destination;
   logic [2:0] p_destination;
   logic [2:0] a_destination;
+  logic [2:0] w_destination;
   logic [2:0] o_slot;
   logic [2:0] p_slot;
   logic [2:0] a_slot;
+  logic [2:0] w_slot;
   logic       o_capture;
   logic       p_capture;
   logic       a_capture;
+  logic       w_capture;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       o_destination <= DEST_NONE;
       p_destination <= DEST_NONE;
       a_destination <= DEST_NONE;
-    end else if (!stall) begin
-      o_destination <= op_valid ? op_destination : DEST_NONE;
+      w_destination <= DEST_NONE;
+    end else begin
+      o_destination <= op_valid_q ? op_destination_q : DEST_NONE;
       p_destination <= o_destination;
       a_destination <= p_destination;
+      w_destination <= a_destination;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      o_slot    <= op_slot;
-      p_slot    <= o_slot;
-      a_slot    <= p_slot;
-      o_capture <= op_capture;
-      p_capture <= o_capture;
-      a_capture <= p_capture;
-    end
+  always_ff @(posedge control_clk) begin
+    o_slot    <= op_slot_q;
+    p_slot    <= o_slot;
+    a_slot    <= p_slot;
+    w_slot    <= a_slot;
+    o_capture <= op_capture_q;
+    p_capture <= o_capture;
+    a_capture <= p_capture;
+    w_capture <= a_capture;
   end
 
-  // Writeback position of each lane
+  // Writeback position of each lane, a cycle after rounding
   logic [LANES-1:0] written;
-  logic [3:0]       written_index [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      written[l]       = lane_valid[l] && ((l + LANES * int'(a_slot)) < 16);
-      written_index[l] = 4'(l + LANES * int'(a_slot));
+      written[l] = lane_valid[l] && ((l + LANES * int'(w_slot)) < 16);
     end
   end
 
-  // Gather register
-  always_ff @(posedge clk) begin
-    if (!stall && a_destination == DEST_GATHER) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (written[l]) gather[written_index[l]] <= lane_result[l];
-      end
-    end
-  end
-
-  // Carried column
-  always_ff @(posedge clk) begin
-    if (!stall && (a_destination == DEST_KEPT || (a_destination == DEST_GATHER && a_capture))) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (written[l]) kept[written_index[l]] <= lane_result[l];
-      end
-    end
-  end
-
-  // Row register: bank words, rotation results or the shift-insert
+  // Row landing position
   logic [4:0] land_low;
 
   assign land_low = 5'(land_row_index) + {1'b0, land_row_word, 1'b0};
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (land_row && !land_row_carried) begin
-        row[land_low[3:0]] <= cr_rdata[31:0];
-        if (land_low != 5'd15) row[land_low[3:0] + 4'd1] <= cr_rdata[63:32];
-      end else if (insert) begin
-        for (int j = 0; j < 16; j++) begin
-          if (j == int'(insert_position))
-            row[j] <= insert_value;
-          else if (j > int'(insert_position) && j <= int'(insert_limit))
-            row[j] <= row[j-1];
-        end
-      end else if (a_destination == DEST_ROW) begin
-        for (int l = 0; l < LANES; l++) begin
-          if (written[l]) row[written_index[l]] <= lane_result[l];
-        end
-      end
-    end
-  end
+  // Gather, carried column, row and carried row, one gate an entry
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    localparam int LANE = e % LANES;
+    localparam int SLOT = e / LANES;
 
-  // Carried row
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (land_row && land_row_carried) begin
-        carried[land_low[3:0]] <= cr_rdata[31:0];
-        if (land_low != 5'd15) carried[land_low[3:0] + 4'd1] <= cr_rdata[63:32];
-      end else begin
-        if (a_destination == DEST_CARRIED) begin
-          for (int l = 0; l < LANES; l++) begin
-            if (written[l]) carried[written_index[l]] <= lane_result[l];
-          end
-        end
-        if (carried_set) carried[carried_position] <= {16'd0, carried_value};
-      end
+    logic        hit;
+    logic        land_first;
+    logic        land_second;
+    logic        row_land;
+    logic        row_shift;
+    logic        row_insert;
+    logic        row_write;
+    logic        carried_land;
+    logic        carried_load;
+    logic        carried_write;
+    logic [31:0] row_next;
+    logic [31:0] carried_next;
+    logic        gather_clk;
+    logic        kept_clk;
+    logic        row_clk;
+    logic        carried_clk;
+
+    assign hit          = written[LANE] && (w_slot == 3'(SLOT));
+    assign land_first   = land_row && (land_low[3:0] == 4'(e));
+    assign land_second  = land_row && (land_low != 5'd15) && (land_low[3:0] + 4'd1 == 4'(e));
+    assign row_land     = !land_row_carried && (land_first || land_second);
+    assign row_insert   = insert && (insert_position == 4'(e));
+    assign row_shift    = insert && (4'(e) > insert_position) && (4'(e) <= insert_limit);
+    assign row_write    = hit && (w_destination == DEST_ROW);
+    assign carried_land = land_row_carried && (land_first || land_second);
+    assign carried_load = carried_set && (carried_position == 4'(e));
+    assign carried_write = hit && (w_destination == DEST_CARRIED);
+
+    always_comb begin
+      if (land_row && !land_row_carried)
+        row_next = land_first ? cr_rdata[31:0] : cr_rdata[63:32];
+      else if (insert)
+        row_next = row_insert ? insert_value : row[(e + 15) % 16];
+      else
+        row_next = lane_result[LANE];
+      if (land_row && land_row_carried)
+        carried_next = land_first ? cr_rdata[31:0] : cr_rdata[63:32];
+      else if (carried_load)
+        carried_next = {16'd0, carried_value};
+      else
+        carried_next = lane_result[LANE];
+    end
+
+    qru_clock_gate u_gather_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & hit & (w_destination == DEST_GATHER))),
+      .test_enable (test_enable),
+      .gated_clk   (gather_clk)
+    );
+
+    always_ff @(posedge gather_clk) begin
+      gather[e] <= lane_result[LANE];
+    end
+
+    qru_clock_gate u_kept_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & hit & ((w_destination == DEST_KEPT)
+                                             | ((w_destination == DEST_GATHER) & w_capture)))),
+      .test_enable (test_enable),
+      .gated_clk   (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk) begin
+      kept[e] <= lane_result[LANE];
+    end
+
+    // Priority: bank words, then the shift-insert, then rotation results
+    qru_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & ((land_row && !land_row_carried) ? row_land
+                                       : insert ? (row_insert | row_shift) : row_write))),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row[e] <= row_next;
+    end
+
+    qru_clock_gate u_carried_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & ((land_row && land_row_carried) ? carried_land
+                                       : (carried_load | carried_write)))),
+      .test_enable (test_enable),
+      .gated_clk   (carried_clk)
+    );
+
+    always_ff @(posedge carried_clk) begin
+      carried[e] <= carried_next;
     end
   end
 
   // Projection groups
   logic p_valid_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       p_valid_q <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       p_valid_q <= (a_destination == DEST_P);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && a_destination == DEST_P) begin
+  // The lanes' result registers hold the group while p_valid is high
+  always_ff @(posedge control_clk) begin
+    if (a_destination == DEST_P) begin
       p_group <= a_slot;
-      for (int l = 0; l < LANES; l++) begin
-        p_data[32*l +: 32] <= lane_result[l];
-      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      p_data[32*l +: 32] = lane_result[l];
     end
   end
 
   assign p_valid = p_valid_q & !stall;
 
   // Saturation of any written result
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      sat <= 1'b0;
-    end else if (!stall) begin
-      sat <= |lane_sat;
-    end
-  end
+  assign sat = |lane_sat;
 
   // =========================================================================
   // Write data

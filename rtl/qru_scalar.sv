@@ -8,6 +8,7 @@ module qru_scalar #(
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 stall,
+  input  logic                 test_enable,
   input  logic                 start,
   input  logic [4:0]           cfg_m,
   input  logic [3:0]           cfg_n,
@@ -33,23 +34,37 @@ module qru_scalar #(
 
   localparam int SLOTS = (16 + LANES - 1) / LANES;
 
+  // Pipeline registers hold under the stall through gated clocks
+  logic [15:0] stage_clk;
+
+  for (genvar k = 0; k < 16; k++) begin : g_stage
+    qru_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (reset | !stall),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk[k])
+    );
+  end
+
   // ===========================================================================
   // Schedule
   // ===========================================================================
 
   // Latencies of the units, in unstalled cycles
-  localparam int ROOT_LATENCY  = 5;
-  localparam int RECIP_LATENCY = 4;
+  localparam int ROOT_LATENCY  = 6;
+  localparam int RECIP_LATENCY = 5;
   localparam int SCALE_LATENCY = 3;
   localparam int MUL_LATENCY   = 3;
 
-  // Steps counted from the last p_valid (step 1 is the cycle after it)
-  localparam int STEP_SUMS  = 3;
+  // Steps counted from the cycle of the last square pick (step 1 is the
+  // cycle after it)
+  localparam int STEP_SUMS  = 4;
   localparam int STEP_ROOTS = STEP_SUMS + ROOT_LATENCY;
   localparam int STEP_X     = STEP_ROOTS - 1;
   localparam int STEP_SIGMA = STEP_ROOTS;
+  localparam int STEP_PIVOT = STEP_SIGMA + 1;
   localparam int STEP_ALPHA = STEP_X + MUL_LATENCY + 1;
-  localparam int STEP_BETA  = STEP_SIGMA + SCALE_LATENCY + RECIP_LATENCY;
+  localparam int STEP_BETA  = STEP_PIVOT + SCALE_LATENCY + RECIP_LATENCY;
   localparam int STEP_W     = STEP_BETA + SCALE_LATENCY - 1;
   localparam int STEP_LAST  = 31;
 
@@ -78,136 +93,94 @@ module qru_scalar #(
   endfunction
 
   // ===========================================================================
-  // Group register and file of p
+  // File of p
   // ===========================================================================
 
-  logic        [31:0] p_entry [16];
-  logic        [3:0]  p_index;
-  logic        [31:0] p_read;
+  logic [15:0][31:0] p_entry;
+  logic [15:0] arriving;
+  logic        groups_done;
+  logic        last_group;
 
-  logic signed [15:0] group_real  [LANES];
-  logic signed [15:0] group_imag  [LANES];
-  logic        [LANES-1:0] group_tail;
-  logic        [LANES-1:0] group_pivot;
-  logic               group_valid;
-  logic               group_givens;
+  for (genvar g = 0; g < SLOTS; g++) begin : g_p_group
+    logic group_clk;
 
-  logic               givens_load;
-  logic               givens_first;
+    qru_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & p_valid & (p_group == 3'(g)))),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
 
-  assign p_read = p_entry[p_index];
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      for (int j = 0; j < 16; j++)
-        if (p_valid && p_group == 3'(j / LANES))
-          p_entry[j] <= p_data[32*(j % LANES) +: 32];
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < 16; j++)
-      p_file[32*j +: 32] = p_entry[j];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (p_valid) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          group_real[lane]  <= p_data[32*lane +: 16];
-          group_imag[lane]  <= p_data[32*lane+16 +: 16];
-          group_tail[lane]  <= (lane + LANES * int'(p_group) >= int'(cfg_n))
-                            && (lane + LANES * int'(p_group) < int'(cfg_m));
-          group_pivot[lane] <= (lane + LANES * int'(p_group) == int'(cfg_n));
-        end
-      end else if (givens_load) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          group_real[lane] <= '0;
-          group_imag[lane] <= '0;
-        end
-        group_real[0] <= p_read[15:0];
-        group_imag[0] <= p_read[31:16];
-        if (givens_first) begin
-          group_real[1] <= alpha[15:0];
-          group_imag[1] <= alpha[31:16];
-        end
-        group_tail  <= '0;
-        group_pivot <= '0;
+    always_ff @(posedge group_clk) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (g * LANES + l < 16) p_entry[g * LANES + l] <= p_data[32*l +: 32];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      group_valid  <= 1'b0;
-      group_givens <= 1'b0;
-    end else if (!stall) begin
-      group_valid  <= p_valid || givens_load;
-      group_givens <= !p_valid && givens_load;
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      p_file[32*j +: 32] = p_entry[j];
+      arriving[j] = p_valid && p_group == 3'(j / LANES)
+                 && 5'(j) >= 5'(cfg_n) && 5'(j) < cfg_m;
     end
   end
 
-  // ===========================================================================
-  // Squared magnitudes
-  // ===========================================================================
-
-  logic [31:0]      square [LANES];
-  logic [LANES-1:0] square_tail;
-  logic [LANES-1:0] square_pivot;
-  logic             square_valid;
-  logic             square_givens;
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      for (int lane = 0; lane < LANES; lane++)
-        square[lane] <= 32'(group_real[lane] * group_real[lane])
-                      + 32'(group_imag[lane] * group_imag[lane]);
-      square_tail  <= group_tail;
-      square_pivot <= group_pivot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      square_valid  <= 1'b0;
-      square_givens <= 1'b0;
-    end else if (!stall) begin
-      square_valid  <= group_valid;
-      square_givens <= group_givens;
-    end
-  end
+  assign last_group = p_valid && p_group == 3'(SLOTS - 1);
 
   // ===========================================================================
-  // Tail sum S2 and norm register (QN, then N[m] of the swaps)
+  // Square picks: the highest and the lowest pending tail entry
   // ===========================================================================
 
-  logic [35:0] tail_sum;
-  logic [35:0] norm;
-  logic [35:0] tail_add;
-  logic [35:0] pivot_pick;
+  logic [15:0] pending;
+  logic [15:0] pending_next;
+  logic [15:0] pending_reversed;
+  logic [3:0]  first_pick;
+  logic [3:0]  reversed_pick;
+  logic [3:0]  second_pick;
+  logic        first_found;
+  logic        second_found;
+  logic [15:0] first_taken;
+  logic [15:0] second_taken;
+  logic        sums_final;
+  logic [4:0]  step;
 
   always_comb begin
-    tail_add   = '0;
-    pivot_pick = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (square_tail[lane])
-        tail_add = tail_add + 36'(square[lane]);
-      if (square_pivot[lane])
-        pivot_pick = pivot_pick | 36'(square[lane]);
-    end
+    for (int j = 0; j < 16; j++)
+      pending_reversed[j] = pending[15 - j];
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (start)
-        tail_sum <= '0;
-      else if (square_valid && !square_givens)
-        tail_sum <= tail_sum + tail_add;
+  qru_lzc #(.WIDTH(16)) u_first_pick (
+    .value    (pending),
+    .position (first_pick)
+  );
 
-      if (square_valid && !square_givens && |square_pivot)
-        norm <= pivot_pick;
-      else if (square_valid && square_givens)
-        norm <= (givens_first ? 36'd0 : norm) + 36'(square[0]) + 36'(square[1]);
+  qru_lzc #(.WIDTH(16)) u_second_pick (
+    .value    (pending_reversed),
+    .position (reversed_pick)
+  );
+
+  assign second_pick  = 4'd15 - reversed_pick;
+  assign first_found  = |pending;
+  assign second_found = first_found && second_pick != first_pick;
+  assign first_taken  = first_found ? 16'(1) << first_pick : '0;
+  assign second_taken = second_found ? 16'(1) << second_pick : '0;
+  assign pending_next = (pending & ~first_taken & ~second_taken) | arriving;
+  assign sums_final   = step == 5'd0 && (groups_done || last_group) && pending_next == '0;
+
+  always_ff @(posedge stage_clk[0]) begin
+    if (reset) begin
+      pending     <= '0;
+      groups_done <= 1'b0;
+    end else begin
+      if (start) begin
+        pending     <= '0;
+        groups_done <= 1'b0;
+      end else begin
+        pending <= pending_next;
+        if (last_group)
+          groups_done <= 1'b1;
+      end
     end
   end
 
@@ -215,19 +188,72 @@ module qru_scalar #(
   // Step counter
   // ===========================================================================
 
-  logic [4:0] step;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     if (reset) begin
       step <= '0;
-    end else if (!stall) begin
+    end else begin
       if (start)
         step <= '0;
-      else if (p_valid && p_group == 3'(SLOTS - 1))
+      else if (sums_final)
         step <= 5'd1;
       else if (step != 5'd0 && step != 5'(STEP_LAST))
         step <= step + 5'd1;
     end
+  end
+
+  // ===========================================================================
+  // Read ports of the p file
+  // ===========================================================================
+
+  logic [3:0]  p_index;
+  logic [31:0] p_read;
+  logic [31:0] p_read_second;
+
+  assign p_read        = p_entry[first_found ? first_pick : p_index];
+  assign p_read_second = p_entry[second_pick];
+
+  // ===========================================================================
+  // Tail sum S2 and norm register (QN, then N[m] of the swaps)
+  // ===========================================================================
+
+  localparam int VECTOR_X      = 0;
+  localparam int VECTOR_SQUARE = 1;
+  localparam int VECTOR_NORM   = 2;
+
+  localparam int KIND_PHASOR = 0;
+  localparam int KIND_ALPHA  = 1;
+  localparam int KIND_UPDATE = 2;
+  localparam int KIND_COSINE = 3;
+  localparam int KIND_SINE   = 4;
+  localparam int KIND_SQUARE = 5;
+
+  logic        [2:0]  vector_kind [1:3];
+  logic               vector_flag [1:3];
+  logic        [5:0]  coefficient_kind [1:3];
+  logic               coefficient_flag [1:3];
+
+  logic [35:0] tail_sum;
+  logic [35:0] norm;
+  logic [31:0] vector_square;
+  logic [31:0] coefficient_square;
+  logic [35:0] tail_add_vector;
+  logic [35:0] tail_add_coefficient;
+
+  assign tail_add_vector      = vector_kind[3][VECTOR_SQUARE] ? 36'(vector_square) : '0;
+  assign tail_add_coefficient = coefficient_kind[3][KIND_SQUARE] ? 36'(coefficient_square) : '0;
+
+  always_ff @(posedge stage_clk[2]) begin
+    if (start)
+      tail_sum <= '0;
+    else
+      tail_sum <= tail_sum + tail_add_vector + tail_add_coefficient;
+
+    if (vector_kind[3][VECTOR_SQUARE] && vector_flag[3])
+      norm <= 36'(vector_square);
+    else if (coefficient_kind[3][KIND_SQUARE] && coefficient_flag[3])
+      norm <= 36'(coefficient_square);
+    else if (vector_kind[3][VECTOR_NORM])
+      norm <= (vector_flag[3] ? 36'd0 : norm) + 36'(vector_square);
   end
 
   // ===========================================================================
@@ -243,27 +269,33 @@ module qru_scalar #(
   logic [4:0]  recip_exponent;
 
   qru_invsqrt u_tail_root (
-    .clk      (clk),
-    .stall    (stall),
-    .value    (tail_sum),
-    .root     (tail_root),
-    .exponent (tail_exponent)
+    .clk         (clk),
+    .reset       (reset),
+    .stall       (stall),
+    .test_enable (test_enable),
+    .value       (tail_sum),
+    .root        (tail_root),
+    .exponent    (tail_exponent)
   );
 
   qru_invsqrt u_norm_root (
-    .clk      (clk),
-    .stall    (stall),
-    .value    (norm),
-    .root     (norm_root),
-    .exponent (norm_exponent)
+    .clk         (clk),
+    .reset       (reset),
+    .stall       (stall),
+    .test_enable (test_enable),
+    .value       (norm),
+    .root        (norm_root),
+    .exponent    (norm_exponent)
   );
 
   qru_recip u_recip (
-    .clk      (clk),
-    .stall    (stall),
-    .value    ({5'b0, recip_input}),
-    .quotient (recip_quotient),
-    .exponent (recip_exponent)
+    .clk         (clk),
+    .reset       (reset),
+    .stall       (stall),
+    .test_enable (test_enable),
+    .value       ({5'b0, recip_input}),
+    .quotient    (recip_quotient),
+    .exponent    (recip_exponent)
   );
 
   // ===========================================================================
@@ -272,11 +304,11 @@ module qru_scalar #(
 
   logic pivot_zero;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     if (reset) begin
       zero_tail  <= 1'b0;
       pivot_zero <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       if (start) begin
         zero_tail  <= 1'b0;
         pivot_zero <= 1'b0;
@@ -298,26 +330,23 @@ module qru_scalar #(
   logic       w_first;
   logic       w_done;
   logic [3:0] w_index;
-  logic       beta_mode;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     if (reset) begin
-      x_active  <= 1'b0;
-      x_first   <= 1'b0;
-      x_done    <= 1'b0;
-      w_active  <= 1'b0;
-      w_first   <= 1'b0;
-      w_done    <= 1'b0;
-      beta_mode <= 1'b0;
-    end else if (!stall) begin
+      x_active <= 1'b0;
+      x_first  <= 1'b0;
+      x_done   <= 1'b0;
+      w_active <= 1'b0;
+      w_first  <= 1'b0;
+      w_done   <= 1'b0;
+    end else begin
       if (start) begin
-        x_active  <= 1'b0;
-        x_first   <= 1'b0;
-        x_done    <= 1'b0;
-        w_active  <= 1'b0;
-        w_first   <= 1'b0;
-        w_done    <= 1'b0;
-        beta_mode <= 1'b0;
+        x_active <= 1'b0;
+        x_first  <= 1'b0;
+        x_done   <= 1'b0;
+        w_active <= 1'b0;
+        w_first  <= 1'b0;
+        w_done   <= 1'b0;
       end else begin
         if (step == 5'(STEP_X - 1)) begin
           x_active <= 1'b1;
@@ -340,105 +369,20 @@ module qru_scalar #(
             w_done   <= 1'b1;
           end
         end
-
-        if (step == 5'(STEP_BETA - 1))
-          beta_mode <= 1'b1;
       end
     end
   end
 
   // ===========================================================================
-  // Vector multiplier: x[j] = SAT(RND(p[j] YS, 1 + ES))
+  // Givens states
   // ===========================================================================
 
-  logic signed [15:0] vector_real;
-  logic signed [15:0] vector_imag;
-  logic        [3:0]  vector_index   [1:3];
-  logic               vector_head    [1:3];
-  logic               vector_valid   [1:3];
-  logic        [5:0]  vector_shift   [2:3];
-  logic signed [31:0] vector_product_real;
-  logic signed [31:0] vector_product_imag;
-  logic signed [32:0] vector_sum_real;
-  logic signed [32:0] vector_sum_imag;
-  logic        [16:0] vector_result_real;
-  logic        [16:0] vector_result_imag;
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (x_active) begin
-        vector_real     <= p_read[15:0];
-        vector_imag     <= p_read[31:16];
-        vector_index[1] <= p_index;
-        vector_head[1]  <= x_first;
-      end
-
-      vector_product_real <= vector_real * $signed({1'b0, tail_root});
-      vector_product_imag <= vector_imag * $signed({1'b0, tail_root});
-      vector_shift[2]     <= 6'd1 + 6'(tail_exponent);
-      vector_index[2]     <= vector_index[1];
-      vector_head[2]      <= vector_head[1];
-
-      vector_sum_real <= 33'(vector_product_real) + 33'(round_bias(vector_product_real[31], vector_shift[2]));
-      vector_sum_imag <= 33'(vector_product_imag) + 33'(round_bias(vector_product_imag[31], vector_shift[2]));
-      vector_shift[3] <= vector_shift[2];
-      vector_index[3] <= vector_index[2];
-      vector_head[3]  <= vector_head[2];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      vector_valid[1] <= 1'b0;
-      vector_valid[2] <= 1'b0;
-      vector_valid[3] <= 1'b0;
-    end else if (!stall) begin
-      vector_valid[1] <= x_active && !start;
-      vector_valid[2] <= vector_valid[1] && !start;
-      vector_valid[3] <= vector_valid[2] && !start;
-    end
-  end
-
-  assign vector_result_real = saturate(37'(vector_sum_real >>> vector_shift[3]));
-  assign vector_result_imag = saturate(37'(vector_sum_imag >>> vector_shift[3]));
-
-  // ===========================================================================
-  // Coefficient multiplier: e, alpha, w[j], c and s
-  // ===========================================================================
-
-  localparam int KIND_PHASOR = 0;
-  localparam int KIND_ALPHA  = 1;
-  localparam int KIND_UPDATE = 2;
-  localparam int KIND_COSINE = 3;
-  localparam int KIND_SINE   = 4;
-
-  logic signed [16:0] coefficient_real;
-  logic signed [16:0] coefficient_imag;
-  logic        [4:0]  coefficient_kind  [1:3];
-  logic        [3:0]  coefficient_index [1:3];
-  logic               coefficient_flag  [1:3];
-  logic        [5:0]  coefficient_shift [2:3];
-  logic        [17:0] coefficient_scale;
-  logic signed [35:0] coefficient_product_real;
-  logic signed [35:0] coefficient_product_imag;
-  logic signed [36:0] coefficient_sum_real;
-  logic signed [36:0] coefficient_sum_imag;
-  logic        [16:0] coefficient_result_real;
-  logic        [16:0] coefficient_result_imag;
-  logic        [4:0]  coefficient_issue;
-  logic               coefficient_rooted;
-
-  logic signed [15:0] phasor_real;
-  logic signed [15:0] phasor_imag;
-  logic        [17:0] sigma;
-  logic        [14:0] beta;
-  logic        [31:0] x_entry [16];
-  logic        [31:0] x_read;
-
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     GIVENS_IDLE,
+    GIVENS_ALPHA,
     GIVENS_LOAD,
     GIVENS_SQUARE,
+    GIVENS_REDUCE,
     GIVENS_SUM,
     GIVENS_ROOT,
     GIVENS_COSINE,
@@ -447,13 +391,136 @@ module qru_scalar #(
   } givens_state_t;
 
   givens_state_t givens_state;
+  logic          givens_first;
   logic          givens_ready;
+
+  // ===========================================================================
+  // Vector multiplier: squares of p, then x[j] = SAT(RND(p[j] YS, 1 + ES)),
+  // then the norms of the swaps
+  // ===========================================================================
+
+  logic signed [15:0] vector_real;
+  logic signed [15:0] vector_imag;
+  logic        [3:0]  vector_index [1:3];
+  logic        [5:0]  vector_shift [2:3];
+  logic signed [15:0] vector_factor_real;
+  logic signed [15:0] vector_factor_imag;
+  logic signed [23:0] vector_low_real;
+  logic signed [23:0] vector_low_imag;
+  logic signed [23:0] vector_high_real;
+  logic signed [23:0] vector_high_imag;
+  logic               vector_negative_real;
+  logic               vector_negative_imag;
+  logic signed [32:0] vector_product_real;
+  logic signed [32:0] vector_product_imag;
+  logic signed [32:0] vector_sum_real;
+  logic signed [32:0] vector_sum_imag;
+  logic        [16:0] vector_result_real;
+  logic        [16:0] vector_result_imag;
+  logic        [2:0]  vector_issue;
+
+  always_comb begin
+    vector_issue = '0;
+    vector_issue[VECTOR_SQUARE] = first_found;
+    vector_issue[VECTOR_X]      = x_active;
+    vector_issue[VECTOR_NORM]   = givens_state == GIVENS_ALPHA || givens_state == GIVENS_LOAD;
+  end
+
+  assign vector_factor_real = vector_kind[1][VECTOR_X] ? $signed({1'b0, tail_root}) : vector_real;
+  assign vector_factor_imag = vector_kind[1][VECTOR_X] ? $signed({1'b0, tail_root}) : vector_imag;
+
+  always_ff @(posedge stage_clk[5]) begin
+    if (givens_state == GIVENS_ALPHA) begin
+      vector_real <= alpha[15:0];
+      vector_imag <= alpha[31:16];
+    end else if (|vector_issue) begin
+      vector_real <= p_read[15:0];
+      vector_imag <= p_read[31:16];
+    end
+    vector_index[1] <= p_index;
+    vector_flag[1]  <= first_found ? first_pick == cfg_n
+                     : x_active    ? x_first
+                     : givens_state == GIVENS_ALPHA;
+
+    vector_low_real      <= vector_real * $signed({1'b0, vector_factor_real[7:0]});
+    vector_low_imag      <= vector_imag * $signed({1'b0, vector_factor_imag[7:0]});
+    vector_high_real     <= vector_real * $signed(vector_factor_real[15:8]);
+    vector_high_imag     <= vector_imag * $signed(vector_factor_imag[15:8]);
+    vector_negative_real <= vector_real[15];
+    vector_negative_imag <= vector_imag[15];
+    vector_shift[2]      <= 6'd1 + 6'(tail_exponent);
+    vector_index[2]      <= vector_index[1];
+    vector_flag[2]       <= vector_flag[1];
+
+    vector_sum_real <= vector_product_real + 33'(round_bias(vector_negative_real, vector_shift[2]));
+    vector_sum_imag <= vector_product_imag + 33'(round_bias(vector_negative_imag, vector_shift[2]));
+    // Squares of 16-bit parts are at most 2^30, so the low 32 bits are exact
+    vector_square   <= 32'(vector_product_real) + 32'(vector_product_imag);
+    vector_shift[3] <= vector_shift[2];
+    vector_index[3] <= vector_index[2];
+    vector_flag[3]  <= vector_flag[2];
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
+    if (reset) begin
+      vector_kind[1] <= '0;
+      vector_kind[2] <= '0;
+      vector_kind[3] <= '0;
+    end else begin
+      vector_kind[1] <= start ? '0 : vector_issue;
+      vector_kind[2] <= start ? '0 : vector_kind[1];
+      vector_kind[3] <= start ? '0 : vector_kind[2];
+    end
+  end
+
+  // Products of the halves of the factor; the factor of x is positive, so
+  // the sign of the operand is the sign of the product
+  assign vector_product_real = (33'(vector_high_real) <<< 8) + 33'(vector_low_real);
+  assign vector_product_imag = (33'(vector_high_imag) <<< 8) + 33'(vector_low_imag);
+
+  assign vector_result_real = saturate(37'(vector_sum_real >>> vector_shift[3]));
+  assign vector_result_imag = saturate(37'(vector_sum_imag >>> vector_shift[3]));
+
+  // ===========================================================================
+  // Coefficient multiplier: squares of p, e, alpha, w[j], c and s
+  // ===========================================================================
+
+  logic signed [16:0] coefficient_real;
+  logic signed [16:0] coefficient_imag;
+  logic        [3:0]  coefficient_index [1:3];
+  logic        [5:0]  coefficient_shift [2:3];
+  logic        [17:0] coefficient_scale;
+  logic signed [18:0] coefficient_factor_real;
+  logic signed [18:0] coefficient_factor_imag;
+  logic signed [24:0] coefficient_low_real;
+  logic signed [24:0] coefficient_low_imag;
+  logic signed [24:0] coefficient_middle_real;
+  logic signed [24:0] coefficient_middle_imag;
+  logic signed [21:0] coefficient_high_real;
+  logic signed [21:0] coefficient_high_imag;
+  logic               coefficient_negative_real;
+  logic               coefficient_negative_imag;
+  logic signed [36:0] coefficient_product_real;
+  logic signed [36:0] coefficient_product_imag;
+  logic signed [36:0] coefficient_sum_real;
+  logic signed [36:0] coefficient_sum_imag;
+  logic        [16:0] coefficient_result_real;
+  logic        [16:0] coefficient_result_imag;
+  logic        [5:0]  coefficient_issue;
+  logic               coefficient_rooted;
+
+  logic signed [15:0] phasor_real;
+  logic signed [15:0] phasor_imag;
+  logic        [17:0] sigma;
+  logic        [14:0] beta;
+  logic [15:0][31:0] x_entry;
+  logic        [31:0] x_read;
 
   assign x_read = x_entry[w_index];
 
-  // Issue of the coefficient jobs
   always_comb begin
     coefficient_issue = '0;
+    coefficient_issue[KIND_SQUARE] = second_found;
     coefficient_issue[KIND_PHASOR] = x_active && x_first;
     coefficient_issue[KIND_ALPHA]  = step == 5'(STEP_ALPHA);
     coefficient_issue[KIND_UPDATE] = w_active;
@@ -465,146 +532,197 @@ module qru_scalar #(
                            || coefficient_kind[1][KIND_COSINE]
                            || coefficient_kind[1][KIND_SINE];
 
-  always_comb begin
-    coefficient_scale = '0;
-    if (coefficient_rooted)
-      coefficient_scale = 18'(norm_root);
-    if (coefficient_kind[1][KIND_ALPHA])
-      coefficient_scale = sigma;
-    if (coefficient_kind[1][KIND_UPDATE])
-      coefficient_scale = 18'(beta);
-  end
+  // Factor selects, registered beside coefficient_kind[1] in priority order
+  logic coefficient_pick_square;
+  logic coefficient_pick_root;
+  logic coefficient_pick_sigma;
+  logic coefficient_pick_beta;
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (coefficient_issue[KIND_PHASOR]) begin
-        coefficient_real <= 17'(signed'(p_read[15:0]));
-        coefficient_imag <= 17'(signed'(p_read[31:16]));
-      end
-      if (coefficient_issue[KIND_ALPHA]) begin
-        coefficient_real <= -17'(phasor_real);
-        coefficient_imag <= -17'(phasor_imag);
-      end
-      if (coefficient_issue[KIND_UPDATE]) begin
-        coefficient_real <= 17'(signed'(x_read[15:0]));
-        coefficient_imag <= -17'(signed'(x_read[31:16]));
-      end
-      if (coefficient_issue[KIND_COSINE]) begin
-        coefficient_real <= 17'(group_real[0]);
-        coefficient_imag <= -17'(group_imag[0]);
-      end
-      if (coefficient_issue[KIND_SINE]) begin
-        if (givens_first) begin
-          coefficient_real <= 17'(signed'(alpha[15:0]));
-          coefficient_imag <= -17'(signed'(alpha[31:16]));
-        end else begin
-          coefficient_real <= 17'(signed'(giv_r));
-          coefficient_imag <= '0;
-        end
-      end
-      coefficient_index[1] <= w_index;
-      coefficient_flag[1]  <= coefficient_issue[KIND_UPDATE] ? w_first : norm == '0;
-
-      coefficient_product_real <= coefficient_real * $signed({1'b0, coefficient_scale});
-      coefficient_product_imag <= coefficient_imag * $signed({1'b0, coefficient_scale});
-      coefficient_shift[2]     <= coefficient_rooted ? 6'd1 + 6'(norm_exponent) : 6'd14;
-      coefficient_index[2]     <= coefficient_index[1];
-      coefficient_flag[2]      <= coefficient_flag[1];
-
-      coefficient_sum_real <= 37'(coefficient_product_real)
-                            + 37'(round_bias(coefficient_product_real[35], coefficient_shift[2]));
-      coefficient_sum_imag <= 37'(coefficient_product_imag)
-                            + 37'(round_bias(coefficient_product_imag[35], coefficient_shift[2]));
-      coefficient_shift[3] <= coefficient_shift[2];
-      coefficient_index[3] <= coefficient_index[2];
-      coefficient_flag[3]  <= coefficient_flag[2];
+  always_ff @(posedge stage_clk[8]) begin
+    if (reset) begin
+      coefficient_pick_square <= 1'b0;
+      coefficient_pick_root   <= 1'b0;
+      coefficient_pick_sigma  <= 1'b0;
+      coefficient_pick_beta   <= 1'b0;
+    end else begin
+      coefficient_pick_square <= !start && coefficient_issue[KIND_SQUARE];
+      coefficient_pick_beta   <= !start && coefficient_issue[KIND_UPDATE];
+      coefficient_pick_sigma  <= !start && coefficient_issue[KIND_ALPHA] && !coefficient_issue[KIND_UPDATE];
+      coefficient_pick_root   <= !start && (coefficient_issue[KIND_PHASOR] || coefficient_issue[KIND_COSINE]
+                                            || coefficient_issue[KIND_SINE])
+                                 && !coefficient_issue[KIND_ALPHA] && !coefficient_issue[KIND_UPDATE];
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign coefficient_scale = ({18{coefficient_pick_root}} & 18'(norm_root))
+                           | ({18{coefficient_pick_sigma}} & sigma)
+                           | ({18{coefficient_pick_beta}} & 18'(beta));
+
+  assign coefficient_factor_real = coefficient_pick_square ? 19'(coefficient_real)
+                                                           : $signed({1'b0, coefficient_scale});
+  assign coefficient_factor_imag = coefficient_pick_square ? 19'(coefficient_imag)
+                                                           : $signed({1'b0, coefficient_scale});
+
+  always_ff @(posedge stage_clk[7]) begin
+    if (coefficient_issue[KIND_SQUARE]) begin
+      coefficient_real <= 17'(signed'(p_read_second[15:0]));
+      coefficient_imag <= 17'(signed'(p_read_second[31:16]));
+    end
+    if (coefficient_issue[KIND_PHASOR]) begin
+      coefficient_real <= 17'(signed'(p_read[15:0]));
+      coefficient_imag <= 17'(signed'(p_read[31:16]));
+    end
+    if (coefficient_issue[KIND_ALPHA]) begin
+      coefficient_real <= -17'(phasor_real);
+      coefficient_imag <= -17'(phasor_imag);
+    end
+    if (coefficient_issue[KIND_UPDATE]) begin
+      coefficient_real <= 17'(signed'(x_read[15:0]));
+      coefficient_imag <= -17'(signed'(x_read[31:16]));
+    end
+    if (coefficient_issue[KIND_COSINE]) begin
+      coefficient_real <= 17'(vector_real);
+      coefficient_imag <= -17'(vector_imag);
+    end
+    if (coefficient_issue[KIND_SINE]) begin
+      if (givens_first) begin
+        coefficient_real <= 17'(signed'(alpha[15:0]));
+        coefficient_imag <= -17'(signed'(alpha[31:16]));
+      end else begin
+        coefficient_real <= 17'(signed'(giv_r));
+        coefficient_imag <= '0;
+      end
+    end
+    coefficient_index[1] <= w_index;
+    coefficient_flag[1]  <= second_found ? second_pick == cfg_n
+                          : w_active     ? w_first
+                          : norm == '0;
+
+    coefficient_low_real      <= coefficient_real * $signed({1'b0, coefficient_factor_real[6:0]});
+    coefficient_low_imag      <= coefficient_imag * $signed({1'b0, coefficient_factor_imag[6:0]});
+    coefficient_middle_real   <= coefficient_real * $signed({1'b0, coefficient_factor_real[13:7]});
+    coefficient_middle_imag   <= coefficient_imag * $signed({1'b0, coefficient_factor_imag[13:7]});
+    coefficient_high_real     <= coefficient_real * $signed(coefficient_factor_real[18:14]);
+    coefficient_high_imag     <= coefficient_imag * $signed(coefficient_factor_imag[18:14]);
+    coefficient_negative_real <= coefficient_real[16];
+    coefficient_negative_imag <= coefficient_imag[16];
+    coefficient_shift[2]      <= coefficient_rooted ? 6'd1 + 6'(norm_exponent) : 6'd14;
+    coefficient_index[2]      <= coefficient_index[1];
+    coefficient_flag[2]       <= coefficient_flag[1];
+
+    coefficient_sum_real <= coefficient_product_real
+                          + 37'(round_bias(coefficient_negative_real, coefficient_shift[2]));
+    coefficient_sum_imag <= coefficient_product_imag
+                          + 37'(round_bias(coefficient_negative_imag, coefficient_shift[2]));
+    coefficient_square   <= 32'(coefficient_product_real) + 32'(coefficient_product_imag);
+    coefficient_shift[3] <= coefficient_shift[2];
+    coefficient_index[3] <= coefficient_index[2];
+    coefficient_flag[3]  <= coefficient_flag[2];
+  end
+
+  always_ff @(posedge stage_clk[8]) begin
     if (reset) begin
       coefficient_kind[1] <= '0;
       coefficient_kind[2] <= '0;
       coefficient_kind[3] <= '0;
-    end else if (!stall) begin
+    end else begin
       coefficient_kind[1] <= start ? '0 : coefficient_issue;
       coefficient_kind[2] <= start ? '0 : coefficient_kind[1];
       coefficient_kind[3] <= start ? '0 : coefficient_kind[2];
     end
   end
 
+  // Products of the thirds of the factor; every rounded factor is positive
+  assign coefficient_product_real = (37'(coefficient_high_real) <<< 14)
+                                  + (37'(coefficient_middle_real) <<< 7)
+                                  + 37'(coefficient_low_real);
+  assign coefficient_product_imag = (37'(coefficient_high_imag) <<< 14)
+                                  + (37'(coefficient_middle_imag) <<< 7)
+                                  + 37'(coefficient_low_imag);
+
   assign coefficient_result_real = saturate(coefficient_sum_real >>> coefficient_shift[3]);
   assign coefficient_result_imag = saturate(coefficient_sum_imag >>> coefficient_shift[3]);
 
   // ===========================================================================
-  // Wide multipliers: sigma, beta (tail scale) and A, r (norm scale)
+  // Wide multiplier: sigma, A, beta and r
   // ===========================================================================
 
-  logic [35:0] tail_scale_operand;
-  logic [15:0] tail_scale_factor;
-  logic [33:0] tail_scale_high;
-  logic [33:0] tail_scale_low;
-  logic [5:0]  tail_scale_shift [2:3];
-  logic [1:0]  tail_scale_kind  [2:3];
-  logic [52:0] tail_scale_sum;
-  logic [52:0] tail_scale_result;
+  localparam int SCALE_SIGMA  = 0;
+  localparam int SCALE_PIVOT  = 1;
+  localparam int SCALE_BETA   = 2;
+  localparam int SCALE_RADIUS = 3;
 
-  logic [32:0] norm_scale_high;
-  logic [32:0] norm_scale_low;
-  logic [5:0]  norm_scale_shift [2:3];
-  logic [1:0]  norm_scale_kind  [2:3];
-  logic [52:0] norm_scale_sum;
-  logic [52:0] norm_scale_result;
+  logic [3:0]  scale_select;
+  logic [3:0]  scale_kind  [2:3];
+  logic [5:0]  scale_shift [2:3];
+  logic [35:0] scale_operand;
+  logic [15:0] scale_factor;
+  logic [25:0] scale_part [4];
+  logic [52:0] scale_sum;
+  logic [52:0] scale_result;
 
-  assign tail_scale_operand = beta_mode ? 36'(sigma) : tail_sum;
-  assign tail_scale_factor  = beta_mode ? recip_quotient : 16'(tail_root);
+  // Operand selects, registered beside scale_select in priority order
+  logic scale_pick_tail;
+  logic scale_pick_norm;
+  logic scale_pick_beta;
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      tail_scale_high     <= tail_scale_operand[35:18] * tail_scale_factor;
-      tail_scale_low      <= tail_scale_operand[17:0] * tail_scale_factor;
-      tail_scale_shift[2] <= beta_mode ? 6'd1 + 6'(recip_exponent) : 6'd15 + 6'(tail_exponent);
+  assign scale_operand = ({36{scale_pick_tail}} & tail_sum) | ({36{scale_pick_norm}} & norm)
+                       | ({36{scale_pick_beta}} & 36'(sigma));
+  assign scale_factor  = ({16{scale_pick_tail}} & 16'(tail_root)) | ({16{scale_pick_norm}} & 16'(norm_root))
+                       | ({16{scale_pick_beta}} & recip_quotient);
 
-      tail_scale_sum      <= {tail_scale_high, 18'b0} + 53'(tail_scale_low)
-                           + round_bias(1'b0, tail_scale_shift[2]);
-      tail_scale_shift[3] <= tail_scale_shift[2];
+  always_ff @(posedge stage_clk[9]) begin
+    scale_part[0]  <= scale_operand[17:0] * scale_factor[7:0];
+    scale_part[1]  <= scale_operand[17:0] * scale_factor[15:8];
+    scale_part[2]  <= scale_operand[35:18] * scale_factor[7:0];
+    scale_part[3]  <= scale_operand[35:18] * scale_factor[15:8];
+    scale_shift[2] <= scale_select[SCALE_BETA]  ? 6'd1 + 6'(recip_exponent)
+                    : scale_select[SCALE_SIGMA] ? 6'd15 + 6'(tail_exponent)
+                    :                             6'd15 + 6'(norm_exponent);
 
-      norm_scale_high     <= norm[35:18] * norm_root;
-      norm_scale_low      <= norm[17:0] * norm_root;
-      norm_scale_shift[2] <= 6'd15 + 6'(norm_exponent);
-
-      norm_scale_sum      <= 53'({norm_scale_high, 18'b0}) + 53'(norm_scale_low)
-                           + round_bias(1'b0, norm_scale_shift[2]);
-      norm_scale_shift[3] <= norm_scale_shift[2];
-    end
+    scale_sum      <= 53'(scale_part[0]) + (53'(scale_part[1]) << 8) + (53'(scale_part[2]) << 18)
+                    + (53'(scale_part[3]) << 26) + round_bias(1'b0, scale_shift[2]);
+    scale_shift[3] <= scale_shift[2];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[10]) begin
     if (reset) begin
-      tail_scale_kind[2] <= '0;
-      tail_scale_kind[3] <= '0;
-      norm_scale_kind[2] <= '0;
-      norm_scale_kind[3] <= '0;
-    end else if (!stall) begin
-      tail_scale_kind[2] <= start ? 2'b00 : {step == 5'(STEP_BETA), step == 5'(STEP_SIGMA)};
-      tail_scale_kind[3] <= start ? 2'b00 : tail_scale_kind[2];
-      norm_scale_kind[2] <= start ? 2'b00 : {givens_state == GIVENS_SINE, step == 5'(STEP_SIGMA)};
-      norm_scale_kind[3] <= start ? 2'b00 : norm_scale_kind[2];
+      scale_select    <= '0;
+      scale_kind[2]   <= '0;
+      scale_kind[3]   <= '0;
+      scale_pick_tail <= 1'b0;
+      scale_pick_norm <= 1'b0;
+      scale_pick_beta <= 1'b0;
+    end else begin
+      scale_pick_beta <= !start && step == 5'(STEP_BETA - 1);
+      scale_pick_norm <= !start && step != 5'(STEP_BETA - 1)
+                         && (step == 5'(STEP_PIVOT - 1) || (givens_state == GIVENS_COSINE && givens_ready));
+      scale_pick_tail <= !start && step != 5'(STEP_BETA - 1) && step != 5'(STEP_PIVOT - 1)
+                         && !(givens_state == GIVENS_COSINE && givens_ready) && step == 5'(STEP_SIGMA - 1);
+      if (start) begin
+        scale_select  <= '0;
+        scale_kind[2] <= '0;
+        scale_kind[3] <= '0;
+      end else begin
+        scale_select[SCALE_SIGMA]  <= step == 5'(STEP_SIGMA - 1);
+        scale_select[SCALE_PIVOT]  <= step == 5'(STEP_PIVOT - 1);
+        scale_select[SCALE_BETA]   <= step == 5'(STEP_BETA - 1);
+        scale_select[SCALE_RADIUS] <= givens_state == GIVENS_COSINE && givens_ready;
+        scale_kind[2] <= scale_select;
+        scale_kind[3] <= scale_kind[2];
+      end
     end
   end
 
-  assign tail_scale_result = tail_scale_sum >> tail_scale_shift[3];
-  assign norm_scale_result = norm_scale_sum >> norm_scale_shift[3];
+  assign scale_result = scale_sum >> scale_shift[3];
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (tail_scale_kind[3][0]) begin
-        sigma           <= tail_scale_result[17:0];
-        recip_input     <= 19'(tail_scale_result[17:0]) + 19'(norm_scale_result[16:0]);
-      end
-      if (tail_scale_kind[3][1])
-        beta <= (tail_scale_result > 53'd32767) ? 15'h7fff : tail_scale_result[14:0];
-    end
+  always_ff @(posedge stage_clk[11]) begin
+    if (scale_kind[3][SCALE_SIGMA])
+      sigma <= scale_result[17:0];
+    if (scale_kind[3][SCALE_PIVOT])
+      recip_input <= 19'(sigma) + 19'(scale_result[16:0]);
+    if (scale_kind[3][SCALE_BETA])
+      beta <= (scale_result > 53'd32767) ? 15'h7fff : scale_result[14:0];
   end
 
   // ===========================================================================
@@ -614,53 +732,75 @@ module qru_scalar #(
   logic signed [15:0] head_real;
   logic signed [15:0] head_imag;
   logic               head_pending;
-  logic        [31:0] w_entry [16];
+  logic [15:0][31:0] w_entry;
   logic        [16:0] radius;
   logic        [16:0] head_sum_real;
   logic        [16:0] head_sum_imag;
 
-  assign radius        = saturate(37'(norm_scale_result));
+  assign radius        = saturate(37'(scale_result));
   assign head_sum_real = saturate(37'(head_real) + 37'(phasor_real));
   assign head_sum_imag = saturate(37'(head_imag) + 37'(phasor_imag));
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (coefficient_kind[3][KIND_PHASOR]) begin
-        phasor_real <= pivot_zero ? ONE_Q14 : coefficient_result_real[15:0];
-        phasor_imag <= pivot_zero ? 16'd0 : coefficient_result_imag[15:0];
-      end
-      if (vector_valid[3] && vector_head[3]) begin
-        head_real <= vector_result_real[15:0];
-        head_imag <= vector_result_imag[15:0];
-      end
-      if (coefficient_kind[3][KIND_ALPHA])
-        alpha <= {coefficient_result_imag[15:0], coefficient_result_real[15:0]};
-      if (coefficient_kind[3][KIND_COSINE])
-        giv_c <= coefficient_flag[3] ? {16'd0, ONE_Q14}
-                                     : {coefficient_result_imag[15:0], coefficient_result_real[15:0]};
-      if (coefficient_kind[3][KIND_SINE])
-        giv_s <= {coefficient_result_imag[15:0], coefficient_result_real[15:0]};
-      if (norm_scale_kind[3][1])
-        giv_r <= radius[15:0];
+  always_ff @(posedge stage_clk[12]) begin
+    if (coefficient_kind[3][KIND_PHASOR]) begin
+      phasor_real <= pivot_zero ? ONE_Q14 : coefficient_result_real[15:0];
+      phasor_imag <= pivot_zero ? 16'd0 : coefficient_result_imag[15:0];
     end
+    if (vector_kind[3][VECTOR_X] && vector_flag[3]) begin
+      head_real <= vector_result_real[15:0];
+      head_imag <= vector_result_imag[15:0];
+    end
+    if (coefficient_kind[3][KIND_ALPHA])
+      alpha <= {coefficient_result_imag[15:0], coefficient_result_real[15:0]};
+    if (coefficient_kind[3][KIND_COSINE])
+      giv_c <= coefficient_flag[3] ? {16'd0, ONE_Q14}
+                                   : {coefficient_result_imag[15:0], coefficient_result_real[15:0]};
+    if (coefficient_kind[3][KIND_SINE])
+      giv_s <= {coefficient_result_imag[15:0], coefficient_result_real[15:0]};
+    if (scale_kind[3][SCALE_RADIUS])
+      giv_r <= radius[15:0];
   end
 
   // x and w files, cleared at the start of every tone
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      for (int j = 0; j < 16; j++) begin
-        if (start) begin
-          x_entry[j] <= '0;
-          w_entry[j] <= '0;
-        end else begin
-          if (vector_valid[3] && !vector_head[3] && vector_index[3] == 4'(j) && !zero_tail)
-            x_entry[j] <= {vector_result_imag[15:0], vector_result_real[15:0]};
-          if (head_pending && cfg_n == 4'(j) && !zero_tail)
-            x_entry[j] <= {head_sum_imag[15:0], head_sum_real[15:0]};
-          if (coefficient_kind[3][KIND_UPDATE] && coefficient_index[3] == 4'(j) && !zero_tail)
-            w_entry[j] <= {coefficient_result_imag[15:0], coefficient_result_real[15:0]};
-        end
-      end
+  for (genvar j = 0; j < 16; j++) begin : g_file
+    logic x_vector;
+    logic x_head;
+    logic w_load;
+    logic x_clk;
+    logic w_clk;
+
+    assign x_vector = vector_kind[3][VECTOR_X] && !vector_flag[3] && vector_index[3] == 4'(j) && !zero_tail;
+    assign x_head   = head_pending && cfg_n == 4'(j) && !zero_tail;
+    assign w_load   = coefficient_kind[3][KIND_UPDATE] && coefficient_index[3] == 4'(j) && !zero_tail;
+
+    qru_clock_gate u_x_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & (start | x_vector | x_head))),
+      .test_enable (test_enable),
+      .gated_clk   (x_clk)
+    );
+
+    qru_clock_gate u_w_gate (
+      .clk         (clk),
+      .enable      (reset | (!stall & (start | w_load))),
+      .test_enable (test_enable),
+      .gated_clk   (w_clk)
+    );
+
+    always_ff @(posedge x_clk) begin
+      if (start)
+        x_entry[j] <= '0;
+      else if (x_head)
+        x_entry[j] <= {head_sum_imag[15:0], head_sum_real[15:0]};
+      else
+        x_entry[j] <= {vector_result_imag[15:0], vector_result_real[15:0]};
+    end
+
+    always_ff @(posedge w_clk) begin
+      if (start)
+        w_entry[j] <= '0;
+      else
+        w_entry[j] <= {coefficient_result_imag[15:0], coefficient_result_real[15:0]};
     end
   end
 
@@ -671,14 +811,14 @@ module qru_scalar #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[13]) begin
     if (reset) begin
       head_pending <= 1'b0;
       x_ready      <= 1'b0;
       w_ready      <= 1'b0;
       alpha_ready  <= 1'b0;
       sat          <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       if (start) begin
         head_pending <= 1'b0;
         x_ready      <= 1'b0;
@@ -686,7 +826,7 @@ module qru_scalar #(
         alpha_ready  <= 1'b0;
         sat          <= 1'b0;
       end else begin
-        head_pending <= vector_valid[3] && vector_head[3];
+        head_pending <= vector_kind[3][VECTOR_X] && vector_flag[3];
         if (head_pending)
           x_ready <= 1'b1;
         if (coefficient_kind[3][KIND_UPDATE] && coefficient_flag[3])
@@ -696,7 +836,7 @@ module qru_scalar #(
           if (coefficient_result_real[16] || coefficient_result_imag[16])
             sat <= 1'b1;
         end
-        if (norm_scale_kind[3][1] && radius[16])
+        if (scale_kind[3][SCALE_RADIUS] && radius[16])
           sat <= 1'b1;
       end
     end
@@ -710,16 +850,15 @@ module qru_scalar #(
   logic [2:0] givens_wait;
   logic       givens_taken;
 
-  assign givens_load  = givens_state == GIVENS_LOAD;
   assign givens_ready = givens_first ? w_done : givens_taken;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[14]) begin
     if (reset) begin
       givens_state <= GIVENS_IDLE;
       givens_first <= 1'b0;
       givens_taken <= 1'b0;
       giv_valid    <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       if (start) begin
         givens_state <= GIVENS_IDLE;
         givens_first <= 1'b0;
@@ -736,12 +875,14 @@ module qru_scalar #(
         case (givens_state)
           GIVENS_IDLE: begin
             if (alpha_ready && x_done && cfg_n != cfg_t) begin
-              givens_state <= GIVENS_LOAD;
+              givens_state <= GIVENS_ALPHA;
               givens_first <= 1'b1;
             end
           end
+          GIVENS_ALPHA:  givens_state <= GIVENS_LOAD;
           GIVENS_LOAD:   givens_state <= GIVENS_SQUARE;
-          GIVENS_SQUARE: givens_state <= GIVENS_SUM;
+          GIVENS_SQUARE: givens_state <= GIVENS_REDUCE;
+          GIVENS_REDUCE: givens_state <= GIVENS_SUM;
           GIVENS_SUM:    givens_state <= GIVENS_ROOT;
           GIVENS_ROOT: begin
             if (givens_wait == 3'd0)
@@ -762,33 +903,31 @@ module qru_scalar #(
     end
   end
 
-  // Swap index, root wait and p read index
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (givens_state == GIVENS_SUM)
-        givens_wait <= 3'(ROOT_LATENCY - 2);
-      else if (givens_wait != 3'd0)
-        givens_wait <= givens_wait - 3'd1;
+  // Swap index, root wait and read indices
+  always_ff @(posedge stage_clk[15]) begin
+    if (givens_state == GIVENS_SUM)
+      givens_wait <= 3'(ROOT_LATENCY - 2);
+    else if (givens_wait != 3'd0)
+      givens_wait <= givens_wait - 3'd1;
 
-      if (givens_state == GIVENS_IDLE)
-        givens_m <= cfg_n;
-      else if (givens_state == GIVENS_SINE)
-        givens_m <= givens_m - 4'd1;
+    if (givens_state == GIVENS_IDLE)
+      givens_m <= cfg_n;
+    else if (givens_state == GIVENS_SINE)
+      givens_m <= givens_m - 4'd1;
 
-      if (step == 5'(STEP_X - 1))
-        p_index <= cfg_n;
-      else if (x_active)
-        p_index <= p_index + 4'd1;
-      else if (givens_state == GIVENS_IDLE)
-        p_index <= cfg_n - 4'd1;
-      else if (givens_state == GIVENS_SINE)
-        p_index <= givens_m - 4'd2;
+    if (step == 5'(STEP_X - 1))
+      p_index <= cfg_n;
+    else if (x_active)
+      p_index <= p_index + 4'd1;
+    else if (givens_state == GIVENS_IDLE)
+      p_index <= cfg_n - 4'd1;
+    else if (givens_state == GIVENS_SINE)
+      p_index <= givens_m - 4'd2;
 
-      if (step == 5'(STEP_W - 1))
-        w_index <= cfg_n;
-      else if (w_active)
-        w_index <= w_index + 4'd1;
-    end
+    if (step == 5'(STEP_W - 1))
+      w_index <= cfg_n;
+    else if (w_active)
+      w_index <= w_index + 4'd1;
   end
 
   // ===========================================================================

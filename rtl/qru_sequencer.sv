@@ -51,6 +51,9 @@ module qru_sequencer #(
   output logic [7:0]           cr_addr,
   output logic                 cc_ce,
   output logic [5:0]           cc_addr,
+  output logic                 cqs_write,
+  output logic                 cqt_write,
+  output logic                 cr_write,
 
   // Scalar unit
   output logic                 scalar_start,
@@ -122,7 +125,7 @@ module qru_sequencer #(
 
   localparam int SLOTS    = (qru_pkg::ROWS + LANES - 1) / LANES;
   localparam int READS    = 16 * SLOTS;
-  localparam int OP_FIRST = LANES + 2;
+  localparam int OP_FIRST = LANES + 3;
   localparam int OP_LAST  = OP_FIRST + READS - 1;
   localparam int PC_END   = OP_LAST + 8;
 
@@ -233,6 +236,7 @@ module qru_sequencer #(
   logic [5:0]  tone_flags;
   logic        tone_sat;
   logic        take;
+  logic        take_ready;
   logic        finished;
   logic        swaps_needed;
 
@@ -244,7 +248,9 @@ module qru_sequencer #(
   assign cpar         = tone_index[0];
   assign swaps_needed = tone_n != tone_t;
 
-  assign take      = (tone_state != TONE_RUN) && desc_valid && (outstanding < 2'd2) && !stall;
+  // The next state is only loaded in unstalled cycles, so it is decoded without the stall
+  assign take_ready = (tone_state != TONE_RUN) && desc_valid && (outstanding < 2'd2);
+  assign take       = take_ready && !stall;
   assign desc_take = take;
 
   always_ff @(posedge clk) begin
@@ -288,19 +294,28 @@ module qru_sequencer #(
 
   logic       projection_on;
   logic [7:0] pc;
+  logic       projection_on_next;
+  logic [7:0] pc_next;
+
+  always_comb begin
+    projection_on_next = projection_on;
+    pc_next            = pc;
+    if (take_ready && desc_update) begin
+      projection_on_next = 1'b1;
+      pc_next            = 8'd0;
+    end else if (projection_on) begin
+      pc_next = pc + 8'd1;
+      if (pc == 8'(PC_END)) projection_on_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       projection_on <= 1'b0;
       pc            <= 8'd0;
     end else if (!stall) begin
-      if (take && desc_update) begin
-        projection_on <= 1'b1;
-        pc            <= 8'd0;
-      end else if (projection_on) begin
-        pc <= pc + 8'd1;
-        if (pc == 8'(PC_END)) projection_on <= 1'b0;
-      end
+      projection_on <= projection_on_next;
+      pc            <= pc_next;
     end
   end
 
@@ -309,7 +324,6 @@ module qru_sequencer #(
   logic [1:0] projection_word;
   logic [7:0] projection_addr;
   logic       projection_op;
-  logic [6:0] projection_offset;
   logic [2:0] projection_group;
   logic [3:0] projection_column;
 
@@ -321,7 +335,6 @@ module qru_sequencer #(
     projection_read   = projection_turn && (int'(projection_word) + LANES * int'(projection_group) < 16);
     projection_addr   = {qslot, projection_column, pc[3:2]};
     projection_op     = projection_on && (int'(pc) >= OP_FIRST) && (int'(pc) <= OP_LAST);
-    projection_offset = 7'(int'(pc) - OP_FIRST);
   end
 
   assign scalar_start     = projection_on && (pc == 8'd0) && !stall;
@@ -363,49 +376,70 @@ module qru_sequencer #(
     end
   end
 
+  stream_state_t stream_state_next;
+  logic [2:0]    stream_slot_next;
+  logic [3:0]    stream_column_next;
+  logic          stream_update_next;
+
+  always_comb begin
+    stream_state_next  = stream_state;
+    stream_slot_next   = stream_slot;
+    stream_column_next = stream_column;
+    stream_update_next = stream_update;
+    if (take_ready) begin
+      stream_state_next = STREAM_IDLE;
+    end else begin
+      case (stream_state)
+        STREAM_IDLE: begin
+          if (projection_on && int'(pc) == READS) begin
+            stream_state_next = STREAM_PROLOGUE;
+            stream_slot_next  = 3'd0;
+          end
+        end
+        STREAM_PROLOGUE: begin
+          stream_slot_next = stream_slot + 3'd1;
+          if (int'(stream_slot) == SLOTS - 1) begin
+            stream_state_next  = STREAM_WAIT;
+            stream_column_next = tone_n;
+            stream_update_next = 1'b0;
+          end
+        end
+        STREAM_WAIT: begin
+          if (stream_update ? w_ready : x_ready) begin
+            stream_state_next = STREAM_RUN;
+            stream_slot_next  = 3'd0;
+          end
+        end
+        STREAM_RUN: begin
+          stream_slot_next = stream_slot + 3'd1;
+          if (int'(stream_slot) == SLOTS - 1) begin
+            stream_slot_next   = 3'd0;
+            stream_column_next = next_column;
+            stream_update_next = next_update;
+            if (!has_next)
+              stream_state_next = STREAM_DONE;
+            else if (next_update && !stream_update && !w_ready)
+              stream_state_next = STREAM_WAIT;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stream_state <= STREAM_IDLE;
     end else if (!stall) begin
-      if (take) begin
-        stream_state <= STREAM_IDLE;
-      end else begin
-        case (stream_state)
-          STREAM_IDLE: begin
-            if (projection_on && int'(pc) == READS) begin
-              stream_state <= STREAM_PROLOGUE;
-              stream_slot  <= 3'd0;
-            end
-          end
-          STREAM_PROLOGUE: begin
-            stream_slot <= stream_slot + 3'd1;
-            if (int'(stream_slot) == SLOTS - 1) begin
-              stream_state  <= STREAM_WAIT;
-              stream_column <= tone_n;
-              stream_update <= 1'b0;
-            end
-          end
-          STREAM_WAIT: begin
-            if (stream_update ? w_ready : x_ready) begin
-              stream_state <= STREAM_RUN;
-              stream_slot  <= 3'd0;
-            end
-          end
-          STREAM_RUN: begin
-            stream_slot <= stream_slot + 3'd1;
-            if (int'(stream_slot) == SLOTS - 1) begin
-              stream_slot   <= 3'd0;
-              stream_column <= next_column;
-              stream_update <= next_update;
-              if (!has_next)
-                stream_state <= STREAM_DONE;
-              else if (next_update && !stream_update && !w_ready)
-                stream_state <= STREAM_WAIT;
-            end
-          end
-          default: ;
-        endcase
-      end
+      stream_state <= stream_state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      stream_slot   <= stream_slot_next;
+      stream_column <= stream_column_next;
+      stream_update <= stream_update_next;
     end
   end
 
@@ -441,7 +475,7 @@ module qru_sequencer #(
   logic [3:0]  rows_index;
   logic [2:0]  rows_word;
   logic        rows_final;
-  logic        rows_delay;
+  logic [1:0]  rows_delay;
   logic [2:0]  rows_first;
   logic [2:0]  rows_last;
   logic        rows_to_carried;
@@ -487,12 +521,12 @@ module qru_sequencer #(
             rows_word <= rows_word + 3'd1;
             if (rows_word == rows_last) begin
               rows_state <= ROWS_WAIT;
-              rows_delay <= 1'b0;
+              rows_delay <= 2'd0;
             end
           end
           ROWS_WAIT: begin
-            rows_delay <= 1'b1;
-            if (rows_delay) begin
+            rows_delay <= rows_delay + 2'd1;
+            if (rows_delay == 2'd2) begin
               if (rows_to_carried) rows_state <= ROWS_DONE;
               else                 rows_state <= ROWS_INSERT;
             end
@@ -568,75 +602,102 @@ module qru_sequencer #(
   logic [3:0]  tail_start_load_row;
   logic        tail_start_load;
 
-  logic [3:0]  delay_valid;
+  logic [4:0]  delay_valid;
   logic        pipeline_empty;
 
   logic [2:0]  final_last;
 
-  assign pipeline_empty = (delay_valid == 4'd0);
+  assign pipeline_empty = (delay_valid == 5'd0);
   assign final_last     = (row_last_word(tone_t) > 3'd3) ? row_last_word(tone_t) : 3'd3;
+
+  swap_state_t swap_state_next;
+  logic [3:0]  swap_m_next;
+  logic [2:0]  swap_slot_next;
+  logic [1:0]  swap_step_next;
+  logic [2:0]  swap_fetch_next;
+  logic [2:0]  swap_count_next;
+
+  always_comb begin
+    swap_state_next = swap_state;
+    swap_m_next     = swap_m;
+    swap_slot_next  = swap_slot;
+    swap_step_next  = swap_step;
+    swap_fetch_next = swap_fetch;
+    swap_count_next = swap_count;
+    if (take_ready) begin
+      swap_state_next = SWAP_IDLE;
+    end else begin
+      case (swap_state)
+        SWAP_IDLE: begin
+          if (swaps_needed && rows_state == ROWS_DONE && stream_state == STREAM_DONE
+              && pipeline_empty && !projection_on) begin
+            swap_state_next = SWAP_COEF;
+            swap_m_next     = tone_n;
+          end
+        end
+        SWAP_COEF: begin
+          if (tail_state == TAIL_IDLE && !tail_start && giv_valid) begin
+            swap_state_next = SWAP_ROWS;
+            swap_slot_next  = 3'(swap_m / 4'(LANES));
+            swap_step_next  = 2'd0;
+            swap_fetch_next = 3'd0;
+          end
+        end
+        SWAP_ROWS: begin
+          swap_step_next = swap_step + 2'd1;
+          if (swap_fetch != 3'd4) swap_fetch_next = swap_fetch + 3'd1;
+          if (swap_step == 2'd3) begin
+            swap_slot_next = swap_slot + 3'd1;
+            if (int'(swap_slot) == SLOTS - 1) begin
+              swap_state_next = SWAP_COLUMNS;
+              swap_slot_next  = 3'd0;
+            end
+          end
+        end
+        SWAP_COLUMNS: begin
+          swap_step_next = swap_step + 2'd1;
+          if (swap_step == 2'd3) begin
+            swap_slot_next = swap_slot + 3'd1;
+            if (int'(swap_slot) == SLOTS - 1) begin
+              if (swap_m - 4'd1 != tone_t) begin
+                swap_m_next     = swap_m - 4'd1;
+                swap_state_next = SWAP_COEF;
+              end else begin
+                swap_state_next = SWAP_FINAL;
+              end
+            end
+          end
+        end
+        SWAP_FINAL: begin
+          if (tail_state == TAIL_IDLE && pipeline_empty) begin
+            swap_state_next = SWAP_WRITE;
+            swap_count_next = 3'd0;
+          end
+        end
+        SWAP_WRITE: begin
+          swap_count_next = swap_count + 3'd1;
+          if (swap_count == final_last) swap_state_next = SWAP_DONE;
+        end
+        default: ;
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       swap_state <= SWAP_IDLE;
     end else if (!stall) begin
-      if (take) begin
-        swap_state <= SWAP_IDLE;
-      end else begin
-        case (swap_state)
-          SWAP_IDLE: begin
-            if (swaps_needed && rows_state == ROWS_DONE && stream_state == STREAM_DONE
-                && pipeline_empty && !projection_on) begin
-              swap_state <= SWAP_COEF;
-              swap_m     <= tone_n;
-            end
-          end
-          SWAP_COEF: begin
-            if (tail_state == TAIL_IDLE && !tail_start && giv_valid) begin
-              swap_state <= SWAP_ROWS;
-              swap_slot  <= 3'(swap_m / 4'(LANES));
-              swap_step  <= 2'd0;
-              swap_fetch <= 3'd0;
-            end
-          end
-          SWAP_ROWS: begin
-            swap_step <= swap_step + 2'd1;
-            if (swap_fetch != 3'd4) swap_fetch <= swap_fetch + 3'd1;
-            if (swap_step == 2'd3) begin
-              swap_slot <= swap_slot + 3'd1;
-              if (int'(swap_slot) == SLOTS - 1) begin
-                swap_state <= SWAP_COLUMNS;
-                swap_slot  <= 3'd0;
-              end
-            end
-          end
-          SWAP_COLUMNS: begin
-            swap_step <= swap_step + 2'd1;
-            if (swap_step == 2'd3) begin
-              swap_slot <= swap_slot + 3'd1;
-              if (int'(swap_slot) == SLOTS - 1) begin
-                if (swap_m - 4'd1 != tone_t) begin
-                  swap_m     <= swap_m - 4'd1;
-                  swap_state <= SWAP_COEF;
-                end else begin
-                  swap_state <= SWAP_FINAL;
-                end
-              end
-            end
-          end
-          SWAP_FINAL: begin
-            if (tail_state == TAIL_IDLE && pipeline_empty) begin
-              swap_state <= SWAP_WRITE;
-              swap_count <= 3'd0;
-            end
-          end
-          SWAP_WRITE: begin
-            swap_count <= swap_count + 3'd1;
-            if (swap_count == final_last) swap_state <= SWAP_DONE;
-          end
-          default: ;
-        endcase
-      end
+      swap_state <= swap_state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      swap_m     <= swap_m_next;
+      swap_slot  <= swap_slot_next;
+      swap_step  <= swap_step_next;
+      swap_fetch <= swap_fetch_next;
+      swap_count <= swap_count_next;
     end
   end
 
@@ -677,7 +738,7 @@ module qru_sequencer #(
         case (tail_state)
           TAIL_WAIT: begin
             tail_delay <= tail_delay + 2'd1;
-            if (tail_delay == 2'd2) begin
+            if (tail_delay == 2'd3) begin
               if (tail_write)     tail_state <= TAIL_WRITE;
               else if (tail_load) tail_state <= TAIL_READ;
               else                tail_state <= TAIL_IDLE;
@@ -699,7 +760,7 @@ module qru_sequencer #(
           end
           TAIL_READ_WAIT: begin
             tail_delay <= tail_delay + 2'd1;
-            if (tail_delay == 2'd1) tail_state <= TAIL_INSERT;
+            if (tail_delay == 2'd2) tail_state <= TAIL_INSERT;
           end
           TAIL_INSERT: begin
             tail_state <= TAIL_IDLE;
@@ -764,20 +825,20 @@ module qru_sequencer #(
   // Read tags
   // =========================================================================
 
-  // Each read's use travels with it for the two cycles of bank latency
-  logic [1:0] cc_tag_valid;
-  logic [1:0] cc_tag_word;
-  logic [1:0] cqs_tag_valid;
-  logic [1:0] cqs_tag_turn;
-  logic [1:0] cqs_tag_copy;
-  logic [1:0] cqs_tag_word [2];
-  logic [7:0] cqs_tag_addr [2];
-  logic [1:0] cqt_tag_valid;
-  logic [1:0] cqt_tag_word [2];
-  logic [1:0] cr_tag_valid;
-  logic [1:0] cr_tag_carried;
-  logic [3:0] cr_tag_row [2];
-  logic [2:0] cr_tag_word [2];
+  // Each read's use travels with it for the three cycles of bank latency
+  logic [2:0] cc_tag_valid;
+  logic [2:0] cc_tag_word;
+  logic [2:0] cqs_tag_valid;
+  logic [2:0] cqs_tag_turn;
+  logic [2:0] cqs_tag_copy;
+  logic [1:0] cqs_tag_word [3];
+  logic [7:0] cqs_tag_addr [3];
+  logic [2:0] cqt_tag_valid;
+  logic [1:0] cqt_tag_word [3];
+  logic [2:0] cr_tag_valid;
+  logic [2:0] cr_tag_carried;
+  logic [3:0] cr_tag_row [3];
+  logic [2:0] cr_tag_word [3];
 
   logic       issue_cqs_tag;
   logic       issue_cqs_turn;
@@ -791,76 +852,78 @@ module qru_sequencer #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cc_tag_valid  <= 2'd0;
-      cqs_tag_valid <= 2'd0;
-      cqt_tag_valid <= 2'd0;
-      cr_tag_valid  <= 2'd0;
+      cc_tag_valid  <= 3'd0;
+      cqs_tag_valid <= 3'd0;
+      cqt_tag_valid <= 3'd0;
+      cr_tag_valid  <= 3'd0;
     end else if (!stall) begin
-      cc_tag_valid  <= {cc_tag_valid[0], cc_ce};
-      cqs_tag_valid <= {cqs_tag_valid[0], issue_cqs_tag};
-      cqt_tag_valid <= {cqt_tag_valid[0], issue_cqt_read};
-      cr_tag_valid  <= {cr_tag_valid[0], issue_cr_read};
+      cc_tag_valid  <= {cc_tag_valid[1:0], cc_ce};
+      cqs_tag_valid <= {cqs_tag_valid[1:0], issue_cqs_tag};
+      cqt_tag_valid <= {cqt_tag_valid[1:0], issue_cqt_read};
+      cr_tag_valid  <= {cr_tag_valid[1:0], issue_cr_read};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      cc_tag_word     <= {cc_tag_word[0], cc_addr[0]};
-      cqs_tag_turn    <= {cqs_tag_turn[0], issue_cqs_turn};
-      cqs_tag_copy    <= {cqs_tag_copy[0], issue_cqs_copy};
-      cqs_tag_word[1] <= cqs_tag_word[0];
+      cc_tag_word     <= {cc_tag_word[1:0], cc_addr[0]};
+      cqs_tag_turn    <= {cqs_tag_turn[1:0], issue_cqs_turn};
+      cqs_tag_copy    <= {cqs_tag_copy[1:0], issue_cqs_copy};
+      cr_tag_carried  <= {cr_tag_carried[1:0], issue_cr_carried};
       cqs_tag_word[0] <= issue_cqs_word;
-      cqs_tag_addr[1] <= cqs_tag_addr[0];
       cqs_tag_addr[0] <= cqs_addr;
-      cqt_tag_word[1] <= cqt_tag_word[0];
       cqt_tag_word[0] <= swap_fetch[1:0];
-      cr_tag_carried  <= {cr_tag_carried[0], issue_cr_carried};
-      cr_tag_row[1]   <= cr_tag_row[0];
       cr_tag_row[0]   <= issue_cr_row;
-      cr_tag_word[1]  <= cr_tag_word[0];
       cr_tag_word[0]  <= issue_cr_word;
+      for (int i = 1; i < 3; i++) begin
+        cqs_tag_word[i] <= cqs_tag_word[i-1];
+        cqs_tag_addr[i] <= cqs_tag_addr[i-1];
+        cqt_tag_word[i] <= cqt_tag_word[i-1];
+        cr_tag_row[i]   <= cr_tag_row[i-1];
+        cr_tag_word[i]  <= cr_tag_word[i-1];
+      end
     end
   end
 
-  assign land_h             = cc_tag_valid[1];
-  assign land_h_word        = cc_tag_word[1];
-  assign land_turn          = cqs_tag_valid[1] && cqs_tag_turn[1];
-  assign land_turn_word     = cqs_tag_word[1];
-  assign land_column        = (cqs_tag_valid[1] && !cqs_tag_turn[1]) || cqt_tag_valid[1];
-  assign land_column_result = cqt_tag_valid[1];
-  assign land_column_word   = cqt_tag_valid[1] ? cqt_tag_word[1] : cqs_tag_word[1];
-  assign land_row           = cr_tag_valid[1];
-  assign land_row_carried   = cr_tag_carried[1];
-  assign land_row_index     = cr_tag_row[1];
-  assign land_row_word      = cr_tag_word[1];
+  assign land_h             = cc_tag_valid[2];
+  assign land_h_word        = cc_tag_word[2];
+  assign land_turn          = cqs_tag_valid[2] && cqs_tag_turn[2];
+  assign land_turn_word     = cqs_tag_word[2];
+  assign land_column        = (cqs_tag_valid[2] && !cqs_tag_turn[2]) || cqt_tag_valid[2];
+  assign land_column_result = cqt_tag_valid[2];
+  assign land_column_word   = cqt_tag_valid[2] ? cqt_tag_word[2] : cqs_tag_word[2];
+  assign land_row           = cr_tag_valid[2];
+  assign land_row_carried   = cr_tag_carried[2];
+  assign land_row_index     = cr_tag_row[2];
+  assign land_row_word      = cr_tag_word[2];
 
   // =========================================================================
   // Result write delay line
   // =========================================================================
 
-  // Gathered words are written four cycles after the operation of their last row
+  // Gathered words are written five cycles after the operation of their last row
   logic       delay_in;
   logic       delay_in_source;
   logic [7:0] delay_in_addr;
   logic [1:0] delay_in_word;
-  logic [3:0] delay_source;
-  logic [7:0] delay_addr [4];
-  logic [1:0] delay_word [4];
+  logic [4:0] delay_source;
+  logic [7:0] delay_addr [5];
+  logic [1:0] delay_word [5];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      delay_valid <= 4'd0;
+      delay_valid <= 5'd0;
     end else if (!stall) begin
-      delay_valid <= {delay_valid[2:0], delay_in};
+      delay_valid <= {delay_valid[3:0], delay_in};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      delay_source <= {delay_source[2:0], delay_in_source};
+      delay_source <= {delay_source[3:0], delay_in_source};
       delay_addr[0] <= delay_in_addr;
       delay_word[0] <= delay_in_word;
-      for (int i = 1; i < 4; i++) begin
+      for (int i = 1; i < 5; i++) begin
         delay_addr[i] <= delay_addr[i-1];
         delay_word[i] <= delay_word[i-1];
       end
@@ -871,64 +934,209 @@ module qru_sequencer #(
   // Lane operations
   // =========================================================================
 
-  always_comb begin
-    op_valid            = 1'b0;
-    op_active           = '0;
-    op_source           = SOURCE_TURN;
-    op_slot             = 3'd0;
-    op_row              = 2'd0;
-    op_zero_position    = 5'd16;
-    op_broadcast_source = BROADCAST_H;
-    op_broadcast_index  = 4'd0;
-    op_conj_own         = 1'b0;
-    op_conj_broadcast   = 1'b0;
-    op_negate           = 1'b0;
-    op_init             = INIT_ZERO;
-    op_destination      = DEST_NONE;
-    op_capture          = 1'b0;
-    op_shift            = SHIFT_15;
-    delay_in            = 1'b0;
-    delay_in_source     = 1'b0;
-    delay_in_addr       = 8'd0;
-    delay_in_word       = 2'd0;
+  typedef struct packed {
+    logic             valid;
+    logic [LANES-1:0] active;
+    logic [2:0]       source;
+    logic [2:0]       slot;
+    logic [1:0]       row;
+    logic [4:0]       zero_position;
+    logic [2:0]       broadcast_source;
+    logic [3:0]       broadcast_index;
+    logic             conj_own;
+    logic             conj_broadcast;
+    logic             negate;
+    logic [1:0]       init;
+    logic [2:0]       destination;
+    logic             capture;
+    logic [1:0]       shift;
+  } operation_t;
 
-    if (projection_op) begin
+  function automatic operation_t lane_operation(
+    input logic        projecting,
+    input logic [7:0]  count,
+    input logic        stream_active,
+    input logic        update,
+    input logic [2:0]  slot,
+    input logic [3:0]  column,
+    input swap_state_t swap,
+    input logic [2:0]  swap_position,
+    input logic [3:0]  swap_row,
+    input logic [1:0]  step,
+    input logic [4:0]  m,
+    input logic [3:0]  n,
+    input logic [3:0]  t
+  );
+    operation_t operation;
+    logic       projection_active;
+    logic [6:0] offset;
+    logic [3:0] last;
+    logic       swaps;
+
+    projection_active = projecting && (int'(count) >= OP_FIRST) && (int'(count) <= OP_LAST);
+    offset            = 7'(int'(count) - OP_FIRST);
+    last              = 4'(m - 5'd1);
+    swaps             = n != t;
+
+    operation.valid            = 1'b0;
+    operation.active           = '0;
+    operation.source           = SOURCE_TURN;
+    operation.slot             = 3'd0;
+    operation.row              = 2'd0;
+    operation.zero_position    = 5'd16;
+    operation.broadcast_source = BROADCAST_H;
+    operation.broadcast_index  = 4'd0;
+    operation.conj_own         = 1'b0;
+    operation.conj_broadcast   = 1'b0;
+    operation.negate           = 1'b0;
+    operation.init             = INIT_ZERO;
+    operation.destination      = DEST_NONE;
+    operation.capture          = 1'b0;
+    operation.shift            = SHIFT_15;
+
+    if (projection_active) begin
       // conj(Q[i][j]) h[i], one row block of LANES columns every four cycles
-      op_valid            = 1'b1;
-      op_active           = rows_from(projection_offset[6:4], 5'd0);
-      op_source           = SOURCE_TURN;
-      op_slot             = projection_offset[6:4];
-      op_row              = projection_offset[1:0];
-      op_broadcast_source = BROADCAST_H;
-      op_broadcast_index  = projection_offset[3:0];
-      op_conj_own         = 1'b1;
-      op_init             = (projection_offset[3:0] == 4'd0) ? INIT_ZERO : INIT_KEEP;
-      op_destination      = (projection_offset[3:0] == 4'd15) ? DEST_P : DEST_NONE;
-      op_shift            = SHIFT_15;
-    end else if (stream_op && !stream_update) begin
+      operation.valid            = 1'b1;
+      operation.active           = rows_from(offset[6:4], 5'd0);
+      operation.source           = SOURCE_TURN;
+      operation.slot             = offset[6:4];
+      operation.row              = offset[1:0];
+      operation.broadcast_source = BROADCAST_H;
+      operation.broadcast_index  = offset[3:0];
+      operation.conj_own         = 1'b1;
+      operation.init             = (offset[3:0] == 4'd0) ? INIT_ZERO : INIT_KEEP;
+      operation.destination      = (offset[3:0] == 4'd15) ? DEST_P : DEST_NONE;
+      operation.shift            = SHIFT_15;
+    end else if (stream_active && !update) begin
       // u[i] += Q[i][j] x[j]
-      op_valid            = 1'b1;
-      op_active           = rows_from(stream_slot, 5'd0);
-      op_source           = SOURCE_COLUMN;
-      op_slot             = stream_slot;
-      op_broadcast_source = BROADCAST_X;
-      op_broadcast_index  = stream_column;
-      op_init             = (stream_column == tone_n) ? INIT_ZERO : INIT_KEEP;
-      op_destination      = (stream_column == last_column) ? DEST_U : DEST_NONE;
-      op_shift            = SHIFT_15;
-    end else if (stream_op) begin
+      operation.valid            = 1'b1;
+      operation.active           = rows_from(slot, 5'd0);
+      operation.source           = SOURCE_COLUMN;
+      operation.slot             = slot;
+      operation.broadcast_source = BROADCAST_X;
+      operation.broadcast_index  = column;
+      operation.init             = (column == n) ? INIT_ZERO : INIT_KEEP;
+      operation.destination      = (column == last) ? DEST_U : DEST_NONE;
+      operation.shift            = SHIFT_15;
+    end else if (stream_active) begin
       // Q[i][j] 2^13 - u[i] w[j]
-      op_valid            = 1'b1;
-      op_active           = rows_from(stream_slot, 5'd0);
-      op_source           = SOURCE_U;
-      op_slot             = stream_slot;
-      op_broadcast_source = BROADCAST_W;
-      op_broadcast_index  = stream_column;
-      op_negate           = 1'b1;
-      op_init             = INIT_ADDEND;
-      op_destination      = DEST_GATHER;
-      op_capture          = (stream_column == tone_n) && swaps_needed;
-      op_shift            = SHIFT_13;
+      operation.valid            = 1'b1;
+      operation.active           = rows_from(slot, 5'd0);
+      operation.source           = SOURCE_U;
+      operation.slot             = slot;
+      operation.broadcast_source = BROADCAST_W;
+      operation.broadcast_index  = column;
+      operation.negate           = 1'b1;
+      operation.init             = INIT_ADDEND;
+      operation.destination      = DEST_GATHER;
+      operation.capture          = (column == n) && swaps;
+      operation.shift            = SHIFT_13;
+    end else if (swap == SWAP_ROWS) begin
+      // Rows m-1 and m: c X + s Y into the carried row, -conj(s) X + conj(c) Y into row m
+      operation.valid          = 1'b1;
+      operation.active         = rows_from(swap_position, {1'b0, swap_row});
+      operation.slot           = swap_position;
+      operation.zero_position  = {1'b0, swap_row};
+      operation.shift          = SHIFT_14;
+      case (step)
+        2'd0: begin
+          operation.source           = SOURCE_ROW;
+          operation.broadcast_source = BROADCAST_C;
+          operation.init             = INIT_ZERO;
+        end
+        2'd1: begin
+          operation.source           = SOURCE_CARRIED;
+          operation.broadcast_source = BROADCAST_S;
+          operation.init             = INIT_KEEP;
+          operation.destination      = DEST_CARRIED;
+        end
+        2'd2: begin
+          operation.source           = SOURCE_ROW;
+          operation.broadcast_source = BROADCAST_S;
+          operation.conj_broadcast   = 1'b1;
+          operation.negate           = 1'b1;
+          operation.init             = INIT_ZERO;
+        end
+        default: begin
+          operation.source           = SOURCE_CARRIED;
+          operation.broadcast_source = BROADCAST_C;
+          operation.conj_broadcast   = 1'b1;
+          operation.init             = INIT_KEEP;
+          operation.destination      = DEST_ROW;
+        end
+      endcase
+    end else if (swap == SWAP_COLUMNS) begin
+      // Columns m-1 and m: Q conj(c) + K conj(s) is carried, -Q s + K c is column m
+      operation.valid          = 1'b1;
+      operation.active         = rows_from(swap_position, 5'd0);
+      operation.slot           = swap_position;
+      operation.shift          = SHIFT_14;
+      case (step)
+        2'd0: begin
+          operation.source           = SOURCE_COLUMN;
+          operation.broadcast_source = BROADCAST_C;
+          operation.conj_broadcast   = 1'b1;
+          operation.init             = INIT_ZERO;
+        end
+        2'd1: begin
+          operation.source           = SOURCE_KEPT;
+          operation.broadcast_source = BROADCAST_S;
+          operation.conj_broadcast   = 1'b1;
+          operation.init             = INIT_KEEP;
+          operation.destination      = DEST_KEPT;
+        end
+        2'd2: begin
+          operation.source           = SOURCE_COLUMN;
+          operation.broadcast_source = BROADCAST_S;
+          operation.negate           = 1'b1;
+          operation.init             = INIT_ZERO;
+        end
+        default: begin
+          operation.source           = SOURCE_KEPT;
+          operation.broadcast_source = BROADCAST_C;
+          operation.init             = INIT_KEEP;
+          operation.destination      = DEST_GATHER;
+        end
+      endcase
+    end
+    return operation;
+  endfunction
+
+  // The lane array registers the operation, so it is decoded from the next state
+  operation_t operation_next;
+
+  always_comb begin
+    operation_next = lane_operation(projection_on_next, pc_next,
+                                    stream_state_next == STREAM_RUN, stream_update_next,
+                                    stream_slot_next, stream_column_next,
+                                    swap_state_next, swap_slot_next, swap_m_next, swap_step_next,
+                                    take_ready ? desc_m : tone_m, take_ready ? desc_n : tone_n,
+                                    take_ready ? desc_t : tone_t);
+  end
+
+  assign op_valid            = operation_next.valid;
+  assign op_active           = operation_next.active;
+  assign op_source           = operation_next.source;
+  assign op_slot             = operation_next.slot;
+  assign op_row              = operation_next.row;
+  assign op_zero_position    = operation_next.zero_position;
+  assign op_broadcast_source = operation_next.broadcast_source;
+  assign op_broadcast_index  = operation_next.broadcast_index;
+  assign op_conj_own         = operation_next.conj_own;
+  assign op_conj_broadcast   = operation_next.conj_broadcast;
+  assign op_negate           = operation_next.negate;
+  assign op_init             = operation_next.init;
+  assign op_destination      = operation_next.destination;
+  assign op_capture          = operation_next.capture;
+  assign op_shift            = operation_next.shift;
+
+  // Gathered words, each after the operation of its last row
+  always_comb begin
+    delay_in        = 1'b0;
+    delay_in_source = 1'b0;
+    delay_in_addr   = 8'd0;
+    delay_in_word   = 2'd0;
+    if (!projection_op && stream_op && stream_update) begin
       for (int g = 0; g < 4; g++) begin
         if (stream_slot == last_slot(g)) begin
           delay_in      = 1'b1;
@@ -936,81 +1144,15 @@ module qru_sequencer #(
           delay_in_word = 2'(g);
         end
       end
-    end else if (swap_state == SWAP_ROWS) begin
-      // Rows m-1 and m: c X + s Y into the carried row, -conj(s) X + conj(c) Y into row m
-      op_valid          = 1'b1;
-      op_active         = rows_from(swap_slot, {1'b0, swap_m});
-      op_slot           = swap_slot;
-      op_zero_position  = {1'b0, swap_m};
-      op_shift          = SHIFT_14;
-      case (swap_step)
-        2'd0: begin
-          op_source           = SOURCE_ROW;
-          op_broadcast_source = BROADCAST_C;
-          op_init             = INIT_ZERO;
+    end else if (!projection_op && !stream_op && swap_state == SWAP_COLUMNS && swap_step == 2'd3) begin
+      for (int g = 0; g < 4; g++) begin
+        if (swap_slot == last_slot(g)) begin
+          delay_in        = 1'b1;
+          delay_in_source = 1'b1;
+          delay_in_addr   = {qslot, swap_m, 2'(g)};
+          delay_in_word   = 2'(g);
         end
-        2'd1: begin
-          op_source           = SOURCE_CARRIED;
-          op_broadcast_source = BROADCAST_S;
-          op_init             = INIT_KEEP;
-          op_destination      = DEST_CARRIED;
-        end
-        2'd2: begin
-          op_source           = SOURCE_ROW;
-          op_broadcast_source = BROADCAST_S;
-          op_conj_broadcast   = 1'b1;
-          op_negate           = 1'b1;
-          op_init             = INIT_ZERO;
-        end
-        default: begin
-          op_source           = SOURCE_CARRIED;
-          op_broadcast_source = BROADCAST_C;
-          op_conj_broadcast   = 1'b1;
-          op_init             = INIT_KEEP;
-          op_destination      = DEST_ROW;
-        end
-      endcase
-    end else if (swap_state == SWAP_COLUMNS) begin
-      // Columns m-1 and m: Q conj(c) + K conj(s) is carried, -Q s + K c is column m
-      op_valid          = 1'b1;
-      op_active         = rows_from(swap_slot, 5'd0);
-      op_slot           = swap_slot;
-      op_shift          = SHIFT_14;
-      case (swap_step)
-        2'd0: begin
-          op_source           = SOURCE_COLUMN;
-          op_broadcast_source = BROADCAST_C;
-          op_conj_broadcast   = 1'b1;
-          op_init             = INIT_ZERO;
-        end
-        2'd1: begin
-          op_source           = SOURCE_KEPT;
-          op_broadcast_source = BROADCAST_S;
-          op_conj_broadcast   = 1'b1;
-          op_init             = INIT_KEEP;
-          op_destination      = DEST_KEPT;
-        end
-        2'd2: begin
-          op_source           = SOURCE_COLUMN;
-          op_broadcast_source = BROADCAST_S;
-          op_negate           = 1'b1;
-          op_init             = INIT_ZERO;
-        end
-        default: begin
-          op_source           = SOURCE_KEPT;
-          op_broadcast_source = BROADCAST_C;
-          op_init             = INIT_KEEP;
-          op_destination      = DEST_GATHER;
-          for (int g = 0; g < 4; g++) begin
-            if (swap_slot == last_slot(g)) begin
-              delay_in        = 1'b1;
-              delay_in_source = 1'b1;
-              delay_in_addr   = {qslot, swap_m, 2'(g)};
-              delay_in_word   = 2'(g);
-            end
-          end
-        end
-      endcase
+      end
     end
   end
 
@@ -1031,8 +1173,6 @@ module qru_sequencer #(
     issue_cqs_turn = 1'b0;
     issue_cqs_copy = 1'b0;
     issue_cqs_word = 2'd0;
-    source_carried = 1'b0;
-    source_word    = delay_word[3];
     if (projection_turn) begin
       cqs_ce         = projection_read;
       cqs_addr       = projection_addr;
@@ -1045,16 +1185,14 @@ module qru_sequencer #(
       cqs_addr       = stream_addr;
       issue_cqs_tag  = 1'b1;
       issue_cqs_word = stream_slot[1:0];
-    end else if (delay_valid[3] && delay_source[3]) begin
+    end else if (delay_valid[4] && delay_source[4]) begin
       cqs_ce   = 1'b1;
       cqs_we   = 1'b1;
-      cqs_addr = delay_addr[3];
+      cqs_addr = delay_addr[4];
     end else if (swap_state == SWAP_WRITE && swap_count < 3'd4) begin
       cqs_ce         = 1'b1;
       cqs_we         = 1'b1;
       cqs_addr       = {qslot, tone_t, swap_count[1:0]};
-      source_carried = 1'b1;
-      source_word    = swap_count[1:0];
     end
 
     // Result bank
@@ -1062,17 +1200,14 @@ module qru_sequencer #(
     cqt_we         = 1'b0;
     cqt_addr       = 8'd0;
     issue_cqt_read = 1'b0;
-    result_copy    = 1'b0;
-    result_word    = delay_word[3];
-    if (cqs_tag_valid[1] && cqs_tag_copy[1]) begin
+    if (cqs_tag_valid[2] && cqs_tag_copy[2]) begin
       cqt_ce      = 1'b1;
       cqt_we      = 1'b1;
-      cqt_addr    = cqs_tag_addr[1];
-      result_copy = 1'b1;
-    end else if (delay_valid[3] && !delay_source[3]) begin
+      cqt_addr    = cqs_tag_addr[2];
+    end else if (delay_valid[4] && !delay_source[4]) begin
       cqt_ce   = 1'b1;
       cqt_we   = 1'b1;
-      cqt_addr = delay_addr[3];
+      cqt_addr = delay_addr[4];
     end else if (swap_state == SWAP_ROWS && swap_fetch != 3'd4) begin
       cqt_ce         = 1'b1;
       cqt_addr       = {qslot, swap_m - 4'd1, swap_fetch[1:0]};
@@ -1087,9 +1222,6 @@ module qru_sequencer #(
     issue_cr_carried = 1'b0;
     issue_cr_row     = 4'd0;
     issue_cr_word    = 3'd0;
-    row_carried      = 1'b0;
-    row_index        = 4'd0;
-    row_word         = 3'd0;
     if (rows_state == ROWS_READ) begin
       cr_ce            = 1'b1;
       cr_addr          = {rslot, row_base(rows_index) + 7'(rows_word)};
@@ -1101,14 +1233,10 @@ module qru_sequencer #(
       cr_ce     = 1'b1;
       cr_we     = 1'b1;
       cr_addr   = {rslot, row_base(rows_index) + 7'(rows_word)};
-      row_index = rows_index;
-      row_word  = rows_word;
     end else if (tail_state == TAIL_WRITE) begin
       cr_ce     = 1'b1;
       cr_we     = 1'b1;
       cr_addr   = {rslot, row_base(tail_write_row) + 7'(tail_word)};
-      row_index = tail_write_row;
-      row_word  = tail_word;
     end else if (tail_state == TAIL_READ) begin
       cr_ce         = 1'b1;
       cr_addr       = {rslot, row_base(tail_load_row) + 7'(tail_word)};
@@ -1119,9 +1247,34 @@ module qru_sequencer #(
       cr_ce       = 1'b1;
       cr_we       = 1'b1;
       cr_addr     = {rslot, row_base(tone_t) + 7'(swap_count)};
-      row_carried = 1'b1;
-      row_index   = tone_t;
-      row_word    = swap_count;
+    end
+  end
+
+  // Write data selects, decoded from registers only. Bank writes never overlap
+  // other traffic of their port: gathered words and the carried row and column
+  // come after the reads of their pass, and the copy of the projection ends
+  // before the update pass.
+  assign cqs_write = (delay_valid[4] && delay_source[4]) || (swap_state == SWAP_WRITE && swap_count < 3'd4);
+  assign cqt_write = (cqs_tag_valid[2] && cqs_tag_copy[2]) || (delay_valid[4] && !delay_source[4]);
+  assign cr_write  = (rows_state == ROWS_WRITE) || (tail_state == TAIL_WRITE)
+                     || (swap_state == SWAP_WRITE && swap_count <= row_last_word(tone_t));
+
+  assign result_copy    = cqs_tag_valid[2] && cqs_tag_copy[2];
+  assign result_word    = delay_word[4];
+  assign source_carried = swap_state == SWAP_WRITE;
+  assign source_word    = source_carried ? swap_count[1:0] : delay_word[4];
+  assign row_carried    = swap_state == SWAP_WRITE;
+
+  always_comb begin
+    if (rows_state == ROWS_WRITE) begin
+      row_index = rows_index;
+      row_word  = rows_word;
+    end else if (tail_state == TAIL_WRITE) begin
+      row_index = tail_write_row;
+      row_word  = tail_word;
+    end else begin
+      row_index = tone_t;
+      row_word  = swap_count;
     end
   end
 

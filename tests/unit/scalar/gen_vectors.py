@@ -131,9 +131,20 @@ def write_tones(directory, rng, count):
         m, n, t = random_config(rng)
         tones.append((m, n, t, random_p(rng)))
     rng.shuffle(tones)
+    counts = dict(zero_tail=0, pivot_zero=0, last=0, no_swap=0, alpha_sat=0, r_sat=0, zero_norm=0)
     with open(os.path.join(directory, "tones.txt"), "w") as out:
         for m, n, t, p in tones:
             out.write(tone_line(m, n, t, p))
+            reflection = model.householder(p, m, n)
+            swaps = model.givens(p, reflection["alpha"], n, t)
+            counts["zero_tail"] += reflection["zero_tail"]
+            counts["pivot_zero"] += p[n] == (0, 0)
+            counts["last"] += n == m - 1
+            counts["no_swap"] += n == t
+            counts["alpha_sat"] += reflection["sat"]
+            counts["r_sat"] += model.givens_sat(swaps)
+            counts["zero_norm"] += any(norm == 0 for _, _, _, norm in swaps)
+    print(" ".join(f"{key}={value}" for key, value in counts.items()))
     return len(tones)
 
 

@@ -7,7 +7,7 @@ set -e
 cd "$(dirname "$0")/../../.."
 
 BUILD=build/scalar
-RTL="rtl/qru_pkg.sv rtl/qru_lzc.sv rtl/qru_invsqrt.sv rtl/qru_recip.sv rtl/qru_scalar.sv"
+RTL="tb/cells/qru_cell_models.sv rtl/qru_pkg.sv rtl/qru_clock_gate.sv rtl/qru_lzc.sv rtl/qru_invsqrt.sv rtl/qru_recip.sv rtl/qru_scalar.sv"
 VERILATOR="verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --x-initial unique"
 TONES=${TONES:-4000}
 

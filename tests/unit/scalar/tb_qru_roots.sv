@@ -4,12 +4,14 @@
 
 module tb_qru_roots;
 
-  localparam int ROOT_LATENCY  = 5;
-  localparam int RECIP_LATENCY = 4;
+  localparam int ROOT_LATENCY  = 6;
+  localparam int RECIP_LATENCY = 5;
   localparam int MAX_VECTORS   = 1 << 17;
 
   logic clk = 1'b0;
+  logic reset = 1'b0;
   logic stall = 1'b0;
+  logic test_enable = 1'b0;
   logic [35:0] root_value = '0;
   logic [14:0] root;
   logic [4:0]  root_exponent;
@@ -20,19 +22,23 @@ module tb_qru_roots;
   always #1 clk = !clk;
 
   qru_invsqrt u_invsqrt (
-    .clk      (clk),
-    .stall    (stall),
-    .value    (root_value),
-    .root     (root),
-    .exponent (root_exponent)
+    .clk         (clk),
+    .reset       (reset),
+    .stall       (stall),
+    .test_enable (test_enable),
+    .value       (root_value),
+    .root        (root),
+    .exponent    (root_exponent)
   );
 
   qru_recip u_recip (
-    .clk      (clk),
-    .stall    (stall),
-    .value    (recip_value),
-    .quotient (quotient),
-    .exponent (recip_exponent)
+    .clk         (clk),
+    .reset       (reset),
+    .stall       (stall),
+    .test_enable (test_enable),
+    .value       (recip_value),
+    .quotient    (quotient),
+    .exponent    (recip_exponent)
   );
 
   // ===========================================================================
