@@ -231,11 +231,15 @@ u_rbank1    fakeram_256x64       R of odd tones
 u_colbuf    fakeram7_64x256      staged columns, 32 places of two words
 =========== ==================== ====================================================
 
-Every macro has one read-write port with a read latency of one cycle. The
-wrapper of each macro gates its chip enable and write enable with the stall,
-and the project's model of each macro holds ``rd_out`` in every cycle in
-which ``ce_in`` is low and in every write. Read data is registered right
-after the bank multiplexer, in the cycle in which it leaves the macro.
+Every macro has one read-write port with a read latency of one cycle. Its
+address, write data, chip enable and write enable come from a port register
+in the bank controller, so that no path from the requesters' decode reaches
+a macro pin in the same cycle. The wrapper of each macro gates the chip
+enable and write enable with the stall, and the project's model of each
+macro holds ``rd_out`` in every cycle in which ``ce_in`` is low and in every
+write. Read data is registered right after the bank multiplexer, in the
+cycle in which it leaves the macro. A read requested in cycle c is therefore
+in its read-data register in cycle c+3, not counting stalled cycles.
 
 3.2 Address maps
 ----------------
@@ -351,7 +355,28 @@ the RTL takes.
 4.4 Turnaround steps
 --------------------
 
-To be completed from the RTL.
+The scalar unit's steps after the last group of p reaches it are listed
+below with their cycles at four lanes (three lanes in brackets).
+
+=================================================== =========
+Step                                                Cycles
+=================================================== =========
+tail entries of the last group picked, two a cycle  2 (1)
+partial products of the squares                     1
+\|p\|^2 sum, then the S2 and QN accumulators        2
+INVSQRT of S2 and QN, in parallel                   6
+head product of x[n] and the unit phasor e          3
+x[n] = SAT(head + e), x_ready                       1
+=================================================== =========
+
+The rest of the scalar chain (sigma and A, RECIP, beta and w) runs while the
+u pass uses x, and w_ready follows x_ready by 11 cycles. The sequencer issues
+the first u operation in the cycle after it sees x_ready, and x[n] is on the
+broadcast register one cycle later. The assertion in the sequencer counts
+the turnaround from the cycle after the last projection product enters its
+accumulator. Its largest count over every bench run is 16 cycles at four
+lanes and 15 at three, found by lowering its bound in a copy of the RTL
+until a run failed. It fails any tone above 24.
 
 5 Stall
 =======
