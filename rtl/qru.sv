@@ -30,21 +30,36 @@ module qru #(
   // =========================================================================
 
   logic rst_q;
+  logic rst_west_q;
+  logic rst_east_q;
   logic reset;
   logic stall;
   logic ingress_tready;
   logic egress_tvalid;
 
+  // Three copies of the reset register, one for the control reset and one at
+  // each port gate. Keep stops synthesis from merging them into one flop.
+  (* keep *)
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_west_q <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_east_q <= rst_n;
   end
 
   assign reset = !rst_q;
 
   // The port handshakes are also gated by the live rst_n, so no transfer
   // completes in the cycle in which reset is first asserted.
-  assign s_axis_tready = ingress_tready & rst_n & rst_q;
-  assign m_axis_tvalid = egress_tvalid & rst_n & rst_q;
+  assign s_axis_tready = ingress_tready & rst_n & rst_west_q;
+  assign m_axis_tvalid = egress_tvalid & rst_n & rst_east_q;
 
   // Chains are stitched in the flow
   assign scan_out = 8'd0;
@@ -156,14 +171,14 @@ module qru #(
   logic             land_column;
   logic             land_column_result;
   logic [1:0]       land_column_word;
-  logic             land_row;
-  logic             land_row_carried;
-  logic [3:0]       land_row_index;
-  logic [2:0]       land_row_word;
-  logic             insert;
-  logic [3:0]       insert_position;
+  logic             land_row_next;
+  logic             land_row_carried_next;
+  logic [3:0]       land_row_index_next;
+  logic [2:0]       land_row_word_next;
+  logic             insert_next;
+  logic [3:0]       insert_position_next;
   logic [3:0]       insert_limit;
-  logic [31:0]      insert_value;
+  logic [31:0]      insert_value_next;
   logic             carried_set;
   logic [3:0]       carried_position;
   logic [15:0]      carried_value;
@@ -183,10 +198,10 @@ module qru #(
   logic [2:0]       op_destination;
   logic             op_capture;
   logic [1:0]       op_shift;
-  logic             result_copy;
-  logic [1:0]       result_word;
-  logic             source_carried;
-  logic [1:0]       source_word;
+  logic             result_copy_next;
+  logic [1:0]       result_word_next;
+  logic             source_carried_next;
+  logic [1:0]       source_word_next;
   logic             row_carried;
   logic [3:0]       row_index;
   logic [2:0]       row_word;
@@ -347,14 +362,14 @@ module qru #(
     .land_column         (land_column),
     .land_column_result  (land_column_result),
     .land_column_word    (land_column_word),
-    .land_row            (land_row),
-    .land_row_carried    (land_row_carried),
-    .land_row_index      (land_row_index),
-    .land_row_word       (land_row_word),
-    .insert              (insert),
-    .insert_position     (insert_position),
+    .land_row_next       (land_row_next),
+    .land_row_carried_next (land_row_carried_next),
+    .land_row_index_next (land_row_index_next),
+    .land_row_word_next  (land_row_word_next),
+    .insert_next         (insert_next),
+    .insert_position_next (insert_position_next),
     .insert_limit        (insert_limit),
-    .insert_value        (insert_value),
+    .insert_value_next   (insert_value_next),
     .carried_set         (carried_set),
     .carried_position    (carried_position),
     .carried_value       (carried_value),
@@ -374,10 +389,10 @@ module qru #(
     .op_destination      (op_destination),
     .op_capture          (op_capture),
     .op_shift            (op_shift),
-    .result_copy         (result_copy),
-    .result_word         (result_word),
-    .source_carried      (source_carried),
-    .source_word         (source_word),
+    .result_copy_next    (result_copy_next),
+    .result_word_next    (result_word_next),
+    .source_carried_next (source_carried_next),
+    .source_word_next    (source_word_next),
     .row_carried         (row_carried),
     .row_index           (row_index),
     .row_word            (row_word),
@@ -402,14 +417,14 @@ module qru #(
     .land_column         (land_column),
     .land_column_result  (land_column_result),
     .land_column_word    (land_column_word),
-    .land_row            (land_row),
-    .land_row_carried    (land_row_carried),
-    .land_row_index      (land_row_index),
-    .land_row_word       (land_row_word),
-    .insert              (insert),
-    .insert_position     (insert_position),
+    .land_row_next       (land_row_next),
+    .land_row_carried_next (land_row_carried_next),
+    .land_row_index_next (land_row_index_next),
+    .land_row_word_next  (land_row_word_next),
+    .insert_next         (insert_next),
+    .insert_position_next (insert_position_next),
     .insert_limit        (insert_limit),
-    .insert_value        (insert_value),
+    .insert_value_next   (insert_value_next),
     .carried_set         (carried_set),
     .carried_position    (carried_position),
     .carried_value       (carried_value),
@@ -433,11 +448,11 @@ module qru #(
     .op_shift            (op_shift),
     .x_file              (x_file),
     .w_file              (w_file),
-    .result_copy         (result_copy),
-    .result_word         (result_word),
+    .result_copy_next    (result_copy_next),
+    .result_word_next    (result_word_next),
     .result_wdata        (cqt_wdata),
-    .source_carried      (source_carried),
-    .source_word         (source_word),
+    .source_carried_next (source_carried_next),
+    .source_word_next    (source_word_next),
     .source_wdata        (cqs_wdata),
     .row_carried         (row_carried),
     .row_index           (row_index),

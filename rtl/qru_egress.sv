@@ -395,9 +395,27 @@ module qru_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_pop)
-      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= skid_beat[skid_read];
+  // The live tready reaches one gate enable instead of every output bit
+  logic output_clk;
+
+  qru_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (reset | skid_pop),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    m_axis_tdata <= skid_beat[skid_read][127:0];
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (reset) begin
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= 2'd0;
+    end else begin
+      {m_axis_tlast, m_axis_tuser} <= skid_beat[skid_read][130:128];
+    end
   end
 
   // Two beats can still arrive after tready falls, on top of the one in transit

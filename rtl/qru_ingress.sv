@@ -75,6 +75,7 @@ module qru_ingress (
   logic         skid_write;
   logic [1:0]   skid_count;
   logic [1:0]   skid_count_next;
+  logic         skid_any;
   logic         head_valid;
   logic [130:0] head_beat;
   logic         pop;
@@ -94,10 +95,10 @@ module qru_ingress (
     in_beat <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
   end
 
-  assign head_valid = (skid_count != 2'd0) | in_valid;
-  assign head_beat  = (skid_count != 2'd0) ? skid_beat[skid_read] : in_beat;
-  assign skid_push  = in_valid & !((skid_count == 2'd0) & pop);
-  assign skid_pop   = pop & (skid_count != 2'd0);
+  assign head_valid = skid_any | in_valid;
+  assign head_beat  = skid_any ? skid_beat[skid_read] : in_beat;
+  assign skid_push  = in_valid & !(!skid_any & pop);
+  assign skid_pop   = pop & skid_any;
 
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
@@ -112,6 +113,7 @@ module qru_ingress (
       skid_read  <= 1'b0;
       skid_write <= 1'b0;
       skid_count <= 2'd0;
+      skid_any   <= 1'b0;
       tready_q   <= 1'b1;
     end
     else begin
@@ -120,6 +122,7 @@ module qru_ingress (
       if (skid_pop)
         skid_read <= !skid_read;
       skid_count <= skid_count_next;
+      skid_any   <= skid_count_next != 2'd0;
       tready_q   <= (3'(skid_count_next) + 3'(tready_q)) <= 3'd1;
     end
   end
@@ -331,6 +334,7 @@ module qru_ingress (
   logic [1:0]   write_target;
   logic         write_granted;
   logic         write_free;
+  logic         write_room;
   logic [2:0]   tone_count;
   logic [1:0]   ahead;
   logic         ahead_ok;
@@ -340,7 +344,7 @@ module qru_ingress (
   logic         load_column_low;
   logic         load_column_high;
 
-  assign write_free = !write_valid | write_granted;
+  assign write_free = write_room;
   assign ahead_ok   = !ahead[1];
 
   always_comb begin
@@ -500,49 +504,87 @@ module qru_ingress (
   // Write register
   // ===========================================================================
 
+  // Two entries, so a beat is popped whenever the tail entry is free and the
+  // parser never waits on the same cycle's bank grant.
+  logic [1:0]   queue_target  [2];
+  logic [7:0]   queue_address [2];
+  logic [255:0] queue_data    [2];
+  logic         queue_parity  [2];
+  logic         queue_last    [2];
+  logic         queue_read;
+  logic         queue_write;
+  logic [1:0]   queue_count;
+  logic         queue_push;
+
   logic [7:0]   write_address;
   logic [255:0] write_data;
   logic         write_parity;
   logic         write_last;
+
+  assign queue_push = load_q | load_r | load_column_high;
 
   assign write_granted = write_valid & (((write_target == TARGET_Q) & iq_gnt)
                                       | ((write_target == TARGET_R) & ir_gnt)
                                       | ((write_target == TARGET_C) & ic_gnt));
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
+      queue_read  <= 1'b0;
+      queue_write <= 1'b0;
+      queue_count <= 2'd0;
       write_valid <= 1'b0;
-    else if (load_q || load_r || load_column_high)
-      write_valid <= 1'b1;
-    else if (write_granted)
-      write_valid <= 1'b0;
+      write_room  <= 1'b1;
+    end
+    else begin
+      if (queue_push)
+        queue_write <= !queue_write;
+      if (write_granted)
+        queue_read <= !queue_read;
+      queue_count <= queue_count + 2'(queue_push) - 2'(write_granted);
+      write_valid <= (queue_count + 2'(queue_push) - 2'(write_granted)) != 2'd0;
+      write_room  <= (queue_count + 2'(queue_push) - 2'(write_granted)) != 2'd2;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_q) begin
-      write_target       <= TARGET_Q;
-      write_address      <= {tone_count[2:1], 6'(index - 7'd1)};
-      write_data[127:0]  <= head_data;
-      write_parity       <= tone_count[0];
-      write_last         <= 1'b0;
-    end
-    else if (load_r) begin
-      write_target       <= TARGET_R;
-      write_address      <= {tone_count[1], r_word};
-      write_data[63:0]   <= r_data;
-      write_parity       <= tone_count[0];
-      write_last         <= factor_commit;
-    end
-    else if (load_column_low) begin
-      write_data[127:0]  <= head_data;
-    end
-    else if (load_column_high) begin
-      write_target       <= TARGET_C;
-      write_address      <= {2'b00, column_place, index[2]};
-      write_data[255:128] <= head_data;
-      write_last         <= 1'b0;
+  for (genvar q = 0; q < 2; q++) begin : g_queue
+    logic tail;
+
+    assign tail = queue_write == 1'(q);
+
+    always_ff @(posedge clk) begin
+      if (tail) begin
+        if (load_q) begin
+          queue_target[q]          <= TARGET_Q;
+          queue_address[q]         <= {tone_count[2:1], 6'(index - 7'd1)};
+          queue_data[q][127:0]     <= head_data;
+          queue_parity[q]          <= tone_count[0];
+          queue_last[q]            <= 1'b0;
+        end
+        else if (load_r) begin
+          queue_target[q]          <= TARGET_R;
+          queue_address[q]         <= {tone_count[1], r_word};
+          queue_data[q][63:0]      <= r_data;
+          queue_parity[q]          <= tone_count[0];
+          queue_last[q]            <= factor_commit;
+        end
+        else if (load_column_low) begin
+          queue_data[q][127:0]     <= head_data;
+        end
+        else if (load_column_high) begin
+          queue_target[q]          <= TARGET_C;
+          queue_address[q]         <= {2'b00, column_place, index[2]};
+          queue_data[q][255:128]   <= head_data;
+          queue_last[q]            <= 1'b0;
+        end
+      end
     end
   end
+
+  assign write_target  = queue_target[queue_read];
+  assign write_address = queue_address[queue_read];
+  assign write_data    = queue_data[queue_read];
+  assign write_parity  = queue_parity[queue_read];
+  assign write_last    = queue_last[queue_read];
 
   assign ipar     = write_parity;
   assign iq_req   = write_valid & (write_target == TARGET_Q) & !reset;
@@ -559,7 +601,8 @@ module qru_ingress (
   // Tone descriptors
   // ===========================================================================
 
-  // Latched at the last beat, queued once the last word is written
+  // Latched at the last beat, queued once the last word is written. The
+  // next factor commit is at least a packet later, so it is still held.
   logic [36:0] commit_descriptor;
   logic [5:0]  commit_flags;
   logic        descriptor_push;
@@ -582,7 +625,14 @@ module qru_ingress (
     end
   end
 
-  assign descriptor_push = write_granted & write_last;
+  // Queued a cycle after the grant of the last word, so the bank grant
+  // reaches one flop instead of the queue's enables
+  always_ff @(posedge clk) begin
+    if (reset)
+      descriptor_push <= 1'b0;
+    else
+      descriptor_push <= write_granted & write_last;
+  end
 
   logic [36:0] descriptor_queue [4];
   logic [1:0]  descriptor_read;
@@ -625,5 +675,7 @@ module qru_ingress (
     ahead != 2'd3);
   skid_bound : assert property (@(posedge clk) disable iff (reset)
     skid_count != 2'd3);
+  queue_room : assert property (@(posedge clk) disable iff (reset)
+    queue_push |-> (queue_count != 2'd2));
 
 endmodule

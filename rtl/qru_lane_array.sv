@@ -24,16 +24,16 @@ module qru_lane_array #(
   input  logic                  land_column,
   input  logic                  land_column_result,
   input  logic [1:0]            land_column_word,
-  input  logic                  land_row,
-  input  logic                  land_row_carried,
-  input  logic [3:0]            land_row_index,
-  input  logic [2:0]            land_row_word,
+  input  logic                  land_row_next,
+  input  logic                  land_row_carried_next,
+  input  logic [3:0]            land_row_index_next,
+  input  logic [2:0]            land_row_word_next,
 
   // Row shift-insert and carried row diagonal
-  input  logic                  insert,
-  input  logic [3:0]            insert_position,
+  input  logic                  insert_next,
+  input  logic [3:0]            insert_position_next,
   input  logic [3:0]            insert_limit,
-  input  logic [31:0]           insert_value,
+  input  logic [31:0]           insert_value_next,
   input  logic                  carried_set,
   input  logic [3:0]            carried_position,
   input  logic [15:0]           carried_value,
@@ -63,11 +63,11 @@ module qru_lane_array #(
   input  logic [16*32-1:0]      w_file,
 
   // Write data
-  input  logic                  result_copy,
-  input  logic [1:0]            result_word,
+  input  logic                  result_copy_next,
+  input  logic [1:0]            result_word_next,
   output logic [127:0]          result_wdata,
-  input  logic                  source_carried,
-  input  logic [1:0]            source_word,
+  input  logic                  source_carried_next,
+  input  logic [1:0]            source_word_next,
   output logic [127:0]          source_wdata,
   input  logic                  row_carried,
   input  logic [3:0]            row_index,
@@ -436,10 +436,72 @@ module qru_lane_array #(
     end
   end
 
-  // Row landing position
-  logic [4:0] land_low;
+  // Shift-insert controls, one register an entry
+  logic        insert;
+  logic [31:0] insert_value;
+  logic [15:0] insert_here;
+  logic [15:0] insert_shift;
 
-  assign land_low = 5'(land_row_index) + {1'b0, land_row_word, 1'b0};
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      insert       <= 1'b0;
+      insert_here  <= '0;
+      insert_shift <= '0;
+    end else begin
+      insert <= insert_next;
+      for (int e = 0; e < 16; e++) begin
+        insert_here[e]  <= insert_next && (insert_position_next == 4'(e));
+        insert_shift[e] <= insert_next && (4'(e) > insert_position_next) && (4'(e) <= insert_limit);
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    insert_value <= insert_value_next;
+  end
+
+  // Carried row diagonal, set a cycle after the coefficients are taken
+  logic [15:0] carried_here;
+  logic [15:0] carried_diagonal;
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      carried_here <= '0;
+    end else begin
+      for (int e = 0; e < 16; e++) begin
+        carried_here[e] <= carried_set && (carried_position == 4'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    carried_diagonal <= carried_value;
+  end
+
+  // Row landing, one register an entry
+  logic        land_row;
+  logic        land_row_carried;
+  logic [15:0] land_first_at;
+  logic [15:0] land_second_at;
+  logic [4:0]  land_low;
+
+  assign land_low = 5'(land_row_index_next) + {1'b0, land_row_word_next, 1'b0};
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      land_row         <= 1'b0;
+      land_row_carried <= 1'b0;
+      land_first_at    <= '0;
+      land_second_at   <= '0;
+    end else begin
+      land_row         <= land_row_next;
+      land_row_carried <= land_row_carried_next;
+      for (int e = 0; e < 16; e++) begin
+        land_first_at[e]  <= land_row_next && (land_low[3:0] == 4'(e));
+        land_second_at[e] <= land_row_next && (land_low != 5'd15) && (land_low[3:0] + 4'd1 == 4'(e));
+      end
+    end
+  end
 
   // Gather, carried column, row and carried row, one gate an entry
   for (genvar e = 0; e < 16; e++) begin : g_entry
@@ -464,14 +526,14 @@ module qru_lane_array #(
     logic        carried_clk;
 
     assign hit          = written[LANE] && (w_slot == 3'(SLOT));
-    assign land_first   = land_row && (land_low[3:0] == 4'(e));
-    assign land_second  = land_row && (land_low != 5'd15) && (land_low[3:0] + 4'd1 == 4'(e));
+    assign land_first   = land_first_at[e];
+    assign land_second  = land_second_at[e];
     assign row_land     = !land_row_carried && (land_first || land_second);
-    assign row_insert   = insert && (insert_position == 4'(e));
-    assign row_shift    = insert && (4'(e) > insert_position) && (4'(e) <= insert_limit);
+    assign row_insert   = insert_here[e];
+    assign row_shift    = insert_shift[e];
     assign row_write    = hit && (w_destination == DEST_ROW);
     assign carried_land = land_row_carried && (land_first || land_second);
-    assign carried_load = carried_set && (carried_position == 4'(e));
+    assign carried_load = carried_here[e];
     assign carried_write = hit && (w_destination == DEST_CARRIED);
 
     always_comb begin
@@ -484,7 +546,7 @@ module qru_lane_array #(
       if (land_row && land_row_carried)
         carried_next = land_first ? cr_rdata[31:0] : cr_rdata[63:32];
       else if (carried_load)
-        carried_next = {16'd0, carried_value};
+        carried_next = {16'd0, carried_diagonal};
       else
         carried_next = lane_result[LANE];
     end
@@ -571,22 +633,78 @@ module qru_lane_array #(
   // Write data
   // =========================================================================
 
-  logic [4:0] row_low;
+  // Word selects, registered one-hot a cycle ahead
+  logic       result_copy;
+  logic [3:0] result_select;
+  logic [3:0] source_select;
+  logic [3:0] source_kept_select;
 
-  assign row_low = 5'(row_index) + {1'b0, row_word, 1'b0};
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      result_copy    <= 1'b0;
+      result_select      <= '0;
+      source_select      <= '0;
+      source_kept_select <= '0;
+    end else begin
+      result_copy <= result_copy_next;
+      for (int g = 0; g < 4; g++) begin
+        result_select[g]      <= !result_copy_next && (result_word_next == 2'(g));
+        source_select[g]      <= !source_carried_next && (source_word_next == 2'(g));
+        source_kept_select[g] <= source_carried_next && (source_word_next == 2'(g));
+      end
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      result_wdata[32*e +: 32] = result_copy ? cqs_rdata[32*e +: 32] : gather[4 * result_word + e];
-      source_wdata[32*e +: 32] = source_carried ? kept[4 * source_word + e] : gather[4 * source_word + e];
+      result_wdata[32*e +: 32] = result_copy ? cqs_rdata[32*e +: 32] : 32'd0;
+      source_wdata[32*e +: 32] = 32'd0;
+      for (int g = 0; g < 4; g++) begin
+        result_wdata[32*e +: 32] |= result_select[g] ? gather[4 * g + e] : 32'd0;
+        source_wdata[32*e +: 32] |= source_select[g] ? gather[4 * g + e] : 32'd0;
+        source_wdata[32*e +: 32] |= source_kept_select[g] ? kept[4 * g + e] : 32'd0;
+      end
     end
-    if (row_carried) begin
-      row_wdata[31:0]  = carried[row_low[3:0]];
-      row_wdata[63:32] = (row_low == 5'd15) ? 32'd0 : carried[row_low[3:0] + 4'd1];
+  end
+
+  // R write word: one-hot entry selects, then the word, each registered here
+  logic [4:0]  row_low;
+  logic [15:0] row_low_select;
+  logic [15:0] row_high_select;
+  logic [15:0] carried_low_select;
+  logic [15:0] carried_high_select;
+  logic [63:0] row_word_data;
+
+  assign row_low = 5'(row_index) + {1'b0, row_word, 1'b0};
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      row_low_select      <= '0;
+      row_high_select     <= '0;
+      carried_low_select  <= '0;
+      carried_high_select <= '0;
     end else begin
-      row_wdata[31:0]  = row[row_low[3:0]];
-      row_wdata[63:32] = (row_low == 5'd15) ? 32'd0 : row[row_low[3:0] + 4'd1];
+      for (int e = 0; e < 16; e++) begin
+        row_low_select[e]      <= !row_carried && (row_low[3:0] == 4'(e));
+        row_high_select[e]     <= !row_carried && (row_low != 5'd15) && (row_low[3:0] + 4'd1 == 4'(e));
+        carried_low_select[e]  <= row_carried && (row_low[3:0] == 4'(e));
+        carried_high_select[e] <= row_carried && (row_low != 5'd15) && (row_low[3:0] + 4'd1 == 4'(e));
+      end
     end
+  end
+
+  always_comb begin
+    row_word_data = 64'd0;
+    for (int e = 0; e < 16; e++) begin
+      row_word_data[31:0]  |= row_low_select[e] ? row[e] : 32'd0;
+      row_word_data[31:0]  |= carried_low_select[e] ? carried[e] : 32'd0;
+      row_word_data[63:32] |= row_high_select[e] ? row[e] : 32'd0;
+      row_word_data[63:32] |= carried_high_select[e] ? carried[e] : 32'd0;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    row_wdata <= row_word_data;
   end
 
 endmodule

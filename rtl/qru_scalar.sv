@@ -500,8 +500,6 @@ module qru_scalar #(
   logic signed [21:0] coefficient_high_imag;
   logic               coefficient_negative_real;
   logic               coefficient_negative_imag;
-  logic signed [36:0] coefficient_product_real;
-  logic signed [36:0] coefficient_product_imag;
   logic signed [36:0] coefficient_sum_real;
   logic signed [36:0] coefficient_sum_imag;
   logic        [16:0] coefficient_result_real;
@@ -598,26 +596,37 @@ module qru_scalar #(
                           : w_active     ? w_first
                           : norm == '0;
 
-    coefficient_low_real      <= coefficient_real * $signed({1'b0, coefficient_factor_real[6:0]});
-    coefficient_low_imag      <= coefficient_imag * $signed({1'b0, coefficient_factor_imag[6:0]});
-    coefficient_middle_real   <= coefficient_real * $signed({1'b0, coefficient_factor_real[13:7]});
-    coefficient_middle_imag   <= coefficient_imag * $signed({1'b0, coefficient_factor_imag[13:7]});
-    coefficient_high_real     <= coefficient_real * $signed(coefficient_factor_real[18:14]);
-    coefficient_high_imag     <= coefficient_imag * $signed(coefficient_factor_imag[18:14]);
     coefficient_negative_real <= coefficient_real[16];
     coefficient_negative_imag <= coefficient_imag[16];
     coefficient_shift[2]      <= coefficient_rooted ? 6'd1 + 6'(norm_exponent) : 6'd14;
     coefficient_index[2]      <= coefficient_index[1];
     coefficient_flag[2]       <= coefficient_flag[1];
 
-    coefficient_sum_real <= coefficient_product_real
+    coefficient_sum_real <= (37'(coefficient_high_real) <<< 14) + (37'(coefficient_middle_real) <<< 7)
+                          + 37'(coefficient_low_real)
                           + 37'(round_bias(coefficient_negative_real, coefficient_shift[2]));
-    coefficient_sum_imag <= coefficient_product_imag
+    coefficient_sum_imag <= (37'(coefficient_high_imag) <<< 14) + (37'(coefficient_middle_imag) <<< 7)
+                          + 37'(coefficient_low_imag)
                           + 37'(round_bias(coefficient_negative_imag, coefficient_shift[2]));
-    coefficient_square   <= 32'(coefficient_product_real) + 32'(coefficient_product_imag);
+    coefficient_square   <= (32'(coefficient_high_real) << 14) + (32'(coefficient_middle_real) << 7)
+                          + 32'(coefficient_low_real)
+                          + (32'(coefficient_high_imag) << 14) + (32'(coefficient_middle_imag) << 7)
+                          + 32'(coefficient_low_imag);
     coefficient_shift[3] <= coefficient_shift[2];
     coefficient_index[3] <= coefficient_index[2];
     coefficient_flag[3]  <= coefficient_flag[2];
+  end
+
+  // Partial products stay registers. Without keep, synthesis folds them into
+  // one registered sum and the whole multiply lands in a single cycle.
+  (* keep *)
+  always_ff @(posedge stage_clk[7]) begin
+    coefficient_low_real    <= coefficient_real * $signed({1'b0, coefficient_factor_real[6:0]});
+    coefficient_low_imag    <= coefficient_imag * $signed({1'b0, coefficient_factor_imag[6:0]});
+    coefficient_middle_real <= coefficient_real * $signed({1'b0, coefficient_factor_real[13:7]});
+    coefficient_middle_imag <= coefficient_imag * $signed({1'b0, coefficient_factor_imag[13:7]});
+    coefficient_high_real   <= coefficient_real * $signed(coefficient_factor_real[18:14]);
+    coefficient_high_imag   <= coefficient_imag * $signed(coefficient_factor_imag[18:14]);
   end
 
   always_ff @(posedge stage_clk[8]) begin
@@ -631,14 +640,6 @@ module qru_scalar #(
       coefficient_kind[3] <= start ? '0 : coefficient_kind[2];
     end
   end
-
-  // Products of the thirds of the factor; every rounded factor is positive
-  assign coefficient_product_real = (37'(coefficient_high_real) <<< 14)
-                                  + (37'(coefficient_middle_real) <<< 7)
-                                  + 37'(coefficient_low_real);
-  assign coefficient_product_imag = (37'(coefficient_high_imag) <<< 14)
-                                  + (37'(coefficient_middle_imag) <<< 7)
-                                  + 37'(coefficient_low_imag);
 
   assign coefficient_result_real = saturate(coefficient_sum_real >>> coefficient_shift[3]);
   assign coefficient_result_imag = saturate(coefficient_sum_imag >>> coefficient_shift[3]);

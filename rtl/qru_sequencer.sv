@@ -79,16 +79,16 @@ module qru_sequencer #(
   output logic                 land_column,
   output logic                 land_column_result,
   output logic [1:0]           land_column_word,
-  output logic                 land_row,
-  output logic                 land_row_carried,
-  output logic [3:0]           land_row_index,
-  output logic [2:0]           land_row_word,
+  output logic                 land_row_next,
+  output logic                 land_row_carried_next,
+  output logic [3:0]           land_row_index_next,
+  output logic [2:0]           land_row_word_next,
 
   // Lane array: row edits and coefficients
-  output logic                 insert,
-  output logic [3:0]           insert_position,
+  output logic                 insert_next,
+  output logic [3:0]           insert_position_next,
   output logic [3:0]           insert_limit,
-  output logic [31:0]          insert_value,
+  output logic [31:0]          insert_value_next,
   output logic                 carried_set,
   output logic [3:0]           carried_position,
   output logic [15:0]          carried_value,
@@ -111,11 +111,11 @@ module qru_sequencer #(
   output logic                 op_capture,
   output logic [1:0]           op_shift,
 
-  // Lane array: write data selects
-  output logic                 result_copy,
-  output logic [1:0]           result_word,
-  output logic                 source_carried,
-  output logic [1:0]           source_word,
+  // Lane array: write data selects of the next cycle
+  output logic                 result_copy_next,
+  output logic [1:0]           result_word_next,
+  output logic                 source_carried_next,
+  output logic [1:0]           source_word_next,
   output logic                 row_carried,
   output logic [3:0]           row_index,
   output logic [2:0]           row_word,
@@ -239,6 +239,12 @@ module qru_sequencer #(
   logic        take_ready;
   logic        finished;
   logic        swaps_needed;
+  logic        r_write_issue;
+  logic        r_write_early;
+  logic        r_write_pending;
+  logic [7:0]  r_write_next_addr;
+  logic [7:0]  r_write_early_addr;
+  logic [7:0]  r_write_addr;
 
   logic [1:0]  qslot;
   logic        rslot;
@@ -518,10 +524,12 @@ module qru_sequencer #(
             if (alpha_ready) rows_state <= ROWS_READ;
           end
           ROWS_READ: begin
-            rows_word <= rows_word + 3'd1;
-            if (rows_word == rows_last) begin
-              rows_state <= ROWS_WAIT;
-              rows_delay <= 2'd0;
+            if (!r_write_pending) begin
+              rows_word <= rows_word + 3'd1;
+              if (rows_word == rows_last) begin
+                rows_state <= ROWS_WAIT;
+                rows_delay <= 2'd0;
+              end
             end
           end
           ROWS_WAIT: begin
@@ -752,10 +760,12 @@ module qru_sequencer #(
             end
           end
           TAIL_READ: begin
-            tail_word <= tail_word + 3'd1;
-            if (tail_word == row_last_word(tail_load_row)) begin
-              tail_state <= TAIL_READ_WAIT;
-              tail_delay <= 2'd0;
+            if (!r_write_pending) begin
+              tail_word <= tail_word + 3'd1;
+              if (tail_word == row_last_word(tail_load_row)) begin
+                tail_state <= TAIL_READ_WAIT;
+                tail_delay <= 2'd0;
+              end
             end
           end
           TAIL_READ_WAIT: begin
@@ -783,6 +793,7 @@ module qru_sequencer #(
   // =========================================================================
 
   assign finished = !projection_on && (stream_state == STREAM_DONE) && pipeline_empty
+                    && !r_write_early && !r_write_pending
                     && (rows_state == ROWS_DONE) && (!swaps_needed || swap_state == SWAP_DONE);
 
   always_ff @(posedge clk) begin
@@ -892,10 +903,11 @@ module qru_sequencer #(
   assign land_column        = (cqs_tag_valid[2] && !cqs_tag_turn[2]) || cqt_tag_valid[2];
   assign land_column_result = cqt_tag_valid[2];
   assign land_column_word   = cqt_tag_valid[2] ? cqt_tag_word[2] : cqs_tag_word[2];
-  assign land_row           = cr_tag_valid[2];
-  assign land_row_carried   = cr_tag_carried[2];
-  assign land_row_index     = cr_tag_row[2];
-  assign land_row_word      = cr_tag_word[2];
+  // The lane array decodes the row landing a cycle ahead
+  assign land_row_next         = cr_tag_valid[1];
+  assign land_row_carried_next = cr_tag_carried[1];
+  assign land_row_index_next   = cr_tag_row[1];
+  assign land_row_word_next    = cr_tag_word[1];
 
   // =========================================================================
   // Result write delay line
@@ -1222,31 +1234,55 @@ module qru_sequencer #(
     issue_cr_carried = 1'b0;
     issue_cr_row     = 4'd0;
     issue_cr_word    = 3'd0;
-    if (rows_state == ROWS_READ) begin
+    if (r_write_pending) begin
+      cr_ce     = 1'b1;
+      cr_we     = 1'b1;
+      cr_addr   = r_write_addr;
+    end else if (rows_state == ROWS_READ) begin
       cr_ce            = 1'b1;
       cr_addr          = {rslot, row_base(rows_index) + 7'(rows_word)};
       issue_cr_read    = 1'b1;
       issue_cr_carried = rows_to_carried;
       issue_cr_row     = rows_index;
       issue_cr_word    = rows_word;
-    end else if (rows_state == ROWS_WRITE) begin
-      cr_ce     = 1'b1;
-      cr_we     = 1'b1;
-      cr_addr   = {rslot, row_base(rows_index) + 7'(rows_word)};
-    end else if (tail_state == TAIL_WRITE) begin
-      cr_ce     = 1'b1;
-      cr_we     = 1'b1;
-      cr_addr   = {rslot, row_base(tail_write_row) + 7'(tail_word)};
     end else if (tail_state == TAIL_READ) begin
       cr_ce         = 1'b1;
       cr_addr       = {rslot, row_base(tail_load_row) + 7'(tail_word)};
       issue_cr_read = 1'b1;
       issue_cr_row  = tail_load_row;
       issue_cr_word = tail_word;
-    end else if (swap_state == SWAP_WRITE && swap_count <= row_last_word(tone_t)) begin
-      cr_ce       = 1'b1;
-      cr_we       = 1'b1;
-      cr_addr     = {rslot, row_base(tone_t) + 7'(swap_count)};
+    end
+  end
+
+  // R writes leave two cycles after their data is selected, because the lane
+  // array registers the word select and then the word. A read waits while a
+  // write holds the port.
+  always_comb begin
+    r_write_issue = 1'b1;
+    if (rows_state == ROWS_WRITE)
+      r_write_next_addr = {rslot, row_base(rows_index) + 7'(rows_word)};
+    else if (tail_state == TAIL_WRITE)
+      r_write_next_addr = {rslot, row_base(tail_write_row) + 7'(tail_word)};
+    else begin
+      r_write_next_addr = {rslot, row_base(tone_t) + 7'(swap_count)};
+      r_write_issue     = (swap_state == SWAP_WRITE) && (swap_count <= row_last_word(tone_t));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      r_write_early   <= 1'b0;
+      r_write_pending <= 1'b0;
+    end else if (!stall) begin
+      r_write_early   <= r_write_issue;
+      r_write_pending <= r_write_early;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      r_write_early_addr <= r_write_next_addr;
+      r_write_addr       <= r_write_early_addr;
     end
   end
 
@@ -1256,14 +1292,14 @@ module qru_sequencer #(
   // before the update pass.
   assign cqs_write = (delay_valid[4] && delay_source[4]) || (swap_state == SWAP_WRITE && swap_count < 3'd4);
   assign cqt_write = (cqs_tag_valid[2] && cqs_tag_copy[2]) || (delay_valid[4] && !delay_source[4]);
-  assign cr_write  = (rows_state == ROWS_WRITE) || (tail_state == TAIL_WRITE)
-                     || (swap_state == SWAP_WRITE && swap_count <= row_last_word(tone_t));
+  assign cr_write  = r_write_pending;
 
-  assign result_copy    = cqs_tag_valid[2] && cqs_tag_copy[2];
-  assign result_word    = delay_word[4];
-  assign source_carried = swap_state == SWAP_WRITE;
-  assign source_word    = source_carried ? swap_count[1:0] : delay_word[4];
-  assign row_carried    = swap_state == SWAP_WRITE;
+  // The lane array registers these, so they are taken one stage early
+  assign result_copy_next    = cqs_tag_valid[1] && cqs_tag_copy[1];
+  assign result_word_next    = delay_word[3];
+  assign source_carried_next = swap_state_next == SWAP_WRITE;
+  assign source_word_next    = source_carried_next ? swap_count_next[1:0] : delay_word[3];
+  assign row_carried         = swap_state == SWAP_WRITE;
 
   always_comb begin
     if (rows_state == ROWS_WRITE) begin
@@ -1278,23 +1314,29 @@ module qru_sequencer #(
     end
   end
 
-  // Row shift-insert
+  // Row shift-insert, decoded a cycle ahead for the lane array's entry registers
+  logic rows_insert_next;
+  logic tail_insert_next;
+
+  assign rows_insert_next = !take_ready && (rows_state == ROWS_WAIT) && (rows_delay == 2'd2) && !rows_to_carried;
+  assign tail_insert_next = !take_ready && !tail_start && (tail_state == TAIL_READ_WAIT) && (tail_delay == 2'd2);
+  assign insert_next      = rows_insert_next || tail_insert_next;
+  assign insert_limit     = tone_n;
+
   always_comb begin
-    insert          = 1'b0;
-    insert_position = tone_t;
-    insert_limit    = tone_n;
-    insert_value    = p_file[32*rows_index +: 32];
-    if (rows_state == ROWS_INSERT) begin
-      insert = 1'b1;
-      if (rows_final) begin
-        insert_position = tone_n;
-        insert_value    = alpha;
-      end
-    end else if (tail_state == TAIL_INSERT) begin
-      insert          = 1'b1;
-      insert_position = tail_load_row;
-      insert_value    = p_file[32*tail_load_row +: 32];
-    end
+    if (rows_insert_next)
+      insert_position_next = rows_final ? tone_n : tone_t;
+    else
+      insert_position_next = tail_load_row;
+  end
+
+  always_comb begin
+    if (!rows_insert_next)
+      insert_value_next = p_file[32*tail_load_row +: 32];
+    else if (rows_final)
+      insert_value_next = alpha;
+    else
+      insert_value_next = p_file[32*rows_index +: 32];
   end
 
   // =========================================================================
