@@ -239,7 +239,12 @@ enable and write enable with the stall, and the project's model of each
 macro holds ``rd_out`` in every cycle in which ``ce_in`` is low and in every
 write. Read data is registered right after the bank multiplexer, in the
 cycle in which it leaves the macro. A read requested in cycle c is therefore
-in its read-data register in cycle c+3, not counting stalled cycles.
+in its read-data register in cycle c+3, not counting stalled cycles. Write
+words are chosen by registered one-hot selects in the lane array, and a
+compute write of R reaches the R port register two cycles after the
+sequencer selects its word. An R read of compute waits while such a write
+holds the port. Ingress writes pass through a two-entry queue, and a tone's
+descriptor is queued one cycle after the grant of its last word.
 
 3.2 Address maps
 ----------------
@@ -400,7 +405,10 @@ skid and output register keep running. Bank conflicts cannot arise (section
 ---------------
 
 The egress output register loads when ``m_axis_tvalid`` is low or the live
-``m_axis_tready`` is high, so a beat stays on the port until it is taken. The
+``m_axis_tready`` is high, so a beat stays on the port until it is taken. It
+loads through one clock gate, so the live ``m_axis_tready`` drives a single
+gate enable rather than 131 multiplexers. ``m_axis_tlast`` and
+``m_axis_tuser`` are reset to 0, and ``m_axis_tdata`` is not reset. The
 skid between the read pipeline and the output register has a registered
 output, so in steady streaming one beat waits in it. The worst case starts
 when the live ``m_axis_tready`` falls in cycle 0, as listed below.
@@ -423,11 +431,13 @@ skid is empty.
 6 Reset
 =======
 
-``rst_n`` is sampled into a register at the south edge. That register is the
-reset of every control register of the block, so a reset takes effect one
-cycle after ``rst_n`` falls and ends one cycle after it rises. The port
-outputs ``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with both ``rst_n``
-and the reset register. Every clock gate is open while the reset register is
+``rst_n`` is sampled into three registers in the same cycle. The first is
+the reset of every control register of the block, so a reset takes effect
+one cycle after ``rst_n`` falls and ends one cycle after it rises. The other
+two sit beside the port gates on the west and east edges, where
+``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with ``rst_n`` and with
+their own copy. The copies are kept distinct in synthesis, so that neither
+port gate waits on the reset tree. Every clock gate is open while the reset register is
 low, and reset has priority over the stall in every hold multiplexer, so a
 reset of one cycle reaches every control register even during a stall.
 
