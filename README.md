@@ -13,22 +13,24 @@ vectoring group.
 
 ## Targets and results
 
-Figures are from commit `FIGURE_COMMIT` and the runs named in `runs/`.
+The table gives each target of the specification against the latest
+measurement, with the run that made it (records in `runs/`). Figures are
+from commit `FIGURE_COMMIT`.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Bench, all nine runs | BENCH PASS | pass at LANES 3 and 4 | sign-off bench |
-| Tone interval | at most 100% of budget | 88.3% (LANES 3) | workload |
-| Turnaround | at most 24 cycles | 16 cycles | RTL assertion |
-| Cell count | about 49,000 placed | 154,283 synthesized | runs/001 |
-| Setup at SS, func | WNS >= 0 | open | |
-| Hold at SS and FF | >= 0 | open | |
-| SLVT share | at most 28% | open | |
-| Static IR drop | at most 3% a rail | open | |
-
-## Status
-
-Closed: TBD. Open: TBD.
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Bench, nine runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4 | sign-off bench | closed |
+| Backpressure run bit-identical to unstalled | identical | identical, two seeds | `test=backpressure` | closed |
+| Tone interval under sustained streaming | at most 100% of budget | 90.0% (LANES 3), 95.8% (LANES 4) | `test=workload` | closed |
+| Turnaround, last projection product to first broadcast | at most 24 cycles | 16 (LANES 4), 15 (LANES 3) | RTL assertion | closed |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off mutants | closed |
+| Coverage | 90% lines and branches | 99.9% lines, 99.6% branches | sign-off coverage | closed |
+| Cell count | about 49,000 placed | 118,298 synthesized (LANES 3) | runs/001, 003 | open, see below |
+| Setup at SS, func, 889 ps | WNS >= 0 | -288 ps placed, before the clock tree | runs/003 | open |
+| Hold at SS and FF | >= 0 | not judged yet | | open |
+| SLVT share | at most 28% of cells | 0.5% placed | flow check | open until routed |
+| Static IR drop | at most 3% a rail | not run yet | | open |
+| DRC, LVS, routing | clean | not routed yet | | open |
 
 ## Layout of the repository
 
