@@ -12,4 +12,5 @@ Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow  
 001   d355d02            synthesis    --        --          --        --         --         18,676 / 17,870 001
 002   d355d02            placement    -1449.5   -7438.4     --        --         --         29,598          002
 003   8f3338a            placement    -288.3    -201.9      --        --         --         25,509          003
+004   a6f1331            placement    -160.0    -71.2       --        --         --         25,620          004
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
