@@ -26,6 +26,12 @@ sdc  = ["constraints/qru_shift.sdc"]
 # Port budgets beyond the locked stream ports
 # -----------------------------------------------------------------------------
 
+# The clock port has the same driver as every other input
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
 # rst_n reaches the gates at s_axis_tready and m_axis_tvalid on the far edges
 # within the period, so its budget leaves room for the output budgets.
 [[timing.port]]
