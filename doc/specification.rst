@@ -243,8 +243,9 @@ in its read-data register in cycle c+3, not counting stalled cycles. Write
 words are chosen by registered one-hot selects in the lane array, and a
 compute write of R reaches the R port register two cycles after the
 sequencer selects its word. An R read of compute waits while such a write
-holds the port. Ingress writes pass through a two-entry queue, and a tone's
-descriptor is queued one cycle after the grant of its last word.
+holds the port. Ingress holds the head beat of its skid in a register of
+its own before parsing it, writes pass through a two-entry queue, and a
+tone's descriptor is queued one cycle after the grant of its last word.
 
 3.2 Address maps
 ----------------
@@ -366,7 +367,7 @@ below with their cycles at four lanes (three lanes in brackets).
 =================================================== =========
 Step                                                Cycles
 =================================================== =========
-tail entries of the last group picked, two a cycle  2 (1)
+tail entries of the last group picked, two a cycle  3 (2)
 partial products of the squares                     1
 \|p\|^2 sum, then the S2 and QN accumulators        2
 INVSQRT of S2 and QN, in parallel                   6
@@ -379,9 +380,11 @@ u pass uses x, and w_ready follows x_ready by 11 cycles. The sequencer issues
 the first u operation in the cycle after it sees x_ready, and x[n] is on the
 broadcast register one cycle later. The assertion in the sequencer counts
 the turnaround from the cycle after the last projection product enters its
-accumulator. Its largest count over every bench run is 16 cycles at four
-lanes and 15 at three, found by lowering its bound in a copy of the RTL
-until a run failed. It fails any tone above 24.
+accumulator. Its largest count over every bench run is 19 cycles at four
+lanes and 18 at three, found by lowering its bound in a copy of the RTL
+until a run failed. The pick of the tail entries is registered, which costs
+one cycle against the count before the third timing round. The assertion
+fails any tone above 24.
 
 5 Stall
 =======
@@ -475,3 +478,65 @@ test enable, so every flop shifts in mode shift.
 The stall register and the broadcast operand register each drive their
 loads across the block in one cycle. Both are closed as single-cycle paths
 without timing exceptions.
+
+8 Floorplan
+===========
+
+The outline is rectangular with a width to height ratio of 3:2, sized so
+that the synthesized standard cells and the seven memories fill 53% of the
+core. At the commit of run 004 synthesis gives 14,935.6 um2 of cells and
+8,578.5 um2 of memories, so the core is 258.012 by 171.990 um and the die
+261.468 by 175.230 um. The outline is fixed from these figures at RTL
+freeze. The memories are placed from the data flow, as listed below.
+
+=================== =========================================================
+Memories            Place
+=================== =========================================================
+u_qbank0, u_qbank1  west of the lanes, north and south, staggered, pins east
+u_qbank2, u_qbank3  east of the lanes, north and south, staggered, pins west
+u_rbank0, u_rbank1  north centre, back to back
+u_colbuf            south-west, near ingress, pins east
+=================== =========================================================
+
+The north macro of each Q pair is offset from the south one, which leaves
+a channel of 12 um in front of each pin edge. Every memory has a halo of
+2 um, and a soft blockage keeps the pin channels free of logic other than
+buffers. The stream pins lie on the west and east edges above the south Q
+banks, and the clock, reset and scan pins at the south centre.
+
+9 Size
+======
+
+``LANES`` is 3. At the first synthesis the block had 157,181 cells at four
+lanes and 154,283 at three, so three lanes come nearer the estimate of about
+49,000 placed cells. After the timing restructure it has about 118,000
+cells. The count is about 2.4 times the estimate because of the exact 40-bit
+accumulators, about 16,000 flops and about 40 multipliers. Neither padding
+nor cutting is applied.
+
+10 Verification
+===============
+
+The Python model fixes every result. Its generator writes the bench's cases
+into tests/cases, and its own tests compare it with a floating-point QR
+update. The top-level bench plays the cases through the two stream ports
+and compares every egress beat. Its nine runs are listed below.
+
+======================== =====================================================
+Run                      Contents
+======================== =====================================================
+test=workload            sustained stream, several configurations, prints
+                         tone_budget_pct, gives the power activity
+test=backpressure        the workload under random m_axis_tready, two seeds
+test=edges               zero tail, p[n] = 0, n = M-1, t = n, (15, 0), M = 2,
+                         full-scale and saturating inputs
+test=review              the cover cases of the design review
+test=malformed           every malformed packet
+test=colbuf              the column buffer at and beyond its lead
+test=reset               reset in mid-traffic, a beat in the first cycle after
+test=stall_reset         a one-cycle reset during a stall
+======================== =====================================================
+
+RTL assertions check the turnaround bound, one grant per memory per cycle,
+that each issued read is captured exactly once and the register-only write
+data selects.

@@ -302,6 +302,7 @@ module qru #(
   ) u_sequencer (
     .clk                 (clk),
     .reset               (reset),
+    .test_enable         (scan_en),
     .stall_request       (stall_request),
     .stall               (stall),
     .desc_valid          (desc_valid),
