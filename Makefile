@@ -49,8 +49,14 @@ ci: test-model function flow-ci
 # Sign-off
 # -----------------------------------------------------------------------------
 
+include checks/checks.mk
+
+SIGNOFF_JOBS ?= 12
+
+# The checks run after a failed sign-off too, so that one run shows every miss
 signoff: flow-final
-	$(SIGNOFF) run signoff/qru.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/qru.toml -j $(SIGNOFF_JOBS); status=$$?; \
+	$(MAKE) checks || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/bench

@@ -7,8 +7,10 @@ FLOW_HOME     ?= /opt/orfs/flow
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_RUN      ?= qru
 FLOW_DIR       = $(FLOW_ROOT)/build/flow/$(FLOW_RUN)
+FLOW_VIEWS    ?= $(FLOW_ROOT)/build/views
 FLOW_SCRIPTS   = $(FLOW_ROOT)/flow/scripts
 FLOW_CORES    := 4
+SIGNOFF       ?= signoff
 
 # Sources from design.json once the top exists, else the bring-up skeleton
 FLOW_SOURCES ?= $(if $(wildcard $(FLOW_ROOT)/rtl/qru.sv), \
@@ -18,97 +20,123 @@ FLOW_SOURCES ?= $(if $(wildcard $(FLOW_ROOT)/rtl/qru.sv), \
 FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_ORFS_ARGS ?=
 
-FLOW_ENV = FLOW_ROOT=$(FLOW_ROOT) FLOW_DIR=$(FLOW_DIR) FLOW_PLATFORM=$(FLOW_PLATFORM)
+FLOW_ENV   = FLOW_ROOT=$(FLOW_ROOT) FLOW_DIR=$(FLOW_DIR) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_VIEWS=$(FLOW_VIEWS)
+FLOW_TIME  = /usr/bin/time -f 'elapsed %e s, peak %M kB'
+FLOW_STAMP = FLOW_ROOT=$(FLOW_ROOT) python3 $(FLOW_SCRIPTS)/stamp.py
 
-# One OpenROAD session a stage: script, output stage
-define flow_openroad
-	mkdir -p $(FLOW_DIR)/logs
-	cd $(FLOW_DIR) && $(FLOW_ENV) /usr/bin/time -f 'elapsed %e s, peak %M kB' \
-	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) $(FLOW_SCRIPTS)/$(1).tcl \
-	  > $(FLOW_DIR)/logs/$(2).log 2>&1 || (tail -30 $(FLOW_DIR)/logs/$(2).log; false)
-	tail -3 $(FLOW_DIR)/logs/$(2).log
+# Every OpenROAD stage reads these, and the constraints source the port budget helper
+FLOW_SETTINGS = $(FLOW_SCRIPTS)/settings.tcl $(FLOW_SCRIPTS)/load.tcl \
+  $(FLOW_ROOT)/constraints/qru_func.sdc /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage is a stamp file whose prerequisites are the stage's inputs, the
+# upstream stamp among them. The recipe always runs and skips the work when the
+# recorded digests equal those of the inputs now, so file dates never count.
+# With FLOW_ADOPT=1 an existing output is taken as made from the present
+# inputs, for a run that was made before the stamps.
+# $(1) work, run only when stale; $(2) output the stamp stands for; $(3) values
+define flow_stamped
+	@if $(FLOW_STAMP) fresh $@ $(2) $(3) $(filter-out FORCE,$^); then echo "$(notdir $(2)): inputs unchanged"; \
+	elif [ -n "$(FLOW_ADOPT)" ] && [ -f $(2) ]; then echo "$(notdir $(2)): adopted"; \
+	  $(FLOW_STAMP) write $@ $(2) $(3) $(filter-out FORCE,$^); \
+	else { $(1); } && $(FLOW_STAMP) write $@ $(2) $(3) $(filter-out FORCE,$^); fi
 endef
+
+# One OpenROAD session: script, log name, extra environment
+flow_session = mkdir -p $(FLOW_DIR)/logs && cd $(FLOW_DIR) && $(FLOW_ENV) $(3) $(FLOW_TIME) \
+  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) $(FLOW_SCRIPTS)/$(1).tcl > logs/$(2).log 2>&1 \
+  || { tail -30 $(FLOW_DIR)/logs/$(2).log; exit 1; }; tail -3 $(FLOW_DIR)/logs/$(2).log
 
 # Picture of a stage, without the power grid
-define flow_image
-	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) FLOW_IMAGE_STAGE=$(1) \
-	  openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/image.tcl > $(FLOW_DIR)/logs/$(1)_image.log 2>&1
-endef
+flow_image = cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) FLOW_IMAGE_STAGE=$(1) \
+  openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/image.tcl > logs/$(1)_image.log 2>&1
 
-FLOW_SETTINGS = $(FLOW_SCRIPTS)/settings.tcl $(FLOW_SCRIPTS)/load.tcl
+# A stage that turns one database into the next
+flow_stage = $(call flow_stamped,$(call flow_session,$(1),$(2)),$(FLOW_DIR)/$(2).odb)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-selftest flow-cts flow-clean
+.PHONY: FORCE flow-synth flow-floorplan flow-place flow-check flow-check-selftest flow-cts flow-route \
+  flow-final flow-gds flow-ci flow-clean views
+
+FORCE:
 
 # ------------------------------------------------------------------------------
 # Synthesis, ORFS
 # ------------------------------------------------------------------------------
 
-flow-synth: $(FLOW_DIR)/1_synth.v
+flow-synth: $(FLOW_DIR)/1_synth.stamp
 
-$(FLOW_DIR)/1_synth.v: $(FLOW_SOURCES) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/qru_func.sdc
-	mkdir -p $(FLOW_DIR)/orfs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-	  QRU_ROOT=$(FLOW_ROOT) QRU_SOURCES="$(strip $(FLOW_SOURCES))" \
-	  WORK_HOME=$(FLOW_DIR)/orfs RESULTS_DIR=$(FLOW_DIR)/orfs/results LOG_DIR=$(FLOW_DIR)/orfs/logs \
-	  OBJECTS_DIR=$(FLOW_DIR)/orfs/objects REPORTS_DIR=$(FLOW_DIR)/orfs/reports \
-	  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ORFS_ARGS) \
-	  $(FLOW_DIR)/orfs/results/1_2_yosys.v
-	cp $(FLOW_DIR)/orfs/results/1_2_yosys.v $@
-	grep -A3 "Chip area" $(FLOW_DIR)/orfs/reports/synth_stat.txt | head -4
+# ORFS decides by file dates, so its work area is cleared whenever the stamp is
+# stale. It is called as plain make, not $(MAKE), so that make -n runs nothing.
+$(FLOW_DIR)/1_synth.stamp: $(FLOW_SOURCES) $(FLOW_ROOT)/design.json $(FLOW_ROOT)/flow/config.mk \
+    $(FLOW_ROOT)/constraints/qru_func.sdc FORCE
+	$(call flow_stamped,rm -rf $(FLOW_DIR)/orfs && mkdir -p $(FLOW_DIR)/orfs \
+	  && make -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	    QRU_ROOT=$(FLOW_ROOT) QRU_SOURCES="$(strip $(FLOW_SOURCES))" \
+	    WORK_HOME=$(FLOW_DIR)/orfs RESULTS_DIR=$(FLOW_DIR)/orfs/results LOG_DIR=$(FLOW_DIR)/orfs/logs \
+	    OBJECTS_DIR=$(FLOW_DIR)/orfs/objects REPORTS_DIR=$(FLOW_DIR)/orfs/reports \
+	    NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ORFS_ARGS) \
+	    $(FLOW_DIR)/orfs/results/1_2_yosys.v \
+	  && cp $(FLOW_DIR)/orfs/results/1_2_yosys.v $(FLOW_DIR)/1_synth.v \
+	  && grep -A3 "Chip area" $(FLOW_DIR)/orfs/reports/synth_stat.txt | head -4,$(FLOW_DIR)/1_synth.v, \
+	  --value '$(FLOW_DONT_USE)' --value '$(FLOW_ORFS_ARGS)')
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 
-flow-floorplan: $(FLOW_DIR)/2_5_pdn.odb
+flow-floorplan: $(FLOW_DIR)/2_5_pdn.stamp
 
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SETTINGS)
-	$(call flow_openroad,floorplan,2_1_floorplan)
+$(FLOW_DIR)/2_1_floorplan.stamp: $(FLOW_DIR)/1_synth.stamp $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,floorplan,2_1_floorplan)
 
-$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_SCRIPTS)/macros.tcl
-	$(call flow_openroad,macros,2_2_macros)
+$(FLOW_DIR)/2_2_macros.stamp: $(FLOW_DIR)/2_1_floorplan.stamp $(FLOW_SCRIPTS)/macros.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,macros,2_2_macros)
 
-$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_macros.odb $(FLOW_SCRIPTS)/pins.tcl
-	$(call flow_openroad,pins,2_3_pins)
+$(FLOW_DIR)/2_3_pins.stamp: $(FLOW_DIR)/2_2_macros.stamp $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,pins,2_3_pins)
 
-$(FLOW_DIR)/2_4_taps.odb: $(FLOW_DIR)/2_3_pins.odb $(FLOW_SCRIPTS)/taps.tcl
-	$(call flow_openroad,taps,2_4_taps)
+$(FLOW_DIR)/2_4_taps.stamp: $(FLOW_DIR)/2_3_pins.stamp $(FLOW_SCRIPTS)/taps.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,taps,2_4_taps)
 
-$(FLOW_DIR)/2_5_pdn.odb: $(FLOW_DIR)/2_4_taps.odb $(FLOW_SCRIPTS)/pdn.tcl
-	$(call flow_openroad,pdn,2_5_pdn)
+$(FLOW_DIR)/2_5_pdn.stamp: $(FLOW_DIR)/2_4_taps.stamp $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,pdn,2_5_pdn)
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
-flow-place: $(FLOW_DIR)/3_4_detail_place.odb
+flow-place: $(FLOW_DIR)/3_4_detail_place.stamp
 
-$(FLOW_DIR)/3_1_scan.odb: $(FLOW_DIR)/2_5_pdn.odb $(FLOW_SCRIPTS)/scan.tcl
-	$(call flow_openroad,scan,3_1_scan)
+$(FLOW_DIR)/3_1_scan.stamp: $(FLOW_DIR)/2_5_pdn.stamp $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,scan,3_1_scan)
 
-$(FLOW_DIR)/3_2_global_place.odb: $(FLOW_DIR)/3_1_scan.odb $(FLOW_SCRIPTS)/global_place.tcl
-	$(call flow_openroad,global_place,3_2_global_place)
-	$(call flow_image,3_2_global_place)
+$(FLOW_DIR)/3_2_global_place.stamp: $(FLOW_DIR)/3_1_scan.stamp $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stamped,$(call flow_session,global_place,3_2_global_place) \
+	  && $(call flow_image,3_2_global_place),$(FLOW_DIR)/3_2_global_place.odb)
 
-$(FLOW_DIR)/3_3_repair.odb: $(FLOW_DIR)/3_2_global_place.odb $(FLOW_SCRIPTS)/repair.tcl
-	$(call flow_openroad,repair,3_3_repair)
+$(FLOW_DIR)/3_3_repair.stamp: $(FLOW_DIR)/3_2_global_place.stamp $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,repair,3_3_repair)
 
-$(FLOW_DIR)/3_4_detail_place.odb: $(FLOW_DIR)/3_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl
-	$(call flow_openroad,detail_place,3_4_detail_place)
-	$(call flow_image,3_4_detail_place)
+$(FLOW_DIR)/3_4_detail_place.stamp: $(FLOW_DIR)/3_3_repair.stamp $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stamped,$(call flow_session,detail_place,3_4_detail_place) \
+	  && $(call flow_image,3_4_detail_place),$(FLOW_DIR)/3_4_detail_place.odb)
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
-FLOW_CHECK_ODB ?= $(FLOW_DIR)/3_4_detail_place.odb
+FLOW_CHECK_STAGE ?= 3_4_detail_place
+FLOW_CHECK_ODB    = $(FLOW_DIR)/$(FLOW_CHECK_STAGE).odb
 
-flow-check: $(FLOW_CHECK_ODB)
+flow-check: $(FLOW_DIR)/$(FLOW_CHECK_STAGE).stamp
 	cd $(FLOW_DIR) && $(FLOW_ENV) FLOW_CHECK_ODB=$(FLOW_CHECK_ODB) \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) $(FLOW_SCRIPTS)/check_floorplan.tcl
 
 # The check must refuse a spoiled copy of the placed design
-flow-check-selftest: $(FLOW_CHECK_ODB)
+flow-check-selftest: $(FLOW_DIR)/$(FLOW_CHECK_STAGE).stamp
 	cd $(FLOW_DIR) && $(FLOW_ENV) FLOW_CHECK_ODB=$(FLOW_CHECK_ODB) \
 	  openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/spoil.tcl > $(FLOW_DIR)/logs/spoil.log 2>&1
 	cd $(FLOW_DIR) && if $(FLOW_ENV) FLOW_CHECK_ODB=$(FLOW_DIR)/spoiled.odb \
@@ -117,13 +145,77 @@ flow-check-selftest: $(FLOW_CHECK_ODB)
 	grep "^FAIL\|violations" $(FLOW_DIR)/logs/spoiled_check.log
 
 # ------------------------------------------------------------------------------
-# Clock tree
+# Clock tree and routing
 # ------------------------------------------------------------------------------
 
-flow-cts: $(FLOW_DIR)/4_cts.odb
+flow-cts: $(FLOW_DIR)/4_cts.stamp
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_4_detail_place.odb $(FLOW_SCRIPTS)/cts.tcl
-	$(call flow_openroad,cts,4_cts)
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_4_detail_place.stamp $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,cts,4_cts)
+
+flow-route: $(FLOW_DIR)/5_route.stamp
+
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.stamp $(FLOW_SCRIPTS)/route.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,route,5_route)
+
+# ------------------------------------------------------------------------------
+# Final database, netlist, parasitics and GDS
+# ------------------------------------------------------------------------------
+
+flow-final: $(FLOW_DIR)/final.stamp $(FLOW_DIR)/gds.stamp
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_route.stamp $(FLOW_SCRIPTS)/final.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,final,final)
+
+# Streamed by the ORFS script with the platform's layer map, cells kept as
+# instances. The SRAMs have no layout and stay empty cells.
+FLOW_LEFS = $(addprefix $(FLOW_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
+FLOW_GDS  = $(addprefix $(FLOW_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+flow-gds: $(FLOW_DIR)/gds.stamp
+
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.stamp $(FLOW_PLATFORM)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py FORCE
+	$(call flow_stamped,cd $(FLOW_DIR) \
+	  && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    --output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) --lef-files $(FLOW_LEFS) \
+	  && GDS_ALLOW_EMPTY='fakeram.*' $(FLOW_TIME) klayout -zz -rd design_name=qru -rd in_def=final.def \
+	    -rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/final_gds.log 2>&1 \
+	  || { tail -20 logs/final_gds.log; exit 1; }; tail -4 logs/final_gds.log,$(FLOW_DIR)/final.gds)
+
+# ------------------------------------------------------------------------------
+# Continuous integration: synthesis to global placement
+# ------------------------------------------------------------------------------
+
+flow-ci: $(FLOW_DIR)/3_2_global_place.stamp
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow-check FLOW_CHECK_STAGE=3_2_global_place
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/qru.toml --early $(FLOW_DIR)/3_2_global_place.odb --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+views: $(FLOW_VIEWS)/qru_ss.lib.stamp $(FLOW_VIEWS)/qru_tt.lib.stamp $(FLOW_VIEWS)/qru_ff.lib.stamp \
+    $(FLOW_VIEWS)/qru.lef.stamp $(FLOW_DIR)/gds.stamp
+	cp $(FLOW_DIR)/final.gds $(FLOW_VIEWS)/qru.gds
+	cp $(FLOW_DIR)/final.v $(FLOW_VIEWS)/qru.v
+	cp $(FLOW_DIR)/final.spef $(FLOW_VIEWS)/qru.spef
+	cp $(FLOW_ROOT)/constraints/qru_func.sdc $(FLOW_VIEWS)/qru.sdc
+	ls -l $(FLOW_VIEWS)
+
+$(FLOW_VIEWS)/qru.lef.stamp: $(FLOW_DIR)/final.stamp $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SETTINGS) FORCE
+	mkdir -p $(FLOW_VIEWS)
+	$(call flow_stamped,$(call flow_session,abstract,views_lef),$(FLOW_VIEWS)/qru.lef)
+
+# One session a corner
+$(FLOW_VIEWS)/qru_%.lib.stamp: $(FLOW_DIR)/final.stamp $(FLOW_SCRIPTS)/timing_model.tcl $(FLOW_SETTINGS) FORCE
+	mkdir -p $(FLOW_VIEWS)
+	$(call flow_stamped,$(call flow_session,timing_model,views_$*,FLOW_CORNER=$(FLOW_CORNER_$*)),$(FLOW_VIEWS)/qru_$*.lib)
+
+FLOW_CORNER_ss = slow
+FLOW_CORNER_tt = typical
+FLOW_CORNER_ff = fast
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

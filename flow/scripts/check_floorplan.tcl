@@ -119,6 +119,24 @@ foreach role {q0 q1 q2 q3 r0 r1 colbuf} {
   if {![info exists box($role)]} { fail "no macro for $role" }
 }
 
+# Legality: on the manufacturing grid and clear of each other
+set grid [$tech getManufacturingGrid]
+set roles [lsort [array names box]]
+set off_grid {}
+set overlaps {}
+foreach role $roles {
+  set b $box($role)
+  if {[$b xMin] % $grid || [$b yMin] % $grid} { lappend off_grid $role }
+  foreach other [lrange $roles [expr {[lsearch $roles $role] + 1}] end] {
+    set o $box($other)
+    if {[$b xMin] < [$o xMax] && [$o xMin] < [$b xMax] && [$b yMin] < [$o yMax] && [$o yMin] < [$b yMax]} {
+      lappend overlaps "$role/$other"
+    }
+  }
+}
+expect {[llength $off_grid] == 0} "macros on the [um $grid] um grid $off_grid"
+expect {[llength $overlaps] == 0} "macros clear of each other $overlaps"
+
 if {[llength $violations] == 0 || [array size box] == 7} {
   set edge [expr {round(1.0 * $dbu)}]
   set channel [expr {round($min_channel * $dbu)}]
@@ -135,7 +153,9 @@ if {[llength $violations] == 0 || [array size box] == 7} {
   expect {[$box(colbuf) xMax] < $middle && [$box(colbuf) yMin] - [$core yMin] < $edge} "column buffer south-west"
   expect {[$box(colbuf) xMin] - [$box(q1) xMax] >= $channel} "column buffer clear of q1's pin channel"
 
-  # Halos and channels: no cell in a halo, only buffers in front of a pin edge
+  # Halos and channels: no cell in a halo, only buffers in front of a pin edge.
+  # Global placement leaves cells in the halos until legalization.
+  set legalized [expr {![string match *global_place* [file tail $::env(FLOW_CHECK_ODB)]]}]
   set halo [expr {round($macro_halo * $dbu)}]
   foreach role [array names box] {
     set b $box($role)
@@ -155,7 +175,9 @@ if {[llength $violations] == 0 || [array size box] == 7} {
         if {![regexp {^(BUF|INV|HB|TAPCELL)} $master]} { lappend channel_hits [$inst getName] }
       }
     }
-    expect {$halo_hits == 0} "$role halo clear ($halo_hits cells)"
+    if {$legalized} {
+      expect {$halo_hits == 0} "$role halo clear ($halo_hits cells)"
+    }
     expect {[llength $channel_hits] <= 0.02 * $logic} "$role pin channel holds [llength $channel_hits] logic cells"
   }
 }
@@ -229,6 +251,35 @@ foreach net [$block getNets] {
   }
 }
 expect {$hits == 0} "no supply strap within spacing of a reserved track ($hits)"
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+# Every supply pin of every instance on a net of its kind, and each supply net
+# with its block pins
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+expect {[llength $loose] == 0} "supply pins connected ([llength $loose] loose [lrange $loose 0 3])"
+foreach kind {POWER GROUND} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq $kind} { lappend nets $net }
+  }
+  expect {[llength $nets] == 1} "one [string tolower $kind] net ([llength $nets])"
+  foreach net $nets {
+    set pins 0
+    foreach bterm [$net getBTerms] { incr pins [llength [$bterm getBPins]] }
+    expect {$pins > 0 && [llength [$net getSWires]] > 0} "[$net getName] has grid wires and $pins block pins"
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Scan

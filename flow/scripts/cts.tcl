@@ -5,12 +5,11 @@
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 load_stage 3_4_detail_place
 load_constraints
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# Register tree without the SRAMs
+# SRAM clock pins off the tree builder
 # ------------------------------------------------------------------------------
 
 # The tree builder puts macros on a tree of their own, clocked well ahead of
@@ -18,81 +17,114 @@ set block [ord::get_db_block]
 # nearest leaf of the register tree after it.
 set sram_clocks {}
 foreach inst [macro_instances] {
-  set pin [$inst findITerm clk]
-  lappend sram_clocks [list $pin [$pin getNet]]
-  $pin disconnect
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lappend sram_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+if {[llength $sram_clocks] != [llength [macro_instances]]} {
+  error "cts: [llength $sram_clocks] clock pins on [llength [macro_instances]] macros"
 }
 
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable
+# ------------------------------------------------------------------------------
+# Register tree
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# A leaf qualifies when buffers alone lead back to the clock port, which keeps
-# the SRAMs off the gated branches
-proc ungated {net root} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {$net eq $root} { return 1 }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|CKBUF|HB)} [[$driver getMaster] getName]]} {
-      return [expr {[llength [$net getBTerms]] > 0}]
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-    }
+# Leaves are found from the clock root through tree buffers only, so a clock
+# gate ends the search and no SRAM lands on a gated branch.
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
   }
-  return 0
+  return NULL
 }
 
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+proc register_leaves {root} {
+  global clock_buffer
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set branches 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne $clock_buffer} continue
+      set child [driven_net $inst]
+      if {$child ne "NULL"} {
+        lappend queue $child
+        incr branches
+      }
+    }
+    if {$branches == 0 && $net ne $root} { lappend leaves $net }
   }
-  set leaf 1
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [string match clkbuf* [[$load getInst] getName]]} { set leaf 0; break }
-  }
-  if {$leaf} { lappend leaves [list $inst $net] }
+  return $leaves
 }
 
 foreach entry $sram_clocks {
-  lassign $entry pin root
-  set box [$pin getBBox]
+  lassign $entry iterm root
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
+  set best $root
   set distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf inst net
-    lassign [$inst getLocation] bx by
-    set d [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$d < $distance && [ungated $net $root]} { set distance $d; set best $net }
+  foreach net [register_leaves $root] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [[$driver getInst] getLocation] bx by
+      set d [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set best $net
+      }
+    }
   }
-  if {$best eq ""} { set best $root }
-  $pin connect $best
-  puts [format "cts: %s clocked from %s, %.1f um away" [[$pin getInst] getName] [$best getName] [expr {$distance / 1000.0}]]
+  if {$best eq $root} { error "cts: no register leaf for [$inst getName]" }
+  $iterm connect $best
+  puts [format "cts: %s clocked from %s, %.1f um away" [$inst getName] [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+detailed_placement
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
-# Port budgets against the built tree, then repair
+# Port budgets against the built tree
 # ------------------------------------------------------------------------------
 
+# The constraints are read once more with the tree built, so that the port
+# delays count from the mean arrival at the registers.
 set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+save_stage 4_1_tree
+report_stage 4_1_tree
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1000
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# ------------------------------------------------------------------------------
+# Setup and hold repair
+# ------------------------------------------------------------------------------
+
+# The iteration cap holds only with -repair_tns 0 and without the last gasp
+# pass: otherwise repair visits every violating endpoint, which took over half
+# an hour on a netlist that misses by 1.4 ns.
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns -max_iterations $cts_setup_iterations \
+  -skip_last_gasp -verbose
+estimate_parasitics -placement
+
+# Hold is repaired at both corners loaded, slow and fast.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# Supplies of the tree and repair buffers
+global_connect
+
 save_stage 4_cts
+report_clock_skew
 report_stage 4_cts
-report_worst_slack -min -digits 1

@@ -61,6 +61,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "scan: chain $chain, [llength $band] flops"
 }
 
+# ------------------------------------------------------------------------------
+# Constraint coverage
+# ------------------------------------------------------------------------------
+
+# The stage fails on an unconstrained endpoint, an unclocked register, a port
+# without a delay or a combinational loop, now that the chains reach the ports.
+if {![check_setup -verbose]} {
+  error "global_place: the constraints leave parts of the design untimed"
+}
+
 save_stage 3_2_global_place
 estimate_parasitics -placement
 report_stage 3_2_global_place

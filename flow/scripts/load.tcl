@@ -12,10 +12,17 @@ set_thread_count $threads
 # Liberty, slow and fast corners
 # ------------------------------------------------------------------------------
 
+# A view of one corner is written in a session of its own (FLOW_CORNER), since
+# with several corners loaded every view gets the slow clock-to-output.
+set corner_tags {slow SS fast FF}
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner_tags [list $::env(FLOW_CORNER) [dict get {slow SS typical TT fast FF} $::env(FLOW_CORNER)]]
+}
+
 source $platform/liberty_suppressions.tcl
 set lib_dir $platform/lib/NLDM
-define_corners slow fast
-foreach corner {slow fast} tag {SS FF} {
+define_corners {*}[dict keys $corner_tags]
+foreach {corner tag} $corner_tags {
   foreach vt {LVT SLVT} {
     foreach group {AO OA SIMPLE} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
@@ -69,6 +76,15 @@ proc load_constraints {{mode func}} {
   set_dont_use $dont_use
 }
 
+# The scan enable is held by case analysis in both modes, and repair_design
+# passes such a net by, so its 14,000 loads would keep one driver. It is
+# repaired with the case lifted.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc save_stage {name} {
   global flow_dir
   write_db $flow_dir/$name.odb
@@ -79,7 +95,7 @@ proc save_stage {name} {
 # ------------------------------------------------------------------------------
 
 proc report_stage {name} {
-  global flow_dir
+  global flow_dir corner_tags
   set report $flow_dir/reports/$name.rpt
   file mkdir $flow_dir/reports
   puts "timing at $name"
@@ -87,7 +103,15 @@ proc report_stage {name} {
   report_tns -digits 1
   report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report
+  foreach corner [dict keys $corner_tags] {
+    report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 >> $report
+  }
   report_checks -path_delay max -corner slow -group_path_count 1 -digits 1
+  foreach corner [dict keys $corner_tags] {
+    puts "hold at $corner"
+    report_checks -path_delay min -corner $corner -format slack_only -digits 1
+  }
   report_design_area
 }
 

@@ -8,13 +8,16 @@ load_constraints
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 estimate_parasitics -placement
 report_stage 3_3_design
 
 # Capped in iterations: 2,700 took half an hour at 157k cells
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1200
 estimate_parasitics -placement
+
+# Supplies of the new buffers
+global_connect
 
 save_stage 3_3_repair
 report_stage 3_3_repair

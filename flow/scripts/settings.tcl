@@ -24,6 +24,16 @@ set pin_layer_v      M5
 set south_span       40.0
 
 # ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+set clock_buffer           BUFx12f_ASAP7_75t_L
+set hold_margin            10
+set repair_tns             0
+set cts_setup_iterations   300
+set route_setup_iterations 300
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
@@ -32,6 +42,8 @@ set max_layer        M7
 set clock_min_layer  M4
 set reserved_layer   M7
 set reserved_every   3
+set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_threads    8
 
 # ------------------------------------------------------------------------------
 # Cells
@@ -42,5 +54,6 @@ set tap_master       TAPCELL_ASAP7_75t_L
 set tap_distance     25
 set scan_chains      8
 set slvt_limit       0.28
+set filler_masters   {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set place_density    0.60
 set threads          4

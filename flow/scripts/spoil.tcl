@@ -12,6 +12,25 @@ foreach inst [$block getInsts] {
     $inst setOrient R0
   }
 }
+
+# One R bank pushed one unit off the grid into its neighbour
+foreach inst [$block getInsts] {
+  if {[regexp {rbank1} [$inst getName]] && [[$inst getMaster] isBlock]} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - [$block getDbUnitsPerMicron] - 1}] $y
+  }
+}
+
+# One cell off its power net
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "POWER"} { $iterm disconnect }
+  }
+  break
+}
+
 set pin [lindex [[$block findBTerm s_axis_tvalid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
