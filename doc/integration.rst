@@ -46,8 +46,10 @@ none of its wires, vias, straps or pins on them.
 The block's supplies VDD and VSS are pins on its M7 straps. Each strap is a
 pair of minimum-width M7 wires on the two free tracks between reserved ones,
 and VDD and VSS pairs alternate at 5.376 um. The chip is assumed to cross
-them with horizontal M8 straps of each rail. Static IR drop is computed with
-the supplies fed where those M8 straps cross the block's M7 straps.
+them with horizontal M8 straps of each rail, and static IR drop is to be
+computed with the supplies fed where those M8 straps cross the block's M7
+straps. The M8 pitch is not fixed yet, and the IR analysis has not been run
+on this block.
 
 5 Clock
 =======

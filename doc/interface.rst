@@ -196,8 +196,9 @@ flight, staged columns and pending flags are lost, the configuration returns
 to its reset values and the tone count restarts at 0. The contents of the
 memories are kept but never read before they are written again. A beat
 offered on ``s_axis`` in the first cycle after ``rst_n`` returns high is not
-accepted in that cycle. It is accepted in a later cycle, no earlier than the
-second after ``rst_n`` returns high, and is processed normally. A beat on
+accepted in that cycle. ``s_axis_tready`` rises in the second cycle after
+``rst_n`` returns high, the beat is accepted then and is processed
+normally. A beat on
 ``m_axis`` that has not been taken when reset starts is lost.
 
 5 Timing

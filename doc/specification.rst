@@ -243,9 +243,8 @@ in its read-data register in cycle c+3, not counting stalled cycles. Write
 words are chosen by registered one-hot selects in the lane array, and a
 compute write of R reaches the R port register two cycles after the
 sequencer selects its word. An R read of compute waits while such a write
-holds the port. Ingress holds the head beat of its skid in a register of
-its own before parsing it, writes pass through a two-entry queue, and a
-tone's descriptor is queued one cycle after the grant of its last word.
+holds the port. Ingress writes pass through a two-entry queue, and a tone's
+descriptor is queued one cycle after the grant of its last word.
 
 3.2 Address maps
 ----------------
@@ -367,7 +366,7 @@ below with their cycles at four lanes (three lanes in brackets).
 =================================================== =========
 Step                                                Cycles
 =================================================== =========
-tail entries of the last group picked, two a cycle  3 (2)
+tail entries of the last group picked, two a cycle  2 (1)
 partial products of the squares                     1
 \|p\|^2 sum, then the S2 and QN accumulators        2
 INVSQRT of S2 and QN, in parallel                   6
@@ -380,11 +379,9 @@ u pass uses x, and w_ready follows x_ready by 11 cycles. The sequencer issues
 the first u operation in the cycle after it sees x_ready, and x[n] is on the
 broadcast register one cycle later. The assertion in the sequencer counts
 the turnaround from the cycle after the last projection product enters its
-accumulator. Its largest count over every bench run is 19 cycles at four
-lanes and 18 at three, found by lowering its bound in a copy of the RTL
-until a run failed. The pick of the tail entries is registered, which costs
-one cycle against the count before the third timing round. The assertion
-fails any tone above 24.
+accumulator. Its largest count over every bench run is 18 cycles at four
+lanes and 17 at three, found by lowering its bound in a copy of the RTL
+until a run failed. The assertion fails any tone above 24.
 
 5 Stall
 =======

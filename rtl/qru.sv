@@ -302,7 +302,6 @@ module qru #(
   ) u_sequencer (
     .clk                 (clk),
     .reset               (reset),
-    .test_enable         (scan_en),
     .stall_request       (stall_request),
     .stall               (stall),
     .desc_valid          (desc_valid),

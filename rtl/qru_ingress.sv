@@ -76,9 +76,6 @@ module qru_ingress (
   logic [1:0]   skid_count;
   logic [1:0]   skid_count_next;
   logic         skid_any;
-  logic         next_valid;
-  logic [130:0] next_beat;
-  logic         head_fill;
   logic         head_valid;
   logic [130:0] head_beat;
   logic         pop;
@@ -98,32 +95,16 @@ module qru_ingress (
     in_beat <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
   end
 
-  assign next_valid = skid_any | in_valid;
-  assign next_beat  = skid_any ? skid_beat[skid_read] : in_beat;
-  assign head_fill  = next_valid & (!head_valid | pop);
-  assign skid_push  = in_valid & !(!skid_any & head_fill);
-  assign skid_pop   = head_fill & skid_any;
+  assign head_valid = skid_any | in_valid;
+  assign head_beat  = skid_any ? skid_beat[skid_read] : in_beat;
+  assign skid_push  = in_valid & !(!skid_any & pop);
+  assign skid_pop   = pop & skid_any;
 
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
-  // The free entry takes every input beat, so its enable does not wait on
-  // the parser. A beat that goes straight to the head is simply not counted.
   always_ff @(posedge clk) begin
-    if (in_valid)
+    if (skid_push)
       skid_beat[skid_write] <= in_beat;
-  end
-
-  // Head register, so that the parser decodes from a register
-  always_ff @(posedge clk) begin
-    if (reset)
-      head_valid <= 1'b0;
-    else
-      head_valid <= head_fill | (head_valid & !pop);
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_fill)
-      head_beat <= next_beat;
   end
 
   // Ready only while the skid has room for the beat in the input register and one more

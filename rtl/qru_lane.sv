@@ -13,6 +13,7 @@ module qru_lane #(
   input  logic        op_valid,
   input  logic        op_active,
   input  logic [31:0] op_operand,
+  input  logic        op_use_u,
   input  logic [2:0]  op_slot,
   input  logic [31:0] op_addend,
   input  logic        op_conj_own,
@@ -23,9 +24,6 @@ module qru_lane #(
   input  logic        op_write_u,
   input  logic [1:0]  op_shift,
   input  logic [31:0] broadcast,
-
-  // Rounded u of each slot as the operand, zero when the operand is not u
-  input  logic [(qru_pkg::ROWS + LANES - 1) / LANES - 1:0] op_u_pick,
 
   output logic        result_valid,
   output logic [31:0] result,
@@ -64,8 +62,6 @@ module qru_lane #(
   logic [31:0] own;
   logic [31:0] o_addend;
   logic [SLOTS-1:0][31:0] u_value;
-  logic [SLOTS-1:0][31:0] u_view;
-  logic [SLOTS-1:0]       w_pick;
   logic [31:0] u_selected;
 
   logic        w_write_u;
@@ -74,11 +70,11 @@ module qru_lane #(
 
   // A rounded u still in the result register is forwarded
   always_comb begin
-    u_selected = '0;
-    for (int q = 0; q < SLOTS; q++) begin
-      u_view[q]  = (w_write_u && w_pick[q]) ? w_result : u_value[q];
-      u_selected = u_selected | ({32{op_u_pick[q]}} & u_view[q]);
+    u_selected = u_value[0];
+    for (int q = 1; q < SLOTS; q++) begin
+      if (op_slot == 3'(q)) u_selected = u_value[q];
     end
+    if (w_write_u && w_slot == op_slot) u_selected = w_result;
   end
 
   always_ff @(posedge control_clk) begin
@@ -114,7 +110,7 @@ module qru_lane #(
   );
 
   always_ff @(posedge operand_clk) begin
-    own      <= op_operand | u_selected;
+    own      <= op_use_u ? u_selected : op_operand;
     o_addend <= op_addend;
   end
 
@@ -320,16 +316,17 @@ module qru_lane #(
   // Writeback
   // =========================================================================
 
-  // The bias arrives less one, and a non-negative value adds the one back as a carry
-  function automatic logic [16:0] round_saturate(
-    input logic [ACC-1:0] value,
-    input logic [14:0]    bias,
-    input logic [1:0]     shift
-  );
+  function automatic logic [16:0] round_saturate(input logic [ACC-1:0] value, input logic [1:0] shift);
+    logic [ACC-1:0] bias;
     logic [ACC-1:0] total;
     logic [ACC-1:0] scaled;
     logic           fits;
-    total = value + ACC'(bias) + ACC'(!value[ACC-1]);
+    case (shift)
+      2'd1:    bias = ACC'(1) << 12;
+      2'd2:    bias = ACC'(1) << 13;
+      default: bias = ACC'(1) << 14;
+    endcase
+    total = value + bias - {{(ACC - 1){1'b0}}, value[ACC-1]};
     case (shift)
       2'd1:    scaled = {{13{total[ACC-1]}}, total[ACC-1:13]};
       2'd2:    scaled = {{14{total[ACC-1]}}, total[ACC-1:14]};
@@ -344,38 +341,29 @@ module qru_lane #(
       return {1'b1, 16'h7fff};
   endfunction
 
+  logic [SLOTS-1:0] a_pick;
   logic [ACC-1:0]   final_re;
   logic [ACC-1:0]   final_im;
-  logic [14:0]      a_bias;
   logic [16:0]      rounded_re;
   logic [16:0]      rounded_im;
 
   always_ff @(posedge control_clk) begin
-    case (p_shift)
-      2'd1:    a_bias <= 15'h0fff;
-      2'd2:    a_bias <= 15'h1fff;
-      default: a_bias <= 15'h3fff;
-    endcase
+    for (int q = 0; q < SLOTS; q++) begin
+      a_pick[q] <= p_slot == 3'(q);
+    end
   end
 
-  // The sum also lands in its own register, so the writeback reads the slot
-  // just written without a select in front of the rounding adder
-  logic final_clk;
-
-  qru_clock_gate u_final_gate (
-    .clk         (clk),
-    .enable      (reset | (!stall & p_valid)),
-    .test_enable (test_enable),
-    .gated_clk   (final_clk)
-  );
-
-  always_ff @(posedge final_clk) begin
-    final_re <= sum_re;
-    final_im <= sum_im;
+  always_comb begin
+    final_re = '0;
+    final_im = '0;
+    for (int q = 0; q < SLOTS; q++) begin
+      final_re = final_re | ({ACC{a_pick[q]}} & acc_re[q]);
+      final_im = final_im | ({ACC{a_pick[q]}} & acc_im[q]);
+    end
   end
 
-  assign rounded_re = round_saturate(final_re, a_bias, a_shift);
-  assign rounded_im = round_saturate(final_im, a_bias, a_shift);
+  assign rounded_re = round_saturate(final_re, a_shift);
+  assign rounded_im = round_saturate(final_im, a_shift);
 
   // Result register
   logic w_valid;
@@ -404,9 +392,6 @@ module qru_lane #(
 
   always_ff @(posedge control_clk) begin
     w_slot <= a_slot;
-    for (int q = 0; q < SLOTS; q++) begin
-      w_pick[q] <= a_slot == 3'(q);
-    end
   end
 
   always_ff @(posedge result_clk) begin
@@ -423,7 +408,7 @@ module qru_lane #(
 
     qru_clock_gate u_u_gate (
       .clk         (clk),
-      .enable      (reset | (!stall & w_write_u & w_pick[q])),
+      .enable      (reset | (!stall & w_write_u & (w_slot == 3'(q)))),
       .test_enable (test_enable),
       .gated_clk   (u_clk)
     );

@@ -146,6 +146,7 @@ module qru_lane_array #(
   logic             op_valid_q;
   logic [LANES-1:0] op_active_q;
   logic [2:0]       op_slot_q;
+  logic             op_use_u_q;
   logic             op_conj_own_q;
   logic             op_conj_broadcast_q;
   logic             op_negate_q;
@@ -170,6 +171,7 @@ module qru_lane_array #(
   always_ff @(posedge control_clk) begin
     op_active_q         <= op_active;
     op_slot_q           <= op_slot;
+    op_use_u_q          <= op_source == SOURCE_U;
     op_conj_own_q       <= op_conj_own;
     op_conj_broadcast_q <= op_conj_broadcast;
     op_negate_q         <= op_negate;
@@ -321,7 +323,6 @@ module qru_lane_array #(
     logic [SLOTS-1:0] pick_row;
     logic [SLOTS-1:0] pick_carried;
     logic [SLOTS-1:0] pick_kept;
-    logic [SLOTS-1:0] pick_u;
     logic [31:0]      operand;
     logic [31:0]      addend;
 
@@ -332,7 +333,6 @@ module qru_lane_array #(
       end
       for (int q = 0; q < SLOTS; q++) begin
         pick_slot[q]    <= op_slot == 3'(q) && l + LANES * q < 16;
-        pick_u[q]       <= op_slot == 3'(q) && op_source == SOURCE_U;
         pick_column[q]  <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_COLUMN;
         pick_row[q]     <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_ROW;
         pick_kept[q]    <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_KEPT;
@@ -368,6 +368,7 @@ module qru_lane_array #(
       .op_valid          (op_valid_q),
       .op_active         (op_active_q[l]),
       .op_operand        (operand),
+      .op_use_u          (op_use_u_q),
       .op_slot           (op_slot_q),
       .op_addend         (addend),
       .op_conj_own       (op_conj_own_q),
@@ -378,7 +379,6 @@ module qru_lane_array #(
       .op_write_u        (op_destination_q == DEST_U),
       .op_shift          (op_shift_q),
       .broadcast         (broadcast),
-      .op_u_pick         (pick_u),
       .result_valid      (lane_valid[l]),
       .result            (lane_result[l]),
       .result_sat        (lane_sat[l])

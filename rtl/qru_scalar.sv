@@ -143,7 +143,6 @@ module qru_scalar #(
   logic [15:0] first_taken;
   logic [15:0] second_taken;
   logic        sums_final;
-  logic        sums_done;
   logic [4:0]  step;
 
   always_comb begin
@@ -167,7 +166,7 @@ module qru_scalar #(
   assign first_taken  = first_found ? 16'(1) << first_pick : '0;
   assign second_taken = second_found ? 16'(1) << second_pick : '0;
   assign pending_next = (pending & ~first_taken & ~second_taken) | arriving;
-  assign sums_final   = step == 5'd0 && (groups_done || last_group) && pending_next == '0 && !sums_done;
+  assign sums_final   = step == 5'd0 && (groups_done || last_group) && pending_next == '0;
 
   always_ff @(posedge stage_clk[0]) begin
     if (reset) begin
@@ -185,36 +184,6 @@ module qru_scalar #(
     end
   end
 
-  // Picks registered, so the squares issue one cycle after their pick
-  logic        square_first;
-  logic        square_second;
-  logic        square_sums;
-  logic [15:0] square_first_select;
-  logic [15:0] square_second_select;
-  logic        square_first_head;
-  logic        square_second_head;
-
-  always_ff @(posedge stage_clk[0]) begin
-    if (reset) begin
-      square_first  <= 1'b0;
-      square_second <= 1'b0;
-      square_sums   <= 1'b0;
-    end else begin
-      square_first  <= !start && first_found;
-      square_second <= !start && second_found;
-      square_sums   <= !start && sums_final;
-    end
-  end
-
-  always_ff @(posedge stage_clk[0]) begin
-    square_first_select  <= first_taken;
-    square_second_select <= second_taken;
-    square_first_head    <= first_pick == cfg_n;
-    square_second_head   <= second_pick == cfg_n;
-  end
-
-  assign sums_done = square_sums;
-
   // ===========================================================================
   // Step counter
   // ===========================================================================
@@ -225,7 +194,7 @@ module qru_scalar #(
     end else begin
       if (start)
         step <= '0;
-      else if (square_sums)
+      else if (sums_final)
         step <= 5'd1;
       else if (step != 5'd0 && step != 5'(STEP_LAST))
         step <= step + 5'd1;
@@ -240,14 +209,8 @@ module qru_scalar #(
   logic [31:0] p_read;
   logic [31:0] p_read_second;
 
-  always_comb begin
-    p_read        = square_first ? '0 : p_entry[p_index];
-    p_read_second = '0;
-    for (int j = 0; j < 16; j++) begin
-      p_read        = p_read | ({32{square_first_select[j]}} & p_entry[j]);
-      p_read_second = p_read_second | ({32{square_second_select[j]}} & p_entry[j]);
-    end
-  end
+  assign p_read        = p_entry[first_found ? first_pick : p_index];
+  assign p_read_second = p_entry[second_pick];
 
   // ===========================================================================
   // Tail sum S2 and norm register (QN, then N[m] of the swaps)
@@ -458,7 +421,7 @@ module qru_scalar #(
 
   always_comb begin
     vector_issue = '0;
-    vector_issue[VECTOR_SQUARE] = square_first;
+    vector_issue[VECTOR_SQUARE] = first_found;
     vector_issue[VECTOR_X]      = x_active;
     vector_issue[VECTOR_NORM]   = givens_state == GIVENS_ALPHA || givens_state == GIVENS_LOAD;
   end
@@ -475,7 +438,7 @@ module qru_scalar #(
       vector_imag <= p_read[31:16];
     end
     vector_index[1] <= p_index;
-    vector_flag[1]  <= square_first ? square_first_head
+    vector_flag[1]  <= first_found ? first_pick == cfg_n
                      : x_active    ? x_first
                      : givens_state == GIVENS_ALPHA;
 
@@ -555,7 +518,7 @@ module qru_scalar #(
 
   always_comb begin
     coefficient_issue = '0;
-    coefficient_issue[KIND_SQUARE] = square_second;
+    coefficient_issue[KIND_SQUARE] = second_found;
     coefficient_issue[KIND_PHASOR] = x_active && x_first;
     coefficient_issue[KIND_ALPHA]  = step == 5'(STEP_ALPHA);
     coefficient_issue[KIND_UPDATE] = w_active;
@@ -568,23 +531,24 @@ module qru_scalar #(
                            || coefficient_kind[1][KIND_SINE];
 
   // Factor selects, registered beside coefficient_kind[1] in priority order
+  logic coefficient_pick_square;
   logic coefficient_pick_root;
   logic coefficient_pick_sigma;
   logic coefficient_pick_beta;
 
   always_ff @(posedge stage_clk[8]) begin
     if (reset) begin
+      coefficient_pick_square <= 1'b0;
       coefficient_pick_root   <= 1'b0;
       coefficient_pick_sigma  <= 1'b0;
       coefficient_pick_beta   <= 1'b0;
     end else begin
-      coefficient_pick_beta   <= !start && coefficient_issue[KIND_UPDATE] && !coefficient_issue[KIND_SQUARE];
-      coefficient_pick_sigma  <= !start && coefficient_issue[KIND_ALPHA] && !coefficient_issue[KIND_UPDATE]
-                                 && !coefficient_issue[KIND_SQUARE];
+      coefficient_pick_square <= !start && coefficient_issue[KIND_SQUARE];
+      coefficient_pick_beta   <= !start && coefficient_issue[KIND_UPDATE];
+      coefficient_pick_sigma  <= !start && coefficient_issue[KIND_ALPHA] && !coefficient_issue[KIND_UPDATE];
       coefficient_pick_root   <= !start && (coefficient_issue[KIND_PHASOR] || coefficient_issue[KIND_COSINE]
                                             || coefficient_issue[KIND_SINE])
-                                 && !coefficient_issue[KIND_ALPHA] && !coefficient_issue[KIND_UPDATE]
-                                 && !coefficient_issue[KIND_SQUARE];
+                                 && !coefficient_issue[KIND_ALPHA] && !coefficient_issue[KIND_UPDATE];
     end
   end
 
@@ -592,62 +556,43 @@ module qru_scalar #(
                            | ({18{coefficient_pick_sigma}} & sigma)
                            | ({18{coefficient_pick_beta}} & 18'(beta));
 
-  // Operand of the next product
-  logic signed [16:0] coefficient_next_real;
-  logic signed [16:0] coefficient_next_imag;
+  assign coefficient_factor_real = coefficient_pick_square ? 19'(coefficient_real)
+                                                           : $signed({1'b0, coefficient_scale});
+  assign coefficient_factor_imag = coefficient_pick_square ? 19'(coefficient_imag)
+                                                           : $signed({1'b0, coefficient_scale});
 
-  always_comb begin
-    coefficient_next_real = coefficient_real;
-    coefficient_next_imag = coefficient_imag;
+  always_ff @(posedge stage_clk[7]) begin
     if (coefficient_issue[KIND_SQUARE]) begin
-      coefficient_next_real = 17'(signed'(p_read_second[15:0]));
-      coefficient_next_imag = 17'(signed'(p_read_second[31:16]));
+      coefficient_real <= 17'(signed'(p_read_second[15:0]));
+      coefficient_imag <= 17'(signed'(p_read_second[31:16]));
     end
     if (coefficient_issue[KIND_PHASOR]) begin
-      coefficient_next_real = 17'(signed'(p_read[15:0]));
-      coefficient_next_imag = 17'(signed'(p_read[31:16]));
+      coefficient_real <= 17'(signed'(p_read[15:0]));
+      coefficient_imag <= 17'(signed'(p_read[31:16]));
     end
     if (coefficient_issue[KIND_ALPHA]) begin
-      coefficient_next_real = -17'(phasor_real);
-      coefficient_next_imag = -17'(phasor_imag);
+      coefficient_real <= -17'(phasor_real);
+      coefficient_imag <= -17'(phasor_imag);
     end
     if (coefficient_issue[KIND_UPDATE]) begin
-      coefficient_next_real = 17'(signed'(x_read[15:0]));
-      coefficient_next_imag = -17'(signed'(x_read[31:16]));
+      coefficient_real <= 17'(signed'(x_read[15:0]));
+      coefficient_imag <= -17'(signed'(x_read[31:16]));
     end
     if (coefficient_issue[KIND_COSINE]) begin
-      coefficient_next_real = 17'(vector_real);
-      coefficient_next_imag = -17'(vector_imag);
+      coefficient_real <= 17'(vector_real);
+      coefficient_imag <= -17'(vector_imag);
     end
     if (coefficient_issue[KIND_SINE]) begin
       if (givens_first) begin
-        coefficient_next_real = 17'(signed'(alpha[15:0]));
-        coefficient_next_imag = -17'(signed'(alpha[31:16]));
+        coefficient_real <= 17'(signed'(alpha[15:0]));
+        coefficient_imag <= -17'(signed'(alpha[31:16]));
       end else begin
-        coefficient_next_real = 17'(signed'(giv_r));
-        coefficient_next_imag = '0;
+        coefficient_real <= 17'(signed'(giv_r));
+        coefficient_imag <= '0;
       end
     end
-  end
-
-  // A square's factor is its operand, loaded beside it, so no select of the
-  // operand stands in front of the multiplier
-  logic signed [18:0] coefficient_square_real;
-  logic signed [18:0] coefficient_square_imag;
-
-  always_ff @(posedge stage_clk[7]) begin
-    coefficient_square_real <= (!start && coefficient_issue[KIND_SQUARE]) ? 19'(coefficient_next_real) : '0;
-    coefficient_square_imag <= (!start && coefficient_issue[KIND_SQUARE]) ? 19'(coefficient_next_imag) : '0;
-  end
-
-  assign coefficient_factor_real = coefficient_square_real | $signed({1'b0, coefficient_scale});
-  assign coefficient_factor_imag = coefficient_square_imag | $signed({1'b0, coefficient_scale});
-
-  always_ff @(posedge stage_clk[7]) begin
-    coefficient_real <= coefficient_next_real;
-    coefficient_imag <= coefficient_next_imag;
     coefficient_index[1] <= w_index;
-    coefficient_flag[1]  <= square_second ? square_second_head
+    coefficient_flag[1]  <= second_found ? second_pick == cfg_n
                           : w_active     ? w_first
                           : norm == '0;
 

@@ -7,7 +7,6 @@ module qru_sequencer #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
-  input  logic                 test_enable,
 
   // Stall
   input  logic                 stall_request,
@@ -214,16 +213,6 @@ module qru_sequencer #(
       stall <= stall_request;
   end
 
-  // Every other register holds under the stall through this gate
-  logic state_clk;
-
-  qru_clock_gate u_state_gate (
-    .clk         (clk),
-    .enable      (reset | !stall),
-    .test_enable (test_enable),
-    .gated_clk   (state_clk)
-  );
-
   // =========================================================================
   // Tone control
   // =========================================================================
@@ -240,7 +229,6 @@ module qru_sequencer #(
   logic [2:0]  tone_index;
   logic [11:0] tone_id;
   logic [4:0]  tone_m;
-  logic [3:0]  tone_last;
   logic [3:0]  tone_n;
   logic [3:0]  tone_t;
   logic        tone_update;
@@ -271,14 +259,14 @@ module qru_sequencer #(
   assign take       = take_ready && !stall;
   assign desc_take = take;
 
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       tone_state  <= TONE_IDLE;
       outstanding <= 2'd0;
       tone_count  <= 3'd0;
-    end else begin
-      outstanding <= outstanding + {1'b0, take_ready} - {1'b0, tone_released};
-      if (take_ready) begin
+    end else if (!stall) begin
+      outstanding <= outstanding + {1'b0, take} - {1'b0, tone_released};
+      if (take) begin
         tone_count <= tone_count + 3'd1;
         tone_state <= desc_update ? TONE_RUN : TONE_DONE;
       end else if (tone_state == TONE_RUN && finished) begin
@@ -289,12 +277,11 @@ module qru_sequencer #(
     end
   end
 
-  always_ff @(posedge state_clk) begin
-    if (take_ready) begin
+  always_ff @(posedge clk) begin
+    if (!stall && take) begin
       tone_index  <= tone_count;
       tone_id     <= desc_tone;
       tone_m      <= desc_m;
-      tone_last   <= 4'(desc_m - 5'd1);
       tone_n      <= desc_n;
       tone_t      <= desc_t;
       tone_update <= desc_update;
@@ -315,29 +302,24 @@ module qru_sequencer #(
   logic [7:0] pc;
   logic       projection_on_next;
   logic [7:0] pc_next;
-  logic       projection_on_cont;
-  logic [7:0] pc_cont;
 
-  // Each state machine has a next state without the tone start (_cont), from
-  // which the lane operation is decoded. A start comes only when every machine
-  // is idle or done, where no operation is valid.
   always_comb begin
-    projection_on_cont = projection_on;
-    pc_cont            = pc;
-    if (projection_on) begin
-      pc_cont = pc + 8'd1;
-      if (pc == 8'(PC_END)) projection_on_cont = 1'b0;
+    projection_on_next = projection_on;
+    pc_next            = pc;
+    if (take_ready && desc_update) begin
+      projection_on_next = 1'b1;
+      pc_next            = 8'd0;
+    end else if (projection_on) begin
+      pc_next = pc + 8'd1;
+      if (pc == 8'(PC_END)) projection_on_next = 1'b0;
     end
   end
 
-  assign projection_on_next = (take_ready && desc_update) ? 1'b1 : projection_on_cont;
-  assign pc_next            = (take_ready && desc_update) ? 8'd0 : pc_cont;
-
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       projection_on <= 1'b0;
       pc            <= 8'd0;
-    end else begin
+    end else if (!stall) begin
       projection_on <= projection_on_next;
       pc            <= pc_next;
     end
@@ -386,7 +368,7 @@ module qru_sequencer #(
   logic          has_next;
   logic [3:0]    last_column;
 
-  assign last_column = tone_last;
+  assign last_column = 4'(tone_m - 5'd1);
 
   always_comb begin
     if (!stream_update) begin
@@ -404,70 +386,67 @@ module qru_sequencer #(
   logic [2:0]    stream_slot_next;
   logic [3:0]    stream_column_next;
   logic          stream_update_next;
-  stream_state_t stream_state_cont;
-  logic [2:0]    stream_slot_cont;
-  logic [3:0]    stream_column_cont;
-  logic          stream_update_cont;
 
   always_comb begin
-    stream_state_cont  = stream_state;
-    stream_slot_cont   = stream_slot;
-    stream_column_cont = stream_column;
-    stream_update_cont = stream_update;
-    case (stream_state)
-      STREAM_IDLE: begin
-        if (projection_on && int'(pc) == READS) begin
-          stream_state_cont = STREAM_PROLOGUE;
-          stream_slot_cont  = 3'd0;
+    stream_state_next  = stream_state;
+    stream_slot_next   = stream_slot;
+    stream_column_next = stream_column;
+    stream_update_next = stream_update;
+    if (take_ready) begin
+      stream_state_next = STREAM_IDLE;
+    end else begin
+      case (stream_state)
+        STREAM_IDLE: begin
+          if (projection_on && int'(pc) == READS) begin
+            stream_state_next = STREAM_PROLOGUE;
+            stream_slot_next  = 3'd0;
+          end
         end
-      end
-      STREAM_PROLOGUE: begin
-        stream_slot_cont = stream_slot + 3'd1;
-        if (int'(stream_slot) == SLOTS - 1) begin
-          stream_state_cont  = STREAM_WAIT;
-          stream_column_cont = tone_n;
-          stream_update_cont = 1'b0;
+        STREAM_PROLOGUE: begin
+          stream_slot_next = stream_slot + 3'd1;
+          if (int'(stream_slot) == SLOTS - 1) begin
+            stream_state_next  = STREAM_WAIT;
+            stream_column_next = tone_n;
+            stream_update_next = 1'b0;
+          end
         end
-      end
-      STREAM_WAIT: begin
-        if (stream_update ? w_ready : x_ready) begin
-          stream_state_cont = STREAM_RUN;
-          stream_slot_cont  = 3'd0;
+        STREAM_WAIT: begin
+          if (stream_update ? w_ready : x_ready) begin
+            stream_state_next = STREAM_RUN;
+            stream_slot_next  = 3'd0;
+          end
         end
-      end
-      STREAM_RUN: begin
-        stream_slot_cont = stream_slot + 3'd1;
-        if (int'(stream_slot) == SLOTS - 1) begin
-          stream_slot_cont   = 3'd0;
-          stream_column_cont = next_column;
-          stream_update_cont = next_update;
-          if (!has_next)
-            stream_state_cont = STREAM_DONE;
-          else if (next_update && !stream_update && !w_ready)
-            stream_state_cont = STREAM_WAIT;
+        STREAM_RUN: begin
+          stream_slot_next = stream_slot + 3'd1;
+          if (int'(stream_slot) == SLOTS - 1) begin
+            stream_slot_next   = 3'd0;
+            stream_column_next = next_column;
+            stream_update_next = next_update;
+            if (!has_next)
+              stream_state_next = STREAM_DONE;
+            else if (next_update && !stream_update && !w_ready)
+              stream_state_next = STREAM_WAIT;
+          end
         end
-      end
-      default: ;
-    endcase
+        default: ;
+      endcase
+    end
   end
 
-  assign stream_state_next  = take_ready ? STREAM_IDLE : stream_state_cont;
-  assign stream_slot_next   = take_ready ? stream_slot : stream_slot_cont;
-  assign stream_column_next = take_ready ? stream_column : stream_column_cont;
-  assign stream_update_next = take_ready ? stream_update : stream_update_cont;
-
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       stream_state <= STREAM_IDLE;
-    end else begin
+    end else if (!stall) begin
       stream_state <= stream_state_next;
     end
   end
 
-  always_ff @(posedge state_clk) begin
-    stream_slot   <= stream_slot_next;
-    stream_column <= stream_column_next;
-    stream_update <= stream_update_next;
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      stream_slot   <= stream_slot_next;
+      stream_column <= stream_column_next;
+      stream_update <= stream_update_next;
+    end
   end
 
   logic       stream_read;
@@ -522,11 +501,11 @@ module qru_sequencer #(
     end
   end
 
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       rows_state <= ROWS_IDLE;
-    end else begin
-      if (take_ready) begin
+    end else if (!stall) begin
+      if (take) begin
         rows_state <= ROWS_IDLE;
       end else begin
         case (rows_state)
@@ -646,96 +625,88 @@ module qru_sequencer #(
   logic [2:0]  swap_fetch_next;
   logic [2:0]  swap_count_next;
 
-  swap_state_t swap_state_cont;
-  logic [3:0]  swap_m_cont;
-  logic [2:0]  swap_slot_cont;
-  logic [1:0]  swap_step_cont;
-  logic [2:0]  swap_fetch_cont;
-  logic [2:0]  swap_count_cont;
-
   always_comb begin
-    swap_state_cont = swap_state;
-    swap_m_cont     = swap_m;
-    swap_slot_cont  = swap_slot;
-    swap_step_cont  = swap_step;
-    swap_fetch_cont = swap_fetch;
-    swap_count_cont = swap_count;
-    case (swap_state)
-      SWAP_IDLE: begin
-        if (swaps_needed && rows_state == ROWS_DONE && stream_state == STREAM_DONE
-            && pipeline_empty && !projection_on) begin
-          swap_state_cont = SWAP_COEF;
-          swap_m_cont     = tone_n;
-        end
-      end
-      SWAP_COEF: begin
-        if (tail_state == TAIL_IDLE && !tail_start && giv_valid) begin
-          swap_state_cont = SWAP_ROWS;
-          swap_slot_cont  = 3'(swap_m / 4'(LANES));
-          swap_step_cont  = 2'd0;
-          swap_fetch_cont = 3'd0;
-        end
-      end
-      SWAP_ROWS: begin
-        swap_step_cont = swap_step + 2'd1;
-        if (swap_fetch != 3'd4) swap_fetch_cont = swap_fetch + 3'd1;
-        if (swap_step == 2'd3) begin
-          swap_slot_cont = swap_slot + 3'd1;
-          if (int'(swap_slot) == SLOTS - 1) begin
-            swap_state_cont = SWAP_COLUMNS;
-            swap_slot_cont  = 3'd0;
+    swap_state_next = swap_state;
+    swap_m_next     = swap_m;
+    swap_slot_next  = swap_slot;
+    swap_step_next  = swap_step;
+    swap_fetch_next = swap_fetch;
+    swap_count_next = swap_count;
+    if (take_ready) begin
+      swap_state_next = SWAP_IDLE;
+    end else begin
+      case (swap_state)
+        SWAP_IDLE: begin
+          if (swaps_needed && rows_state == ROWS_DONE && stream_state == STREAM_DONE
+              && pipeline_empty && !projection_on) begin
+            swap_state_next = SWAP_COEF;
+            swap_m_next     = tone_n;
           end
         end
-      end
-      SWAP_COLUMNS: begin
-        swap_step_cont = swap_step + 2'd1;
-        if (swap_step == 2'd3) begin
-          swap_slot_cont = swap_slot + 3'd1;
-          if (int'(swap_slot) == SLOTS - 1) begin
-            if (swap_m - 4'd1 != tone_t) begin
-              swap_m_cont     = swap_m - 4'd1;
-              swap_state_cont = SWAP_COEF;
-            end else begin
-              swap_state_cont = SWAP_FINAL;
+        SWAP_COEF: begin
+          if (tail_state == TAIL_IDLE && !tail_start && giv_valid) begin
+            swap_state_next = SWAP_ROWS;
+            swap_slot_next  = 3'(swap_m / 4'(LANES));
+            swap_step_next  = 2'd0;
+            swap_fetch_next = 3'd0;
+          end
+        end
+        SWAP_ROWS: begin
+          swap_step_next = swap_step + 2'd1;
+          if (swap_fetch != 3'd4) swap_fetch_next = swap_fetch + 3'd1;
+          if (swap_step == 2'd3) begin
+            swap_slot_next = swap_slot + 3'd1;
+            if (int'(swap_slot) == SLOTS - 1) begin
+              swap_state_next = SWAP_COLUMNS;
+              swap_slot_next  = 3'd0;
             end
           end
         end
-      end
-      SWAP_FINAL: begin
-        if (tail_state == TAIL_IDLE && pipeline_empty) begin
-          swap_state_cont = SWAP_WRITE;
-          swap_count_cont = 3'd0;
+        SWAP_COLUMNS: begin
+          swap_step_next = swap_step + 2'd1;
+          if (swap_step == 2'd3) begin
+            swap_slot_next = swap_slot + 3'd1;
+            if (int'(swap_slot) == SLOTS - 1) begin
+              if (swap_m - 4'd1 != tone_t) begin
+                swap_m_next     = swap_m - 4'd1;
+                swap_state_next = SWAP_COEF;
+              end else begin
+                swap_state_next = SWAP_FINAL;
+              end
+            end
+          end
         end
-      end
-      SWAP_WRITE: begin
-        swap_count_cont = swap_count + 3'd1;
-        if (swap_count == final_last) swap_state_cont = SWAP_DONE;
-      end
-      default: ;
-    endcase
+        SWAP_FINAL: begin
+          if (tail_state == TAIL_IDLE && pipeline_empty) begin
+            swap_state_next = SWAP_WRITE;
+            swap_count_next = 3'd0;
+          end
+        end
+        SWAP_WRITE: begin
+          swap_count_next = swap_count + 3'd1;
+          if (swap_count == final_last) swap_state_next = SWAP_DONE;
+        end
+        default: ;
+      endcase
+    end
   end
 
-  assign swap_state_next = take_ready ? SWAP_IDLE : swap_state_cont;
-  assign swap_m_next     = take_ready ? swap_m : swap_m_cont;
-  assign swap_slot_next  = take_ready ? swap_slot : swap_slot_cont;
-  assign swap_step_next  = take_ready ? swap_step : swap_step_cont;
-  assign swap_fetch_next = take_ready ? swap_fetch : swap_fetch_cont;
-  assign swap_count_next = take_ready ? swap_count : swap_count_cont;
-
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       swap_state <= SWAP_IDLE;
-    end else begin
+    end else if (!stall) begin
       swap_state <= swap_state_next;
     end
   end
 
-  always_ff @(posedge state_clk) begin
-    swap_m     <= swap_m_next;
-    swap_slot  <= swap_slot_next;
-    swap_step  <= swap_step_next;
-    swap_fetch <= swap_fetch_next;
-    swap_count <= swap_count_next;
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      swap_m     <= swap_m_next;
+      swap_slot  <= swap_slot_next;
+      swap_step  <= swap_step_next;
+      swap_fetch <= swap_fetch_next;
+      swap_count <= swap_count_next;
+    end
   end
 
   // Row traffic of a swap: write back row m, then load the next upper row
@@ -757,11 +728,11 @@ module qru_sequencer #(
     end
   end
 
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       tail_state <= TAIL_IDLE;
-    end else begin
-      if (take_ready) begin
+    end else if (!stall) begin
+      if (take) begin
         tail_state <= TAIL_IDLE;
       end else if (tail_start) begin
         tail_state     <= TAIL_WAIT;
@@ -825,11 +796,11 @@ module qru_sequencer #(
                     && !r_write_early && !r_write_pending
                     && (rows_state == ROWS_DONE) && (!swaps_needed || swap_state == SWAP_DONE);
 
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       tone_sat <= 1'b0;
-    end else begin
-      if (take_ready)
+    end else if (!stall) begin
+      if (take)
         tone_sat <= 1'b0;
       else if (tone_state == TONE_RUN && !(projection_on && pc == 8'd0))
         tone_sat <= tone_sat | lane_sat | scalar_sat;
@@ -890,13 +861,13 @@ module qru_sequencer #(
   logic [3:0] issue_cr_row;
   logic [2:0] issue_cr_word;
 
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       cc_tag_valid  <= 3'd0;
       cqs_tag_valid <= 3'd0;
       cqt_tag_valid <= 3'd0;
       cr_tag_valid  <= 3'd0;
-    end else begin
+    end else if (!stall) begin
       cc_tag_valid  <= {cc_tag_valid[1:0], cc_ce};
       cqs_tag_valid <= {cqs_tag_valid[1:0], issue_cqs_tag};
       cqt_tag_valid <= {cqt_tag_valid[1:0], issue_cqt_read};
@@ -904,22 +875,24 @@ module qru_sequencer #(
     end
   end
 
-  always_ff @(posedge state_clk) begin
-    cc_tag_word     <= {cc_tag_word[1:0], cc_addr[0]};
-    cqs_tag_turn    <= {cqs_tag_turn[1:0], issue_cqs_turn};
-    cqs_tag_copy    <= {cqs_tag_copy[1:0], issue_cqs_copy};
-    cr_tag_carried  <= {cr_tag_carried[1:0], issue_cr_carried};
-    cqs_tag_word[0] <= issue_cqs_word;
-    cqs_tag_addr[0] <= cqs_addr;
-    cqt_tag_word[0] <= swap_fetch[1:0];
-    cr_tag_row[0]   <= issue_cr_row;
-    cr_tag_word[0]  <= issue_cr_word;
-    for (int i = 1; i < 3; i++) begin
-      cqs_tag_word[i] <= cqs_tag_word[i-1];
-      cqs_tag_addr[i] <= cqs_tag_addr[i-1];
-      cqt_tag_word[i] <= cqt_tag_word[i-1];
-      cr_tag_row[i]   <= cr_tag_row[i-1];
-      cr_tag_word[i]  <= cr_tag_word[i-1];
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      cc_tag_word     <= {cc_tag_word[1:0], cc_addr[0]};
+      cqs_tag_turn    <= {cqs_tag_turn[1:0], issue_cqs_turn};
+      cqs_tag_copy    <= {cqs_tag_copy[1:0], issue_cqs_copy};
+      cr_tag_carried  <= {cr_tag_carried[1:0], issue_cr_carried};
+      cqs_tag_word[0] <= issue_cqs_word;
+      cqs_tag_addr[0] <= cqs_addr;
+      cqt_tag_word[0] <= swap_fetch[1:0];
+      cr_tag_row[0]   <= issue_cr_row;
+      cr_tag_word[0]  <= issue_cr_word;
+      for (int i = 1; i < 3; i++) begin
+        cqs_tag_word[i] <= cqs_tag_word[i-1];
+        cqs_tag_addr[i] <= cqs_tag_addr[i-1];
+        cqt_tag_word[i] <= cqt_tag_word[i-1];
+        cr_tag_row[i]   <= cr_tag_row[i-1];
+        cr_tag_word[i]  <= cr_tag_word[i-1];
+      end
     end
   end
 
@@ -949,21 +922,23 @@ module qru_sequencer #(
   logic [7:0] delay_addr [5];
   logic [1:0] delay_word [5];
 
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       delay_valid <= 5'd0;
-    end else begin
+    end else if (!stall) begin
       delay_valid <= {delay_valid[3:0], delay_in};
     end
   end
 
-  always_ff @(posedge state_clk) begin
-    delay_source <= {delay_source[3:0], delay_in_source};
-    delay_addr[0] <= delay_in_addr;
-    delay_word[0] <= delay_in_word;
-    for (int i = 1; i < 5; i++) begin
-      delay_addr[i] <= delay_addr[i-1];
-      delay_word[i] <= delay_word[i-1];
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      delay_source <= {delay_source[3:0], delay_in_source};
+      delay_addr[0] <= delay_in_addr;
+      delay_word[0] <= delay_in_word;
+      for (int i = 1; i < 5; i++) begin
+        delay_addr[i] <= delay_addr[i-1];
+        delay_word[i] <= delay_word[i-1];
+      end
     end
   end
 
@@ -1000,17 +975,19 @@ module qru_sequencer #(
     input logic [2:0]  swap_position,
     input logic [3:0]  swap_row,
     input logic [1:0]  step,
-    input logic [3:0]  last,
+    input logic [4:0]  m,
     input logic [3:0]  n,
     input logic [3:0]  t
   );
     operation_t operation;
     logic       projection_active;
     logic [6:0] offset;
+    logic [3:0] last;
     logic       swaps;
 
     projection_active = projecting && (int'(count) >= OP_FIRST) && (int'(count) <= OP_LAST);
     offset            = 7'(int'(count) - OP_FIRST);
+    last              = 4'(m - 5'd1);
     swaps             = n != t;
 
     operation.valid            = 1'b0;
@@ -1141,14 +1118,15 @@ module qru_sequencer #(
   operation_t operation_next;
 
   always_comb begin
-    operation_next = lane_operation(projection_on_cont, pc_cont,
-                                    stream_state_cont == STREAM_RUN, stream_update_cont,
-                                    stream_slot_cont, stream_column_cont,
-                                    swap_state_cont, swap_slot_cont, swap_m_cont, swap_step_cont,
-                                    tone_last, tone_n, tone_t);
+    operation_next = lane_operation(projection_on_next, pc_next,
+                                    stream_state_next == STREAM_RUN, stream_update_next,
+                                    stream_slot_next, stream_column_next,
+                                    swap_state_next, swap_slot_next, swap_m_next, swap_step_next,
+                                    take_ready ? desc_m : tone_m, take_ready ? desc_n : tone_n,
+                                    take_ready ? desc_t : tone_t);
   end
 
-  assign op_valid            = operation_next.valid && !take_ready;
+  assign op_valid            = operation_next.valid;
   assign op_active           = operation_next.active;
   assign op_source           = operation_next.source;
   assign op_slot             = operation_next.slot;
@@ -1291,19 +1269,21 @@ module qru_sequencer #(
     end
   end
 
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       r_write_early   <= 1'b0;
       r_write_pending <= 1'b0;
-    end else begin
+    end else if (!stall) begin
       r_write_early   <= r_write_issue;
       r_write_pending <= r_write_early;
     end
   end
 
-  always_ff @(posedge state_clk) begin
-    r_write_early_addr <= r_write_next_addr;
-    r_write_addr       <= r_write_early_addr;
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      r_write_early_addr <= r_write_next_addr;
+      r_write_addr       <= r_write_early_addr;
+    end
   end
 
   // Write data selects, decoded from registers only. Bank writes never overlap
@@ -1371,11 +1351,11 @@ module qru_sequencer #(
 
   assign first_u = stream_op && !stream_update && (stream_column == tone_n) && (stream_slot == 3'd0);
 
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       turnaround_on <= 1'b0;
       turnaround    <= 6'd0;
-    end else begin
+    end else if (!stall) begin
       if (projection_on && int'(pc) == OP_LAST + 2) begin
         turnaround_on <= 1'b1;
         turnaround    <= 6'd0;

@@ -13,4 +13,6 @@ Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow  
 002   d355d02            placement    -1449.5   -7438.4     --        --         --         29,598          002
 003   8f3338a            placement    -288.3    -201.9      --        --         --         25,509          003
 004   a6f1331            placement    -160.0    -71.2       --        --         --         25,620          004
+005   d5ccd44            placement    -322.6    -514.8      --        --         --         --              005
+006   a6f1331            function     --        --          --        --         --         --              006
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

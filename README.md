@@ -13,24 +13,50 @@ vectoring group.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement, with the run that made it (records in `runs/`). Figures are
-from commit `FIGURE_COMMIT`.
+The table gives each target against its latest measurement on the RTL of
+commit a6f1331, which this landing carries, with the run that made it
+(records in `runs/`). The block is not signed off: no SIGNOFF PASS has been
+given, and the flow has not yet routed this RTL.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench, nine runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4 | sign-off bench | closed |
+| Bench, nine runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4 | runs/006 | closed |
 | Backpressure run bit-identical to unstalled | identical | identical, two seeds | `test=backpressure` | closed |
-| Tone interval under sustained streaming | at most 100% of budget | 90.0% (LANES 3), 95.8% (LANES 4) | `test=workload` | closed |
-| Turnaround, last projection product to first broadcast | at most 24 cycles | 16 (LANES 4), 15 (LANES 3) | RTL assertion | closed |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off mutants | closed |
-| Coverage | 90% lines and branches | 99.9% lines, 99.6% branches | sign-off coverage | closed |
-| Cell count | about 49,000 placed | 118,298 synthesized (LANES 3) | runs/001, 003 | open, see below |
-| Setup at SS, func, 889 ps | WNS >= 0 | -288 ps placed, before the clock tree | runs/003 | open |
-| Hold at SS and FF | >= 0 | not judged yet | | open |
-| SLVT share | at most 28% of cells | 0.5% placed | flow check | open until routed |
-| Static IR drop | at most 3% a rail | not run yet | | open |
-| DRC, LVS, routing | clean | not routed yet | | open |
+| Tone interval under sustained streaming | at most 100% of budget | 90.0% (LANES 3), 95.8% (LANES 4) | `test=workload` | closed, see below |
+| Turnaround, last projection product to first broadcast | at most 24 cycles | 18 (LANES 4), 17 (LANES 3) | RTL assertion | closed |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | runs/006 | closed, one survivor listed |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | runs/006 | closed |
+| Constraints, early sign-off | lock, sdc, constrained, exceptions, taps | pass | early run on run 004 | closed |
+| Floorplan and scan plan | 3:2, 53%, pin sides, 8 balanced chains | clean, chains 2,012 to 2,013 flops | flow check on run 004 | closed |
+| Cell count | about 49,000 placed | 118,337 synthesized (LANES 3) | runs/001, 004 | open |
+| Setup at SS, func, 889 ps | WNS >= 0 | -160.0 ps placed, before the clock tree | runs/004 | open |
+| Hold at SS and FF | >= 0 | not judged | | open |
+| SLVT share | at most 28% of cells | 0.5% placed | flow check on run 004 | open until routed |
+| Static IR drop | at most 3% a rail | not run | | open |
+| Routing, DRC, LVS, antennas | clean | not routed | | open |
+
+## Closed and open
+
+Closed: the specification and model, the whole RTL at full size with
+LANES = 3, the bench and its nine runs, mutants and coverage, the
+constraints of both modes, the floorplan, macro and pin placement, power
+grid, reserved M7 tracks and scan chains, placement with repair, and the
+own checks for the four-state reset, the scan flush, Vt mix, clock tree and
+reserved tracks.
+
+Open, each listed in `signoff/pending`:
+
+* Setup at SS misses by 160 ps after placement. The remaining paths lie in
+  the lane (rounding, partial products behind the broadcast register) and
+  in the scalar unit's coefficient products (runs/004).
+* The clock tree, hold repair, routing, the GDS and a whole sign-off run
+  have not run on this RTL. The back-end stages exist and were run on an
+  earlier netlist only as far as the clock tree.
+* The cell count is about 2.4 times the specification's estimate, and the
+  locked planned size of 98,000 cells is twice that estimate.
+* A tone that follows two consecutive tones passed through (no matching
+  column) can exceed its budget, 389 of 360 cycles at three lanes, because
+  egress then becomes the bottleneck. No bench case covers it yet.
 
 ## Layout of the repository
 
