@@ -40,3 +40,11 @@ within 150 cycles after reset), and five were shown to change no output.
 The bench was also run with ``make bench`` and ``make bench-lanes4``: all
 nine runs pass at both lane counts, the workload at 90.0% and 95.8% of its
 budget. The four-state check (``checks/four_state.sh``) passes on this RTL.
+
+The unit benches were run once more on this RTL. tests/unit/scalar and
+tests/unit/core pass. tests/unit/io fails: its stand-in sequencer does not
+drive the write-select ports that the bank controller gained in the first
+timing round, so the assertion ``write_select_only`` fires at the first
+compute write (``qru_bank_ctrl.sv`` line 458) in every ingress run, and an
+egress run fails too. The unit bench has not been updated yet and stays in
+as a listed miss.

@@ -54,6 +54,9 @@ Open, each listed in `signoff/pending`:
   earlier netlist only as far as the clock tree.
 * The cell count is about 2.4 times the specification's estimate, and the
   locked planned size of 98,000 cells is twice that estimate.
+* The io unit bench (tests/unit/io) fails on the current bank controller,
+  whose new write-select ports its stand-in sequencer does not drive. The
+  scalar and core unit benches and the top-level bench pass.
 * A tone that follows two consecutive tones passed through (no matching
   column) can exceed its budget, 389 of 360 cycles at three lanes, because
   egress then becomes the bottleneck. No bench case covers it yet.
