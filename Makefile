@@ -31,7 +31,7 @@ bench-lanes4:
 	tb/run_bench.sh --lanes 4
 
 function:
-	$(SIGNOFF) run signoff/qru.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/qru.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # -----------------------------------------------------------------------------
 # Physical flow

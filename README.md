@@ -87,7 +87,7 @@ the project's sign-off. Only SIGNOFF PASS is signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, bench, mutants, flow through global placement, early sign-off and the floorplan check |
+| `make ci` | the test command: model tests, bench, coverage and mutants, flow through global placement, the floorplan and scan check and the early sign-off run |
 | `make bench` / `make bench-lanes4` | the bench at three and four lanes |
 | `make cases` | regenerates tests/cases from the model |
 | `make signoff` | the whole flow from a clean checkout to GDS, then sign-off and the own checks |
