@@ -11,6 +11,9 @@ vectoring group.
 
 ![placed qru](doc/images/qru_placed.png)
 
+Placed design of run 004: Q source banks west, result banks east, R banks
+at the north centre and the column buffer south-west of the lanes.
+
 ## Targets and results
 
 The table gives each target against its latest measurement on the RTL of
