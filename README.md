@@ -12,7 +12,8 @@ vectoring group.
 ![placed qru](doc/images/qru_placed.png)
 
 Placed design of run 004: Q source banks west, result banks east, R banks
-at the north centre and the column buffer south-west of the lanes.
+at the north centre and the column buffer south-west of the lanes. The
+picture is drawn by flow/scripts/image.tcl and scaled down.
 
 ## Targets and results
 
