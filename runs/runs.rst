@@ -15,4 +15,5 @@ Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow  
 004   a6f1331            placement    -160.0    -71.2       --        --         --         25,620          004
 005   d5ccd44            placement    -322.6    -514.8      --        --         --         --              005
 006   a6f1331            function     --        --          --        --         --         --              006
+007   93690dc            global route -539.9    -995.9      -188.1    0          --         28,026          007
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

@@ -79,6 +79,7 @@ module tb_io_egress;
     .clk           (clk),
     .reset         (reset),
     .stall         (stall),
+    .test_enable   (1'b0),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tlast  (m_axis_tlast),
@@ -109,6 +110,7 @@ module tb_io_egress;
     .clk       (clk),
     .reset     (reset),
     .stall     (stall),
+    .test_enable (1'b0),
     .cpar      (!epar),
     .cqs_ce    (1'b0),
     .cqs_we    (1'b0),
@@ -127,6 +129,9 @@ module tb_io_egress;
     .cr_rdata  (cr_rdata),
     .cc_ce     (1'b0),
     .cc_addr   (6'd0),
+    .cqs_write (1'b0),
+    .cqt_write (1'b0),
+    .cr_write  (1'b0),
     .cc_rdata  (cc_rdata),
     .epar      (epar),
     .eq_ce     (eq_ce),
@@ -288,12 +293,6 @@ module tb_io_egress;
 
     $readmemh({directory, "/tones.hex"}, tone_lines);
     $readmemh({directory, "/expected.hex"}, expected);
-    $readmemh({directory, "/qbank0.hex"}, u_banks.u_qbank0.u_macro.mem);
-    $readmemh({directory, "/qbank1.hex"}, u_banks.u_qbank1.u_macro.mem);
-    $readmemh({directory, "/qbank2.hex"}, u_banks.u_qbank2.u_macro.mem);
-    $readmemh({directory, "/qbank3.hex"}, u_banks.u_qbank3.u_macro.mem);
-    $readmemh({directory, "/rbank0.hex"}, u_banks.u_rbank0.u_macro.mem);
-    $readmemh({directory, "/rbank1.hex"}, u_banks.u_rbank1.u_macro.mem);
 
     cycle        = 0;
     received     = 0;
@@ -306,6 +305,15 @@ module tb_io_egress;
     stall_force  = 1'b0;
     rst_n        = 1'b0;
     repeat (3) @(posedge clk);
+
+    // Preload the banks only after reset has cleared the port registers, because
+    // their power-up values can write a macro at the first clock edge
+    $readmemh({directory, "/qbank0.hex"}, u_banks.u_qbank0.u_macro.mem);
+    $readmemh({directory, "/qbank1.hex"}, u_banks.u_qbank1.u_macro.mem);
+    $readmemh({directory, "/qbank2.hex"}, u_banks.u_qbank2.u_macro.mem);
+    $readmemh({directory, "/qbank3.hex"}, u_banks.u_qbank3.u_macro.mem);
+    $readmemh({directory, "/rbank0.hex"}, u_banks.u_rbank0.u_macro.mem);
+    $readmemh({directory, "/rbank1.hex"}, u_banks.u_rbank1.u_macro.mem);
     rst_n <= 1'b1;
 
     // A one-cycle reset in mid-traffic while the pipeline is stalled

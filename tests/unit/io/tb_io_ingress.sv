@@ -131,6 +131,7 @@ module tb_io_ingress;
     .clk       (clk),
     .reset     (reset),
     .stall     (stall),
+    .test_enable (1'b0),
     .cpar      (cpar),
     .cqs_ce    (cqs_ce),
     .cqs_we    (1'b0),
@@ -149,6 +150,9 @@ module tb_io_ingress;
     .cr_rdata  (cr_rdata),
     .cc_ce     (cc_ce),
     .cc_addr   (cc_addr),
+    .cqs_write (1'b0),
+    .cqt_write (1'b0),
+    .cr_write  (1'b0),
     .cc_rdata  (cc_rdata),
     .epar      (!cpar),
     .eq_ce     (eq_ce),
@@ -247,8 +251,10 @@ module tb_io_ingress;
   logic [4:0]  place_field;
   logic        stage1_valid;
   logic        stage2_valid;
+  logic        stage3_valid;
   int          stage1_read;
   int          stage2_read;
+  int          stage3_read;
   int          captured;
   int          wait_cycles;
   logic        computed_pending;
@@ -283,6 +289,7 @@ module tb_io_ingress;
       busy             <= 1'b0;
       stage1_valid     <= 1'b0;
       stage2_valid     <= 1'b0;
+      stage3_valid     <= 1'b0;
       computed_pending <= 1'b0;
       free_pending     <= 1'b0;
       wait_cycles      <= 0;
@@ -304,21 +311,23 @@ module tb_io_ingress;
         place_field  <= desc_place;
       end
 
-      // Issue and capture
+      // Issue and capture, three unstalled cycles through the port and read data registers
       if (issue_valid)
         issue <= issue + 1;
       stage1_valid <= issue_valid;
       stage1_read  <= read_now;
       stage2_valid <= stage1_valid;
       stage2_read  <= stage1_read;
-      if (stage2_valid) begin
+      stage3_valid <= stage2_valid;
+      stage3_read  <= stage2_read;
+      if (stage3_valid) begin
         captured <= captured + 1;
-        if (stage2_read < 2)
-          $fdisplay(log_file, "T%0d H %0d %064x", tone_index, stage2_read, cc_rdata);
-        else if (stage2_read < 66)
-          $fdisplay(log_file, "T%0d Q %02d %032x", tone_index, stage2_read - 2, cqs_rdata);
+        if (stage3_read < 2)
+          $fdisplay(log_file, "T%0d H %0d %064x", tone_index, stage3_read, cc_rdata);
+        else if (stage3_read < 66)
+          $fdisplay(log_file, "T%0d Q %02d %032x", tone_index, stage3_read - 2, cqs_rdata);
         else
-          $fdisplay(log_file, "T%0d R %02d %016x", tone_index, stage2_read - 66, cr_rdata);
+          $fdisplay(log_file, "T%0d R %02d %016x", tone_index, stage3_read - 66, cr_rdata);
       end
 
       // Finish: free the place, then report the tone computed after a delay

@@ -33,11 +33,11 @@ given, and the flow has not yet routed this RTL.
 | Constraints, early sign-off | lock, sdc, constrained, exceptions, taps | pass | early run on run 004 | closed |
 | Floorplan and scan plan | 3:2, 53%, pin sides, 8 balanced chains | clean, chains 2,012 to 2,013 flops | flow check on run 004 | closed |
 | Cell count | about 49,000 placed | 118,337 synthesized (LANES 3) | runs/001, 004 | open |
-| Setup at SS, func, 889 ps | WNS >= 0 | -160.0 ps placed, before the clock tree | runs/004 | open |
-| Hold at SS and FF | >= 0 | not judged | | open |
+| Setup at SS, func, 889 ps | WNS >= 0 | -160.0 ps placed (runs/004); -195.8 ps after the tree, -539.9 ps at global route (runs/007, 93690dc) | runs/004, 007 | open |
+| Hold at SS and FF | >= 0 | -62.0 / -47.6 ps after the tree (runs/007, 93690dc) | runs/007 | open |
 | SLVT share | at most 28% of cells | 0.5% placed | flow check on run 004 | open until routed |
 | Static IR drop | at most 3% a rail | not run | | open |
-| Routing, DRC, LVS, antennas | clean | not routed | | open |
+| Routing, DRC, LVS, antennas | clean | global route without overflow; detailed route not reached (runs/007) | runs/007 | open |
 
 ## Closed and open
 
