@@ -48,3 +48,5 @@ timing round, so the assertion ``write_select_only`` fires at the first
 compute write (``qru_bank_ctrl.sv`` line 458) in every ingress run, and an
 egress run fails too. The unit bench has not been updated yet and stays in
 as a listed miss.
+
+Later change: the edges run now ends with two bench-built tones (a full-scale p[7] tone with a zero tail, then a (16,0,0) tone with a zero tail) that catch the survivor at qru_scalar.sv:773 when it is applied by hand (SAT got 1, expected 0, at LANES 3 and 4). The sign-off mutant run has not been repeated since.

@@ -192,6 +192,87 @@ module qru_tb;
   endtask
 
   // ===========================================================================
+  // Tones built by the bench
+  // ===========================================================================
+
+  function automatic logic [127:0] status_word(input int tone, input int m, input int n, input int t,
+                                               input int swaps, input logic [5:0] flags, input int count);
+    return 128'(tone) | (128'(m) << 16) | (128'(n) << 24) | (128'(t) << 28) | (128'(swaps) << 32)
+           | (128'(flags) << 40) | (128'(count & 16'hffff) << 48);
+  endfunction
+
+  task automatic push_config(ref beat_t beats[$], input int m, input int n, input int t);
+    beats.push_back({1'b1, qru_pkg::PKT_CONFIG, 128'(m) | (128'(n) << 8) | (128'(t) << 16) | (128'd4095 << 48)});
+  endtask
+
+  task automatic push_column(ref beat_t beats[$], input int tone, input logic [127:0] first_word);
+    beats.push_back({1'b0, qru_pkg::PKT_COLUMN, 128'(tone)});
+    beats.push_back({1'b0, qru_pkg::PKT_COLUMN, first_word});
+    for (int b = 2; b < qru_pkg::COLUMN_BEATS; b++)
+      beats.push_back({b == qru_pkg::COLUMN_BEATS - 1, qru_pkg::PKT_COLUMN, 128'd0});
+  endtask
+
+  // R is zero in every factor packet built here
+  task automatic push_factors(ref beat_t beats[$], input int tone, input logic [127:0] q_words[64]);
+    beats.push_back({1'b0, qru_pkg::PKT_FACTORS, 128'(tone)});
+    for (int b = 0; b < 64; b++) beats.push_back({1'b0, qru_pkg::PKT_FACTORS, q_words[b]});
+    for (int b = 0; b < 34; b++) beats.push_back({b == 33, qru_pkg::PKT_FACTORS, 128'd0});
+  endtask
+
+  task automatic push_result(ref beat_t beats[$], input logic [127:0] q_words[64], input logic [127:0] r_words[34],
+                             input logic [127:0] status);
+    for (int b = 0; b < 64; b++) beats.push_back({1'b0, qru_pkg::BEAT_Q, q_words[b]});
+    for (int b = 0; b < 34; b++) beats.push_back({1'b0, qru_pkg::BEAT_R, r_words[b]});
+    beats.push_back({1'b1, qru_pkg::BEAT_STATUS, status});
+  endtask
+
+  // Entry 6 of the x file may load only from the x operation of index 6. The
+  // first tone, (16, 8, 7) with a zero tail, ends its one swap with index 6 and
+  // the full-scale p[7] in the scalar unit's vector pipeline. The second tone,
+  // (16, 0, 0) with a zero tail, computes no x, so a stray load of x[6] at its
+  // start reaches u and its clamp raises SAT.
+  task automatic append_stale_x_tones(ref beat_t ingress[$], ref beat_t expected[$]);
+    logic [127:0] q_in[64];
+    logic [127:0] q_out[64];
+    logic [127:0] r_out[34];
+    logic [5:0]   flags;
+    int           count;
+    int           entry;
+
+    count = 0;
+    foreach (expected[i]) if (expected[i][129:128] == qru_pkg::BEAT_STATUS) count++;
+    foreach (q_in[b]) q_in[b] = '0;
+    foreach (r_out[b]) r_out[b] = '0;
+
+    // h[0] = (0, -1.0) and Q[0][7] = (-1.0, -1.0) make p[7] = (32767, 32767) after its clamp.
+    // The rotation of Q[0][7] by conj(c), c = (C, -C), gives (0, -4C), which clamps to
+    // (0, -32768) for any C above 8192, and r clamps to 32767, so no INVSQRT value is needed.
+    q_in[4 * 7]  = 128'h8000_8000;
+    q_out        = q_in;
+    q_out[4 * 7] = 128'h8000_0000;
+    entry = 0;
+    for (int row = 0; row < 7; row++) entry += 16 - row;
+    r_out[entry / 4][32 * (entry % 4) +: 32] = 32'h0000_7fff;
+    flags = '0;
+    flags[qru_pkg::FLAG_SAT]       = 1'b1;
+    flags[qru_pkg::FLAG_ZERO_TAIL] = 1'b1;
+    push_config(ingress, 16, 8, 7);
+    push_column(ingress, 0, 128'h8000_0000);
+    push_factors(ingress, 0, q_in);
+    push_result(expected, q_out, r_out, status_word(0, 16, 8, 7, 1, flags, count));
+
+    // Q column 6 at (-1.0, -1.0) in every row
+    foreach (q_in[b]) q_in[b] = (b / 4 == 6) ? {4{32'h8000_8000}} : 128'd0;
+    foreach (r_out[b]) r_out[b] = '0;
+    flags = '0;
+    flags[qru_pkg::FLAG_ZERO_TAIL] = 1'b1;
+    push_config(ingress, 16, 0, 0);
+    push_column(ingress, 1, 128'd0);
+    push_factors(ingress, 1, q_in);
+    push_result(expected, q_in, r_out, status_word(1, 16, 0, 0, 0, flags, count + 1));
+  endtask
+
+  // ===========================================================================
   // Field names for mismatch reports
   // ===========================================================================
 
@@ -498,6 +579,7 @@ module qru_tb;
 
     load_beats({case_folder, "/", first_case, ".in"}, ingress_first, ok);
     load_beats({case_folder, "/", first_case, ".out"}, egress_first, ok);
+    if (ok && test_name == "edges") append_stale_x_tones(ingress_first, egress_first);
     if (scenario != PLAIN) begin
       load_beats({case_folder, "/", second_case, ".in"}, ingress_second, ok);
       load_beats({case_folder, "/", second_case, ".out"}, egress_second, ok);

@@ -9,16 +9,18 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 lanes=3
+rtl_folder=rtl
 random_init=""
 only=""
 extra=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --lanes)       lanes=$2; shift 2 ;;
+    --rtl)         rtl_folder=$2; shift 2 ;;
     --random-init) random_init="+verilator+rand+reset+2"; shift ;;
     --only)        only=$2; shift 2 ;;
     +*)            extra+=("$1"); shift ;;
-    *)             echo "usage: $0 [--lanes 3|4] [--random-init] [--only NAME] [+plusarg ...]" >&2; exit 2 ;;
+    *)             echo "usage: $0 [--lanes 3|4] [--rtl FOLDER] [--random-init] [--only NAME] [+plusarg ...]" >&2; exit 2 ;;
   esac
 done
 
@@ -38,18 +40,24 @@ else
         "+test=review" "+test=malformed" "+test=colbuf" "+test=reset" "+test=stall_reset")
 fi
 
+# Another copy of the RTL, such as a hand-made mutant, replaces rtl/ file by file
+rtl=("${rtl[@]/#rtl\//$rtl_folder/}")
+
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
 
 build=build/bench/lanes$lanes
+if [ "$rtl_folder" != rtl ]; then
+  build=build/bench/$(echo "$rtl_folder" | tr -c 'A-Za-z0-9\n' '_').lanes$lanes
+fi
 mkdir -p "$build"
 defines=("+define+QRU_LANES=$lanes")
 
 echo "building $build"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
        -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
-       --top-module qru_tb -Itb -Irtl "${defines[@]}" --Mdir "$build/obj" -o qru_tb \
+       --top-module qru_tb -Itb -I"$rtl_folder" "${defines[@]}" --Mdir "$build/obj" -o qru_tb \
        "${rtl[@]}" tb/macros/*.sv tb/cells/qru_cell_models.sv tb/qru_tb.sv > "$build/build.log" 2>&1; then
   grep -m 10 "%Error" "$build/build.log" || tail -20 "$build/build.log"
   echo "build failed, see $build/build.log"
