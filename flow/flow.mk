@@ -57,7 +57,7 @@ flow_image = cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) FL
 # A stage that turns one database into the next
 flow_stage = $(call flow_stamped,$(call flow_session,$(1),$(2)),$(FLOW_DIR)/$(2).odb)
 
-.PHONY: FORCE flow-synth flow-floorplan flow-place flow-check flow-check-selftest flow-cts flow-route \
+.PHONY: FORCE flow-synth flow-floorplan flow-place flow-check flow-check-selftest flow-cts flow-grt flow-route \
   flow-final flow-gds flow-ci flow-clean views
 
 FORCE:
@@ -153,10 +153,16 @@ flow-cts: $(FLOW_DIR)/4_cts.stamp
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_4_detail_place.stamp $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,cts,4_cts)
 
+flow-grt: $(FLOW_DIR)/5_1_global_route.stamp
+
 flow-route: $(FLOW_DIR)/5_route.stamp
 
-$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.stamp $(FLOW_SCRIPTS)/route.tcl $(FLOW_SETTINGS) FORCE
-	$(call flow_stage,route,5_route)
+$(FLOW_DIR)/5_1_global_route.stamp: $(FLOW_DIR)/4_cts.stamp $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,global_route,5_1_global_route)
+
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_1_global_route.stamp $(FLOW_SCRIPTS)/route.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stamped,$(call flow_session,route,5_route) \
+	  && $(call flow_image,5_route),$(FLOW_DIR)/5_route.odb)
 
 # ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS

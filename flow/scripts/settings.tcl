@@ -31,7 +31,8 @@ set clock_buffer           BUFx12f_ASAP7_75t_L
 set hold_margin            10
 set repair_tns             0
 set cts_setup_iterations   300
-set route_setup_iterations 300
+set route_hold_buffers     5
+set route_displacement     {400 40}
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -1,0 +1,67 @@
+# ==============================================================================
+# global_route.tcl  Global route, repair and antennas
+# ==============================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+set_thread_count $route_threads
+load_stage 4_cts
+set ::clock_tree_built 1
+load_constraints
+file mkdir $flow_dir/reports
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+# The reserved M7 tracks are obstructions from the power grid stage, so both
+# routers leave them free.
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+
+# ------------------------------------------------------------------------------
+# Repair with global route parasitics
+# ------------------------------------------------------------------------------
+
+# Setup is left to the routed database: at global route each repair_timing
+# pass re-estimates every touched net, which held run 007 for over three hours.
+repair_electrical
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_buffers
+
+# Only the nets that repair and legalization touched are routed again. The
+# wider displacement lets the egress registers at the east edge find sites.
+global_route -start_incremental
+detailed_placement -max_displacement $route_displacement
+check_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+global_connect
+report_stage 5_1_repair
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so
+# repair runs only where a routing layer has a rule.
+set antenna_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} { lappend antenna_layers [$layer getName] }
+}
+if {[llength $antenna_layers]} {
+  repair_antennas -iterations 3
+} else {
+  puts "global_route: no antenna rule on any layer, antenna repair skipped"
+}
+
+save_stage 5_1_global_route
