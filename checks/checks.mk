@@ -6,9 +6,10 @@ QRU_ODB     ?= build/flow/qru/final.odb
 QRU_NETLIST ?= build/flow/qru/final.v
 OPENROAD    ?= openroad
 
-.PHONY: checks check-four-state check-scan check-clock-tree check-vt check-m7
+.PHONY: checks check-four-state check-turnaround check-scan check-clock-tree check-vt check-m7 \
+  check-turnaround-selftest
 
-checks: check-four-state check-scan check-clock-tree check-vt check-m7
+checks: check-four-state check-turnaround check-scan check-clock-tree check-vt check-m7
 
 # -----------------------------------------------------------------------------
 # RTL
@@ -16,6 +17,9 @@ checks: check-four-state check-scan check-clock-tree check-vt check-m7
 
 check-four-state:
 	checks/four_state.sh
+
+check-turnaround:
+	checks/turnaround.sh
 
 # -----------------------------------------------------------------------------
 # Netlist and layout
@@ -32,3 +36,23 @@ check-vt:
 
 check-m7:
 	$(OPENROAD) -python -exit checks/m7_reserved.py $(QRU_ODB)
+
+# -----------------------------------------------------------------------------
+# Checks on known-bad inputs, each of which must fail
+# -----------------------------------------------------------------------------
+
+CHECKS_BAD = build/checks/bad
+
+check-turnaround-selftest:
+	mkdir -p $(CHECKS_BAD)
+	if checks/turnaround.sh --limit 10 > $(CHECKS_BAD)/turnaround_limit.log 2>&1; then \
+	  echo "turnaround accepted a limit of 10 cycles"; false; fi
+	grep "^turnaround max\|^FAIL" $(CHECKS_BAD)/turnaround_limit.log
+	printf 'BENCH PASS\nTURNAROUND tones 1 max 25\nexit 0\n' > $(CHECKS_BAD)/run.over.log
+	if checks/turnaround.sh --log $(CHECKS_BAD)/run.over.log > $(CHECKS_BAD)/turnaround_over.log 2>&1; then \
+	  echo "turnaround accepted 25 cycles"; false; fi
+	grep "^FAIL" $(CHECKS_BAD)/turnaround_over.log
+	printf 'BENCH PASS\nexit 0\n' > $(CHECKS_BAD)/run.missing.log
+	if checks/turnaround.sh --log $(CHECKS_BAD)/run.missing.log > $(CHECKS_BAD)/turnaround_missing.log 2>&1; then \
+	  echo "turnaround accepted a run without a figure"; false; fi
+	grep "^FAIL" $(CHECKS_BAD)/turnaround_missing.log
