@@ -7,9 +7,9 @@ QRU_NETLIST ?= build/flow/qru/final.v
 OPENROAD    ?= openroad
 
 .PHONY: checks check-four-state check-turnaround check-scan check-clock-tree check-vt check-m7 \
-  check-turnaround-selftest
+  check-utilization check-turnaround-selftest check-utilization-selftest
 
-checks: check-four-state check-turnaround check-scan check-clock-tree check-vt check-m7
+checks: check-four-state check-turnaround check-scan check-clock-tree check-vt check-m7 check-utilization
 
 # -----------------------------------------------------------------------------
 # RTL
@@ -37,6 +37,9 @@ check-vt:
 check-m7:
 	$(OPENROAD) -python -exit checks/m7_reserved.py $(QRU_ODB)
 
+check-utilization:
+	QRU_ODB=$(QRU_ODB) $(OPENROAD) -no_init -no_splash -exit checks/utilization.tcl
+
 # -----------------------------------------------------------------------------
 # Checks on known-bad inputs, each of which must fail
 # -----------------------------------------------------------------------------
@@ -56,3 +59,11 @@ check-turnaround-selftest:
 	if checks/turnaround.sh --log $(CHECKS_BAD)/run.missing.log > $(CHECKS_BAD)/turnaround_missing.log 2>&1; then \
 	  echo "turnaround accepted a run without a figure"; false; fi
 	grep "^FAIL" $(CHECKS_BAD)/turnaround_missing.log
+
+check-utilization-selftest:
+	mkdir -p $(CHECKS_BAD)
+	QRU_ODB=$(QRU_ODB) QRU_SPOILED=$(CHECKS_BAD)/utilization.odb \
+	  $(OPENROAD) -no_init -no_splash -exit checks/utilization_spoil.tcl > $(CHECKS_BAD)/utilization_spoil.log 2>&1
+	if QRU_ODB=$(CHECKS_BAD)/utilization.odb $(OPENROAD) -no_init -no_splash -exit checks/utilization.tcl \
+	  > $(CHECKS_BAD)/utilization.log 2>&1; then echo "utilization accepted a square core"; false; fi
+	grep "^utilization\|^FAIL" $(CHECKS_BAD)/utilization.log
