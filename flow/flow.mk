@@ -58,7 +58,7 @@ flow_image = cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) FL
 flow_stage = $(call flow_stamped,$(call flow_session,$(1),$(2)),$(FLOW_DIR)/$(2).odb)
 
 .PHONY: FORCE flow-synth flow-floorplan flow-place flow-check flow-check-selftest flow-cts flow-route \
-  flow-final flow-gds flow-ci flow-clean views
+  flow-final flow-gds flow-ci flow-clean views power-sources
 
 FORCE:
 
@@ -183,6 +183,15 @@ $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.stamp $(FLOW_PLATFORM)/KLayout/asap7.ly
 	    -rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt \
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/final_gds.log 2>&1 \
 	  || { tail -20 logs/final_gds.log; exit 1; }; tail -4 logs/final_gds.log,$(FLOW_DIR)/final.gds)
+
+# ------------------------------------------------------------------------------
+# IR feed points
+# ------------------------------------------------------------------------------
+
+# Rewrites signoff/qru.power.toml, which is committed, from the final grid
+power-sources: $(FLOW_DIR)/final.stamp
+	cd $(FLOW_ROOT) && openroad -python -exit -no_splash \
+	  $(FLOW_SCRIPTS)/ir_sources.py $(FLOW_DIR)/final.odb
 
 # ------------------------------------------------------------------------------
 # Continuous integration: synthesis to global placement
