@@ -2,7 +2,7 @@
 # qru.toml  Sign-off configuration of the qru block
 # =============================================================================
 
-include = "signoff/qru.limits.toml"
+include = ["signoff/qru.limits.toml", "signoff/qru.power.toml"]
 design  = "design.json"
 
 [files]
