@@ -43,13 +43,46 @@ none of its wires, vias, straps or pins on them.
 4 Power
 =======
 
-The block's supplies VDD and VSS are pins on its M7 straps. Each strap is a
-pair of minimum-width M7 wires on the two free tracks between reserved ones,
-and VDD and VSS pairs alternate at 5.376 um. The chip is assumed to cross
-them with horizontal M8 straps of each rail, and static IR drop is to be
-computed with the supplies fed where those M8 straps cross the block's M7
-straps. The M8 pitch is not fixed yet, and the IR analysis has not been run
-on this block.
+The block's supplies VDD and VSS are pins on its M7 straps. Each strap is one
+minimum-width M7 wire over the full core height, on the free track 0.064 um
+east of a reserved track. The reserved tracks lie at x = 0.016 + 0.192 k um
+and are obstructed after the grid is built (section 3).
+A VSS strap and a VDD strap one reserved-track group (0.192 um) east of it
+repeat every 28 groups (5.376 um), so the straps keep their phase to the
+reserved tracks across the block.
+
+The chip is assumed to cross the M7 straps with horizontal M8 straps of each
+rail, and static IR drop is computed with the supplies fed where an M8 strap
+crosses an M7 strap of its own net. Each such crossing gets one feed point, at
+its centre on the M7 wire. The M8 pitch is four times the block's M5 and M6
+pitch and lies on the M8 track and row grids. The assumed M8 straps and the
+block's M7 straps are listed below, with positions from the die origin and
+k, n = 0, 1, 2 and so on.
+
+============================== ======================== ========================
+Item                           VDD                      VSS
+============================== ======================== ========================
+M8 strap width                 1.6 um                   1.6 um
+M8 strap pitch                 21.6 um                  21.6 um
+M8 strap centre                y = 21.6 k um            y = 10.8 + 21.6 k um
+M8 straps across M7 straps     8                        8
+M7 strap width                 0.032 um                 0.032 um
+M7 strap pitch                 5.376 um                 5.376 um
+M7 strap centre                x = 4.112 + 5.376 n um   x = 3.920 + 5.376 n um
+M7 straps                      48                       48
+Feed points                    384                      384
+============================== ======================== ========================
+
+The VDD strap at y = 0 lies below the M7 straps, which span y = 1.611 to
+173.619 um. For a different chip grid, the M8 pitch, width and offsets are
+changed in the feed point generator and the points are rewritten from the
+final database by ``make power-sources``.
+
+The IR drop limit is the specification's, 3% of the supply on each rail. The
+memories' power in the analysis is the specification's estimate: 3.0 mW per
+256x128 macro, 1.8 mW per 256x64 macro and 2.5 mW per 64x256 macro, 18.1 mW
+for the seven. IR drop figures are therefore estimates. The IR analysis has
+not been run on this block yet.
 
 5 Clock
 =======
