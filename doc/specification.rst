@@ -378,10 +378,11 @@ The rest of the scalar chain (sigma and A, RECIP, beta and w) runs while the
 u pass uses x, and w_ready follows x_ready by 11 cycles. The sequencer issues
 the first u operation in the cycle after it sees x_ready, and x[n] is on the
 broadcast register one cycle later. The assertion in the sequencer counts
-the turnaround from the cycle after the last projection product enters its
-accumulator. Its largest count over every bench run is 18 cycles at four
-lanes and 17 at three, found by lowering its bound in a copy of the RTL
-until a run failed. The assertion fails any tone above 24.
+from the cycle after the last projection product enters its accumulator and
+fails any tone above 24. Measured between the two points of section 4.3 by
+the turnaround check, which is bound into the lane array in a simulation
+build of its own, the largest turnaround over every bench run is 19 cycles
+at three lanes and 20 at four. The sequencer's own count reads two less.
 
 5 Stall
 =======

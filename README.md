@@ -27,7 +27,7 @@ given, and the flow has not yet routed this RTL.
 | Bench, nine runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4 | runs/006 | closed |
 | Backpressure run bit-identical to unstalled | identical | identical, two seeds | `test=backpressure` | closed |
 | Tone interval under sustained streaming | at most 100% of budget | 90.0% (LANES 3), 95.8% (LANES 4) | `test=workload` | closed, see below |
-| Turnaround, last projection product to first broadcast | at most 24 cycles | 18 (LANES 4), 17 (LANES 3) | RTL assertion | closed |
+| Turnaround, last projection product to first broadcast | at most 24 cycles | 19 (LANES 3), 20 (LANES 4) | `make check-turnaround` | closed |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | runs/006 | closed, one survivor listed |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | runs/006 | closed |
 | Constraints, early sign-off | lock, sdc, constrained, exceptions, taps | pass | early run on run 004 | closed |
