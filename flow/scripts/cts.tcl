@@ -35,12 +35,21 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clust
 set_propagated_clock [all_clocks]
 
 # Leaves are found from the clock root through tree buffers only, so a clock
-# gate ends the search and no SRAM lands on a gated branch.
+# gate ends the search. Only leaves that clock registers take an SRAM: the
+# leaves that feed the clock gates arrive up to 150 ps earlier (run 007).
 proc driven_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getNet] }
   }
   return NULL
+}
+
+proc clocks_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match {*DFF*} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    if {[$iterm isInputSignal] && [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
 }
 
 proc register_leaves {root} {
@@ -59,7 +68,7 @@ proc register_leaves {root} {
         incr branches
       }
     }
-    if {$branches == 0 && $net ne $root} { lappend leaves $net }
+    if {$branches == 0 && $net ne $root && [clocks_registers $net]} { lappend leaves $net }
   }
   return $leaves
 }
@@ -116,8 +125,12 @@ repair_timing -setup -setup_margin 0 -repair_tns $repair_tns -max_iterations $ct
   -skip_last_gasp -verbose
 estimate_parasitics -placement
 
-# Hold is repaired at both corners loaded, slow and fast.
+# Hold is repaired at both corners loaded, slow and fast. The platform bars
+# the hold buffers (HB*), and BUFx2 alone took 19,547 cells for the scan data
+# inputs behind 130 ps of skew between gated and free branches (run 007).
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_dont_use $hold_buffers
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -6,6 +6,23 @@ source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 load_stage 5_route
 
 # ------------------------------------------------------------------------------
+# Nets named after a port
+# ------------------------------------------------------------------------------
+
+# buffer_ports moves a port to a new net and leaves the old one under the
+# port's name. The tie-low of scan_out[0] also feeds three registers, and the
+# written netlist then joined them to the port, which the scan chain drives.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    set name [string map {[ _ ] {}} [$bterm getName]]_unported
+    puts "final: net [$net getName] renamed $name"
+    $net rename $name
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Database, DEF and netlist
 # ------------------------------------------------------------------------------
 

@@ -36,7 +36,9 @@ report_stage 5_1_global_route
 # Setup is left to the routed database: at global route each repair_timing
 # pass re-estimates every touched net, which held run 007 for over three hours.
 repair_electrical
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_buffers
+set_dont_use $hold_buffers
 
 # Only the nets that repair and legalization touched are routed again. The
 # wider displacement lets the egress registers at the east edge find sites.

@@ -29,6 +29,7 @@ set south_span       40.0
 
 set clock_buffer           BUFx12f_ASAP7_75t_L
 set hold_margin            10
+set hold_buffers           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_tns             0
 set cts_setup_iterations   300
 set route_hold_buffers     5
