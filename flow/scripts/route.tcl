@@ -14,8 +14,7 @@ file mkdir $flow_dir/reports
 # ------------------------------------------------------------------------------
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-  -output_drc $flow_dir/reports/5_2_route_drc.rpt -output_maze $flow_dir/logs/5_2_maze.log \
+detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1
 set antennas [check_antennas -report_file $flow_dir/reports/5_2_antennas.rpt]
 set markers 0
