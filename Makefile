@@ -51,12 +51,13 @@ ci: test-model function flow-ci
 
 include checks/checks.mk
 
-SIGNOFF_JOBS ?= 12
+# Six jobs, since each session on the routed database holds several GB
+SIGNOFF_JOBS ?= 6
 
 # The checks run after a failed sign-off too, so that one run shows every miss
 signoff: flow-final
 	$(SIGNOFF) run signoff/qru.toml -j $(SIGNOFF_JOBS); status=$$?; \
-	$(MAKE) checks || status=1; exit $$status
+	$(MAKE) -k checks || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/bench
