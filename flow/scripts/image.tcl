@@ -1,20 +1,24 @@
 # ==============================================================================
-# image.tcl  Placement picture with the macros
+# image.tcl  Placement or routing picture with the macros
 # ==============================================================================
 
 read_db $::env(FLOW_DIR)/$::env(FLOW_IMAGE_STAGE).odb
 file mkdir $::env(FLOW_DIR)/images
 
+# Placed stages show cells only, routed ones the signal and clock wires too
+set routed [string match {5_*} $::env(FLOW_IMAGE_STAGE)]
 set options {}
-foreach {control visible} {
-  "Nets/*"                false
-  "Layers/M1"             false
-  "Layers/M2"             false
-  "Layers/M5"             false
-  "Layers/M6"             false
-  "Layers/M7"             false
-  "Instances/Physical/*"  false
-} {
+foreach {control visible} [list \
+  "Nets/*"                $routed \
+  "Nets/Power"            false \
+  "Nets/Ground"           false \
+  "Layers/M1"             false \
+  "Layers/M2"             $routed \
+  "Layers/M5"             $routed \
+  "Layers/M6"             $routed \
+  "Layers/M7"             $routed \
+  "Instances/Physical/*"  false \
+] {
   lappend options -display_option [list $control $visible]
 }
 save_image -resolution 0.2 {*}$options $::env(FLOW_DIR)/images/$::env(FLOW_IMAGE_STAGE).png
