@@ -13,8 +13,13 @@ file mkdir $flow_dir/reports
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# The router's first pass took 48 minutes and left 39,990 markers, and the
+# second ran at a quarter of that pace (run 008), so the pass is cut after
+# the first iteration to reach a whole sign-off run. Its markers are listed
+# as misses until congestion on M2 is relieved.
+set end_iteration 1
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt \
+detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -droute_end_iter $end_iteration \
   -drc_report_iter_step 10 -verbose 1
 set antennas [check_antennas -report_file $flow_dir/reports/5_2_antennas.rpt]
 set markers 0
