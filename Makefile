@@ -53,10 +53,11 @@ include checks/checks.mk
 
 # Six jobs, since each session on the routed database holds several GB
 SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 
 # The checks run after a failed sign-off too, so that one run shows every miss
 signoff: flow-final
-	$(SIGNOFF) run signoff/qru.toml -j $(SIGNOFF_JOBS); status=$$?; \
+	$(SIGNOFF) run signoff/qru.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k checks || status=1; exit $$status
 
 clean:

@@ -5,6 +5,9 @@
 include = ["signoff/qru.limits.toml", "signoff/qru.power.toml"]
 design  = "design.json"
 
+# The routed block holds about 150,000 cells, half again the planned size
+patience = 3
+
 [files]
 synth = "build/flow/qru/1_synth.v"
 odb   = "build/flow/qru/final.odb"

@@ -44,26 +44,29 @@ given, and the flow has not yet routed this RTL.
 Closed: the specification and model, the whole RTL at full size with
 LANES = 3, the bench and its nine runs, mutants and coverage, the
 constraints of both modes, the floorplan, macro and pin placement, power
-grid, reserved M7 tracks and scan chains, placement with repair, and the
-own checks for the four-state reset, the scan flush, Vt mix, clock tree and
-reserved tracks.
+grid, reserved M7 tracks and scan chains, placement with repair, the clock
+tree with hold met after it, global route without overflow, and the own
+checks for the four-state reset, the 24-cycle turnaround, the scan flush,
+Vt mix, clock tree, reserved tracks and utilization. The logic checks of
+the sign-off command (equivalence, RTL comparison, structure, crossings,
+gate-level simulation) pass on the placed netlist (runs/008).
 
 Open, each listed in `signoff/pending`:
 
-* Setup at SS misses by 160 ps after placement. The remaining paths lie in
-  the lane (rounding, partial products behind the broadcast register) and
-  in the scalar unit's coefficient products (runs/004).
-* The clock tree, hold repair, routing, the GDS and a whole sign-off run
-  have not run on this RTL. The back-end stages exist and were run on an
-  earlier netlist only as far as the clock tree.
+* Setup at SS misses by 160 ps after placement and by 578 ps with
+  global-route parasitics. SRAM read data cross the die unbuffered to the
+  egress read mux, the SRAM clock pins arrive about 100 ps after their
+  registers, and the lane paths of run 004 remain (runs/004, runs/008).
+* Hold misses by 49 ps at SS and 62 ps at FF after repair at global route.
+* Detailed routing was cut after the router's first iteration, which left
+  39,990 markers, so the routed database is not clean (runs/008).
 * The cell count is about 2.4 times the specification's estimate, and the
   locked planned size of 98,000 cells is twice that estimate.
-* The io unit bench (tests/unit/io) fails on the current bank controller,
-  whose new write-select ports its stand-in sequencer does not drive. The
-  scalar and core unit benches and the top-level bench pass.
 * A tone that follows two consecutive tones passed through (no matching
   column) can exceed its budget, 389 of 360 cycles at three lanes, because
   egress then becomes the bottleneck. No bench case covers it yet.
+* The M7 straps are single wires where the grid script asks for pairs;
+  the IR feed points follow the database.
 
 ## Layout of the repository
 
