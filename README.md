@@ -39,6 +39,12 @@ given, and the flow has not yet routed this RTL.
 | Static IR drop | at most 3% a rail | not run | | open |
 | Routing, DRC, LVS, antennas | clean | global route without overflow; detailed route not reached (runs/007) | runs/007 | open |
 
+The outline follows from synthesis: 14,935.6 um2 of standard cells and
+8,578.5 um2 of SRAMs at 53% utilization and a 3:2 aspect give a core of
+258.012 by 171.990 um and a die of 261.468 by 175.230 um (synthesis of
+run 008, equal to run 004's). It is fixed when the RTL is frozen, which it
+is not yet, since setup at SS is still missed.
+
 ## Closed and open
 
 Closed: the specification and model, the whole RTL at full size with
