@@ -14,9 +14,9 @@ file mkdir $flow_dir/reports
 # ------------------------------------------------------------------------------
 
 # The router's first pass took 48 minutes and left 39,990 markers, and the
-# second ran at a quarter of that pace (run 008), so the pass is cut after
-# the first iteration to reach a whole sign-off run. Its markers are listed
-# as misses until congestion on M2 is relieved.
+# next ran at a quarter of that pace (run 008), so routing stops after
+# iteration 1 to reach a whole sign-off run. Its markers are listed as
+# misses until congestion on M2 is relieved.
 set end_iteration 1
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -droute_end_iter $end_iteration \
