@@ -69,6 +69,30 @@ to 95 um away, arrive about 100 ps after the registers that they feed.
     46.6 1845.0 ^ _158973_/Y (AO22x1_ASAP7_75t_L)
          -578.4   slack (VIOLATED)
 
+Detailed route
+==============
+
+The router's first iteration took 48 minutes on 8 threads (42 GB peak) and
+left 39,990 markers, most of them end-of-line keep-out and spacing on M2.
+The second iteration ran at a quarter of that pace, so the run was stopped
+and the stage set to end after iteration 1. The second attempt ended that
+iteration with 7,651 markers after 2 hours 22 minutes, with no antenna
+violation.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 39990.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 7651.      (iteration 1)
+   [ERROR DPL-0050] No fillers found for SLVTN.
+
+Filler placement then stopped, because the fill list held only LVT fillers
+and the SLVT cells sit on their own implant. The stage saved nothing before
+fill, so the routed database was lost. The stage now saves
+``5_2_detail_route`` ahead of fill and places the SLVT fillers too (a fill
+of the global-route database with both placed 522,746 fillers without an
+error). The final database, the GDS and the whole sign-off run were not
+reached in this run.
+
 Logic checks on the placed netlist
 ==================================
 

@@ -16,5 +16,5 @@ Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow  
 005   d5ccd44            placement    -322.6    -514.8      --        --         --         --              005
 006   a6f1331            function     --        --          --        --         --         --              006
 007   93690dc            global route -539.9    -995.9      -188.1    0          --         28,026          007
-008   caf9ab7            route, cut   -578.4    -644.0      -61.7     0          see 008    28,056          008
+008   caf9ab7            route, fill  -578.4    -644.0      -61.7     0          7,651      28,056          008
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

@@ -19,8 +19,9 @@ picture is drawn by flow/scripts/image.tcl and scaled down.
 
 The table gives each target against its latest measurement on the RTL of
 commit a6f1331, which this landing carries, with the run that made it
-(records in `runs/`). The block is not signed off: no SIGNOFF PASS has been
-given, and the flow has not yet routed this RTL.
+(records in `runs/`); the flow figures of run 008 come from the flow of
+commit caf9ab7. The block is not signed off: no SIGNOFF PASS has been
+given, and no routed database of this RTL has been kept yet.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -28,16 +29,16 @@ given, and the flow has not yet routed this RTL.
 | Backpressure run bit-identical to unstalled | identical | identical, two seeds | `test=backpressure` | closed |
 | Tone interval under sustained streaming | at most 100% of budget | 90.0% (LANES 3), 95.8% (LANES 4) | `test=workload` | closed, see below |
 | Turnaround, last projection product to first broadcast | at most 24 cycles | 19 (LANES 3), 20 (LANES 4) | `make check-turnaround` | closed |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | runs/006 | closed, one survivor listed |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor is caught by a bench case added since, applied by hand, and the mutant run has not been repeated | runs/006 | closed |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | runs/006 | closed |
 | Constraints, early sign-off | lock, sdc, constrained, exceptions, taps | pass | early run on run 004 | closed |
 | Floorplan and scan plan | 3:2, 53%, pin sides, 8 balanced chains | clean, chains 2,012 to 2,013 flops | flow check on run 004 | closed |
 | Cell count | about 49,000 placed | 118,337 synthesized (LANES 3) | runs/001, 004 | open |
-| Setup at SS, func, 889 ps | WNS >= 0 | -160.0 ps placed (runs/004); -195.8 ps after the tree, -539.9 ps at global route (runs/007, 93690dc) | runs/004, 007 | open |
-| Hold at SS and FF | >= 0 | -62.0 / -47.6 ps after the tree (runs/007, 93690dc) | runs/007 | open |
+| Setup at SS, func, 889 ps | WNS >= 0 | -160.0 ps placed; -196.2 ps after the tree, -578.4 ps at global route after repair (runs/008, caf9ab7) | runs/004, 008 | open |
+| Hold at SS and FF | >= 0 | +14.5 / +1.4 ps after the tree; -49.2 / -61.7 ps at global route after repair (runs/008, caf9ab7) | runs/008 | open |
 | SLVT share | at most 28% of cells | 0.5% placed | flow check on run 004 | open until routed |
 | Static IR drop | at most 3% a rail | not run | | open |
-| Routing, DRC, LVS, antennas | clean | global route without overflow; detailed route not reached (runs/007) | runs/007 | open |
+| Routing, DRC, LVS, antennas | clean | global route without overflow; detailed route 7,651 markers after iteration 1, database lost at fill (runs/008) | runs/008 | open |
 
 The outline follows from synthesis: 14,935.6 um2 of standard cells and
 8,578.5 um2 of SRAMs at 53% utilization and a 3:2 aspect give a core of
@@ -64,8 +65,10 @@ Open, each listed in `signoff/pending`:
   egress read mux, the SRAM clock pins arrive about 100 ps after their
   registers, and the lane paths of run 004 remain (runs/004, runs/008).
 * Hold misses by 49 ps at SS and 62 ps at FF after repair at global route.
-* Detailed routing was cut after the router's first iteration, which left
-  39,990 markers, so the routed database is not clean (runs/008).
+* No routed database, GDS or whole sign-off run yet. Detailed routing,
+  stopped after its iteration 1 with 7,651 markers, was lost when fill
+  stopped on the SLVT rows (runs/008); the route stage now places SLVT
+  fillers and saves the routed database before fill.
 * The cell count is about 2.4 times the specification's estimate, and the
   locked planned size of 98,000 cells is twice that estimate.
 * A tone that follows two consecutive tones passed through (no matching
