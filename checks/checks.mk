@@ -4,6 +4,7 @@
 
 QRU_ODB     ?= build/flow/qru/final.odb
 QRU_NETLIST ?= build/flow/qru/final.v
+QRU_SPEF    ?= $(patsubst %.odb,%.spef,$(QRU_ODB))
 OPENROAD    ?= openroad
 
 .PHONY: checks check-four-state check-turnaround check-scan check-clock-tree check-vt check-m7 \
@@ -29,7 +30,7 @@ check-scan:
 	checks/scan_flush.sh $(QRU_NETLIST)
 
 check-clock-tree:
-	QRU_ODB=$(QRU_ODB) $(OPENROAD) -no_init -no_splash -exit checks/clock_tree.tcl
+	QRU_ODB=$(QRU_ODB) QRU_SPEF=$(QRU_SPEF) $(OPENROAD) -no_init -no_splash -exit checks/clock_tree.tcl
 
 check-vt:
 	QRU_ODB=$(QRU_ODB) $(OPENROAD) -no_init -no_splash -exit checks/vt_mix.tcl

@@ -3,7 +3,9 @@
 # =============================================================================
 #
 # Usage: QRU_ODB=DATABASE openroad -no_init -exit checks/clock_tree.tcl
-# QRU_SDC selects other constraints (default: the functional mode's).
+# QRU_SDC selects other constraints (default: the functional mode's). Where
+# QRU_SPEF names an existing file its parasitics are read, else they are
+# estimated from placement.
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
@@ -23,6 +25,10 @@ if {![file exists $odb_file]} {
   fail "no database $odb_file"
 }
 set sdc_file [expr {[info exists ::env(QRU_SDC)] ? [file normalize $::env(QRU_SDC)] : "$root/constraints/qru_func.sdc"}]
+set spef_file ""
+if {[info exists ::env(QRU_SPEF)] && [file exists $::env(QRU_SPEF)]} {
+  set spef_file [file normalize $::env(QRU_SPEF)]
+}
 
 # =============================================================================
 # One session a corner
@@ -59,7 +65,11 @@ if {![info exists ::env(QRU_CORNER)]} {
   lassign $tree clock propagated buffers gates registers macros other unreached
   puts "clock_tree: [file tail $odb_file], clock $clock, propagated $propagated, $buffers buffers and inverters,\
 $gates clock gates, $registers register and $macros macro clock pins, $other other loads, $unreached flops not reached"
-  puts "parasitics estimated from placement, arrivals late (max) with the constraints' derates, rising edge"
+  if {$spef_file eq ""} {
+    puts "parasitics estimated from placement, arrivals late (max) with the constraints' derates, rising edge"
+  } else {
+    puts "parasitics read from [file tail $spef_file], arrivals late (max) with the constraints' derates, rising edge"
+  }
   puts [format "%-6s %-10s %6s %9s %9s %9s %9s" corner sinks count min_ps mean_ps max_ps skew_ps]
   foreach row $rows {
     lassign $row corner kind count low mean high
@@ -115,9 +125,13 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
 read_db $odb_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$spef_file eq ""} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $spef_file
+}
 
 # -----------------------------------------------------------------------------
 # Clock network from the clock port

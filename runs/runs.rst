@@ -4,7 +4,9 @@ qru runs
 
 Every run that decided something is listed below with the stage it reached.
 WNS, TNS and hold are at the SS corner in mode func unless the record says
-otherwise. Each run has a record of its own in this folder.
+otherwise. Run 009 gives the sign-off command's figures with extracted
+parasitics, the earlier runs the flow's own estimates. Each run has a record
+of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
 Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC        Cell area (um2) Record
@@ -17,4 +19,5 @@ Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow  
 006   a6f1331            function     --        --          --        --         --         --              006
 007   93690dc            global route -539.9    -995.9      -188.1    0          --         28,026          007
 008   caf9ab7            route, fill  -578.4    -644.0      -61.7     0          7,651      28,056          008
+009   e58f7e5            sign-off     -424.1    -672.6      -51.3     0          7,651      27,894          009
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

@@ -55,46 +55,67 @@ proc clocks_registers {net} {
 proc register_leaves {root} {
   global clock_buffer
   set leaves {}
-  set queue [list $root]
+  set queue [list [list $root NULL]]
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue entry]
+    lassign $entry net parent
     set branches 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne $clock_buffer} continue
       set child [driven_net $inst]
       if {$child ne "NULL"} {
-        lappend queue $child
+        lappend queue [list $child $net]
         incr branches
       }
     }
-    if {$branches == 0 && $net ne $root && [clocks_registers $net]} { lappend leaves $net }
+    if {$branches == 0 && $parent ne "NULL" && [clocks_registers $net]} { lappend leaves [list $net $parent] }
   }
   return $leaves
 }
 
+# Each SRAM gets a clock buffer of its own beside its clock pin, driven from
+# the net above the nearest register leaf, so that the pin arrives with the
+# registers. Hung on the leaf itself, the pins arrived 14 to 128 ps after
+# their leaf (run 008).
+set units [$block getDbUnitsPerMicron]
+set sram_index 0
 foreach entry $sram_clocks {
   lassign $entry iterm root
   set inst [$iterm getInst]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best $root
+  set best NULL
   set distance 1e18
-  foreach net [register_leaves $root] {
+  foreach leaf [register_leaves $root] {
+    lassign $leaf net parent
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
       lassign [[$driver getInst] getLocation] bx by
       set d [expr {abs($bx - $x) + abs($by - $y)}]
       if {$d < $distance} {
         set distance $d
-        set best $net
+        set best $parent
       }
     }
   }
-  if {$best eq $root} { error "cts: no register leaf for [$inst getName]" }
+  if {$best eq "NULL"} { error "cts: no register leaf for [$inst getName]" }
   $iterm connect $best
-  puts [format "cts: %s clocked from %s, %.1f um away" [$inst getName] [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"]
+  set halo [expr {$macro_halo + 1.0}]
+  set outline [$inst getBBox]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set bx [expr {[$outline xMin] / double($units) - $halo}]
+  } else {
+    set bx [expr {[$outline xMax] / double($units) + $halo}]
+  }
+  set by [expr {$y / double($units)}]
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pin -location [list $bx $by] \
+    -buffer_name sram_clkbuf_$sram_index -net_name sram_clk_$sram_index
+  puts [format "cts: %s clocked from %s by sram_clkbuf_%d, leaf %.1f um away" [$inst getName] [$best getName] \
+    $sram_index [expr {$distance / double($units)}]]
+  incr sram_index
 }
 
 detailed_placement

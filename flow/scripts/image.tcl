@@ -21,4 +21,8 @@ foreach {control visible} [list \
 ] {
   lappend options -display_option [list $control $visible]
 }
-save_image -resolution 0.2 {*}$options $::env(FLOW_DIR)/images/$::env(FLOW_IMAGE_STAGE).png
+# FLOW_IMAGE_RESOLUTION in um a pixel, 0.5 for the README's small picture
+set resolution [expr {[info exists ::env(FLOW_IMAGE_RESOLUTION)] ? $::env(FLOW_IMAGE_RESOLUTION) : 0.2}]
+set image $::env(FLOW_DIR)/images/$::env(FLOW_IMAGE_STAGE).png
+if {[info exists ::env(FLOW_IMAGE_FILE)]} { set image $::env(FLOW_IMAGE_FILE) }
+save_image -resolution $resolution {*}$options $image

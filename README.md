@@ -9,36 +9,41 @@ column swaps restored with Givens rotations. It is a flat ASAP7 hard macro at
 fed and drained by two 128-bit AXI4-Stream ports. There is one instance per
 vectoring group.
 
-![placed qru](doc/images/qru_placed.png)
+![routed qru](doc/images/qru_routed.png)
 
-Placed design of run 004: Q source banks west, result banks east, R banks
+Routed design of run 009: Q source banks west, result banks east, R banks
 at the north centre and the column buffer south-west of the lanes. The
-picture is drawn by flow/scripts/image.tcl and scaled down.
+picture is drawn by flow/scripts/image.tcl at 0.8 um a pixel
+(`FLOW_IMAGE_RESOLUTION=0.8`).
 
 ## Targets and results
 
-The table gives each target against its latest measurement on the RTL of
-commit a6f1331, which this landing carries, with the run that made it
-(records in `runs/`); the flow figures of run 008 come from the flow of
-commit caf9ab7. The block is not signed off: no SIGNOFF PASS has been
-given, and no routed database of this RTL has been kept yet.
+The table gives each target against its latest measurement, with the run
+that made it (records in `runs/`). The figures of run 009 are those of the
+sign-off command on the routed database of commit e58f7e5, built by the
+flow of that commit from the RTL of commit a6f1331. The block is not signed
+off: the whole sign-off run of run 009 gave SIGNOFF FAIL.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench, nine runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4 | runs/006 | closed |
+| Bench, nine runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4; 12 of 12 sign-off bench runs | runs/006, 009 | closed |
 | Backpressure run bit-identical to unstalled | identical | identical, two seeds | `test=backpressure` | closed |
-| Tone interval under sustained streaming | at most 100% of budget | 90.0% (LANES 3), 95.8% (LANES 4) | `test=workload` | closed, see below |
+| Tone interval under sustained streaming | at most 100% of budget | 90.0% (LANES 3), 95.8% (LANES 4) | `test=workload`, runs/009 | closed, see below |
 | Turnaround, last projection product to first broadcast | at most 24 cycles | 19 (LANES 3), 20 (LANES 4) | `make check-turnaround` | closed |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor is caught by a bench case added since, applied by hand, and the mutant run has not been repeated | runs/006 | closed |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | runs/006 | closed |
-| Constraints, early sign-off | lock, sdc, constrained, exceptions, taps | pass | early run on run 004 | closed |
-| Floorplan and scan plan | 3:2, 53%, pin sides, 8 balanced chains | clean, chains 2,012 to 2,013 flops | flow check on run 004 | closed |
-| Cell count | about 49,000 placed | 118,337 synthesized (LANES 3) | runs/001, 004 | open |
-| Setup at SS, func, 889 ps | WNS >= 0 | -160.0 ps placed; -196.2 ps after the tree, -578.4 ps at global route after repair (runs/008, caf9ab7) | runs/004, 008 | open |
-| Hold at SS and FF | >= 0 | +14.5 / +1.4 ps after the tree; -49.2 / -61.7 ps at global route after repair (runs/008, caf9ab7) | runs/008 | open |
-| SLVT share | at most 28% of cells | 0.5% placed | flow check on run 004 | open until routed |
-| Static IR drop | at most 3% a rail | not run | | open |
-| Routing, DRC, LVS, antennas | clean | global route without overflow; detailed route 7,651 markers after iteration 1, database lost at fill (runs/008) | runs/008 | open |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 100% of control mutants | runs/009 | closed |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | runs/009 | closed |
+| Equivalence, gate-level simulation, crossings | pass | pass on the routed netlist | runs/009 | closed |
+| Cell count | about 49,000 placed | 118,337 synthesized, 138,041 placed (LANES 3) | runs/001, 009 | open |
+| Setup at SS, func, 889 ps | WNS >= 0 | -424.1 ps routed (TNS -672.6 ns); -160.0 ps placed | runs/004, 009 | open |
+| Hold at SS, TT and FF | >= 0 | -37.3 / -45.8 / -51.3 ps on scan-in paths | runs/009 | open |
+| Port register skew | at most 44.45 ps | 116.9 ps at SS | runs/009 | open |
+| Clock slew | at most 60 ps | 404 ps at TT on 317 clock pins | runs/009 | open |
+| SLVT share | at most 28% of cells | 6.01% routed | runs/009 | closed |
+| Utilization | at most 70% | 62.9% routed | runs/009 | closed |
+| Static IR drop | at most 3% a rail | 2.18% VDD, 2.07% VSS, an estimate, since the SRAMs draw the specification's estimated power | runs/009 | closed |
+| Power on the workload at TT | reported | 82.7 mW, an estimate, of which 40.6 mW are the SRAMs at the specification's estimates | runs/009 | reported |
+| Routing, DRC, LVS | clean | 7,651 router markers, 352 deck hits, 348 shorts | runs/009 | open |
+| Antennas | clean | no antenna rule in the kit; router found 0 | runs/009 | not applicable |
 
 The outline follows from synthesis: 14,935.6 um2 of standard cells and
 8,578.5 um2 of SRAMs at 53% utilization and a 3:2 aspect give a core of
@@ -52,23 +57,24 @@ Closed: the specification and model, the whole RTL at full size with
 LANES = 3, the bench and its nine runs, mutants and coverage, the
 constraints of both modes, the floorplan, macro and pin placement, power
 grid, reserved M7 tracks and scan chains, placement with repair, the clock
-tree with hold met after it, global route without overflow, and the own
-checks for the four-state reset, the 24-cycle turnaround, the scan flush,
-Vt mix, clock tree, reserved tracks and utilization. The logic checks of
-the sign-off command (equivalence, RTL comparison, structure, crossings,
-gate-level simulation) pass on the placed netlist (runs/008).
+tree, global route without overflow, detailed route, fill, the final
+database and GDS, and the first whole sign-off run (run 009), in which the
+logic checks, power, IR drop and the grid pass. The own checks pass on the
+routed database: four-state reset, 24-cycle turnaround, scan flush, Vt
+mix, clock tree report, reserved tracks and utilization.
 
 Open, each listed in `signoff/pending`:
 
-* Setup at SS misses by 160 ps after placement and by 578 ps with
-  global-route parasitics. SRAM read data cross the die unbuffered to the
-  egress read mux, the SRAM clock pins arrive about 100 ps after their
-  registers, and the lane paths of run 004 remain (runs/004, runs/008).
-* Hold misses by 49 ps at SS and 62 ps at FF after repair at global route.
-* No routed database, GDS or whole sign-off run yet. Detailed routing,
-  stopped after its iteration 1 with 7,651 markers, was lost when fill
-  stopped on the SLVT rows (runs/008); the route stage now places SLVT
-  fillers and saves the routed database before fill.
+* Setup at SS misses by 424 ps with extracted parasitics. The worst paths
+  are selects of high fanout and reads across the die (the lane operand
+  select, the column load select, the bank read selects, the global
+  stall), each driven through a chain of repair buffers (runs/009).
+* Hold misses by 37 to 51 ps on a few scan-in paths, and rst_n to
+  m_axis_tvalid misses its output budget by 56 ps.
+* Port register skew (117 ps) and clock slew on the lane gather registers'
+  clock pins.
+* Detailed routing stops after iteration 1 with 7,651 markers, which give
+  the routing, DRC and LVS failures. They gather north-east of the R banks.
 * The cell count is about 2.4 times the specification's estimate, and the
   locked planned size of 98,000 cells is twice that estimate.
 * A tone that follows two consecutive tones passed through (no matching
