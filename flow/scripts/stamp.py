@@ -55,6 +55,7 @@ def main():
         return 0
 
     text = digests(inputs)
+    os.makedirs(os.path.dirname(os.path.abspath(pending)), exist_ok=True)
     recorded = ""
     if os.path.exists(stamp):
         with open(stamp) as file:
