@@ -14,8 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 straps between the reserved tracks
 # ------------------------------------------------------------------------------
 
-# Each strap is a pair of minimum-width wires on the two free tracks between
-# reserved ones. VDD holds tracks 3k+1 and 3k+2, VSS the pair one group east.
+# Each strap is one minimum-width wire on the first free track after a
+# reserved one: VSS on track 3k+1 and VDD one group east on track 3k+4,
+# repeated every 28 groups.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layer [[ord::get_db_tech] findLayer $reserved_layer]
@@ -29,7 +30,6 @@ set first [expr {[lindex $tracks 0] / double($dbu)}]
 set group [expr {int(ceil(($core_left + 2.0 - $first) / $group_pitch))}]
 set strap_x [expr {$first + $group * $group_pitch + $track_pitch - $core_left}]
 set strap_pitch [expr {28 * $group_pitch}]
-set strap_spacing [expr {$group_pitch - $wire}]
 
 # ------------------------------------------------------------------------------
 # Core grid
@@ -40,9 +40,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $wire -spacing $strap_spacing -pitch $strap_pitch -offset $strap_x
-add_pdn_stripe -grid core -layer M7 -width $wire -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr {$strap_x + $track_pitch}]
+add_pdn_stripe -grid core -layer M7 -width $wire -pitch $strap_pitch -offset $strap_x -nets VSS
+add_pdn_stripe -grid core -layer M7 -width $wire -pitch $strap_pitch -offset [expr {$strap_x + $group_pitch}] -nets VDD
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -80,8 +80,6 @@ Open, each listed in `signoff/pending`:
 * A tone that follows two consecutive tones passed through (no matching
   column) can exceed its budget, 389 of 360 cycles at three lanes, because
   egress then becomes the bottleneck. No bench case covers it yet.
-* The M7 straps are single wires where the grid script asks for pairs;
-  the IR feed points follow the database.
 
 ## Layout of the repository
 
