@@ -518,7 +518,7 @@ nor cutting is applied.
 The Python model fixes every result. Its generator writes the bench's cases
 into tests/cases, and its own tests compare it with a floating-point QR
 update. The top-level bench plays the cases through the two stream ports
-and compares every egress beat. Its nine runs are listed below.
+and compares every egress beat. Its ten runs are listed below.
 
 ======================== =====================================================
 Run                      Contents
@@ -531,6 +531,11 @@ test=edges               zero tail, p[n] = 0, n = M-1, t = n, (15, 0), M = 2,
 test=review              the cover cases of the design review
 test=malformed           every malformed packet
 test=colbuf              the column buffer at and beyond its lead
+test=pass_through        sustained stream in which runs of one, two and three
+                         tones passed through are each followed by three
+                         updated tones, at ten configurations, with every
+                         tone interval held to its budget, prints
+                         pass_through_budget_pct
 test=reset               reset in mid-traffic, a beat in the first cycle after
 test=stall_reset         a one-cycle reset during a stall
 ======================== =====================================================

@@ -437,6 +437,43 @@ def case_colbuf():
     return comments, stream.beats
 
 
+def case_pass_through():
+    stream = Stream(8008)
+    ahead = 3
+    first_tone = 300
+    comments = ["Sustained stream with runs of one, two and three tones passed through, each run",
+                "followed by three updated tones, columns three tones ahead. A tone passed through",
+                "has no column, or its column lies outside the range in force."]
+
+    # Configuration of the tones that follow, tones passed through before them, and how
+    groups = [((16, 0, 0), 2, "none"), ((16, 0, 0), 3, "range"), ((2, 1, 1), 2, "range"),
+              ((8, 5, 0), 3, "none"), ((16, 15, 0), 2, "none"), ((12, 6, 6), 3, "range"),
+              ((16, 8, 3), 2, "range"), ((5, 4, 2), 3, "none"), ((16, 1, 0), 2, "range"),
+              ((15, 0, 0), 3, "none"), ((16, 3, 3), 1, "none"), ((16, 0, 0), 1, "range")]
+    fill = (16, 0, 0)
+    plan = [(fill, "full")] * 3
+    for config, passed, kind in groups:
+        plan += [(config, kind)] * passed
+        plan += [(config, "full")] * 3
+
+    # A configuration is sent only when the next staged column needs another one
+    current = None
+    for k in range(len(plan) + ahead):
+        if k < len(plan):
+            (m, n, t), kind = plan[k]
+            tone = first_tone + k
+            if kind != "none":
+                wanted = (m, n, t, tone + 1, 4095) if kind == "range" else (m, n, t, 0, 4095)
+                if wanted != current:
+                    stream.config(*wanted)
+                    current = wanted
+                stream.column(tone, n)
+        if k >= ahead:
+            (m, n, t), kind = plan[k - ahead]
+            stream.factors(first_tone + k - ahead, n if kind == "full" else 16)
+    return comments, stream.beats
+
+
 def case_reset_a():
     stream = Stream(6006)
     comments = ["Stream before a reset in mid-traffic. The expected output is that of the whole",
@@ -474,6 +511,7 @@ CASES = {
     "review": case_review,
     "malformed": case_malformed,
     "colbuf": case_colbuf,
+    "pass_through": case_pass_through,
     "reset_a": case_reset_a,
     "reset_b": case_reset_b,
 }
@@ -521,7 +559,7 @@ def summary(name, egress):
         count = sum((data >> (40 + bit)) & 1 for data in statuses)
         if count:
             seen.append(f"{flag}={count}")
-    return f"{name:10s} tones {len(statuses):3d}  swaps {swaps:4d}  flags {' '.join(seen) or 'none'}"
+    return f"{name:12s} tones {len(statuses):3d}  swaps {swaps:4d}  flags {' '.join(seen) or 'none'}"
 
 
 def main():

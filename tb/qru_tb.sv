@@ -36,6 +36,7 @@ module qru_tb;
   localparam int SKIPPED_TONES   = 3;
   localparam int FACTOR_BEATS    = 99;
   localparam int PACED_FROM      = 2;
+  localparam int PASSED_RUNS     = 4;
 
   // A factor packet that shares no memory with the pipeline is written at one
   // bank word a cycle: the header, 64 Q words and 72 R words, plus the skid.
@@ -100,6 +101,7 @@ module qru_tb;
   bit        random_ready;
   bit        budget_check;
   bit        budget_figure;
+  bit        passed_summary;
   int        reset_cycles;
   int        errors;
 
@@ -428,6 +430,14 @@ module qru_tb;
   int     worst_by_swaps[16];
   int     tones_by_swaps[16];
 
+  // Tone intervals by the number of tones passed through just before
+  int     passed_before;
+  int     tones_by_passed[PASSED_RUNS];
+  real    worst_by_passed[PASSED_RUNS];
+  int     worst_interval_by_passed[PASSED_RUNS];
+  int     worst_budget_by_passed[PASSED_RUNS];
+  int     worst_tone_by_passed[PASSED_RUNS];
+
   // Paced factor packets
   int     paced_next;
   int     paced_cycle;
@@ -515,6 +525,14 @@ module qru_tb;
       worst_by_swaps[swaps] = 0;
       tones_by_swaps[swaps] = 0;
     end
+    passed_before = 0;
+    for (int run = 0; run < PASSED_RUNS; run++) begin
+      tones_by_passed[run]          = 0;
+      worst_by_passed[run]          = 0.0;
+      worst_interval_by_passed[run] = 0;
+      worst_budget_by_passed[run]   = 0;
+      worst_tone_by_passed[run]     = -1;
+    end
 
     ok        = 1;
     period_ns = 0.889;
@@ -523,13 +541,14 @@ module qru_tb;
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
 
-    scenario      = PLAIN;
-    ingress_gaps  = 0;
-    random_ready  = 0;
-    budget_check  = 0;
-    budget_figure = 0;
-    reset_cycles  = 0;
-    second_case   = "";
+    scenario       = PLAIN;
+    ingress_gaps   = 0;
+    random_ready   = 0;
+    budget_check   = 0;
+    budget_figure  = 0;
+    passed_summary = 0;
+    reset_cycles   = 0;
+    second_case    = "";
     case (test_name)
       "workload": begin
         first_case    = "workload";
@@ -558,6 +577,11 @@ module qru_tb;
         first_case   = "colbuf";
         ingress_gaps = 1;
         random_ready = 1;
+      end
+      "pass_through": begin
+        first_case     = "pass_through";
+        budget_check   = 1;
+        passed_summary = 1;
       end
       "reset": begin
         first_case   = "reset_a";
@@ -711,10 +735,12 @@ module qru_tb;
   endtask
 
   task automatic note_status(input beat_t expected);
-    int  interval;
-    int  swaps;
-    int  budget;
-    real percent;
+    int    interval;
+    int    swaps;
+    int    budget;
+    int    run;
+    real   percent;
+    string after;
 
     status_seen++;
     if (budget_check && !second && status_seen > SKIPPED_TONES) begin
@@ -729,13 +755,27 @@ module qru_tb;
         worst_percent = percent;
         worst_tone    = status_seen - 1;
       end
+
+      run = passed_before < PASSED_RUNS ? passed_before : PASSED_RUNS - 1;
+      tones_by_passed[run]++;
+      if (percent > worst_by_passed[run]) begin
+        worst_by_passed[run]          = percent;
+        worst_interval_by_passed[run] = interval;
+        worst_budget_by_passed[run]   = budget;
+        worst_tone_by_passed[run]     = status_seen - 1;
+      end
+
       if (interval > budget) begin
         over_budget++;
+        after = passed_before > 0 ? $sformatf(", after %0d passed through", passed_before) : "";
         if (over_budget <= MAX_REPORTS)
-          $display("ERROR: tone %0d (%0d swaps) took %0d cycles against a budget of %0d", status_seen - 1, swaps,
-                   interval, budget);
+          $display("ERROR: tone %0d (%0d swaps%s) took %0d cycles against a budget of %0d", status_seen - 1, swaps,
+                   after, interval, budget);
       end
     end
+
+    if (expected[40 + qru_pkg::FLAG_NO_COLUMN]) passed_before++;
+    else passed_before = 0;
     last_status_cycle  = cycle;
     last_stalled_total = stalled_total;
   endtask
@@ -843,6 +883,7 @@ module qru_tb;
   task automatic finish_run();
     int    budget;
     string net_note;
+    string more;
 
     net_note = random_ready ? ", net of stalled cycles" : "";
 
@@ -872,6 +913,18 @@ module qru_tb;
       else $display("qru_tb: worst tone interval %0.1f%% of budget at tone %0d%s", worst_percent, worst_tone,
                     net_note);
       if (budget_figure && intervals > 0) $display("FIGURE tone_budget_pct %0.1f", worst_percent);
+    end
+
+    // Intervals by tones passed through before
+    if (budget_check && passed_summary) begin
+      for (int run = 0; run < PASSED_RUNS; run++) begin
+        if (tones_by_passed[run] == 0) continue;
+        more = run == PASSED_RUNS - 1 ? "+" : " ";
+        $display("qru_tb: %0d%s passed through before, %3d tones, worst interval %5d of %5d cycles (%0.1f%%) at tone %0d",
+                 run, more, tones_by_passed[run], worst_interval_by_passed[run], worst_budget_by_passed[run],
+                 worst_by_passed[run], worst_tone_by_passed[run]);
+      end
+      if (intervals > 0) $display("FIGURE pass_through_budget_pct %0.1f", worst_percent);
     end
     $display("FIGURE cycles %0d", last_beat_cycle - START_RESET);
 
