@@ -36,7 +36,6 @@
       "+test=review",
       "+test=malformed",
       "+test=colbuf",
-      "+test=pass_through",
       "+test=reset",
       "+test=stall_reset"
     ]

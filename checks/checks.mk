@@ -8,9 +8,9 @@ QRU_SPEF    ?= $(patsubst %.odb,%.spef,$(QRU_ODB))
 OPENROAD    ?= openroad
 
 .PHONY: checks check-four-state check-turnaround check-scan check-clock-tree check-vt check-m7 \
-  check-utilization check-turnaround-selftest check-utilization-selftest
+  check-utilization check-turnaround-selftest check-utilization-selftest check-pass-through
 
-checks: check-four-state check-turnaround check-scan check-clock-tree check-vt check-m7 check-utilization
+checks: check-four-state check-turnaround check-pass-through check-scan check-clock-tree check-vt check-m7 check-utilization
 
 # -----------------------------------------------------------------------------
 # RTL
@@ -21,6 +21,11 @@ check-four-state:
 
 check-turnaround:
 	checks/turnaround.sh
+
+# Tone intervals after tones passed through, at both lane counts
+check-pass-through:
+	tb/run_bench.sh --lanes 3 --run +test=pass_through; status=$$?; \
+	tb/run_bench.sh --lanes 4 --run +test=pass_through || status=1; exit $$status
 
 # -----------------------------------------------------------------------------
 # Netlist and layout

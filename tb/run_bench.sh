@@ -12,6 +12,7 @@ lanes=3
 rtl_folder=rtl
 random_init=""
 only=""
+chosen=""
 extra=()
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -19,8 +20,9 @@ while [ $# -gt 0 ]; do
     --rtl)         rtl_folder=$2; shift 2 ;;
     --random-init) random_init="+verilator+rand+reset+2"; shift ;;
     --only)        only=$2; shift 2 ;;
+    --run)         chosen=$2; shift 2 ;;
     +*)            extra+=("$1"); shift ;;
-    *)             echo "usage: $0 [--lanes 3|4] [--rtl FOLDER] [--random-init] [--only NAME] [+plusarg ...]" >&2; exit 2 ;;
+    *)             echo "usage: $0 [--lanes 3|4] [--rtl FOLDER] [--random-init] [--only NAME] [--run "+PLUSARGS"] [+plusarg ...]" >&2; exit 2 ;;
   esac
 done
 
@@ -37,7 +39,12 @@ else
        rtl/qru_egress.sv rtl/qru_lzc.sv rtl/qru_invsqrt.sv rtl/qru_recip.sv rtl/qru_scalar.sv
        rtl/qru_lane.sv rtl/qru_lane_array.sv rtl/qru_sequencer.sv rtl/qru.sv)
   runs=("+test=workload" "+test=backpressure +seed=1" "+test=backpressure +seed=2" "+test=edges"
-        "+test=review" "+test=malformed" "+test=colbuf" "+test=pass_through" "+test=reset" "+test=stall_reset")
+        "+test=review" "+test=malformed" "+test=colbuf" "+test=reset" "+test=stall_reset")
+fi
+
+# A run outside the sign-off list, such as test=pass_through
+if [ -n "$chosen" ]; then
+  runs=("$chosen")
 fi
 
 # Another copy of the RTL, such as a hand-made mutant, replaces rtl/ file by file
