@@ -28,7 +28,7 @@ off: the whole sign-off run of run 009 gave SIGNOFF FAIL.
 |---|---|---|---|---|
 | Bench, nine runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4; 12 of 12 sign-off bench runs | runs/006, 009 | closed |
 | Backpressure run bit-identical to unstalled | identical | identical, two seeds | `test=backpressure` | closed |
-| Tone interval under sustained streaming | at most 100% of budget | 90.0% (LANES 3), 95.8% (LANES 4) | `test=workload`, runs/009 | closed, see below |
+| Tone interval under sustained streaming | at most 100% of budget | 90.0% (LANES 3), 95.8% (LANES 4) on the workload; 111.1% and 127.5% after tones passed through | `test=workload`, `test=pass_through` | open |
 | Turnaround, last projection product to first broadcast | at most 24 cycles | 19 (LANES 3), 20 (LANES 4) | `make check-turnaround` | closed |
 | Mutants caught | 85% of 30, 70% of 20 | 100% and 100% of control mutants | runs/009 | closed |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | runs/009 | closed |
