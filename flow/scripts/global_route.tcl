@@ -33,9 +33,14 @@ report_stage 5_1_global_route
 # Repair with global route parasitics
 # ------------------------------------------------------------------------------
 
-# Setup is left to the routed database: at global route each repair_timing
-# pass re-estimates every touched net, which held run 007 for over three hours.
+# Setup repair is capped in iterations: uncapped, each pass re-estimated
+# every touched net and held run 007 for over three hours. Capped at 300 on
+# the database of run 008 it took WNS from -578.5 to -442.2 ps in minutes,
+# nearly all by Vt swaps, which need no new routing.
 repair_electrical
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $route_setup_iterations -skip_last_gasp
+estimate_parasitics -global_routing
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_buffers
 set_dont_use $hold_buffers

@@ -32,6 +32,7 @@ set hold_margin            10
 set hold_buffers           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_tns             0
 set cts_setup_iterations   300
+set route_setup_iterations 300
 set route_hold_buffers     5
 set route_displacement     {400 40}
 
