@@ -169,7 +169,7 @@ module qru #(
   logic             land_turn;
   logic [1:0]       land_turn_word;
   logic             land_column;
-  logic             land_column_result;
+  logic             land_column_result_next;
   logic [1:0]       land_column_word;
   logic             land_row_next;
   logic             land_row_carried_next;
@@ -360,7 +360,7 @@ module qru #(
     .land_turn           (land_turn),
     .land_turn_word      (land_turn_word),
     .land_column         (land_column),
-    .land_column_result  (land_column_result),
+    .land_column_result_next (land_column_result_next),
     .land_column_word    (land_column_word),
     .land_row_next       (land_row_next),
     .land_row_carried_next (land_row_carried_next),
@@ -415,7 +415,7 @@ module qru #(
     .land_turn           (land_turn),
     .land_turn_word      (land_turn_word),
     .land_column         (land_column),
-    .land_column_result  (land_column_result),
+    .land_column_result_next (land_column_result_next),
     .land_column_word    (land_column_word),
     .land_row_next       (land_row_next),
     .land_row_carried_next (land_row_carried_next),

@@ -13,7 +13,8 @@ module qru_lane #(
   input  logic        op_valid,
   input  logic        op_active,
   input  logic [31:0] op_operand,
-  input  logic        op_use_u,
+  input  logic        op_use_u_next,
+  input  logic [2:0]  op_slot_next,
   input  logic [2:0]  op_slot,
   input  logic [31:0] op_addend,
   input  logic        op_conj_own,
@@ -59,22 +60,45 @@ module qru_lane #(
   logic        o_write_u;
   logic [1:0]  o_shift;
   logic [3:0]  o_negate;
-  logic [31:0] own;
+  logic [31:0] own_real;
+  logic [31:0] own_imag;
   logic [31:0] o_addend;
   logic [SLOTS-1:0][31:0] u_value;
   logic [31:0] u_selected;
 
-  logic        w_write_u;
-  logic [2:0]  w_slot;
-  logic [31:0] w_result;
+  logic           a_valid;
+  logic           a_write_u;
+  logic [2:0]     a_slot;
+  logic           w_write_u;
+  logic [2:0]     w_slot;
+  logic [31:0]    w_result;
 
-  // A rounded u still in the result register is forwarded
-  always_comb begin
-    u_selected = u_value[0];
-    for (int q = 1; q < SLOTS; q++) begin
-      if (op_slot == 3'(q)) u_selected = u_value[q];
+  // U selects, decoded a cycle ahead from the same stage registers that load
+  // w_write_u and w_slot. A rounded u still in the result register is forwarded.
+  logic             u_forward_next;
+  logic             u_forward;
+  logic [SLOTS-1:0] u_pick;
+
+  assign u_forward_next = op_use_u_next && a_valid && a_write_u && (a_slot == op_slot_next);
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      u_forward <= 1'b0;
+      u_pick    <= '0;
+    end else begin
+      u_forward <= u_forward_next;
+      u_pick[0] <= op_use_u_next && !u_forward_next && (op_slot_next == 3'd0 || int'(op_slot_next) >= SLOTS);
+      for (int q = 1; q < SLOTS; q++) begin
+        u_pick[q] <= op_use_u_next && !u_forward_next && (op_slot_next == 3'(q));
+      end
     end
-    if (w_write_u && w_slot == op_slot) u_selected = w_result;
+  end
+
+  always_comb begin
+    u_selected = {32{u_forward}} & w_result;
+    for (int q = 0; q < SLOTS; q++) begin
+      u_selected = u_selected | ({32{u_pick[q]}} & u_value[q]);
+    end
   end
 
   always_ff @(posedge control_clk) begin
@@ -109,8 +133,12 @@ module qru_lane #(
     .gated_clk   (operand_clk)
   );
 
+  // Two copies of the operand, one for the products with each broadcast part.
+  // The operand is zero when u is picked, and u_selected is zero otherwise.
+  (* keep *)
   always_ff @(posedge operand_clk) begin
-    own      <= op_use_u ? u_selected : op_operand;
+    own_real <= op_operand | u_selected;
+    own_imag <= op_operand | u_selected;
     o_addend <= op_addend;
   end
 
@@ -124,8 +152,6 @@ module qru_lane #(
   logic               p_write;
   logic               p_write_u;
   logic [1:0]         p_shift;
-  logic [3:0]         p_negate;
-  logic [31:0]        p_addend;
   logic signed [23:0] p_rr_high;
   logic signed [24:0] p_rr_low;
   logic signed [23:0] p_ii_high;
@@ -135,13 +161,17 @@ module qru_lane #(
   logic signed [23:0] p_ir_high;
   logic signed [24:0] p_ir_low;
 
-  logic signed [15:0] own_re;
-  logic signed [15:0] own_im;
+  logic signed [15:0] own_re_by_re;
+  logic signed [15:0] own_im_by_re;
+  logic signed [15:0] own_re_by_im;
+  logic signed [15:0] own_im_by_im;
   logic signed [15:0] broadcast_re;
   logic signed [15:0] broadcast_im;
 
-  assign own_re       = own[15:0];
-  assign own_im       = own[31:16];
+  assign own_re_by_re = own_real[15:0];
+  assign own_im_by_re = own_real[31:16];
+  assign own_re_by_im = own_imag[15:0];
+  assign own_im_by_im = own_imag[31:16];
   assign broadcast_re = broadcast[15:0];
   assign broadcast_im = broadcast[31:16];
 
@@ -159,10 +189,19 @@ module qru_lane #(
     p_write   <= o_write;
     p_write_u <= o_write_u;
     p_shift   <= o_shift;
-    p_negate  <= o_negate;
   end
 
-  // Products and addend load through a gated clock
+  // Signs, one copy for the high and one for the low partial products
+  logic [3:0] p_negate_high;
+  logic [3:0] p_negate_low;
+
+  (* keep *)
+  always_ff @(posedge control_clk) begin
+    p_negate_high <= o_negate;
+    p_negate_low  <= o_negate;
+  end
+
+  // Products load through a gated clock
   logic product_clk;
 
   qru_clock_gate u_product_gate (
@@ -173,58 +212,72 @@ module qru_lane #(
   );
 
   always_ff @(posedge product_clk) begin
-    p_rr_high <= own_re * $signed(broadcast_re[15:8]);
-    p_rr_low  <= own_re * $signed({1'b0, broadcast_re[7:0]});
-    p_ii_high <= own_im * $signed(broadcast_im[15:8]);
-    p_ii_low  <= own_im * $signed({1'b0, broadcast_im[7:0]});
-    p_ri_high <= own_re * $signed(broadcast_im[15:8]);
-    p_ri_low  <= own_re * $signed({1'b0, broadcast_im[7:0]});
-    p_ir_high <= own_im * $signed(broadcast_re[15:8]);
-    p_ir_low  <= own_im * $signed({1'b0, broadcast_re[7:0]});
-    p_addend <= o_addend;
+    p_rr_high <= own_re_by_re * $signed(broadcast_re[15:8]);
+    p_rr_low  <= own_re_by_re * $signed({1'b0, broadcast_re[7:0]});
+    p_ii_high <= own_im_by_im * $signed(broadcast_im[15:8]);
+    p_ii_low  <= own_im_by_im * $signed({1'b0, broadcast_im[7:0]});
+    p_ri_high <= own_re_by_im * $signed(broadcast_im[15:8]);
+    p_ri_low  <= own_re_by_im * $signed({1'b0, broadcast_im[7:0]});
+    p_ir_high <= own_im_by_re * $signed(broadcast_re[15:8]);
+    p_ir_low  <= own_im_by_re * $signed({1'b0, broadcast_re[7:0]});
   end
 
   // =========================================================================
   // Accumulate stage
   // =========================================================================
 
-  logic           a_valid;
   logic           a_active;
-  logic [2:0]     a_slot;
   logic           a_write;
-  logic           a_write_u;
-  logic [1:0]     a_shift;
   logic [ACC-1:0] acc_re [SLOTS];
   logic [ACC-1:0] acc_im [SLOTS];
-  logic [ACC-1:0] kept_re;
-  logic [ACC-1:0] kept_im;
   logic [ACC-1:0] base_re;
   logic [ACC-1:0] base_im;
   logic [ACC-1:0] sum_re;
   logic [ACC-1:0] sum_im;
-
-  // Accumulator and addend selects, one-hot
-  logic [SLOTS-1:0] p_keep;
   logic [SLOTS-1:0] p_pick;
-  logic             p_use_addend;
 
   always_ff @(posedge control_clk) begin
     for (int q = 0; q < SLOTS; q++) begin
-      p_keep[q] <= o_init == INIT_KEEP && o_slot == 3'(q);
       p_pick[q] <= o_slot == 3'(q);
     end
-    p_use_addend <= o_init == INIT_ADDEND;
   end
+
+  // Base of the sum, registered a cycle ahead so that the slot select stays
+  // out of the accumulate loop. The operation ahead writes its bank at the end
+  // of this cycle, so its sum is forwarded when both use the same slot.
+  logic           o_forward;
+  logic [ACC-1:0] kept_re;
+  logic [ACC-1:0] kept_im;
+  logic [ACC-1:0] base_re_next;
+  logic [ACC-1:0] base_im_next;
+
+  assign o_forward = p_valid && (p_slot == o_slot) && (int'(o_slot) < SLOTS);
 
   always_comb begin
     kept_re = '0;
     kept_im = '0;
     for (int q = 0; q < SLOTS; q++) begin
-      kept_re = kept_re | ({ACC{p_keep[q]}} & acc_re[q]);
-      kept_im = kept_im | ({ACC{p_keep[q]}} & acc_im[q]);
+      kept_re = kept_re | ({ACC{o_slot == 3'(q)}} & acc_re[q]);
+      kept_im = kept_im | ({ACC{o_slot == 3'(q)}} & acc_im[q]);
     end
-    base_re = kept_re | ({ACC{p_use_addend}} & {{(ACC - 29){p_addend[15]}}, p_addend[15:0], 13'd0});
-    base_im = kept_im | ({ACC{p_use_addend}} & {{(ACC - 29){p_addend[31]}}, p_addend[31:16], 13'd0});
+    if (o_forward) begin
+      kept_re = sum_re;
+      kept_im = sum_im;
+    end
+    base_re_next = '0;
+    base_im_next = '0;
+    if (o_init == INIT_KEEP) begin
+      base_re_next = kept_re;
+      base_im_next = kept_im;
+    end else if (o_init == INIT_ADDEND) begin
+      base_re_next = {{(ACC - 29){o_addend[15]}}, o_addend[15:0], 13'd0};
+      base_im_next = {{(ACC - 29){o_addend[31]}}, o_addend[31:16], 13'd0};
+    end
+  end
+
+  always_ff @(posedge product_clk) begin
+    base_re <= base_re_next;
+    base_im <= base_im_next;
   end
 
   // Products are split on the halves of the broadcast to shorten the multiply,
@@ -247,9 +300,11 @@ module qru_lane #(
     input logic [ACC-1:0] base,
     input logic [23:0]    first_high,
     input logic [24:0]    first_low,
+    input logic           first_negate_high,
     input logic           first_negate,
     input logic [23:0]    second_high,
     input logic [24:0]    second_low,
+    input logic           second_negate_high,
     input logic           second_negate
   );
     logic [ACC-1:0] term [4];
@@ -258,9 +313,9 @@ module qru_lane #(
     logic [ACC-1:0] level_b [2];
     logic [ACC-1:0] level_c [2];
     logic [ACC-1:0] level_d [2];
-    term[0] = {{(ACC - 32){first_high[23]}}, first_high, 8'd0} ^ {ACC{first_negate}};
+    term[0] = {{(ACC - 32){first_high[23]}}, first_high, 8'd0} ^ {ACC{first_negate_high}};
     term[1] = {{(ACC - 25){first_low[24]}}, first_low} ^ {ACC{first_negate}};
-    term[2] = {{(ACC - 32){second_high[23]}}, second_high, 8'd0} ^ {ACC{second_negate}};
+    term[2] = {{(ACC - 32){second_high[23]}}, second_high, 8'd0} ^ {ACC{second_negate_high}};
     term[3] = {{(ACC - 25){second_low[24]}}, second_low} ^ {ACC{second_negate}};
     bias    = ACC'({first_negate & second_negate, first_negate ^ second_negate, 1'b0});
     {level_a[1], level_a[0]} = compress(base, term[0], term[1]);
@@ -270,8 +325,10 @@ module qru_lane #(
     return level_d[0] + level_d[1];
   endfunction
 
-  assign sum_re = accumulate(base_re, p_rr_high, p_rr_low, p_negate[0], p_ii_high, p_ii_low, p_negate[1]);
-  assign sum_im = accumulate(base_im, p_ri_high, p_ri_low, p_negate[2], p_ir_high, p_ir_low, p_negate[3]);
+  assign sum_re = accumulate(base_re, p_rr_high, p_rr_low, p_negate_high[0], p_negate_low[0],
+                             p_ii_high, p_ii_low, p_negate_high[1], p_negate_low[1]);
+  assign sum_im = accumulate(base_im, p_ri_high, p_ri_low, p_negate_high[2], p_negate_low[2],
+                             p_ir_high, p_ir_low, p_negate_high[3], p_negate_low[3]);
 
   always_ff @(posedge control_clk) begin
     if (reset) begin
@@ -286,7 +343,24 @@ module qru_lane #(
     a_slot    <= p_slot;
     a_write   <= p_write;
     a_write_u <= p_write_u;
-    a_shift   <= p_shift;
+  end
+
+  // Rounding position, one-hot for a right shift of 13, 14 or 15, one copy
+  // for each half of each part
+  logic [2:0] p_scale;
+  logic [2:0] a_scale_re_low;
+  logic [2:0] a_scale_re_high;
+  logic [2:0] a_scale_im_low;
+  logic [2:0] a_scale_im_high;
+
+  assign p_scale = {p_shift != 2'd1 && p_shift != 2'd2, p_shift == 2'd2, p_shift == 2'd1};
+
+  (* keep *)
+  always_ff @(posedge control_clk) begin
+    a_scale_re_low  <= p_scale;
+    a_scale_re_high <= p_scale;
+    a_scale_im_low  <= p_scale;
+    a_scale_im_high <= p_scale;
   end
 
   // Accumulator banks, one gate each
@@ -316,22 +390,32 @@ module qru_lane #(
   // Writeback
   // =========================================================================
 
-  function automatic logic [16:0] round_saturate(input logic [ACC-1:0] value, input logic [1:0] shift);
-    logic [ACC-1:0] bias;
-    logic [ACC-1:0] total;
+  // The rounding bias only carries into the kept bits, so the value is shifted
+  // first and then incremented, which is shorter than adding the bias. The
+  // lower scale copy drives the result bits, the upper one the range check.
+  function automatic logic [16:0] round_saturate(
+    input logic [ACC-1:0] value,
+    input logic [2:0]     scale_low,
+    input logic [2:0]     scale_high
+  );
+    logic [ACC-1:0] shifted;
+    logic           half;
+    logic           below;
+    logic           up;
     logic [ACC-1:0] scaled;
     logic           fits;
-    case (shift)
-      2'd1:    bias = ACC'(1) << 12;
-      2'd2:    bias = ACC'(1) << 13;
-      default: bias = ACC'(1) << 14;
-    endcase
-    total = value + bias - {{(ACC - 1){1'b0}}, value[ACC-1]};
-    case (shift)
-      2'd1:    scaled = {{13{total[ACC-1]}}, total[ACC-1:13]};
-      2'd2:    scaled = {{14{total[ACC-1]}}, total[ACC-1:14]};
-      default: scaled = {{15{total[ACC-1]}}, total[ACC-1:15]};
-    endcase
+    shifted[15:0]     = ({16{scale_low[0]}} & value[28:13])
+                      | ({16{scale_low[1]}} & value[29:14])
+                      | ({16{scale_low[2]}} & value[30:15]);
+    shifted[ACC-1:16] = ({(ACC - 16){scale_high[0]}} & {{13{value[ACC-1]}}, value[ACC-1:29]})
+                      | ({(ACC - 16){scale_high[1]}} & {{14{value[ACC-1]}}, value[ACC-1:30]})
+                      | ({(ACC - 16){scale_high[2]}} & {{15{value[ACC-1]}}, value[ACC-1:31]});
+    half  = (scale_low[0] & value[12]) | (scale_low[1] & value[13]) | (scale_low[2] & value[14]);
+    below = (scale_low[0] & (|value[11:0])) | (scale_low[1] & (|value[12:0]))
+          | (scale_low[2] & (|value[13:0]));
+    // Ties away from zero, so a negative value rounds up only above the tie
+    up     = half & (!value[ACC-1] | below);
+    scaled = shifted + ACC'(up);
     fits = (scaled[ACC-1:15] == '0) || (scaled[ACC-1:15] == '1);
     if (fits)
       return {1'b0, scaled[15:0]};
@@ -341,29 +425,29 @@ module qru_lane #(
       return {1'b1, 16'h7fff};
   endfunction
 
-  logic [SLOTS-1:0] a_pick;
-  logic [ACC-1:0]   final_re;
-  logic [ACC-1:0]   final_im;
-  logic [16:0]      rounded_re;
-  logic [16:0]      rounded_im;
+  logic [ACC-1:0] final_re;
+  logic [ACC-1:0] final_im;
+  logic [16:0]    rounded_re;
+  logic [16:0]    rounded_im;
 
-  always_ff @(posedge control_clk) begin
-    for (int q = 0; q < SLOTS; q++) begin
-      a_pick[q] <= p_slot == 3'(q);
-    end
+  // The bank that the writeback reads is always the one written in the cycle
+  // before, so the sum is held here too and rounded without the slot select.
+  logic final_clk;
+
+  qru_clock_gate u_final_gate (
+    .clk         (clk),
+    .enable      (reset | (!stall & p_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    final_re <= sum_re;
+    final_im <= sum_im;
   end
 
-  always_comb begin
-    final_re = '0;
-    final_im = '0;
-    for (int q = 0; q < SLOTS; q++) begin
-      final_re = final_re | ({ACC{a_pick[q]}} & acc_re[q]);
-      final_im = final_im | ({ACC{a_pick[q]}} & acc_im[q]);
-    end
-  end
-
-  assign rounded_re = round_saturate(final_re, a_shift);
-  assign rounded_im = round_saturate(final_im, a_shift);
+  assign rounded_re = round_saturate(final_re, a_scale_re_low, a_scale_re_high);
+  assign rounded_im = round_saturate(final_im, a_scale_im_low, a_scale_im_high);
 
   // Result register
   logic w_valid;

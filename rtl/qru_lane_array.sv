@@ -22,7 +22,7 @@ module qru_lane_array #(
   input  logic                  land_turn,
   input  logic [1:0]            land_turn_word,
   input  logic                  land_column,
-  input  logic                  land_column_result,
+  input  logic                  land_column_result_next,
   input  logic [1:0]            land_column_word,
   input  logic                  land_row_next,
   input  logic                  land_row_carried_next,
@@ -107,6 +107,19 @@ module qru_lane_array #(
   localparam logic [2:0] DEST_ROW     = 3'd6;
 
   localparam int SLOTS = (qru_pkg::ROWS + LANES - 1) / LANES;
+  localparam int TERMS = 4 + 4 * SLOTS;
+
+  // Balanced OR of the one-hot operand terms, so that no select passes a chain
+  function automatic logic [15:0] or_tree(input logic [TERMS-1:0][15:0] term);
+    logic [TERMS-1:0][15:0] level;
+    level = term;
+    for (int step = 1; step < TERMS; step = 2 * step) begin
+      for (int i = 0; i + step < TERMS; i = i + 2 * step) begin
+        level[i] = level[i] | level[i + step];
+      end
+    end
+    return level[0];
+  endfunction
 
   // =========================================================================
   // Registers
@@ -146,7 +159,6 @@ module qru_lane_array #(
   logic             op_valid_q;
   logic [LANES-1:0] op_active_q;
   logic [2:0]       op_slot_q;
-  logic             op_use_u_q;
   logic             op_conj_own_q;
   logic             op_conj_broadcast_q;
   logic             op_negate_q;
@@ -171,7 +183,6 @@ module qru_lane_array #(
   always_ff @(posedge control_clk) begin
     op_active_q         <= op_active;
     op_slot_q           <= op_slot;
-    op_use_u_q          <= op_source == SOURCE_U;
     op_conj_own_q       <= op_conj_own;
     op_conj_broadcast_q <= op_conj_broadcast;
     op_negate_q         <= op_negate;
@@ -291,6 +302,8 @@ module qru_lane_array #(
   // Column register
   // =========================================================================
 
+  // The source bank select is taken from the read tag a cycle early, one
+  // register an entry, so that no single flop drives all 512 column muxes.
   for (genvar k = 0; k < 4; k++) begin : g_column
     logic column_clk;
 
@@ -301,9 +314,20 @@ module qru_lane_array #(
       .gated_clk   (column_clk)
     );
 
-    always_ff @(posedge column_clk) begin
-      for (int e = 0; e < 4; e++) begin
-        column[4 * k + e] <= land_column_result ? cqt_rdata[32*e +: 32] : cqs_rdata[32*e +: 32];
+    for (genvar e = 0; e < 4; e++) begin : g_word
+      logic from_result;
+
+      (* keep *)
+      always_ff @(posedge control_clk) begin
+        if (reset) begin
+          from_result <= 1'b0;
+        end else begin
+          from_result <= land_column_result_next;
+        end
+      end
+
+      always_ff @(posedge column_clk) begin
+        column[4 * k + e] <= from_result ? cqt_rdata[32*e +: 32] : cqs_rdata[32*e +: 32];
       end
     end
   end
@@ -317,45 +341,77 @@ module qru_lane_array #(
   logic [LANES-1:0] lane_sat;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [3:0]       pick_turn;
-    logic [SLOTS-1:0] pick_slot;
-    logic [SLOTS-1:0] pick_column;
-    logic [SLOTS-1:0] pick_row;
-    logic [SLOTS-1:0] pick_carried;
-    logic [SLOTS-1:0] pick_kept;
-    logic [31:0]      operand;
-    logic [31:0]      addend;
+    logic [31:0] operand;
+    logic [31:0] addend;
 
-    // Operand selects, per lane
-    always_ff @(posedge control_clk) begin
-      for (int r = 0; r < 4; r++) begin
-        pick_turn[r] <= op_source == SOURCE_TURN && op_row == 2'(r);
-      end
-      for (int q = 0; q < SLOTS; q++) begin
-        pick_slot[q]    <= op_slot == 3'(q) && l + LANES * q < 16;
-        pick_column[q]  <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_COLUMN;
-        pick_row[q]     <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_ROW;
-        pick_kept[q]    <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_KEPT;
-        pick_carried[q] <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_CARRIED
-                           && op_zero_position != 5'(l + LANES * q);
-      end
-    end
+    // Operand selects, one copy for each lane and half word
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic [3:0]             pick_turn;
+      logic [SLOTS-1:0]       pick_slot;
+      logic [SLOTS-1:0]       pick_column;
+      logic [SLOTS-1:0]       pick_row;
+      logic [SLOTS-1:0]       pick_carried;
+      logic [SLOTS-1:0]       pick_kept;
+      logic [TERMS-1:0][15:0] term;
+      logic [SLOTS-1:0][15:0] addend_term;
+      logic [15:0]            sum;
 
-    always_comb begin
-      operand = '0;
-      addend  = '0;
-      for (int r = 0; r < 4; r++) begin
-        operand = operand | ({32{pick_turn[r]}} & turn[l][32*r +: 32]);
-      end
-      for (int q = 0; q < SLOTS; q++) begin
-        if (l + LANES * q < 16) begin
-          addend  = addend | ({32{pick_slot[q]}} & column[l + LANES * q]);
-          operand = operand | ({32{pick_column[q]}} & column[l + LANES * q])
-                            | ({32{pick_row[q]}} & row[l + LANES * q])
-                            | ({32{pick_carried[q]}} & carried[l + LANES * q])
-                            | ({32{pick_kept[q]}} & kept[l + LANES * q]);
+      (* keep *)
+      always_ff @(posedge control_clk) begin
+        for (int r = 0; r < 4; r++) begin
+          pick_turn[r] <= op_source == SOURCE_TURN && op_row == 2'(r);
+        end
+        for (int q = 0; q < SLOTS; q++) begin
+          pick_slot[q]    <= op_slot == 3'(q) && l + LANES * q < 16;
+          pick_column[q]  <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_COLUMN;
+          pick_row[q]     <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_ROW;
+          pick_kept[q]    <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_KEPT;
+          pick_carried[q] <= op_slot == 3'(q) && l + LANES * q < 16 && op_source == SOURCE_CARRIED
+                             && op_zero_position != 5'(l + LANES * q);
         end
       end
+
+      for (genvar r = 0; r < 4; r++) begin : g_turn_term
+        assign term[r] = {16{pick_turn[r]}} & turn[l][32*r + 16*half +: 16];
+      end
+
+      for (genvar q = 0; q < SLOTS; q++) begin : g_slot_term
+        localparam int ENTRY = l + LANES * q;
+
+        if (ENTRY < 16) begin : g_used
+          logic [31:0] column_entry;
+          logic [31:0] row_entry;
+          logic [31:0] carried_entry;
+          logic [31:0] kept_entry;
+
+          assign column_entry  = column[ENTRY];
+          assign row_entry     = row[ENTRY];
+          assign carried_entry = carried[ENTRY];
+          assign kept_entry    = kept[ENTRY];
+
+          assign term[4 + q]             = {16{pick_column[q]}} & column_entry[16*half +: 16];
+          assign term[4 + SLOTS + q]     = {16{pick_row[q]}} & row_entry[16*half +: 16];
+          assign term[4 + 2 * SLOTS + q] = {16{pick_carried[q]}} & carried_entry[16*half +: 16];
+          assign term[4 + 3 * SLOTS + q] = {16{pick_kept[q]}} & kept_entry[16*half +: 16];
+          assign addend_term[q]          = {16{pick_slot[q]}} & column_entry[16*half +: 16];
+        end else begin : g_unused
+          assign term[4 + q]             = '0;
+          assign term[4 + SLOTS + q]     = '0;
+          assign term[4 + 2 * SLOTS + q] = '0;
+          assign term[4 + 3 * SLOTS + q] = '0;
+          assign addend_term[q]          = '0;
+        end
+      end
+
+      always_comb begin
+        sum = '0;
+        for (int q = 0; q < SLOTS; q++) begin
+          sum = sum | addend_term[q];
+        end
+      end
+
+      assign operand[16*half +: 16] = or_tree(term);
+      assign addend[16*half +: 16]  = sum;
     end
 
     qru_lane #(
@@ -368,7 +424,8 @@ module qru_lane_array #(
       .op_valid          (op_valid_q),
       .op_active         (op_active_q[l]),
       .op_operand        (operand),
-      .op_use_u          (op_use_u_q),
+      .op_use_u_next     (op_source == SOURCE_U),
+      .op_slot_next      (op_slot),
       .op_slot           (op_slot_q),
       .op_addend         (addend),
       .op_conj_own       (op_conj_own_q),
@@ -633,30 +690,32 @@ module qru_lane_array #(
   // Write data
   // =========================================================================
 
-  // Word selects, registered one-hot a cycle ahead
-  logic       result_copy;
-  logic [3:0] result_select;
-  logic [3:0] source_select;
-  logic [3:0] source_kept_select;
+  // Word selects, registered one-hot a cycle ahead, one copy for each 32-bit
+  // lane of the write data
+  for (genvar e = 0; e < 4; e++) begin : g_write
+    logic       result_copy;
+    logic [3:0] result_select;
+    logic [3:0] source_select;
+    logic [3:0] source_kept_select;
 
-  always_ff @(posedge control_clk) begin
-    if (reset) begin
-      result_copy    <= 1'b0;
-      result_select      <= '0;
-      source_select      <= '0;
-      source_kept_select <= '0;
-    end else begin
-      result_copy <= result_copy_next;
-      for (int g = 0; g < 4; g++) begin
-        result_select[g]      <= !result_copy_next && (result_word_next == 2'(g));
-        source_select[g]      <= !source_carried_next && (source_word_next == 2'(g));
-        source_kept_select[g] <= source_carried_next && (source_word_next == 2'(g));
+    (* keep *)
+    always_ff @(posedge control_clk) begin
+      if (reset) begin
+        result_copy        <= 1'b0;
+        result_select      <= '0;
+        source_select      <= '0;
+        source_kept_select <= '0;
+      end else begin
+        result_copy <= result_copy_next;
+        for (int g = 0; g < 4; g++) begin
+          result_select[g]      <= !result_copy_next && (result_word_next == 2'(g));
+          source_select[g]      <= !source_carried_next && (source_word_next == 2'(g));
+          source_kept_select[g] <= source_carried_next && (source_word_next == 2'(g));
+        end
       end
     end
-  end
 
-  always_comb begin
-    for (int e = 0; e < 4; e++) begin
+    always_comb begin
       result_wdata[32*e +: 32] = result_copy ? cqs_rdata[32*e +: 32] : 32'd0;
       source_wdata[32*e +: 32] = 32'd0;
       for (int g = 0; g < 4; g++) begin

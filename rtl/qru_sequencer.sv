@@ -77,7 +77,7 @@ module qru_sequencer #(
   output logic                 land_turn,
   output logic [1:0]           land_turn_word,
   output logic                 land_column,
-  output logic                 land_column_result,
+  output logic                 land_column_result_next,
   output logic [1:0]           land_column_word,
   output logic                 land_row_next,
   output logic                 land_row_carried_next,
@@ -901,7 +901,7 @@ module qru_sequencer #(
   assign land_turn          = cqs_tag_valid[2] && cqs_tag_turn[2];
   assign land_turn_word     = cqs_tag_word[2];
   assign land_column        = (cqs_tag_valid[2] && !cqs_tag_turn[2]) || cqt_tag_valid[2];
-  assign land_column_result = cqt_tag_valid[2];
+  assign land_column_result_next = cqt_tag_valid[1];
   assign land_column_word   = cqt_tag_valid[2] ? cqt_tag_word[2] : cqs_tag_word[2];
   // The lane array decodes the row landing a cycle ahead
   assign land_row_next         = cr_tag_valid[1];
