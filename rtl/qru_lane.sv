@@ -87,7 +87,8 @@ module qru_lane #(
       u_pick    <= '0;
     end else begin
       u_forward <= u_forward_next;
-      u_pick[0] <= op_use_u_next && !u_forward_next && (op_slot_next == 3'd0 || int'(op_slot_next) >= SLOTS);
+      u_pick[0] <= op_use_u_next && !u_forward_next
+                   && (op_slot_next == 3'd0 || int'(op_slot_next) >= SLOTS);
       for (int q = 1; q < SLOTS; q++) begin
         u_pick[q] <= op_use_u_next && !u_forward_next && (op_slot_next == 3'(q));
       end
@@ -172,8 +173,13 @@ module qru_lane #(
   assign own_im_by_re = own_real[31:16];
   assign own_re_by_im = own_imag[15:0];
   assign own_im_by_im = own_imag[31:16];
-  assign broadcast_re = broadcast[15:0];
-  assign broadcast_im = broadcast[31:16];
+  // The broadcast operand enters the lane through the lane's active flag, so
+  // that the broadcast net has one load a lane and an idle lane multiplies zero.
+  logic [31:0] broadcast_active;
+
+  assign broadcast_active = broadcast & {32{o_active}};
+  assign broadcast_re     = broadcast_active[15:0];
+  assign broadcast_im     = broadcast_active[31:16];
 
   always_ff @(posedge control_clk) begin
     if (reset) begin
@@ -246,33 +252,29 @@ module qru_lane #(
   // out of the accumulate loop. The operation ahead writes its bank at the end
   // of this cycle, so its sum is forwarded when both use the same slot.
   logic           o_forward;
-  logic [ACC-1:0] kept_re;
-  logic [ACC-1:0] kept_im;
+  logic           o_keep_bank;
+  logic [ACC-1:0] early_re;
+  logic [ACC-1:0] early_im;
   logic [ACC-1:0] base_re_next;
   logic [ACC-1:0] base_im_next;
 
-  assign o_forward = p_valid && (p_slot == o_slot) && (int'(o_slot) < SLOTS);
+  assign o_forward   = (o_init == INIT_KEEP) && p_valid && (p_slot == o_slot) && (int'(o_slot) < SLOTS);
+  assign o_keep_bank = (o_init == INIT_KEEP) && !o_forward;
 
+  // Everything but the forwarded sum is known early, so the sum passes one gate
   always_comb begin
-    kept_re = '0;
-    kept_im = '0;
+    early_re = '0;
+    early_im = '0;
     for (int q = 0; q < SLOTS; q++) begin
-      kept_re = kept_re | ({ACC{o_slot == 3'(q)}} & acc_re[q]);
-      kept_im = kept_im | ({ACC{o_slot == 3'(q)}} & acc_im[q]);
+      early_re = early_re | ({ACC{o_keep_bank && o_slot == 3'(q)}} & acc_re[q]);
+      early_im = early_im | ({ACC{o_keep_bank && o_slot == 3'(q)}} & acc_im[q]);
     end
-    if (o_forward) begin
-      kept_re = sum_re;
-      kept_im = sum_im;
+    if (o_init == INIT_ADDEND) begin
+      early_re = {{(ACC - 29){o_addend[15]}}, o_addend[15:0], 13'd0};
+      early_im = {{(ACC - 29){o_addend[31]}}, o_addend[31:16], 13'd0};
     end
-    base_re_next = '0;
-    base_im_next = '0;
-    if (o_init == INIT_KEEP) begin
-      base_re_next = kept_re;
-      base_im_next = kept_im;
-    end else if (o_init == INIT_ADDEND) begin
-      base_re_next = {{(ACC - 29){o_addend[15]}}, o_addend[15:0], 13'd0};
-      base_im_next = {{(ACC - 29){o_addend[31]}}, o_addend[31:16], 13'd0};
-    end
+    base_re_next = early_re | ({ACC{o_forward}} & sum_re);
+    base_im_next = early_im | ({ACC{o_forward}} & sum_im);
   end
 
   always_ff @(posedge product_clk) begin
