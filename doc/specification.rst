@@ -395,6 +395,34 @@ egress, the registered ``m_axis_tready`` and the egress skid level:
 
 ``stall_next = !tready_registered & (skid_level != 0)``
 
+The register is built as several copies, each placed near its own loads.
+Every copy is loaded from ``stall_next`` with the same reset, so all copies
+hold the same value in every cycle. Synthesis keeps them apart. The copies
+are listed below.
+
+================= =========== ==================================================
+Copy              Module      Loads
+================= =========== ==================================================
+stall             sequencer   schedule state of the sequencer
+stall_pipeline    sequencer   read tags, result write delay line, R writes
+stall_ingress     sequencer   ingress and the column buffer places
+stall_banks       sequencer   bank controller and the memory enables
+stall_lanes       sequencer   lane array
+stall_egress      sequencer   egress read pipeline
+stall             scalar      scalar pipeline stages
+stall_p_file      scalar      p file
+stall_x_file      scalar      x file
+stall_w_file      scalar      w file
+stall_tail_root   scalar      inverse square root of the tail sum
+stall_norm_root   scalar      inverse square root of the norm
+stall_recip       scalar      reciprocal
+================= =========== ==================================================
+
+The sequencer's pulses to ingress and egress (tone taken, tone computed,
+place released, tone done) and the start of the scalar unit are not gated by
+the stall. Each is held through a stall, and the receiving unit gates it with
+its own copy, or loads only through clock gates that its copy closes.
+
 While the stall is high, every stage from the bank read ports through the
 lanes, the scalar unit, the sequencer and the bank write ports to the egress
 read pipeline holds its state, every memory's chip enable is low and ingress

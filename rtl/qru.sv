@@ -33,7 +33,6 @@ module qru #(
   logic rst_west_q;
   logic rst_east_q;
   logic reset;
-  logic stall;
   logic ingress_tready;
   logic egress_tvalid;
 
@@ -106,7 +105,13 @@ module qru #(
   logic [15:0]  done_map;
   logic         done_par;
   logic         tone_released;
+
+  // Stall, one register copy for each unit
   logic         stall_request;
+  logic         stall_ingress;
+  logic         stall_banks;
+  logic         stall_lanes;
+  logic         stall_egress;
   logic         epar;
   logic         eq_ce;
   logic         eq_sel;
@@ -142,6 +147,8 @@ module qru #(
 
   // Scalar unit
   logic                scalar_start;
+  logic                scalar_start_x;
+  logic                scalar_start_w;
   logic [4:0]          cfg_m;
   logic [3:0]          cfg_n;
   logic [3:0]          cfg_t;
@@ -214,7 +221,7 @@ module qru #(
   qru_ingress u_ingress (
     .clk              (clk),
     .reset            (reset),
-    .stall            (stall),
+    .stall            (stall_ingress),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tuser     (s_axis_tuser),
     .s_axis_tlast     (s_axis_tlast),
@@ -250,7 +257,7 @@ module qru #(
   qru_bank_ctrl u_banks (
     .clk         (clk),
     .reset       (reset),
-    .stall       (stall),
+    .stall       (stall_banks),
     .test_enable (scan_en),
     .cpar        (cpar),
     .cqs_ce      (cqs_ce),
@@ -303,7 +310,10 @@ module qru #(
     .clk                 (clk),
     .reset               (reset),
     .stall_request       (stall_request),
-    .stall               (stall),
+    .stall_ingress       (stall_ingress),
+    .stall_banks         (stall_banks),
+    .stall_lanes         (stall_lanes),
+    .stall_egress        (stall_egress),
     .desc_valid          (desc_valid),
     .desc_tone           (desc_tone),
     .desc_m              (desc_m),
@@ -342,6 +352,8 @@ module qru #(
     .cqt_write           (cqt_write),
     .cr_write            (cr_write),
     .scalar_start        (scalar_start),
+    .scalar_start_x      (scalar_start_x),
+    .scalar_start_w      (scalar_start_w),
     .cfg_m               (cfg_m),
     .cfg_n               (cfg_n),
     .cfg_t               (cfg_t),
@@ -404,7 +416,7 @@ module qru #(
   ) u_lanes (
     .clk                 (clk),
     .reset               (reset),
-    .stall               (stall),
+    .stall               (stall_lanes),
     .test_enable         (scan_en),
     .cc_rdata            (cc_rdata),
     .cqs_rdata           (cqs_rdata),
@@ -467,37 +479,39 @@ module qru #(
   qru_scalar #(
     .LANES (LANES)
   ) u_scalar (
-    .clk         (clk),
-    .reset       (reset),
-    .stall       (stall),
-    .test_enable (scan_en),
-    .start       (scalar_start),
-    .cfg_m       (cfg_m),
-    .cfg_n       (cfg_n),
-    .cfg_t       (cfg_t),
-    .p_valid     (p_valid),
-    .p_group     (p_group),
-    .p_data      (p_data),
-    .p_file      (p_file),
-    .x_ready     (x_ready),
-    .x_file      (x_file),
-    .w_ready     (w_ready),
-    .w_file      (w_file),
-    .alpha_ready (alpha_ready),
-    .alpha       (alpha),
-    .zero_tail   (zero_tail),
-    .sat         (scalar_sat),
-    .giv_valid   (giv_valid),
-    .giv_c       (giv_c),
-    .giv_s       (giv_s),
-    .giv_r       (giv_r),
-    .giv_take    (giv_take)
+    .clk           (clk),
+    .reset         (reset),
+    .stall_request (stall_request),
+    .test_enable   (scan_en),
+    .start         (scalar_start),
+    .start_x       (scalar_start_x),
+    .start_w       (scalar_start_w),
+    .cfg_m         (cfg_m),
+    .cfg_n         (cfg_n),
+    .cfg_t         (cfg_t),
+    .p_valid       (p_valid),
+    .p_group       (p_group),
+    .p_data        (p_data),
+    .p_file        (p_file),
+    .x_ready       (x_ready),
+    .x_file        (x_file),
+    .w_ready       (w_ready),
+    .w_file        (w_file),
+    .alpha_ready   (alpha_ready),
+    .alpha         (alpha),
+    .zero_tail     (zero_tail),
+    .sat           (scalar_sat),
+    .giv_valid     (giv_valid),
+    .giv_c         (giv_c),
+    .giv_s         (giv_s),
+    .giv_r         (giv_r),
+    .giv_take      (giv_take)
   );
 
   qru_egress u_egress (
     .clk           (clk),
     .reset         (reset),
-    .stall         (stall),
+    .stall         (stall_egress),
     .test_enable   (scan_en),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),

@@ -8,9 +8,12 @@ module qru_sequencer #(
   input  logic                 clk,
   input  logic                 reset,
 
-  // Stall
+  // Stall, one register copy for each unit
   input  logic                 stall_request,
-  output logic                 stall,
+  output logic                 stall_ingress,
+  output logic                 stall_banks,
+  output logic                 stall_lanes,
+  output logic                 stall_egress,
 
   // Tone descriptors from ingress
   input  logic                 desc_valid,
@@ -57,6 +60,8 @@ module qru_sequencer #(
 
   // Scalar unit
   output logic                 scalar_start,
+  output logic                 scalar_start_x,
+  output logic                 scalar_start_w,
   output logic [4:0]           cfg_m,
   output logic [3:0]           cfg_n,
   output logic [3:0]           cfg_t,
@@ -206,11 +211,59 @@ module qru_sequencer #(
   // Stall
   // =========================================================================
 
+  // Every copy is loaded from stall_request with the same reset, so all copies
+  // hold the same value in every cycle. Keep stops synthesis from merging them.
+  // The schedule holds on stall, and the read tags, the write delay line and
+  // the R writes on stall_pipeline.
+  (* keep *) logic stall;
+  (* keep *) logic stall_pipeline;
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset)
       stall <= 1'b0;
     else
       stall <= stall_request;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      stall_pipeline <= 1'b0;
+    else
+      stall_pipeline <= stall_request;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      stall_ingress <= 1'b0;
+    else
+      stall_ingress <= stall_request;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      stall_banks <= 1'b0;
+    else
+      stall_banks <= stall_request;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      stall_lanes <= 1'b0;
+    else
+      stall_lanes <= stall_request;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      stall_egress <= 1'b0;
+    else
+      stall_egress <= stall_request;
   end
 
   // =========================================================================
@@ -257,7 +310,10 @@ module qru_sequencer #(
   // The next state is only loaded in unstalled cycles, so it is decoded without the stall
   assign take_ready = (tone_state != TONE_RUN) && desc_valid && (outstanding < 2'd2);
   assign take       = take_ready && !stall;
-  assign desc_take = take;
+
+  // Pulses to ingress and egress leave without the stall, because each unit
+  // gates them with its own copy, which holds the same value
+  assign desc_take = take_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -343,8 +399,48 @@ module qru_sequencer #(
     projection_op     = projection_on && (int'(pc) >= OP_FIRST) && (int'(pc) <= OP_LAST);
   end
 
-  assign scalar_start     = projection_on && (pc == 8'd0) && !stall;
-  assign place_free       = projection_on && (pc == 8'd3) && !stall;
+  // Start and place release, registered from the next state. Each equals its
+  // decode of projection_on and pc in every cycle. The scalar unit loads only
+  // through clock gates that the stall closes, and ingress gates place_free
+  // with its own stall copy, so neither pulse carries the stall.
+  logic start_next;
+  logic place_free_next;
+
+  assign start_next      = projection_on_next && (pc_next == 8'd0);
+  assign place_free_next = projection_on_next && (pc_next == 8'd3);
+
+  // One start copy for the scalar pipeline and one each for the x and w files
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      scalar_start <= 1'b0;
+    else if (!stall)
+      scalar_start <= start_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      scalar_start_x <= 1'b0;
+    else if (!stall)
+      scalar_start_x <= start_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      scalar_start_w <= 1'b0;
+    else if (!stall)
+      scalar_start_w <= start_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      place_free <= 1'b0;
+    else if (!stall)
+      place_free <= place_free_next;
+  end
+
   assign place_free_index = tone_place;
 
   // =========================================================================
@@ -824,13 +920,13 @@ module qru_sequencer #(
     end
   end
 
-  assign tone_done = (tone_state == TONE_DONE) && !stall;
+  assign tone_done = (tone_state == TONE_DONE);
 
   // Ingress is released for tone k+2 when tone k starts, not when it ends. Tone
   // k+2 lies in other slots than tone k, and tone k-2, whose R slot it shares, has
   // left before tone k starts. Releasing at the end leaves the tone after a
   // pass-through waiting for its whole factor packet, which misses the budget.
-  assign tone_computed = take;
+  assign tone_computed = take_ready;
 
   // =========================================================================
   // Read tags
@@ -867,7 +963,7 @@ module qru_sequencer #(
       cqs_tag_valid <= 3'd0;
       cqt_tag_valid <= 3'd0;
       cr_tag_valid  <= 3'd0;
-    end else if (!stall) begin
+    end else if (!stall_pipeline) begin
       cc_tag_valid  <= {cc_tag_valid[1:0], cc_ce};
       cqs_tag_valid <= {cqs_tag_valid[1:0], issue_cqs_tag};
       cqt_tag_valid <= {cqt_tag_valid[1:0], issue_cqt_read};
@@ -876,7 +972,7 @@ module qru_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (!stall_pipeline) begin
       cc_tag_word     <= {cc_tag_word[1:0], cc_addr[0]};
       cqs_tag_turn    <= {cqs_tag_turn[1:0], issue_cqs_turn};
       cqs_tag_copy    <= {cqs_tag_copy[1:0], issue_cqs_copy};
@@ -925,13 +1021,13 @@ module qru_sequencer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       delay_valid <= 5'd0;
-    end else if (!stall) begin
+    end else if (!stall_pipeline) begin
       delay_valid <= {delay_valid[3:0], delay_in};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (!stall_pipeline) begin
       delay_source <= {delay_source[3:0], delay_in_source};
       delay_addr[0] <= delay_in_addr;
       delay_word[0] <= delay_in_word;
@@ -1273,14 +1369,14 @@ module qru_sequencer #(
     if (reset) begin
       r_write_early   <= 1'b0;
       r_write_pending <= 1'b0;
-    end else if (!stall) begin
+    end else if (!stall_pipeline) begin
       r_write_early   <= r_write_issue;
       r_write_pending <= r_write_early;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (!stall_pipeline) begin
       r_write_early_addr <= r_write_next_addr;
       r_write_addr       <= r_write_early_addr;
     end
