@@ -208,53 +208,67 @@ module qru_scalar #(
 
   logic [15:0] pending;
   logic [15:0] pending_next;
-  logic [15:0] pending_reversed;
+  logic [15:0] pending_load;
+  logic [15:0] pending_load_reversed;
   logic [3:0]  first_pick;
-  logic [3:0]  reversed_pick;
+  logic [3:0]  first_pick_next;
+  logic [3:0]  reversed_pick_next;
   logic [3:0]  second_pick;
+  logic [3:0]  second_pick_next;
   logic        first_found;
+  logic        first_found_next;
   logic        second_found;
+  logic        second_found_next;
   logic [15:0] first_taken;
   logic [15:0] second_taken;
   logic        sums_final;
   logic [4:0]  step;
 
-  always_comb begin
-    for (int j = 0; j < 16; j++)
-      pending_reversed[j] = pending[15 - j];
-  end
-
-  qru_lzc #(.WIDTH(16)) u_first_pick (
-    .value    (pending),
-    .position (first_pick)
-  );
-
-  qru_lzc #(.WIDTH(16)) u_second_pick (
-    .value    (pending_reversed),
-    .position (reversed_pick)
-  );
-
-  assign second_pick  = 4'd15 - reversed_pick;
-  assign first_found  = |pending;
-  assign second_found = first_found && second_pick != first_pick;
   assign first_taken  = first_found ? 16'(1) << first_pick : '0;
   assign second_taken = second_found ? 16'(1) << second_pick : '0;
   assign pending_next = (pending & ~first_taken & ~second_taken) | arriving;
+  assign pending_load = start ? '0 : pending_next;
   assign sums_final   = step == 5'd0 && (groups_done || last_group) && pending_next == '0;
+
+  // The picks are registered beside pending, from the value that pending
+  // loads, so that the reads of the p file start at registers
+  always_comb begin
+    for (int j = 0; j < 16; j++)
+      pending_load_reversed[j] = pending_load[15 - j];
+  end
+
+  qru_lzc #(.WIDTH(16)) u_first_pick (
+    .value    (pending_load),
+    .position (first_pick_next)
+  );
+
+  qru_lzc #(.WIDTH(16)) u_second_pick (
+    .value    (pending_load_reversed),
+    .position (reversed_pick_next)
+  );
+
+  assign second_pick_next  = 4'd15 - reversed_pick_next;
+  assign first_found_next  = |pending_load;
+  assign second_found_next = first_found_next && second_pick_next != first_pick_next;
 
   always_ff @(posedge stage_clk[0]) begin
     if (reset) begin
-      pending     <= '0;
-      groups_done <= 1'b0;
+      pending      <= '0;
+      groups_done  <= 1'b0;
+      first_pick   <= 4'd0;
+      second_pick  <= 4'd15;
+      first_found  <= 1'b0;
+      second_found <= 1'b0;
     end else begin
-      if (start) begin
-        pending     <= '0;
+      pending      <= pending_load;
+      first_pick   <= first_pick_next;
+      second_pick  <= second_pick_next;
+      first_found  <= first_found_next;
+      second_found <= second_found_next;
+      if (start)
         groups_done <= 1'b0;
-      end else begin
-        pending <= pending_next;
-        if (last_group)
-          groups_done <= 1'b1;
-      end
+      else if (last_group)
+        groups_done <= 1'b1;
     end
   end
 
@@ -500,8 +514,28 @@ module qru_scalar #(
     vector_issue[VECTOR_NORM]   = givens_state == GIVENS_ALPHA || givens_state == GIVENS_LOAD;
   end
 
-  assign vector_factor_real = vector_kind[1][VECTOR_X] ? $signed({1'b0, tail_root}) : vector_real;
-  assign vector_factor_imag = vector_kind[1][VECTOR_X] ? $signed({1'b0, tail_root}) : vector_imag;
+  // Factor selects, one copy for each part, registered beside vector_kind[1]
+  (* keep *) logic vector_pick_root_real;
+  (* keep *) logic vector_pick_root_imag;
+
+  (* keep *)
+  always_ff @(posedge stage_clk[6]) begin
+    if (reset)
+      vector_pick_root_real <= 1'b0;
+    else
+      vector_pick_root_real <= !start && vector_issue[VECTOR_X];
+  end
+
+  (* keep *)
+  always_ff @(posedge stage_clk[6]) begin
+    if (reset)
+      vector_pick_root_imag <= 1'b0;
+    else
+      vector_pick_root_imag <= !start && vector_issue[VECTOR_X];
+  end
+
+  assign vector_factor_real = vector_pick_root_real ? $signed({1'b0, tail_root}) : vector_real;
+  assign vector_factor_imag = vector_pick_root_imag ? $signed({1'b0, tail_root}) : vector_imag;
 
   always_ff @(posedge stage_clk[5]) begin
     if (givens_state == GIVENS_ALPHA) begin
@@ -604,25 +638,48 @@ module qru_scalar #(
                            || coefficient_kind[1][KIND_COSINE]
                            || coefficient_kind[1][KIND_SINE];
 
-  // Factor selects, registered beside coefficient_kind[1] in priority order
-  logic coefficient_pick_square;
+  // Factor selects, registered beside coefficient_kind[1] in priority order,
+  // so that at most one is set and the factor is a plain AND-OR. The square
+  // select has one copy for each part.
+  logic coefficient_square_issue;
   logic coefficient_pick_root;
   logic coefficient_pick_sigma;
   logic coefficient_pick_beta;
 
+  (* keep *) logic coefficient_pick_square_real;
+  (* keep *) logic coefficient_pick_square_imag;
+
+  assign coefficient_square_issue = !start && coefficient_issue[KIND_SQUARE];
+
+  (* keep *)
+  always_ff @(posedge stage_clk[8]) begin
+    if (reset)
+      coefficient_pick_square_real <= 1'b0;
+    else
+      coefficient_pick_square_real <= coefficient_square_issue;
+  end
+
+  (* keep *)
+  always_ff @(posedge stage_clk[8]) begin
+    if (reset)
+      coefficient_pick_square_imag <= 1'b0;
+    else
+      coefficient_pick_square_imag <= coefficient_square_issue;
+  end
+
   always_ff @(posedge stage_clk[8]) begin
     if (reset) begin
-      coefficient_pick_square <= 1'b0;
-      coefficient_pick_root   <= 1'b0;
-      coefficient_pick_sigma  <= 1'b0;
-      coefficient_pick_beta   <= 1'b0;
+      coefficient_pick_root  <= 1'b0;
+      coefficient_pick_sigma <= 1'b0;
+      coefficient_pick_beta  <= 1'b0;
     end else begin
-      coefficient_pick_square <= !start && coefficient_issue[KIND_SQUARE];
-      coefficient_pick_beta   <= !start && coefficient_issue[KIND_UPDATE];
-      coefficient_pick_sigma  <= !start && coefficient_issue[KIND_ALPHA] && !coefficient_issue[KIND_UPDATE];
-      coefficient_pick_root   <= !start && (coefficient_issue[KIND_PHASOR] || coefficient_issue[KIND_COSINE]
-                                            || coefficient_issue[KIND_SINE])
-                                 && !coefficient_issue[KIND_ALPHA] && !coefficient_issue[KIND_UPDATE];
+      coefficient_pick_beta  <= !start && coefficient_issue[KIND_UPDATE] && !coefficient_issue[KIND_SQUARE];
+      coefficient_pick_sigma <= !start && coefficient_issue[KIND_ALPHA] && !coefficient_issue[KIND_UPDATE]
+                                && !coefficient_issue[KIND_SQUARE];
+      coefficient_pick_root  <= !start && (coefficient_issue[KIND_PHASOR] || coefficient_issue[KIND_COSINE]
+                                           || coefficient_issue[KIND_SINE])
+                                && !coefficient_issue[KIND_ALPHA] && !coefficient_issue[KIND_UPDATE]
+                                && !coefficient_issue[KIND_SQUARE];
     end
   end
 
@@ -630,10 +687,10 @@ module qru_scalar #(
                            | ({18{coefficient_pick_sigma}} & sigma)
                            | ({18{coefficient_pick_beta}} & 18'(beta));
 
-  assign coefficient_factor_real = coefficient_pick_square ? 19'(coefficient_real)
-                                                           : $signed({1'b0, coefficient_scale});
-  assign coefficient_factor_imag = coefficient_pick_square ? 19'(coefficient_imag)
-                                                           : $signed({1'b0, coefficient_scale});
+  assign coefficient_factor_real = ({19{coefficient_pick_square_real}} & 19'(coefficient_real))
+                                 | $signed({1'b0, coefficient_scale});
+  assign coefficient_factor_imag = ({19{coefficient_pick_square_imag}} & 19'(coefficient_imag))
+                                 | $signed({1'b0, coefficient_scale});
 
   always_ff @(posedge stage_clk[7]) begin
     if (coefficient_issue[KIND_SQUARE]) begin

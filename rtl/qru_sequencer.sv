@@ -284,6 +284,7 @@ module qru_sequencer #(
   logic [4:0]  tone_m;
   logic [3:0]  tone_n;
   logic [3:0]  tone_t;
+  logic        tone_swaps;
   logic        tone_update;
   logic [4:0]  tone_place;
   logic [5:0]  tone_flags;
@@ -305,7 +306,7 @@ module qru_sequencer #(
   assign qslot        = tone_index[2:1];
   assign rslot        = tone_index[1];
   assign cpar         = tone_index[0];
-  assign swaps_needed = tone_n != tone_t;
+  assign swaps_needed = tone_swaps;
 
   // The next state is only loaded in unstalled cycles, so it is decoded without the stall
   assign take_ready = (tone_state != TONE_RUN) && desc_valid && (outstanding < 2'd2);
@@ -340,6 +341,7 @@ module qru_sequencer #(
       tone_m      <= desc_m;
       tone_n      <= desc_n;
       tone_t      <= desc_t;
+      tone_swaps  <= desc_n != desc_t;
       tone_update <= desc_update;
       tone_place  <= desc_place;
       tone_flags  <= desc_flags;
@@ -691,6 +693,7 @@ module qru_sequencer #(
   logic [1:0]  swap_step;
   logic [2:0]  swap_fetch;
   logic [2:0]  swap_count;
+  logic        swap_at_target;
 
   tail_state_t tail_state;
   logic [1:0]  tail_delay;
@@ -763,7 +766,7 @@ module qru_sequencer #(
           if (swap_step == 2'd3) begin
             swap_slot_next = swap_slot + 3'd1;
             if (int'(swap_slot) == SLOTS - 1) begin
-              if (swap_m - 4'd1 != tone_t) begin
+              if (!swap_at_target) begin
                 swap_m_next     = swap_m - 4'd1;
                 swap_state_next = SWAP_COEF;
               end else begin
@@ -805,6 +808,13 @@ module qru_sequencer #(
     end
   end
 
+  // Whether swap m is the last one, registered beside swap_m and tone_t so
+  // that the swap and operation decodes start without the comparison
+  always_ff @(posedge clk) begin
+    if (!stall)
+      swap_at_target <= (swap_m_next - 4'd1) == (take_ready ? desc_t : tone_t);
+  end
+
   // Row traffic of a swap: write back row m, then load the next upper row
   always_comb begin
     tail_start           = 1'b0;
@@ -820,7 +830,7 @@ module qru_sequencer #(
     end else if (swap_state == SWAP_ROWS && swap_step == 2'd3 && int'(swap_slot) == SLOTS - 1) begin
       tail_start       = 1'b1;
       tail_start_write = 1'b1;
-      tail_start_load  = (swap_m - 4'd1 != tone_t);
+      tail_start_load  = !swap_at_target;
     end
   end
 
@@ -1073,18 +1083,16 @@ module qru_sequencer #(
     input logic [1:0]  step,
     input logic [4:0]  m,
     input logic [3:0]  n,
-    input logic [3:0]  t
+    input logic        swaps
   );
     operation_t operation;
     logic       projection_active;
     logic [6:0] offset;
     logic [3:0] last;
-    logic       swaps;
 
     projection_active = projecting && (int'(count) >= OP_FIRST) && (int'(count) <= OP_LAST);
     offset            = 7'(int'(count) - OP_FIRST);
     last              = 4'(m - 5'd1);
-    swaps             = n != t;
 
     operation.valid            = 1'b0;
     operation.active           = '0;
@@ -1219,7 +1227,7 @@ module qru_sequencer #(
                                     stream_slot_next, stream_column_next,
                                     swap_state_next, swap_slot_next, swap_m_next, swap_step_next,
                                     take_ready ? desc_m : tone_m, take_ready ? desc_n : tone_n,
-                                    take_ready ? desc_t : tone_t);
+                                    take_ready ? desc_n != desc_t : tone_swaps);
   end
 
   assign op_valid            = operation_next.valid;
