@@ -8,9 +8,12 @@ module qru_sequencer #(
   input  logic                 clk,
   input  logic                 reset,
 
-  // Stall
+  // Stall, one register copy for each unit
   input  logic                 stall_request,
-  output logic                 stall,
+  output logic                 stall_ingress,
+  output logic                 stall_banks,
+  output logic                 stall_lanes,
+  output logic                 stall_egress,
 
   // Tone descriptors from ingress
   input  logic                 desc_valid,
@@ -57,6 +60,8 @@ module qru_sequencer #(
 
   // Scalar unit
   output logic                 scalar_start,
+  output logic                 scalar_start_x,
+  output logic                 scalar_start_w,
   output logic [4:0]           cfg_m,
   output logic [3:0]           cfg_n,
   output logic [3:0]           cfg_t,
@@ -206,11 +211,59 @@ module qru_sequencer #(
   // Stall
   // =========================================================================
 
+  // Every copy is loaded from stall_request with the same reset, so all copies
+  // hold the same value in every cycle. Keep stops synthesis from merging them.
+  // The schedule holds on stall, and the read tags, the write delay line and
+  // the R writes on stall_pipeline.
+  (* keep *) logic stall;
+  (* keep *) logic stall_pipeline;
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset)
       stall <= 1'b0;
     else
       stall <= stall_request;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      stall_pipeline <= 1'b0;
+    else
+      stall_pipeline <= stall_request;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      stall_ingress <= 1'b0;
+    else
+      stall_ingress <= stall_request;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      stall_banks <= 1'b0;
+    else
+      stall_banks <= stall_request;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      stall_lanes <= 1'b0;
+    else
+      stall_lanes <= stall_request;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      stall_egress <= 1'b0;
+    else
+      stall_egress <= stall_request;
   end
 
   // =========================================================================
@@ -231,6 +284,7 @@ module qru_sequencer #(
   logic [4:0]  tone_m;
   logic [3:0]  tone_n;
   logic [3:0]  tone_t;
+  logic        tone_swaps;
   logic        tone_update;
   logic [4:0]  tone_place;
   logic [5:0]  tone_flags;
@@ -252,12 +306,15 @@ module qru_sequencer #(
   assign qslot        = tone_index[2:1];
   assign rslot        = tone_index[1];
   assign cpar         = tone_index[0];
-  assign swaps_needed = tone_n != tone_t;
+  assign swaps_needed = tone_swaps;
 
   // The next state is only loaded in unstalled cycles, so it is decoded without the stall
   assign take_ready = (tone_state != TONE_RUN) && desc_valid && (outstanding < 2'd2);
   assign take       = take_ready && !stall;
-  assign desc_take = take;
+
+  // Pulses to ingress and egress leave without the stall, because each unit
+  // gates them with its own copy, which holds the same value
+  assign desc_take = take_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -284,6 +341,7 @@ module qru_sequencer #(
       tone_m      <= desc_m;
       tone_n      <= desc_n;
       tone_t      <= desc_t;
+      tone_swaps  <= desc_n != desc_t;
       tone_update <= desc_update;
       tone_place  <= desc_place;
       tone_flags  <= desc_flags;
@@ -343,8 +401,48 @@ module qru_sequencer #(
     projection_op     = projection_on && (int'(pc) >= OP_FIRST) && (int'(pc) <= OP_LAST);
   end
 
-  assign scalar_start     = projection_on && (pc == 8'd0) && !stall;
-  assign place_free       = projection_on && (pc == 8'd3) && !stall;
+  // Start and place release, registered from the next state. Each equals its
+  // decode of projection_on and pc in every cycle. The scalar unit loads only
+  // through clock gates that the stall closes, and ingress gates place_free
+  // with its own stall copy, so neither pulse carries the stall.
+  logic start_next;
+  logic place_free_next;
+
+  assign start_next      = projection_on_next && (pc_next == 8'd0);
+  assign place_free_next = projection_on_next && (pc_next == 8'd3);
+
+  // One start copy for the scalar pipeline and one each for the x and w files
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      scalar_start <= 1'b0;
+    else if (!stall)
+      scalar_start <= start_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      scalar_start_x <= 1'b0;
+    else if (!stall)
+      scalar_start_x <= start_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      scalar_start_w <= 1'b0;
+    else if (!stall)
+      scalar_start_w <= start_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      place_free <= 1'b0;
+    else if (!stall)
+      place_free <= place_free_next;
+  end
+
   assign place_free_index = tone_place;
 
   // =========================================================================
@@ -595,6 +693,7 @@ module qru_sequencer #(
   logic [1:0]  swap_step;
   logic [2:0]  swap_fetch;
   logic [2:0]  swap_count;
+  logic        swap_at_target;
 
   tail_state_t tail_state;
   logic [1:0]  tail_delay;
@@ -667,7 +766,7 @@ module qru_sequencer #(
           if (swap_step == 2'd3) begin
             swap_slot_next = swap_slot + 3'd1;
             if (int'(swap_slot) == SLOTS - 1) begin
-              if (swap_m - 4'd1 != tone_t) begin
+              if (!swap_at_target) begin
                 swap_m_next     = swap_m - 4'd1;
                 swap_state_next = SWAP_COEF;
               end else begin
@@ -709,6 +808,13 @@ module qru_sequencer #(
     end
   end
 
+  // Whether swap m is the last one, registered beside swap_m and tone_t so
+  // that the swap and operation decodes start without the comparison
+  always_ff @(posedge clk) begin
+    if (!stall)
+      swap_at_target <= (swap_m_next - 4'd1) == (take_ready ? desc_t : tone_t);
+  end
+
   // Row traffic of a swap: write back row m, then load the next upper row
   always_comb begin
     tail_start           = 1'b0;
@@ -724,7 +830,7 @@ module qru_sequencer #(
     end else if (swap_state == SWAP_ROWS && swap_step == 2'd3 && int'(swap_slot) == SLOTS - 1) begin
       tail_start       = 1'b1;
       tail_start_write = 1'b1;
-      tail_start_load  = (swap_m - 4'd1 != tone_t);
+      tail_start_load  = !swap_at_target;
     end
   end
 
@@ -824,13 +930,13 @@ module qru_sequencer #(
     end
   end
 
-  assign tone_done = (tone_state == TONE_DONE) && !stall;
+  assign tone_done = (tone_state == TONE_DONE);
 
   // Ingress is released for tone k+2 when tone k starts, not when it ends. Tone
   // k+2 lies in other slots than tone k, and tone k-2, whose R slot it shares, has
   // left before tone k starts. Releasing at the end leaves the tone after a
   // pass-through waiting for its whole factor packet, which misses the budget.
-  assign tone_computed = take;
+  assign tone_computed = take_ready;
 
   // =========================================================================
   // Read tags
@@ -867,7 +973,7 @@ module qru_sequencer #(
       cqs_tag_valid <= 3'd0;
       cqt_tag_valid <= 3'd0;
       cr_tag_valid  <= 3'd0;
-    end else if (!stall) begin
+    end else if (!stall_pipeline) begin
       cc_tag_valid  <= {cc_tag_valid[1:0], cc_ce};
       cqs_tag_valid <= {cqs_tag_valid[1:0], issue_cqs_tag};
       cqt_tag_valid <= {cqt_tag_valid[1:0], issue_cqt_read};
@@ -876,7 +982,7 @@ module qru_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (!stall_pipeline) begin
       cc_tag_word     <= {cc_tag_word[1:0], cc_addr[0]};
       cqs_tag_turn    <= {cqs_tag_turn[1:0], issue_cqs_turn};
       cqs_tag_copy    <= {cqs_tag_copy[1:0], issue_cqs_copy};
@@ -925,13 +1031,13 @@ module qru_sequencer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       delay_valid <= 5'd0;
-    end else if (!stall) begin
+    end else if (!stall_pipeline) begin
       delay_valid <= {delay_valid[3:0], delay_in};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (!stall_pipeline) begin
       delay_source <= {delay_source[3:0], delay_in_source};
       delay_addr[0] <= delay_in_addr;
       delay_word[0] <= delay_in_word;
@@ -977,18 +1083,16 @@ module qru_sequencer #(
     input logic [1:0]  step,
     input logic [4:0]  m,
     input logic [3:0]  n,
-    input logic [3:0]  t
+    input logic        swaps
   );
     operation_t operation;
     logic       projection_active;
     logic [6:0] offset;
     logic [3:0] last;
-    logic       swaps;
 
     projection_active = projecting && (int'(count) >= OP_FIRST) && (int'(count) <= OP_LAST);
     offset            = 7'(int'(count) - OP_FIRST);
     last              = 4'(m - 5'd1);
-    swaps             = n != t;
 
     operation.valid            = 1'b0;
     operation.active           = '0;
@@ -1123,7 +1227,7 @@ module qru_sequencer #(
                                     stream_slot_next, stream_column_next,
                                     swap_state_next, swap_slot_next, swap_m_next, swap_step_next,
                                     take_ready ? desc_m : tone_m, take_ready ? desc_n : tone_n,
-                                    take_ready ? desc_t : tone_t);
+                                    take_ready ? desc_n != desc_t : tone_swaps);
   end
 
   assign op_valid            = operation_next.valid;
@@ -1273,14 +1377,14 @@ module qru_sequencer #(
     if (reset) begin
       r_write_early   <= 1'b0;
       r_write_pending <= 1'b0;
-    end else if (!stall) begin
+    end else if (!stall_pipeline) begin
       r_write_early   <= r_write_issue;
       r_write_pending <= r_write_early;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (!stall_pipeline) begin
       r_write_early_addr <= r_write_next_addr;
       r_write_addr       <= r_write_early_addr;
     end
