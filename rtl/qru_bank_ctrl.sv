@@ -323,9 +323,6 @@ module qru_bank_ctrl (
   logic       cc_pending;
   logic       eq_pending;
   logic       er_pending;
-  logic       cpar_q;
-  logic       epar_q;
-  logic       eq_sel_q;
 
   // Reads in the port registers
   logic       cqs_issued;
@@ -373,25 +370,68 @@ module qru_bank_ctrl (
     cpar_issued   <= cpar;
     epar_issued   <= epar;
     eq_sel_issued <= eq_sel;
-    cpar_q        <= cpar_issued;
-    epar_q        <= epar_issued;
-    eq_sel_q      <= eq_sel_issued;
   end
 
+  // ===========================================================================
   // Bank multiplexers
+  // ===========================================================================
+
+  // The selects are copied for every 16-bit group of read data, so that each
+  // copy drives 16 multiplexer bits beside its macros instead of a chain of
+  // repair buffers across the die. Keep stops synthesis from merging them.
+  logic [7:0]      cqs_par;
+  logic [7:0]      cqt_par;
+  logic [3:0]      cr_par;
+  logic [3:0]      er_par;
+  logic [7:0][1:0] eq_west_pick;
+  logic [7:0][1:0] eq_east_pick;
+
+  // Egress picks are one-hot over banks 0 and 1 (west) and banks 2 and 3 (east)
+  for (genvar g = 0; g < 8; g++) begin : g_q_select
+    (* keep *)
+    always_ff @(posedge control_clk) begin
+      cqs_par[g]      <= cpar_issued;
+      cqt_par[g]      <= cpar_issued;
+      eq_west_pick[g] <= {eq_sel_issued & epar_issued, eq_sel_issued & !epar_issued};
+      eq_east_pick[g] <= {!eq_sel_issued & epar_issued, !eq_sel_issued & !epar_issued};
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_r_select
+    (* keep *)
+    always_ff @(posedge control_clk) begin
+      cr_par[g] <= cpar_issued;
+      er_par[g] <= epar_issued;
+    end
+  end
+
   logic [127:0] cqs_selected;
   logic [127:0] cqt_selected;
   logic [63:0]  cr_selected;
   logic [127:0] eq_selected;
   logic [63:0]  er_selected;
-  logic [1:0]   eq_macro;
 
-  assign eq_macro     = {!eq_sel_q, epar_q};
-  assign cqs_selected = q_rdata[{1'b0, cpar_q}];
-  assign cqt_selected = q_rdata[{1'b1, cpar_q}];
-  assign cr_selected  = r_rdata[cpar_q];
-  assign eq_selected  = q_rdata[eq_macro];
-  assign er_selected  = r_rdata[epar_q];
+  // West and east halves of the egress word meet only at the register, so
+  // that a bank's read data crosses the die once, already selected
+  (* keep *) logic [127:0] eq_west;
+  (* keep *) logic [127:0] eq_east;
+
+  for (genvar g = 0; g < 8; g++) begin : g_q_group
+    assign cqs_selected[16 * g +: 16] = cqs_par[g] ? q_rdata[1][16 * g +: 16] : q_rdata[0][16 * g +: 16];
+    assign cqt_selected[16 * g +: 16] = cqt_par[g] ? q_rdata[3][16 * g +: 16] : q_rdata[2][16 * g +: 16];
+
+    assign eq_west[16 * g +: 16] = (q_rdata[0][16 * g +: 16] & {16{eq_west_pick[g][0]}})
+                                 | (q_rdata[1][16 * g +: 16] & {16{eq_west_pick[g][1]}});
+    assign eq_east[16 * g +: 16] = (q_rdata[2][16 * g +: 16] & {16{eq_east_pick[g][0]}})
+                                 | (q_rdata[3][16 * g +: 16] & {16{eq_east_pick[g][1]}});
+  end
+
+  assign eq_selected = eq_west | eq_east;
+
+  for (genvar g = 0; g < 4; g++) begin : g_r_group
+    assign cr_selected[16 * g +: 16] = cr_par[g] ? r_rdata[1][16 * g +: 16] : r_rdata[0][16 * g +: 16];
+    assign er_selected[16 * g +: 16] = er_par[g] ? r_rdata[1][16 * g +: 16] : r_rdata[0][16 * g +: 16];
+  end
 
   // Read data registers load through gated clocks
   logic [6:0] capture;

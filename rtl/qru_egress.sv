@@ -119,14 +119,11 @@ module qru_egress (
   logic [6:0]  r_word;
   logic [3:0]  r_row;
   logic [2:0]  r_word_in_row;
-  logic [15:0] issue_map;
-  logic        issue_pass;
   logic        r_single;
   logic        r_row_end;
   logic [3:0]  r_row_words;
+  logic        eq_sel_q;
 
-  assign issue_map   = tone_queue[queue_issue][15:0];
-  assign issue_pass  = tone_queue[queue_issue][FLAG_NO_COLUMN + 16];
   assign r_row_words = 4'((5'd17 - {1'b0, r_row}) >> 1);
   assign r_row_end   = ({1'b0, r_word_in_row} == r_row_words - 4'd1);
   assign r_single    = r_row_end & r_row[0];
@@ -135,7 +132,7 @@ module qru_egress (
 
   assign epar    = issue_tone[0];
   assign eq_ce   = (issue_phase == SLOT_Q);
-  assign eq_sel  = issue_map[q_word[5:2]] | issue_pass;
+  assign eq_sel  = eq_sel_q;
   assign eq_addr = {issue_tone[2:1], q_word};
   assign er_ce   = (issue_phase == SLOT_R);
   assign er_addr = {issue_tone[1], r_word};
@@ -167,11 +164,23 @@ module qru_egress (
     end
   end
 
+  // The bank select is registered from the next word and tone, so that it
+  // leaves egress from a flop. The tone queue entry that it reads was written
+  // at least a cycle earlier, because an entry is issued only once counted.
+  logic [5:0]  q_word_next;
+  logic [1:0]  queue_issue_next;
+  logic [50:0] issue_entry_next;
+
+  assign q_word_next      = (issue_phase != SLOT_Q) ? 6'd0 : q_word + 6'd1;
+  assign queue_issue_next = queue_issue + 2'(issue_phase == SLOT_STATUS);
+  assign issue_entry_next = tone_queue[queue_issue_next];
+
   always_ff @(posedge pipeline_clk) begin
-    if (issue_phase != SLOT_Q)
-      q_word <= 6'd0;
-    else
-      q_word <= q_word + 6'd1;
+    eq_sel_q <= issue_entry_next[q_word_next[5:2]] | issue_entry_next[FLAG_NO_COLUMN + 16];
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    q_word <= q_word_next;
 
     if (issue_phase != SLOT_R) begin
       r_word        <= 7'd0;
