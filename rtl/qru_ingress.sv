@@ -70,17 +70,19 @@ module qru_ingress (
   logic         tready_q;
   logic         in_valid;
   logic [130:0] in_beat;
-  logic [130:0] skid_beat [2];
-  logic         skid_read;
-  logic         skid_write;
+  logic [130:0] skid_head;
+  logic [130:0] skid_tail;
   logic [1:0]   skid_count;
   logic [1:0]   skid_count_next;
   logic         skid_any;
+  logic [3:0]   skid_pick;
   logic         head_valid;
   logic [130:0] head_beat;
   logic         pop;
   logic         skid_push;
   logic         skid_pop;
+  logic         head_load;
+  logic         tail_load;
 
   assign s_axis_tready = tready_q;
 
@@ -95,35 +97,57 @@ module qru_ingress (
     in_beat <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
   end
 
+  // The oldest beat always sits in skid_head, so the head multiplexer has one
+  // select. It is copied for each quarter of the beat, because it reaches
+  // every bit of the parser's input.
   assign head_valid = skid_any | in_valid;
-  assign head_beat  = skid_any ? skid_beat[skid_read] : in_beat;
   assign skid_push  = in_valid & !(!skid_any & pop);
   assign skid_pop   = pop & skid_any;
 
+  for (genvar g = 0; g < 4; g++) begin : g_head
+    if (g == 0) begin : g_control
+      assign head_beat[31:0]    = skid_pick[0] ? skid_head[31:0] : in_beat[31:0];
+      assign head_beat[130:128] = skid_pick[0] ? skid_head[130:128] : in_beat[130:128];
+    end
+    else begin : g_data
+      assign head_beat[32 * g +: 32] = skid_pick[g] ? skid_head[32 * g +: 32] : in_beat[32 * g +: 32];
+    end
+  end
+
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
+  // A pop moves the tail beat to the head, or the input beat when the tail is empty
+  assign head_load = skid_pop | (skid_push & (skid_count == 2'd0));
+  assign tail_load = skid_push & (skid_count != 2'd0);
+
   always_ff @(posedge clk) begin
-    if (skid_push)
-      skid_beat[skid_write] <= in_beat;
+    if (head_load)
+      skid_head <= skid_count[1] ? skid_tail : in_beat;
+    if (tail_load)
+      skid_tail <= in_beat;
   end
 
   // Ready only while the skid has room for the beat in the input register and one more
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_read  <= 1'b0;
-      skid_write <= 1'b0;
       skid_count <= 2'd0;
       skid_any   <= 1'b0;
       tready_q   <= 1'b1;
     end
     else begin
-      if (skid_push)
-        skid_write <= !skid_write;
-      if (skid_pop)
-        skid_read <= !skid_read;
       skid_count <= skid_count_next;
       skid_any   <= skid_count_next != 2'd0;
       tready_q   <= (3'(skid_count_next) + 3'(tready_q)) <= 3'd1;
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        skid_pick[g] <= 1'b0;
+      else
+        skid_pick[g] <= skid_count_next != 2'd0;
     end
   end
 
@@ -271,22 +295,22 @@ module qru_ingress (
 
   // Entries of the packed upper triangle are regrouped into row-aligned words.
   // An entry that starts a word in the last slot of a beat waits in carry.
+  // The row keeps the count of entries left in it, so that the end of a word
+  // is a compare against a constant rather than an add and a compare.
   logic [31:0] entry [4];
-  logic [3:0]  r_row;
-  logic [4:0]  r_length;
   logic [4:0]  r_length_less_one;
   logic [4:0]  r_length_less_two;
-  logic [3:0]  r_position;
+  logic [4:0]  r_room;
   logic [1:0]  r_entry;
   logic [6:0]  r_word;
   logic        carry_valid;
   logic [31:0] carry;
 
   logic [63:0] r_data;
+  logic        row_last;
+  logic        step_one;
   logic [2:0]  entry_next;
-  logic [4:0]  position_step;
-  logic [3:0]  row_next;
-  logic [4:0]  position_next;
+  logic [4:0]  room_next;
   logic        take_carry;
   logic        beat_done;
   logic        row_advance;
@@ -295,35 +319,26 @@ module qru_ingress (
     for (int e = 0; e < 4; e++)
       entry[e] = head_data[32 * e +: 32];
 
-    if (carry_valid) begin
-      r_data        = {entry[r_entry], carry};
-      entry_next    = {1'b0, r_entry} + 3'd1;
-      position_step = {1'b0, r_position} + 5'd1;
-    end
-    else if ({1'b0, r_position} == r_length_less_one) begin
-      r_data        = {32'd0, entry[r_entry]};
-      entry_next    = {1'b0, r_entry} + 3'd1;
-      position_step = {1'b0, r_position} + 5'd1;
-    end
-    else begin
-      r_data        = {entry[r_entry + 2'd1], entry[r_entry]};
-      entry_next    = {1'b0, r_entry} + 3'd2;
-      position_step = {1'b0, r_position} + 5'd2;
-    end
+    row_last = (r_room == 5'd1);
+    step_one = carry_valid | row_last;
 
-    row_advance = (position_step == r_length);
-    if (row_advance) begin
-      row_next      = r_row + 4'd1;
-      position_next = 5'd0;
-    end
-    else begin
-      row_next      = r_row;
-      position_next = position_step;
-    end
+    if (carry_valid)
+      r_data = {entry[r_entry], carry};
+    else if (row_last)
+      r_data = {32'd0, entry[r_entry]};
+    else
+      r_data = {entry[r_entry + 2'd1], entry[r_entry]};
 
-    take_carry = (entry_next == 3'd3)
-                 && (row_advance ? (r_length_less_two != 5'd0) : (position_step != r_length_less_one));
-    beat_done  = (entry_next == 3'd4) || take_carry;
+    entry_next  = {1'b0, r_entry} + (step_one ? 3'd1 : 3'd2);
+    row_advance = step_one ? row_last : (r_room == 5'd2);
+    take_carry  = (entry_next == 3'd3)
+                  && (row_advance ? (r_length_less_two != 5'd0) : (r_room != (step_one ? 5'd2 : 5'd3)));
+    beat_done   = (entry_next == 3'd4) || take_carry;
+
+    if (row_advance)
+      room_next = take_carry ? r_length_less_two : r_length_less_one;
+    else
+      room_next = r_room - (step_one ? 5'd1 : 5'd2) - 5'(take_carry);
   end
 
   // ===========================================================================
@@ -433,23 +448,19 @@ module qru_ingress (
   // R packing state, row lengths kept beside the row
   always_ff @(posedge clk) begin
     if (search) begin
-      r_row             <= 4'd0;
-      r_length          <= 5'd16;
       r_length_less_one <= 5'd15;
       r_length_less_two <= 5'd14;
-      r_position        <= 4'd0;
+      r_room            <= 5'd16;
       r_entry           <= 2'd0;
       r_word            <= 7'd0;
       carry_valid       <= 1'b0;
     end
     else if (load_r) begin
-      r_row             <= row_next;
       if (row_advance) begin
-        r_length          <= r_length_less_one;
         r_length_less_one <= r_length_less_two;
         r_length_less_two <= r_length_less_two - 5'd1;
       end
-      r_position        <= take_carry ? position_next[3:0] + 4'd1 : position_next[3:0];
+      r_room            <= room_next;
       r_entry           <= beat_done ? 2'd0 : entry_next[1:0];
       r_word            <= r_word + 7'd1;
       carry_valid       <= take_carry;
@@ -475,7 +486,7 @@ module qru_ingress (
       ahead           <= 2'd0;
     end
     else begin
-      if (pop && good_end && (beat_type == PKT_CONFIG) && config_valid) begin
+      if (head_valid && good_end && (beat_type == PKT_CONFIG) && config_valid) begin
         config_m     <= field_m;
         config_n     <= field_n;
         config_t     <= field_t;
@@ -488,9 +499,9 @@ module qru_ingress (
         pending_dropped <= 1'b0;
       end
       else begin
-        if (pop && (malformed_end || (good_end && (beat_type == PKT_CONFIG) && !config_valid)))
+        if (head_valid && (malformed_end || (good_end && (beat_type == PKT_CONFIG) && !config_valid)))
           pending_error <= 1'b1;
-        if (pop && good_end && (beat_type == PKT_COLUMN) && (column_mode == COLUMN_DROP))
+        if (head_valid && good_end && (beat_type == PKT_COLUMN) && (column_mode == COLUMN_DROP))
           pending_dropped <= 1'b1;
       end
 
@@ -601,8 +612,9 @@ module qru_ingress (
   // Tone descriptors
   // ===========================================================================
 
-  // Latched at the last beat, queued once the last word is written. The
-  // next factor commit is at least a packet later, so it is still held.
+  // Latched in every cycle of the last beat, so that the commit does not
+  // reach these enables, and queued once the last word is written. The next
+  // factor commit is at least a packet later, so it is still held.
   logic [36:0] commit_descriptor;
   logic [5:0]  commit_flags;
   logic        descriptor_push;
@@ -616,7 +628,7 @@ module qru_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (factor_commit) begin
+    if (load_r && good_end) begin
       commit_descriptor <= {packet_tone,
                             match_found ? match_m : 5'd0,
                             match_found ? match_n : 4'd0,
