@@ -116,9 +116,12 @@ module qru_ingress (
 
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
-  // A pop moves the tail beat to the head, or the input beat when the tail is empty
-  assign head_load = skid_pop | (skid_push & (skid_count == 2'd0));
-  assign tail_load = skid_push & (skid_count != 2'd0);
+  // A pop moves the tail beat to the head, or the input beat when the tail is
+  // empty. An empty head loads the input beat in every cycle, and the tail in
+  // every cycle with a beat behind a waiting one, so that only the head
+  // enable waits for the parser.
+  assign head_load = !skid_any | pop;
+  assign tail_load = in_valid & skid_any;
 
   always_ff @(posedge clk) begin
     if (head_load)
