@@ -239,8 +239,11 @@ enable and write enable with the stall, and the project's model of each
 macro holds ``rd_out`` in every cycle in which ``ce_in`` is low and in every
 write. Read data is registered right after the bank multiplexer, in the
 cycle in which it leaves the macro. A read requested in cycle c is therefore
-in its read-data register in cycle c+3, not counting stalled cycles. Write
-words are chosen by registered one-hot selects in the lane array, and a
+in its read-data register in cycle c+3, not counting stalled cycles. The
+bank multiplexers take their selects from registered copies, one for each
+16-bit group of read data, and the egress word is formed from a west half
+(u_qbank0, u_qbank1) and an east half (u_qbank2, u_qbank3) that meet at its
+register, so that read data crosses the die once. Write words are chosen by registered one-hot selects in the lane array, and a
 compute write of R reaches the R port register two cycles after the
 sequencer selects its word. An R read of compute waits while such a write
 holds the port. Ingress writes pass through a two-entry queue, and a tone's

@@ -75,7 +75,7 @@ module qru_ingress (
   logic [1:0]   skid_count;
   logic [1:0]   skid_count_next;
   logic         skid_any;
-  logic [3:0]   skid_pick;
+  logic [8:0]   skid_pick;
   logic         head_valid;
   logic [130:0] head_beat;
   logic         pop;
@@ -98,21 +98,17 @@ module qru_ingress (
   end
 
   // The oldest beat always sits in skid_head, so the head multiplexer has one
-  // select. It is copied for each quarter of the beat, because it reaches
-  // every bit of the parser's input.
+  // select. It is copied for each 16-bit group of the beat, and once more for
+  // tuser and tlast, because it reaches every bit of the parser's input.
   assign head_valid = skid_any | in_valid;
   assign skid_push  = in_valid & !(!skid_any & pop);
   assign skid_pop   = pop & skid_any;
 
-  for (genvar g = 0; g < 4; g++) begin : g_head
-    if (g == 0) begin : g_control
-      assign head_beat[31:0]    = skid_pick[0] ? skid_head[31:0] : in_beat[31:0];
-      assign head_beat[130:128] = skid_pick[0] ? skid_head[130:128] : in_beat[130:128];
-    end
-    else begin : g_data
-      assign head_beat[32 * g +: 32] = skid_pick[g] ? skid_head[32 * g +: 32] : in_beat[32 * g +: 32];
-    end
+  for (genvar g = 0; g < 8; g++) begin : g_head
+    assign head_beat[16 * g +: 16] = skid_pick[g] ? skid_head[16 * g +: 16] : in_beat[16 * g +: 16];
   end
+
+  assign head_beat[130:128] = skid_pick[8] ? skid_head[130:128] : in_beat[130:128];
 
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
@@ -144,7 +140,7 @@ module qru_ingress (
     end
   end
 
-  for (genvar g = 0; g < 4; g++) begin : g_pick
+  for (genvar g = 0; g < 9; g++) begin : g_pick
     (* keep *)
     always_ff @(posedge clk) begin
       if (reset)
