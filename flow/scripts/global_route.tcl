@@ -43,6 +43,25 @@ repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $route_setup_
 estimate_parasitics -global_routing
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_buffers
+
+# Scan-in pins that hold repair left short get a hold buffer of their own on
+# the pin, in two rounds. repair_timing buffers the driving net, which also
+# feeds registers short of setup, and stopped there (RSZ-0064): run 009
+# signed off with hold misses of up to 51.3 ps, all on scan-in pins.
+set mended 0
+foreach round {1 2} {
+  foreach corner [dict keys $corner_tags] {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      if {[get_property $pin lib_pin_name] ne "SI"} continue
+      insert_buffer -buffer_cell [lindex $hold_buffers end] -load_pins $pin \
+        -buffer_name scan_hold_$mended -net_name scan_hold_net_$mended
+      incr mended
+    }
+    estimate_parasitics -global_routing
+  }
+}
+puts "global_route: $mended hold buffers on scan-in pins"
 set_dont_use $hold_buffers
 
 # Only the nets that repair and legalization touched are routed again. The
