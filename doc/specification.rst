@@ -393,7 +393,7 @@ at three lanes and 20 at four. The sequencer's own count reads two less.
 5.1 Stall register
 ------------------
 
-The stall is one register in the sequencer. It is set from two registers of
+The stall is one logical register. It is set from two registers of
 egress, the registered ``m_axis_tready`` and the egress skid level:
 
 ``stall_next = !tready_registered & (skid_level != 0)``
@@ -504,8 +504,8 @@ inverts at every flop and the scan shift test allows for it. Clock gates are
 ICGx1 cells behind the ``qru_clock_gate`` wrapper with ``scan_en`` on their
 test enable, so every flop shifts in mode shift.
 
-The stall register and the broadcast operand register each drive their
-loads across the block in one cycle. Both are closed as single-cycle paths
+The copies of the stall register and the broadcast operand register drive
+their loads in one cycle. Both are closed as single-cycle paths
 without timing exceptions.
 
 8 Floorplan
@@ -513,9 +513,9 @@ without timing exceptions.
 
 The outline is rectangular with a width to height ratio of 3:2, sized so
 that the synthesized standard cells and the seven memories fill 53% of the
-core. At the commit of run 004 synthesis gives 14,935.6 um2 of cells and
-8,578.5 um2 of memories, so the core is 258.012 by 171.990 um and the die
-261.468 by 175.230 um. The outline is fixed from these figures at RTL
+core. In run 010 synthesis gives 14,947.1 um2 of cells and 8,578.5 um2 of
+memories, so the core is 258.444 by 172.260 um and the die 261.900 by
+175.500 um (the core is snapped to the placement grid). The outline is fixed from these figures at RTL
 freeze. The memories are placed from the data flow, as listed below.
 
 =================== =========================================================

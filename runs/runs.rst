@@ -20,4 +20,5 @@ Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow  
 007   93690dc            global route -539.9    -995.9      -188.1    0          --         28,026          007
 008   caf9ab7            route, fill  -578.4    -644.0      -61.7     0          7,651      28,056          008
 009   e58f7e5            sign-off     -424.1    -672.6      -51.3     0          7,651      27,894          009
+010   e8c7b9e            tree         -222.4    -169.4      +9.1      --         --         27,592          010
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

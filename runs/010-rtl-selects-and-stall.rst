@@ -1,0 +1,86 @@
+==========================================================
+Run 010: selects and stall copied near their loads
+==========================================================
+
+The worst routed paths of run 009 were selects of high fanout and reads
+across the die. The RTL was changed group by group, each change with the
+report line that asked for it, and the whole flow ran again from synthesis
+in flow run ``qru`` (4 threads up to the tree, 8 for global route). No
+latency changed: the bench, the workload figure (90.0% at LANES 3, 95.8% at
+LANES 4), the turnaround (19 cycles) and the four-state check are as
+before, and coverage and mutants pass on the new RTL.
+
+RTL changes
+===========
+
+The table lists each change with the routed slack of run 009 that asked for
+it.
+
+======================================================= ========= ==========================================
+Run 009 path group                                      Slack, ps Change
+======================================================= ========= ==========================================
+pick_kept, pick_turn, op_slot_q to own                  -424.1    one select copy a lane and half word, the
+                                                                  operand OR as a balanced tree
+u_sequencer.cqt_tag_valid to column                     -409.8    select taken a stage earlier, one copy a
+                                                                  column entry
+u_banks.epar_q to eq_rdata, er_rdata                    -383.6    select copies a 16-bit group
+u_banks.cpar_q to cqs, cqt, cr_rdata                    -346.1    select copies a 16-bit group
+u_qbank1 read data to eq_rdata                          -257.5    west and east halves meet only at
+                                                                  the read register
+a_pick to result, result_sat                            -359.2    writeback rounds a registered copy of the
+                                                                  sum, slot multiplexer removed
+source_select, result_copy to q_wdata                   -327.5    word selects copied a 32-bit lane
+u_sequencer.stall to egress, scalar, ingress            -301.1    13 copies of the stall register, one a
+                                                                  unit or register file
+u_sequencer.cfg_t to lane decodes                       -317.4    swap flags registered at the descriptor
+p_keep, p_negate to the accumulators                    -293.3    base registered a stage earlier, sign
+                                                                  flops copied
+_214360_ (u_ingress.skid_read) to config_first, last    -222.4    skid head at a fixed entry, select copied
+======================================================= ========= ==========================================
+
+Synthesis keeps every copy (each is marked ``keep``). It gave 116,974 cells
+and 14,947.1 um2 of standard cells against 118,337 and 14,935.6 um2 before,
+so the core is 258.444 by 172.260 um and the die 261.900 by 175.500 um.
+
+Placement
+=========
+
+Placement repair started from a far better netlist (-640.4 ps and -522 ns
+before repair_timing against -727.3 ps and -1,166 ns) and ended at a lower
+TNS. The worst placed paths are now inside a lane or the scalar: the
+multiplier's final adder behind the broadcast operand and the 40-bit
+accumulate. No select or stall group is among the 3,000 worst endpoints.
+
+========================= ============== ==============
+After detailed placement  Run 008        Run 010
+========================= ============== ==============
+WNS, SS (ps)              -160.0         -165.6
+TNS, SS (ns)              -71.2          -47.8
+Endpoints below -45 ps    700            436
+Cell area (um2)           25,927         25,911
+========================= ============== ==============
+
+Clock tree
+==========
+
+Each SRAM now has a clock buffer of its own beside its pin. The SRAM clock
+pins arrive 18.7 ps after the register mean at SS (65 ps in run 008) and
+within 41.1 ps of each other. The tree stage took 7 minutes.
+
+========================= ============== ==============
+After the tree and repair Run 008        Run 010
+========================= ============== ==============
+WNS, SS (ps)              -196.2         -222.4
+TNS, SS (ns)              -199.0         -169.4
+Hold, SS / FF (ps)        +14.5 / +1.4   +11.3 / +9.1
+Hold buffers              10,130         9,795
+Register clock spread, SS 147.6 ps       137.7 ps
+========================= ============== ==============
+
+The worst path after the tree runs from a lane's active flag through seven
+chained repair buffers into the multiplier, and its clock launches 124 ps
+after the capture clock, both behind clock gates. An experiment on the
+tree database delayed the 298 register leaves that arrive early by one to
+four clock buffers each: the earliest register clock moved from 399.9 to
+430.9 ps and TNS from -186.4 to -171.0 ns, but WNS stayed at -286.8 ps, so
+the change was not taken.

@@ -45,11 +45,17 @@ off: the whole sign-off run of run 009 gave SIGNOFF FAIL.
 | Routing, DRC, LVS | clean | 7,651 router markers, 352 deck hits, 348 shorts | runs/009 | open |
 | Antennas | clean | no antenna rule in the kit; router found 0 | runs/009 | not applicable |
 
-The outline follows from synthesis: 14,935.6 um2 of standard cells and
+The outline follows from synthesis: 14,947.1 um2 of standard cells and
 8,578.5 um2 of SRAMs at 53% utilization and a 3:2 aspect give a core of
-258.012 by 171.990 um and a die of 261.468 by 175.230 um (synthesis of
-run 008, equal to run 004's). It is fixed when the RTL is frozen, which it
-is not yet, since setup at SS is still missed.
+258.444 by 172.260 um and a die of 261.900 by 175.500 um (synthesis of
+run 010). It is fixed when the RTL is frozen, which it is not yet, since
+setup at SS is still missed.
+
+Run 010 carries the RTL of commit e8c7b9e, in which the selects and the
+stall that bound run 009 are copied near their loads. It is placed at
+-165.6 ps (TNS -47.8 ns, against -71.2 ns before) and reads -222.4 ps
+after the tree and its repair; its global route and routing follow
+(runs/010).
 
 ## Closed and open
 
