@@ -175,9 +175,17 @@ module qru_lane #(
   assign own_im_by_im = own_imag[31:16];
   // The broadcast operand enters the lane through the lane's active flag, so
   // that the broadcast net has one load a lane and an idle lane multiplies zero.
+  // The flag has a copy for each byte, each next to its eight gates.
   logic [31:0] broadcast_active;
+  logic [3:0]  o_active_byte;
 
-  assign broadcast_active = broadcast & {32{o_active}};
+  (* keep *)
+  always_ff @(posedge control_clk) begin
+    o_active_byte <= {4{op_active}};
+  end
+
+  assign broadcast_active = broadcast & {{8{o_active_byte[3]}}, {8{o_active_byte[2]}},
+                                         {8{o_active_byte[1]}}, {8{o_active_byte[0]}}};
   assign broadcast_re     = broadcast_active[15:0];
   assign broadcast_im     = broadcast_active[31:16];
 
