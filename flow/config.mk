@@ -10,9 +10,11 @@ export VERILOG_FILES      = $(QRU_SOURCES)
 export SDC_FILE           = $(QRU_ROOT)/constraints/qru_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
-# Corner and threshold voltage
+# Corner and threshold voltage. LVT comes first, so flops and clock buffers
+# are LVT. With SLVT also offered, synthesis of run 010's RTL placed at
+# -125.3 ps and -21.1 ns against -165.6 ps and -47.8 ns, at 14.8% SLVT.
 export CORNER             = WC
-export ASAP7_USE_VT       = LVT
+export ASAP7_USE_VT       = LVT SLVT
 
 # Memory macros
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
