@@ -84,3 +84,13 @@ tree database delayed the 298 register leaves that arrive early by one to
 four clock buffers each: the earliest register clock moved from 399.9 to
 430.9 ps and TNS from -186.4 to -171.0 ns, but WNS stayed at -286.8 ps, so
 the change was not taken.
+
+Global route
+============
+
+Global route of run 010 did not converge as run 008's had. Run 008 removed
+its overflow in 20 extra iterations. Run 010 ran the 50 extra iterations,
+then took the non-default rule off 15 clock nets in the lane array's row,
+carried, gather, column, turn and u registers (GRT-0273) and started
+another 50. The congestion therefore sits among the lane array's word
+registers, where the operand select copies of this RTL add nets.
