@@ -94,3 +94,60 @@ then took the non-default rule off 15 clock nets in the lane array's row,
 carried, gather, column, turn and u registers (GRT-0273) and started
 another 50. The congestion therefore sits among the lane array's word
 registers, where the operand select copies of this RTL add nets.
+
+After the second 50 iterations global route ended without overflow, but
+only by long detours inside the lane array. Wire length rose from 1.374 to
+1.537 million um (12%), and with global-route parasitics setup read
+-1,946.6 ps before any repair (run 008: -628.3 ps). On the worst path the
+lane's own operand register is clocked at 1,129.6 ps, since its clock net
+lost its rule and detoured, and three nets inside the lane take 461 to
+535 ps each.
+
+========================= ============== ==============
+Global route              Run 008        Run 010
+========================= ============== ==============
+Extra iterations          20             100
+Overflow at the end       0              0
+Wire length (um)          1,374,211      1,537,416
+M5 / M6 / M7 usage        24.8 / 29.3 /  32.9 / 32.6 /
+                          6.6%           10.5%
+WNS before repair (ps)    -628.3         -1,946.6
+TNS before repair (ns)    -789.1         -1,079.5
+========================= ============== ==============
+
+The register copies that cut the routed paths of run 009 leave the lane
+array without room to route. This RTL is therefore not routed. The next
+step is to find, from the congestion map of this database, which copies
+crowd the lane array (the operand select copies for each half word, the
+two copies of the lane's own operand, the balanced OR trees), and to keep
+only those that the routed paths need.
+
+Run 011
+=======
+
+Run 011 repeated run 010 with synthesis mapping to LVT and SLVT and the
+lane's active flag copied for each byte (commit c96c410). It placed at
+-187.9 ps and -12.5 ns and read -272.1 ps and -90.5 ns after the tree and
+its repair (hold +14.7 ps at SS, +9.8 ps at FF). Its worst path runs from
+the single broadcast register across the lanes through about 130 ps of wire
+buffers into a multiplier, with 109 ps of clock skew against it. Its global
+route met the same congestion in the lane array: after 100 extra
+iterations it started a third round, and it was not finished when this
+record was written.
+
+========================= ============== ============== ==============
+After the tree and repair Run 008        Run 010        Run 011
+========================= ============== ============== ==============
+WNS, SS (ps)              -196.2         -222.4         -272.1
+TNS, SS (ns)              -199.0         -169.4         -90.5
+Hold, SS / FF (ps)        +14.5 / +1.4   +11.3 / +9.1   +14.7 / +9.8
+========================= ============== ============== ==============
+
+Not done
+========
+
+Neither RTL was detailed-routed or signed off. Coverage, mutants, the
+bench at both lane counts, the turnaround and the four-state check passed
+on commit c96c410. A copy of the broadcast register for each lane, asked
+for by run 011's worst path, is the next change of the lane array once the
+congestion is understood.

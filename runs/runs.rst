@@ -5,7 +5,9 @@ qru runs
 Every run that decided something is listed below with the stage it reached.
 WNS, TNS and hold are at the SS corner in mode func unless the record says
 otherwise. Run 009 gives the sign-off command's figures with extracted
-parasitics, the earlier runs the flow's own estimates. Each run has a record
+parasitics, the earlier runs the flow's own estimates. The WNS and TNS of
+run 010 are at global route before repair, those of run 011 after the tree,
+whose global route had not converged when the record was written. Each run has a record
 of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
@@ -20,5 +22,6 @@ Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow  
 007   93690dc            global route -539.9    -995.9      -188.1    0          --         28,026          007
 008   caf9ab7            route, fill  -578.4    -644.0      -61.7     0          7,651      28,056          008
 009   e58f7e5            sign-off     -424.1    -672.6      -51.3     0          7,651      27,894          009
-010   e8c7b9e            tree         -222.4    -169.4      +9.1      --         --         27,592          010
+010   e8c7b9e            global route -1946.6   -1079.5     +9.1      0          --         27,592          010
+011   c96c410            global route -272.1    -90.5       +9.8      --         --         27,562          010
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

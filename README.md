@@ -21,7 +21,8 @@ picture is drawn by flow/scripts/image.tcl at 0.8 um a pixel
 The table gives each target against its latest measurement, with the run
 that made it (records in `runs/`). The figures of run 009 are those of the
 sign-off command on the routed database of commit e58f7e5, built by the
-flow of that commit from the RTL of commit a6f1331. The block is not signed
+flow of that commit from the RTL of commit a6f1331. The RTL and flow of the
+present commit are newer and have not been routed (runs/010). The block is not signed
 off: the whole sign-off run of run 009 gave SIGNOFF FAIL.
 
 | Target | Specification | Measured | Run | State |
@@ -51,11 +52,12 @@ The outline follows from synthesis: 14,947.1 um2 of standard cells and
 run 010). It is fixed when the RTL is frozen, which it is not yet, since
 setup at SS is still missed.
 
-Run 010 carries the RTL of commit e8c7b9e, in which the selects and the
-stall that bound run 009 are copied near their loads. It is placed at
--165.6 ps (TNS -47.8 ns, against -71.2 ns before) and reads -222.4 ps
-after the tree and its repair; its global route and routing follow
-(runs/010).
+Runs 010 and 011 carry RTL in which the selects and the stall that bound
+run 009 are copied near their loads, and run 011 also synthesizes to LVT and
+SLVT. Placed TNS fell from -71.2 to -12.5 ns, but global route then needed
+100 extra iterations and long detours in the lane array (setup -1,946.6 ps
+at global route before repair in run 010), so neither was detailed-routed
+(runs/010). The figures in the table above remain those of run 009.
 
 ## Closed and open
 
@@ -71,7 +73,9 @@ mix, clock tree report, reserved tracks and utilization.
 
 Open, each listed in `signoff/pending`:
 
-* Setup at SS misses by 424 ps with extracted parasitics. The worst paths
+* The RTL of runs 010 and 011 crowds the lane array: global route
+  converges only with long detours there, and that RTL has not been routed.
+* Setup at SS misses by 424 ps with extracted parasitics in run 009. The worst paths
   are selects of high fanout and reads across the die (the lane operand
   select, the column load select, the bank read selects, the global
   stall), each driven through a chain of repair buffers (runs/009).
