@@ -6,7 +6,16 @@ source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 load_stage 3_1_scan
 load_constraints
 
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Routability-driven: the placer estimates congestion with the router's layers
+# and adjustments and inflates cells where it runs high. Run 011's global
+# route overflowed in 550 gcells, 396 of them over the R banks, where only M6
+# runs east to west, and the rest in the lane array south of them.
+# Timing-driven: the worst nets are weighted during the spread.
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven -timing_driven
 
 # ------------------------------------------------------------------------------
 # Scan chains

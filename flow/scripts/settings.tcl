@@ -45,7 +45,13 @@ set max_layer        M7
 set clock_min_layer  M4
 set reserved_layer   M7
 set reserved_every   3
-set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Capacity held back from global route on each layer. Over the R banks only
+# M6 runs east to west, and with M4 to M7 at 0.25 the global route of run 011
+# overflowed in 550 gcells, 396 of them over those two macros. On run 011's
+# tree database these values routed without overflow after 24 extra
+# iterations (run 011 at 0.25: 671 overflows after 105), and M6 lost 12% to
+# the power straps instead of 32%.
+set layer_adjustments {M2 0.50 M3 0.30 M4 0.15 M5 0.20 M6 0.05 M7 0.20}
 set route_threads    8
 
 # ------------------------------------------------------------------------------
