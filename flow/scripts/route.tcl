@@ -13,11 +13,13 @@ file mkdir $flow_dir/reports
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# The router's first pass took 48 minutes and left 39,990 markers, and the
-# next ran at a quarter of that pace (run 008), so routing stops after
-# iteration 1 to reach a whole sign-off run. Its markers are listed as
-# misses until congestion on M2 is relieved.
-set end_iteration 1
+# On the congested database of run 008 the router's first pass took 48
+# minutes and left 39,990 markers, and the next ran at a quarter of that pace,
+# so runs 008 and 009 stopped after iteration 1 with 7,651 markers. With the
+# overflow over the R banks gone at global route, the router runs on until it
+# is clean, capped at 20 iterations so that a stage that does not converge
+# still ends; markers left at the cap are listed as misses.
+set end_iteration 20
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -droute_end_iter $end_iteration \
   -drc_report_iter_step 10 -verbose 1
