@@ -80,6 +80,9 @@ if {![check_setup -verbose]} {
   error "global_place: the constraints leave parts of the design untimed"
 }
 
+# Timing-driven placement leaves its buffers without supply connections
+global_connect
+
 save_stage 3_2_global_place
 estimate_parasitics -placement
 report_stage 3_2_global_place
