@@ -150,7 +150,8 @@ flow-check-selftest: $(FLOW_DIR)/$(FLOW_CHECK_STAGE).stamp
 
 flow-cts: $(FLOW_DIR)/4_cts.stamp
 
-$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_4_detail_place.stamp $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SETTINGS) FORCE
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_4_detail_place.stamp $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_balance.tcl \
+    $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,cts,4_cts)
 
 flow-grt: $(FLOW_DIR)/5_1_global_route.stamp

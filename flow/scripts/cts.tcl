@@ -122,6 +122,22 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Clock gate branches
+# ------------------------------------------------------------------------------
+
+# On run 012's tree database, four rounds at a window of 15 ps added 89 clock
+# buffers and moved 30 gates above a delay buffer: the earliest register
+# clock went from 363.6 to 428.1 ps, and setup repair then ended at
+# -28.9 ps / -0.78 ns against -39.1 ps / -2.29 ns, and hold repair took
+# 3,003 buffers against 4,935.
+source $::env(FLOW_ROOT)/flow/scripts/clock_balance.tcl
+set balance_window 15
+set balance_rounds 4
+balance_clock_gates $balance_window $balance_rounds
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Port budgets against the built tree
 # ------------------------------------------------------------------------------
 
