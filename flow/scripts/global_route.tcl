@@ -72,14 +72,23 @@ check_placement
 # The incremental pass runs no extra iterations, and in run 012 it left one
 # overflowing gcell (two clock nets at a corner of an R bank) where the full
 # route had none. A few such gcells are left to the detailed router; more
-# than the bound stop the stage.
+# than the bound stop the stage. The router writes its congestion report
+# only when overflow remains, and the -end_incremental pass ignores the
+# option's file name (run 012 wrote over the first report), so the name is
+# set beforehand and no earlier file of that name is left.
 set route_overflow_limit 20
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
+set repair_report $flow_dir/reports/5_1_congestion_repair.rpt
+file delete $repair_report
+grt::set_congestion_report_file $repair_report
+global_route -end_incremental -allow_congestion -congestion_report_file $repair_report
 set overflows 0
-if {[file exists $flow_dir/reports/5_1_congestion_repair.rpt]} {
-  set channel [open $flow_dir/reports/5_1_congestion_repair.rpt]
+if {[file exists $repair_report]} {
+  set channel [open $repair_report]
   set overflows [regexp -all -line {^violation type} [read $channel]]
   close $channel
+  if {$overflows == 0} { error "global_route: $repair_report lists no gcell" }
+} else {
+  puts "global_route: no congestion report written, so no overflow remains"
 }
 puts "global_route: $overflows overflowing gcells after the incremental route"
 if {$overflows > $route_overflow_limit} {
