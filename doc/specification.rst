@@ -513,9 +513,9 @@ without timing exceptions.
 
 The outline is rectangular with a width to height ratio of 3:2, sized so
 that the synthesized standard cells and the seven memories fill 53% of the
-core. In run 010 synthesis gives 14,947.1 um2 of cells and 8,578.5 um2 of
-memories, so the core is 258.444 by 172.260 um and the die 261.900 by
-175.500 um (the core is snapped to the placement grid). The outline is fixed from these figures at RTL
+core. In run 012 synthesis gives 14,953.7 um2 of cells and 8,578.5 um2 of
+memories, so the core is 258.444 by 172.260 um (52.9% utilization) and the
+die 261.900 by 175.500 um (the core is snapped to the placement grid). The outline is fixed from these figures at RTL
 freeze. The memories are placed from the data flow, as listed below.
 
 =================== =========================================================

@@ -1,0 +1,107 @@
+==========================================================
+Run 012: routable placement and a clean-checkout sign-off
+==========================================================
+
+Run 011's RTL placed within 13 ns of TNS but did not route globally. This
+record gives the cause that was found on run 011's databases, the changes
+to placement, global route and detailed route that followed, and run 012,
+which built the block with those changes by ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder.
+
+Cause of run 011's overflow
+===========================
+
+Global route on run 011's tree database (5 extra iterations a round, with
+congestion allowed so that the map could be read) ended with 671
+overflows in 550 gcells: 415 on M6, 211 on M4 and 44 on M2. Of the 550
+gcells, 396 lay over the two R banks (x from 114.2 to 147.7 um, y from
+131.9 to 173.9 um), 59 within 12 um of them and 94 in the logic. The
+memories' obstructions cover M1 to M4, so over them only M6 carries wires
+east to west, and the global-route adjustment of 0.25 on M4 to M7 took 32%
+of M6 there, power straps included. M7 was 3.6% used and M5 22%.
+
+The same database, with M6 held back by 0.05 and the other layers as
+below, routed without overflow after 24 extra iterations (wire length
+1.909 million um of usage); M6 then lost 12% to the straps. The placement
+density map showed the hot spot over x from 100 to 165 um and y from 90
+to 100 um: the west half of the Q read data, the lanes' operand selects,
+the column buffer's read data and the p data.
+
+Changes
+=======
+
+======================================= ======================================================
+File                                    Change
+======================================= ======================================================
+flow/scripts/settings.tcl               global-route adjustments M2 0.50, M3 0.30, M4 0.15,
+                                        M5 0.20, M6 0.05, M7 0.20 (M4 to M7 were 0.25)
+flow/scripts/global_place.tcl           routing layers and adjustments set before placement;
+                                        placement routability- and timing-driven, one site of
+                                        padding each side
+flow/scripts/global_route.tcl           the incremental route after repair may leave up to 20
+                                        overflowing gcells to the detailed router; more stop
+                                        the stage
+flow/scripts/route.tcl                  detailed routing runs until clean, capped at 20
+                                        iterations (was 1)
+======================================= ======================================================
+
+On run 011's RTL, timing- and routability-driven placement placed at
+-11.3 ps / -57.7 ps against -187.9 ps / -12.5 ns.
+
+Run 012
+=======
+
+The clean checkout was cloned from commit ae4fdeb and started empty. The
+first attempt stopped in the global-route stage: the incremental route
+after repair left one overflowing gcell at (147.1, 131.7) um, at a corner
+of an R bank, on two clock nets of a capture gate (GRT-0116), where the
+full route had none. Commits e7bb8e6 (route.tcl) and 07ecb0c
+(global_route.tcl) were pulled into the checkout, and the build restarted
+in a new, empty build folder from commit 07ecb0c. Every
+stage's content stamp therefore records the files of commit 07ecb0c.
+
+Synthesis to the tree
+---------------------
+
+========================================= ====================
+Stage                                     Run 012
+========================================= ====================
+Synthesized cells                         116,335
+Standard cell / SRAM area (um2)           14,953.7 / 8,578.5
+After global placement, SS                -128.7 ps / -19.5 ns
+After placement repair and legalization   -1.7 ps / -3.9 ps
+Cell area after placement (um2)           25,307 (57%)
+After the tree, before repair             -125.5 ps / -28.0 ns
+After the tree and repair                 -39.2 ps / -2.28 ns
+Hold buffers at the tree                  4,935
+========================================= ====================
+
+Placed timing at SS with scan flops, clock gates, 5% OCV and the
+specification's uncertainty is within 1.7 ps of the period.
+
+On the tree database the registers' mean clock arrival at SS ranged, by
+clock gate, from 376.9 ps to 498.8 ps over the 218 gates. Gates with
+three buffer levels below them had no delay buffer above and came early;
+gates with two levels had four to six delay buffers and came late. The
+balancing of the gate branches that commit 6f75062 adds after the tree
+came from this database (see the tree stage's comment); run 012 itself
+was built without it.
+
+Global route
+------------
+
+The full global route ended without overflow after 13 extra iterations,
+1,338,833 um of wire. Setup read -271.0 ps / -114.7 ns before repair and
+-189.6 ps / -69.2 ns after it, with 2,365 hold buffers. The incremental
+route after repair left one overflowing gcell at (147.1, 131.7) um, the
+same two clock nets of capture gate 2 as in the first attempt, and the
+stage went on; it printed 0 for that gcell, since the router wrote its
+report over the first report's name (corrected in commit 296d8ce). The
+stage took 44 minutes.
+
+The worst path at global route runs from the sequencer's configuration
+register cfg_m[0] through the sequencer's next-state decode of the lane
+operation (about twenty cells, 992 ps of data path) to a lane's u pick
+register. Its launch clock, a free register behind six delay buffers on
+the register tree's root, arrives at 543.2 ps; its capture clock, behind
+the lane's control gate, at 427.4 ps.
