@@ -14,12 +14,14 @@ file mkdir $flow_dir/reports
 # ------------------------------------------------------------------------------
 
 # On the congested database of run 008 the router's first pass took 48
-# minutes and left 39,990 markers, and the next ran at a quarter of that pace,
-# so runs 008 and 009 stopped after iteration 1 with 7,651 markers. With the
-# overflow over the R banks gone at global route, the router runs on until it
-# is clean, capped at 20 iterations so that a stage that does not converge
-# still ends; markers left at the cap are listed as misses.
-set end_iteration 20
+# minutes and left 39,990 markers, and runs 008 and 009 stopped after
+# iteration 1 with 7,651 markers. Run 012's database has no global-route
+# overflow, but its first pass took 46 minutes, left 45,304 markers (10,716
+# of them end-of-line keep-out on M2) and held 41 GB, so twenty iterations
+# cannot end in one working session and may not fit in memory. The router
+# therefore stops after iteration 1 again, and the markers left are listed
+# as misses, until the first pass leaves fewer.
+set end_iteration 1
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -droute_end_iter $end_iteration \
   -drc_report_iter_step 10 -verbose 1
