@@ -105,3 +105,29 @@ operation (about twenty cells, 992 ps of data path) to a lane's u pick
 register. Its launch clock, a free register behind six delay buffers on
 the register tree's root, arrives at 543.2 ps; its capture clock, behind
 the lane's control gate, at 427.4 ps.
+
+Detailed route
+--------------
+
+With the 20-iteration cap of commit e7bb8e6 the router's first pass took
+46 minutes, held 41 GB (peak 40.9 GB by the router's count, 42.7 GB for
+the machine) and left 45,304 markers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 45304.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    974      0    758      0    136      0     30      0
+   EOL                  0      0   1698      0    460      0    643      0    101      0     22      0      3
+   Metal Spacing      234      0    949      0   2765      0   2121      0    538      0    209      0     15
+   Recheck             37      0   5431      0   3804      0   1355      0    431      0    102      0     15
+   Short                0      3   2540     97   1024     56   1849     82    467     24    294      9     22
+   eolKeepOut           0      0  10716      0   1670      0   3027      0    494      0     90      0      9
+
+Twenty iterations at that pace could not end in the session, and the
+router's memory was within 5 GB of the machine's, so the run was stopped
+in iteration 1. Commit fc32ccc sets the cap back to iteration 1, as in runs
+008 and 009, and the route stage ran again from the same global-route
+database: the checkout was set to commit 07ecb0c with fc32ccc's route.tcl
+(branch run012), so the stamps of every stage up to global route record
+the files of 07ecb0c and the route stage those of fc32ccc.
