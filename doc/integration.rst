@@ -82,7 +82,7 @@ The IR drop limit is the specification's, 3% of the supply on each rail. The
 memories' power in the analysis is the specification's estimate: 3.0 mW per
 256x128 macro, 1.8 mW per 256x64 macro and 2.5 mW per 64x256 macro, 18.1 mW
 for the seven. IR drop figures are therefore estimates. With these feed
-points the static drop of run 009 was 2.18% on VDD and 2.07% on VSS, both
+points the static drop of run 012 was 2.23% on VDD and 2.10% on VSS, both
 worst at u_rbank0.
 
 5 Clock
@@ -94,16 +94,17 @@ above the nearest register leaf. Port budgets count from the mean clock
 arrival at the port registers.
 
 The table gives the clock arrival at the registers of the routed block of
-run 009, from the clock port, with extracted parasitics and the derates of
-the constraints.
+run 012, from the clock port, with extracted parasitics and the derates of
+the constraints, as checks/clock_tree.tcl reports it.
 
 ====== =========== =========== =========== ==============
 Corner Minimum, ps Mean, ps    Maximum, ps SRAM pins, ps
 ====== =========== =========== =========== ==============
-SS     334.1       427.7       602.7       430.1 to 601.1
-TT     245.8       313.8       470.8       311.9 to 477.9
-FF     199.6       253.1       405.6       247.6 to 409.8
+SS     378.3       457.6       568.6       477.2 to 584.9
+TT     269.3       334.4       440.7       354.1 to 454.8
+FF     210.9       268.4       371.0       286.8 to 383.9
 ====== =========== =========== =========== ==============
 
-These figures come before the SRAM clock buffers, which the next run
-builds. The block's clock latency is not final.
+Run 012 was built before the clock gate branches were balanced after the
+tree, which moves the earliest register clocks later. The block's clock
+latency is not final.

@@ -66,7 +66,7 @@ Synthesis to the tree
 ========================================= ====================
 Stage                                     Run 012
 ========================================= ====================
-Synthesized cells                         116,335
+Synthesized cells                         116,328
 Standard cell / SRAM area (um2)           14,953.7 / 8,578.5
 After global placement, SS                -128.7 ps / -19.5 ns
 After placement repair and legalization   -1.7 ps / -3.9 ps
@@ -131,3 +131,91 @@ in iteration 1. Commit fc32ccc sets the cap back to iteration 1, as in runs
 database: the checkout was set to commit 07ecb0c with fc32ccc's route.tcl
 (branch run012), so the stamps of every stage up to global route record
 the files of 07ecb0c and the route stage those of fc32ccc.
+
+The second route stage took 1 hour 57 minutes (peak 45.2 GB) and ended
+after iteration 1 with 9,574 markers, 2,515 of them in the 40 um square at
+(120, 80) um, inside the lane array where the placement density map was
+hottest; fill placed 548,668 fillers.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 9574.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    347      0    180      0     20      0      7
+   EOL                  0    447      0    135      0    251      0     25      0     11      0
+   Metal Spacing      125    192      0   1297      0    547      0     75      0     19      0
+   Recheck             13    382      0    285      0     32      0      0      0      0      0
+   Short                0    355     18    302      3    382      7     35      0     18      0
+   eolKeepOut           0   2148      0    517      0   1208      0    129      0     60      0
+
+The final stage's own timing with the extracted parasitics read setup
+-213.0 ps / -65.4 ns at SS and hold +12.0 ps at SS and -4.6 ps at FF.
+
+Sign-off
+========
+
+``make signoff SIGNOFF_ARGS=--record`` then ran the sign-off command whole,
+both modes at SS, TT and FF, in 48 minutes with 6 jobs, and the own
+checks. The verdict is ``SIGNOFF OPEN qru (not signed off): 22 passed;
+open: routing, drc, lvs, slack, clocks, electrical``. Its figures are
+recorded in ``runs/signoff.csv``. The table lists every check that did not
+pass.
+
+============ ==================================================================
+Check        Result
+============ ==================================================================
+slack        setup -213.0 ps at SS (1,086 of 34,948 endpoints, 65.3 ns in
+             all), worst from rst_q to a lane product gate's enable; TT
+             +31.5 ps and FF +161.5 ps pass; hold +12.0 ps at SS, +9.0 ps at
+             TT, -4.6 ps at FF on 7 ingress endpoints; rst_n to
+             m_axis_tvalid -10.2 ps against its output budget at SS
+clocks       port register skew 63.3 ps at SS (138 of 289 over 44.45 ps),
+             62.2 ps at TT, 62.1 ps at FF; clock slew 173.3 ps at TT on 92
+             of 16,885 clock pins
+electrical   slew over 320 ps on 221 pins at SS, 51 at TT, 58 at FF
+routing      8,184 rule hits in 31 rules and 1,003 shorts; no open net
+drc          524 hits in 10 rules that stock blocks do not have, on 98 of
+             the 486 windows
+lvs          457 shorts, all from routing shorts
+============ ==================================================================
+
+Every other check passed: lock, size, structure, bench (12 of 12 runs),
+design, coverage (99.95% of lines, 99.62% of branches), mutants (100% of 30,
+100% of 20 control mutants), crossings, equivalence, placement, gate-level
+simulation (18 of 18), power (83.9 mW on the workload at TT, 40.3 mW of it
+the SRAMs at the specification's estimates), parasitics, corners, grid, IR
+drop (2.23% on VDD and 2.10% on VSS against 3%, at u_rbank0), exceptions,
+constrained, sdc, rtl, macros and goals. Antenna was not applicable.
+
+Against run 009, setup at SS improved from -424.1 to -213.0 ps and the
+failing endpoints from 6,034 to 1,086, hold at SS and TT now passes, and
+port register skew fell from 116.9 to 63.3 ps; the routing markers rose
+from 7,651 to 9,574.
+
+Own checks
+==========
+
+============================== =============================================
+Check                          Result
+============================== =============================================
+four-state reset               pass at LANES 3 and 4
+turnaround                     19 cycles over 305 tones, limit 24: pass
+pass-through throughput        fails: 111.1% at LANES 3, 127.5% at LANES 4
+scan flush                     8 chains of 2,110 and 2,111 flops: pass
+Vt mix                         SLVT 14.73% of 134,981 cells: pass
+reserved M7 tracks             1,364 reserved tracks clear: pass
+utilization                    61.3%, aspect 1.5003: pass
+clock tree, SS registers       378.3 to 568.6 ps (190.3 ps), mean 457.6 ps
+clock tree, SS SRAM pins       477.2 to 584.9 ps, 61.2 ps after the
+                               register mean
+============================== =============================================
+
+Next
+====
+
+The worst routed paths call for registering the sequencer's decode of the
+lane operation a cycle earlier, away from the configuration registers, and
+the markers call for fewer wires in the lane array's centre before the
+router's first pass can leave few enough for more iterations. The clock
+gate balancing of commit 6f75062 and the corrected overflow count of
+commit 296d8ce have not been routed.

@@ -4,8 +4,8 @@ qru runs
 
 Every run that decided something is listed below with the stage it reached.
 WNS, TNS and hold are at the SS corner in mode func unless the record says
-otherwise. Run 009 gives the sign-off command's figures with extracted
-parasitics, the earlier runs the flow's own estimates. The WNS and TNS of
+otherwise. Runs 009 and 012 give the sign-off command's figures with
+extracted parasitics, the earlier runs the flow's own estimates. The WNS and TNS of
 run 010 are at global route before repair, those of run 011 after the tree;
 run 011's overflow is that of a global route with congestion allowed, read
 for the congestion map (runs/012). Each run has a record of its own in this
@@ -25,4 +25,5 @@ Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow  
 009   e58f7e5            sign-off     -424.1    -672.6      -51.3     0          7,651      27,894          009
 010   e8c7b9e            global route -1946.6   -1079.5     +9.1      0          --         27,592          010
 011   c96c410            global route -272.1    -90.5       +9.8      671        --         27,562          010, 012
+012   07ecb0c, fc32ccc   sign-off     -213.0    -65.3       -4.6      0          9,574      27,443          012
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

@@ -20,42 +20,45 @@ picture is drawn by flow/scripts/image.tcl at 0.8 um a pixel
 
 The table gives each target against its latest measurement, with the run
 that made it (records in `runs/`). Run 012 is `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 07ecb0c with an
-empty build folder: the whole flow from synthesis to GDS, then the
-sign-off command whole, both modes at SS, TT and FF, and the own checks.
-Run 012's route and sign-off had not ended when this table was written:
-placement, tree and global-route figures are run 012's, and the routed
-and sign-off figures are still those of run 009 (commit e58f7e5, SIGNOFF
-FAIL).
+SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder:
+the whole flow from synthesis to GDS, then the sign-off command whole,
+both modes at SS, TT and FF, and the own checks. The stages up to global
+route ran from the files of commit 07ecb0c and the route stage from those
+of commit fc32ccc, which stops detailed routing after iteration 1
+(runs/012).
+Its verdict is SIGNOFF OPEN (not signed off): 22 checks pass, and
+routing, drc, lvs, slack, clocks and electrical stay open, each listed in
+`signoff/pending`. The block is not signed off.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench, nine runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4; 12 of 12 sign-off bench runs | runs/006, 009 | closed |
+| Bench, nine runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4; 12 of 12 sign-off bench runs | runs/006, 012 | closed |
 | Backpressure run bit-identical to unstalled | identical | identical, two seeds | `test=backpressure` | closed |
-| Tone interval under sustained streaming | at most 100% of budget | 90.0% (LANES 3), 95.8% (LANES 4) on the workload; 111.1% and 127.5% after tones passed through | `test=workload`, `test=pass_through` | open |
-| Turnaround, last projection product to first broadcast | at most 24 cycles | 19 (LANES 3), 20 (LANES 4) | `make check-turnaround` | closed |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 100% of control mutants | runs/009 | closed |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | runs/009 | closed |
-| Equivalence, gate-level simulation, crossings | pass | pass on the routed netlist | runs/009 | closed |
-| Cell count | about 49,000 placed | 116,335 synthesized (run 012), 138,041 placed (run 009), LANES 3 | runs/001, 009, 012 | open |
-| Setup at SS, func, 889 ps | WNS >= 0 | -424.1 ps routed (TNS -672.6 ns, run 009); -1.7 ps placed (TNS -3.9 ps), -189.6 ps at global route (run 012) | runs/009, 012 | open |
-| Hold at SS, TT and FF | >= 0 | -37.3 / -45.8 / -51.3 ps on scan-in paths | runs/009 | open |
-| Port register skew | at most 44.45 ps | 116.9 ps at SS | runs/009 | open |
-| Clock slew | at most 60 ps | 404 ps at TT on 317 clock pins | runs/009 | open |
-| SLVT share | at most 28% of cells | 6.01% routed | runs/009 | closed |
-| Utilization | at most 70% | 62.9% routed | runs/009 | closed |
-| Static IR drop | at most 3% a rail | 2.18% VDD, 2.07% VSS, an estimate, since the SRAMs draw the specification's estimated power | runs/009 | closed |
-| Power on the workload at TT | reported | 82.7 mW, an estimate, of which 40.6 mW are the SRAMs at the specification's estimates | runs/009 | reported |
-| Routing, DRC, LVS | clean | 7,651 router markers, 352 deck hits, 348 shorts | runs/009 | open |
-| Antennas | clean | no antenna rule in the kit; router found 0 | runs/009 | not applicable |
+| Tone interval under sustained streaming | at most 100% of budget | 90.0% (LANES 3), 95.8% (LANES 4) on the workload; 111.1% and 127.5% after tones passed through | `test=workload`, `make check-pass-through` (run 012) | open |
+| Turnaround, last projection product to first broadcast | at most 24 cycles | 19 (LANES 3) | `make check-turnaround` (run 012) | closed |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 100% of control mutants | runs/012 | closed |
+| Coverage | 90% of lines and branches | 99.95% lines, 99.62% branches | runs/012 | closed |
+| Equivalence, gate-level simulation, crossings | pass | pass on the routed netlist, 18 of 18 gate-level runs | runs/012 | closed |
+| Cell count | about 49,000 placed | 116,328 synthesized, 134,981 routed (LANES 3) | runs/012 | open |
+| Setup at SS, func, 889 ps | WNS >= 0 | -213.0 ps routed (1,086 endpoints, TNS -65.3 ns); TT +31.5 ps, FF +161.5 ps; -1.7 ps placed | runs/012 | open |
+| Hold at SS, TT and FF | >= 0 | +12.0 / +9.0 / -4.6 ps (7 endpoints at FF) | runs/012 | open |
+| Port register skew | at most 44.45 ps | 63.3 ps at SS | runs/012 | open |
+| Clock slew | at most 60 ps | 173.3 ps at TT on 92 clock pins | runs/012 | open |
+| SLVT share | at most 28% of cells | 14.73% routed | runs/012 | closed |
+| Utilization | at most 70% | 61.3% routed | runs/012 | closed |
+| Static IR drop | at most 3% a rail | 2.23% VDD, 2.10% VSS, an estimate, since the SRAMs draw the specification's estimated power | runs/012 | closed |
+| Power on the workload at TT | reported | 83.9 mW, an estimate, of which 40.3 mW are the SRAMs at the specification's estimates | runs/012 | reported |
+| Routing, DRC, LVS | clean | 9,574 router markers (8,184 rule hits and 1,003 shorts at sign-off), 524 deck hits, 457 shorts | runs/012 | open |
+| Antennas | clean | no antenna rule in the kit; router found 0 | runs/012 | not applicable |
 
 The outline follows from synthesis: 14,953.7 um2 of standard cells and
 8,578.5 um2 of SRAMs at 53% utilization and a 3:2 aspect give a core of
 258.444 by 172.260 um and a die of 261.900 by 175.500 um (synthesis of
-run 012, the same outline as run 010's). It is fixed when the RTL is
+run 012, the outline of run 010). It is fixed when the RTL is
 frozen, which it is not yet, since setup at SS is still missed.
 
-Commits after 07ecb0c change the flow but not the RTL: the supplies of the
+Commits after 07ecb0c other than the route cap change the flow but not
+the RTL: the supplies of the
 placement buffers are connected at global placement (the database is
 otherwise the same: placement repeats -1.7 ps / -3.9 ps), the clock gate
 branches are balanced after the tree (on run 012's tree database: setup
@@ -70,25 +73,39 @@ Closed: the specification and model, the whole RTL at full size with
 LANES = 3, the bench and its nine runs, mutants and coverage, the
 constraints of both modes, the floorplan, macro and pin placement, power
 grid, reserved M7 tracks and scan chains, placement within 1.7 ps of the
-period at SS (run 012), the clock tree, global route without overflow
-(run 012), and the first whole sign-off run (run 009).
+period at SS, the clock tree, global route without overflow, and a whole
+sign-off run on a routed GDS rebuilt by `make signoff` from a clean
+checkout (run 012), in which the logic checks, power, IR drop, the grid
+and setup at TT and FF pass. The own checks pass on the routed database:
+four-state reset, 24-cycle turnaround, scan flush, Vt mix, clock tree
+report, reserved tracks and utilization.
 
 Open, each listed in `signoff/pending`:
 
-* Setup at SS after routing: -189.6 ps at global route in run 012. The
-  worst path runs from the configuration register cfg_m through the
-  sequencer's next-state decode of the lane operation to a lane's u pick
-  register, about twenty cells, with 116 ps of clock skew against it.
-* Detailed routing: the first pass leaves about 45,000 markers, so the
-  route stage stops after iteration 1, and routing, DRC and LVS fail.
-* Hold on scan-in paths, port register skew and clock slew (run 009).
+* Setup at SS misses by 213 ps on 1,086 endpoints. The worst paths run
+  from the reset register and the configuration register cfg_m through
+  the sequencer's next-state decode of the lane operation (about twenty
+  cells) to the lanes' clock-gate enables and u pick registers, with up to
+  116 ps of clock skew against them. The decode has to be registered a
+  cycle earlier in the RTL.
+* Detailed routing: the first pass leaves 45,304 markers, so the route
+  stage stops after iteration 1, with 9,574 markers gathered in the lane
+  array; they give the routing, DRC and LVS failures.
+* Hold misses by 4.6 ps at FF on 7 ingress endpoints, and rst_n to
+  m_axis_tvalid misses its output budget by 10.2 ps at SS.
+* Port register skew (63.3 ps), clock slew at TT on 92 clock pins, and
+  slew on 221 pins at SS.
 * The cell count is about 2.4 times the specification's estimate, and the
   locked planned size of 98,000 cells is twice that estimate.
 * A tone that follows tones passed through exceeds its budget (400 of 360
-  cycles at three lanes, 300 of 240 at four): `make check-pass-through`
-  fails.
-* The stall is built as 13 copies of one register, where the
-  specification names a single register.
+  cycles at three lanes after three of them, 300 of 240 at four lanes
+  after one), because egress then becomes the bottleneck.
+  `make check-pass-through` shows it and fails; it stays out of the
+  sign-off bench list so that mutants and gate-level runs keep a passing
+  bench.
+* The stall is built as 13 copies of one register, each near its unit,
+  where the specification names a single register.
+* There is no ECO stage on the routed database yet.
 
 ## Layout of the repository
 
