@@ -64,3 +64,13 @@ load_ff   = 4.0
 [[goal]]
 figure = "bench_tone_budget_pct"
 max    = 100
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# fixed at RTL freeze: 53% utilization of the synthesized cells and macros at
+# a 3:2 aspect, die 261.900 x 175.500 um
+[[goal]]
+figure = "die_area_um2"
+max    = 45964
