@@ -49,9 +49,15 @@ expect {$min_channel >= 10.0 && $pin_channel >= $min_channel} "pin channels of 1
 # Outline and utilization
 # ------------------------------------------------------------------------------
 
+set fixed_width $core_width
+set fixed_height $core_height
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
-expect {abs($core_width / $core_height - 1.5) < 0.01} [format "core 3:2 (%.3f x %.3f um)" $core_width $core_height]
+expect {abs($core_width - $fixed_width) < 0.001 && abs($core_height - $fixed_height) < 0.001} \
+  [format "core %.3f x %.3f um, the fixed outline %.3f x %.3f um" $core_width $core_height $fixed_width $fixed_height]
+set die [$block getDieArea]
+expect {abs([um [$die dx]] - 261.900) < 0.001 && abs([um [$die dy]] - 175.500) < 0.001} \
+  [format "die %.3f x %.3f um, the fixed outline 261.900 x 175.500 um" [um [$die dx]] [um [$die dy]]]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -83,10 +89,10 @@ if {[file exists $record]} {
   set channel [open $record]
   array set synthesized [read $channel]
   close $channel
-  set planned [expr {($synthesized(cell_area) + $synthesized(macro_area)) / $utilization}]
-  expect {abs($core_width * $core_height / $planned - 1) < 0.02} \
-    [format "core area %.0f um2 from the synthesized %.0f um2 at 53%%" [expr {$core_width * $core_height}] \
-      [expr {$synthesized(cell_area) + $synthesized(macro_area)}]]
+  set synth_used [expr {($synthesized(cell_area) + $synthesized(macro_area)) / ($core_width * $core_height)}]
+  expect {$synth_used <= 0.60} \
+    [format "synthesized cells and macros fill %.1f%% of the fixed core (%.0f um2; at most 60%%)" \
+      [expr {100 * $synth_used}] [expr {$synthesized(cell_area) + $synthesized(macro_area)}]]
 } else {
   fail "no synthesized area record $record"
 }

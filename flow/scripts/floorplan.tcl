@@ -7,7 +7,7 @@ load_netlist $flow_dir/1_synth.v
 load_constraints
 
 # ------------------------------------------------------------------------------
-# Core size from the synthesized area
+# Fixed outline; the synthesized area is recorded against it
 # ------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -28,9 +28,11 @@ foreach inst [$block getInsts] {
 
 set row_height 0.270
 set site_width 0.054
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
+foreach {length step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} {
+    error "floorplan: core length $length um is not a multiple of $step um"
+  }
+}
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 

@@ -6,6 +6,12 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# The outline is fixed at RTL freeze (Specification, section on the physical
+# plan): run 012's synthesis at 53% utilization and a 3:2 aspect gave core
+# 258.444 x 172.260 um (4,786 sites by 638 rows) and die 261.900 x 175.500 um.
+# The floorplan takes these as constants and no longer derives them.
+set core_width       258.444
+set core_height      172.260
 set utilization      0.53
 set aspect           1.5
 set core_margin_x    1.728
