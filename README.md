@@ -95,8 +95,9 @@ Open, each listed in `signoff/pending`:
   m_axis_tvalid misses its output budget by 10.2 ps at SS.
 * Port register skew (63.3 ps), clock slew at TT on 92 clock pins, and
   slew on 221 pins at SS.
-* The cell count is about 2.4 times the specification's estimate, and the
-  locked planned size of 98,000 cells is twice that estimate.
+* The cell count is about 2.4 times the specification's estimate of about
+  49,000 placed cells (exact 40-bit accumulators, about 16,000 flops and
+  about 40 multipliers).
 * A tone that follows tones passed through exceeds its budget (400 of 360
   cycles at three lanes after three of them, 300 of 240 at four lanes
   after one), because egress then becomes the bottleneck.
