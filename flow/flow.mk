@@ -17,6 +17,8 @@ FLOW_SOURCES ?= $(if $(wildcard $(FLOW_ROOT)/rtl/qru.sv), \
   $(addprefix $(FLOW_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))")), \
   $(FLOW_ROOT)/build/flow/skeleton/qru.sv)
 
+# Weak fractional drives, scan flops, clock gates and the flop without a scan
+# twin, as in flow/scripts/settings.tcl with its reasons
 FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_ORFS_ARGS ?=
 

@@ -64,7 +64,19 @@ set route_threads    8
 # Cells
 # ------------------------------------------------------------------------------
 
-set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+# The fractional drives (*xp*, *x1p*) are weak: synthesized with them, the
+# block placed at -62.6 ps and -30.5 ns after repair against +0.2 ps without
+# them, for 4% less area (flow run xp on commit 3f1d370). Hold repair frees
+# its delay cells by name.
+set dont_use         {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Scan flops and clock gates enter only by the scan stage and the wrapper.
+# DFFHQx4 has no scan twin.
+lappend dont_use     SDF* ICG* DFFHQx4_ASAP7*
+
+# Regular-Vt cells are read only as the constraints' port driver, and no RVT
+# layout is read, so none can be placed.
+lappend dont_use     *_ASAP7_75t_R
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_distance     25
 set scan_chains      8
