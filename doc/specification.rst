@@ -511,12 +511,13 @@ without timing exceptions.
 8 Floorplan
 ===========
 
-The outline is rectangular with a width to height ratio of 3:2, sized so
-that the synthesized standard cells and the seven memories fill 53% of the
-core. In run 012 synthesis gives 14,953.7 um2 of cells and 8,578.5 um2 of
-memories, so the core is 258.444 by 172.260 um (52.9% utilization) and the
-die 261.900 by 175.500 um (the core is snapped to the placement grid). The outline is fixed from these figures at RTL
-freeze. The memories are placed from the data flow, as listed below.
+The outline is rectangular with a width to height ratio of 3:2. It was
+sized so that the synthesized standard cells and the seven memories fill
+53% of the core: in run 012 synthesis gave 14,953.7 um2 of cells and
+8,578.5 um2 of memories, so the core is 258.444 by 172.260 um (4,786 sites
+by 638 rows, 52.9% utilization) and the die 261.900 by 175.500 um. The
+outline is fixed at these dimensions, and the floorplan stage takes them as
+constants. The memories are placed from the data flow, as listed below.
 
 =================== =========================================================
 Memories            Place
