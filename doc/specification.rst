@@ -243,11 +243,12 @@ in its read-data register in cycle c+3, not counting stalled cycles. The
 bank multiplexers take their selects from registered copies, one for each
 16-bit group of read data, and the egress word is formed from a west half
 (u_qbank0, u_qbank1) and an east half (u_qbank2, u_qbank3) that meet at its
-register, so that read data crosses the die once. Write words are chosen by registered one-hot selects in the lane array, and a
-compute write of R reaches the R port register two cycles after the
-sequencer selects its word. An R read of compute waits while such a write
-holds the port. Ingress writes pass through a two-entry queue, and a tone's
-descriptor is queued one cycle after the grant of its last word.
+register, so that read data crosses the die once. Write words are chosen by
+registered one-hot selects in the lane array, and a compute write of R
+reaches the R port register two cycles after its word select leaves the
+sequencer. An R read of compute waits while such a write holds the port.
+Ingress writes pass through a two-entry queue, and a tone's descriptor is
+queued one cycle after the grant of its last word.
 
 3.2 Address maps
 ----------------
@@ -351,6 +352,16 @@ writeback. Indices of 16 and above are idle.
   position takes four cycles (c, s, -conj(s), conj(c)). The Q rotation
   spreads the rows the same way.
 
+The sequencer decodes the lane operation from its next state into an
+operation register, and the lane array decodes its operand and broadcast
+selects from that register. Every other control of the lanes and the banks
+(bank requests, read landings, row inserts, coefficient loads and write
+selects) is registered from the sequencer's present state. The lanes and the
+banks therefore follow the sequencer's schedule one cycle later, all by the
+same cycle, and no decode of the sequencer's next state reaches a lane in the
+cycle in which it is formed. A compute read decoded in cycle c is in its
+read-data register in cycle c+4.
+
 4.3 Turnaround
 --------------
 
@@ -379,13 +390,14 @@ x[n] = SAT(head + e), x_ready                       1
 
 The rest of the scalar chain (sigma and A, RECIP, beta and w) runs while the
 u pass uses x, and w_ready follows x_ready by 11 cycles. The sequencer issues
-the first u operation in the cycle after it sees x_ready, and x[n] is on the
-broadcast register one cycle later. The assertion in the sequencer counts
-from the cycle after the last projection product enters its accumulator and
-fails any tone above 24. Measured between the two points of section 4.3 by
-the turnaround check, which is bound into the lane array in a simulation
-build of its own, the largest turnaround over every bench run is 19 cycles
-at three lanes and 20 at four. The sequencer's own count reads two less.
+the first u operation in the cycle after it sees x_ready, the operation
+register passes it to the lane array a cycle later, and x[n] is on the
+broadcast register one cycle after that. Measured between the two points of
+section 4.3 by the turnaround check, which is bound into the lane array in a
+simulation build of its own, the largest turnaround over every bench run is
+20 cycles at three lanes and 21 at four. An assertion in the sequencer counts
+the turnaround in the sequencer's own schedule, where it reads two less, and
+fails any tone above 24.
 
 5 Stall
 =======

@@ -305,7 +305,6 @@ module qru_sequencer #(
 
   assign qslot        = tone_index[2:1];
   assign rslot        = tone_index[1];
-  assign cpar         = tone_index[0];
   assign swaps_needed = tone_swaps;
 
   // The next state is only loaded in unstalled cycles, so it is decoded without the stall
@@ -889,10 +888,6 @@ module qru_sequencer #(
 
   assign giv_take         = (swap_state == SWAP_COEF) && (tail_state == TAIL_IDLE) && !tail_start
                             && giv_valid && !stall;
-  assign coef_load        = giv_take;
-  assign carried_set      = giv_take;
-  assign carried_position = swap_m - 4'd1;
-  assign carried_value    = giv_r;
 
   // =========================================================================
   // Completion
@@ -957,6 +952,18 @@ module qru_sequencer #(
   logic [3:0] cr_tag_row [3];
   logic [2:0] cr_tag_word [3];
 
+  // Bank requests, decoded in the issue cycle and registered at the ports
+  logic       issue_cc_ce;
+  logic [5:0] issue_cc_addr;
+  logic       issue_cqs_ce;
+  logic       issue_cqs_we;
+  logic [7:0] issue_cqs_addr;
+  logic       issue_cqt_ce;
+  logic       issue_cqt_we;
+  logic [7:0] issue_cqt_addr;
+  logic       issue_cr_ce;
+  logic       issue_cr_we;
+  logic [7:0] issue_cr_addr;
   logic       issue_cqs_tag;
   logic       issue_cqs_turn;
   logic       issue_cqs_copy;
@@ -974,7 +981,7 @@ module qru_sequencer #(
       cqt_tag_valid <= 3'd0;
       cr_tag_valid  <= 3'd0;
     end else if (!stall_pipeline) begin
-      cc_tag_valid  <= {cc_tag_valid[1:0], cc_ce};
+      cc_tag_valid  <= {cc_tag_valid[1:0], issue_cc_ce};
       cqs_tag_valid <= {cqs_tag_valid[1:0], issue_cqs_tag};
       cqt_tag_valid <= {cqt_tag_valid[1:0], issue_cqt_read};
       cr_tag_valid  <= {cr_tag_valid[1:0], issue_cr_read};
@@ -983,12 +990,12 @@ module qru_sequencer #(
 
   always_ff @(posedge clk) begin
     if (!stall_pipeline) begin
-      cc_tag_word     <= {cc_tag_word[1:0], cc_addr[0]};
+      cc_tag_word     <= {cc_tag_word[1:0], issue_cc_addr[0]};
       cqs_tag_turn    <= {cqs_tag_turn[1:0], issue_cqs_turn};
       cqs_tag_copy    <= {cqs_tag_copy[1:0], issue_cqs_copy};
       cr_tag_carried  <= {cr_tag_carried[1:0], issue_cr_carried};
       cqs_tag_word[0] <= issue_cqs_word;
-      cqs_tag_addr[0] <= cqs_addr;
+      cqs_tag_addr[0] <= issue_cqs_addr;
       cqt_tag_word[0] <= swap_fetch[1:0];
       cr_tag_row[0]   <= issue_cr_row;
       cr_tag_word[0]  <= issue_cr_word;
@@ -1001,19 +1008,6 @@ module qru_sequencer #(
       end
     end
   end
-
-  assign land_h             = cc_tag_valid[2];
-  assign land_h_word        = cc_tag_word[2];
-  assign land_turn          = cqs_tag_valid[2] && cqs_tag_turn[2];
-  assign land_turn_word     = cqs_tag_word[2];
-  assign land_column        = (cqs_tag_valid[2] && !cqs_tag_turn[2]) || cqt_tag_valid[2];
-  assign land_column_result_next = cqt_tag_valid[1];
-  assign land_column_word   = cqt_tag_valid[2] ? cqt_tag_word[2] : cqs_tag_word[2];
-  // The lane array decodes the row landing a cycle ahead
-  assign land_row_next         = cr_tag_valid[1];
-  assign land_row_carried_next = cr_tag_carried[1];
-  assign land_row_index_next   = cr_tag_row[1];
-  assign land_row_word_next    = cr_tag_word[1];
 
   // =========================================================================
   // Result write delay line
@@ -1218,7 +1212,8 @@ module qru_sequencer #(
     return operation;
   endfunction
 
-  // The lane array registers the operation, so it is decoded from the next state
+  // Decoded from the next state, so that its register holds the operation
+  // of the present state
   operation_t operation_next;
 
   always_comb begin
@@ -1229,22 +1224,6 @@ module qru_sequencer #(
                                     take_ready ? desc_m : tone_m, take_ready ? desc_n : tone_n,
                                     take_ready ? desc_n != desc_t : tone_swaps);
   end
-
-  assign op_valid            = operation_next.valid;
-  assign op_active           = operation_next.active;
-  assign op_source           = operation_next.source;
-  assign op_slot             = operation_next.slot;
-  assign op_row              = operation_next.row;
-  assign op_zero_position    = operation_next.zero_position;
-  assign op_broadcast_source = operation_next.broadcast_source;
-  assign op_broadcast_index  = operation_next.broadcast_index;
-  assign op_conj_own         = operation_next.conj_own;
-  assign op_conj_broadcast   = operation_next.conj_broadcast;
-  assign op_negate           = operation_next.negate;
-  assign op_init             = operation_next.init;
-  assign op_destination      = operation_next.destination;
-  assign op_capture          = operation_next.capture;
-  assign op_shift            = operation_next.shift;
 
   // Gathered words, each after the operation of its last row
   always_comb begin
@@ -1278,80 +1257,80 @@ module qru_sequencer #(
 
   always_comb begin
     // Column buffer
-    cc_ce   = projection_on && (pc < 8'd2);
-    cc_addr = {tone_place, pc[0]};
+    issue_cc_ce   = projection_on && (pc < 8'd2);
+    issue_cc_addr = {tone_place, pc[0]};
 
     // Source bank
-    cqs_ce         = 1'b0;
-    cqs_we         = 1'b0;
-    cqs_addr       = 8'd0;
+    issue_cqs_ce   = 1'b0;
+    issue_cqs_we   = 1'b0;
+    issue_cqs_addr = 8'd0;
     issue_cqs_tag  = 1'b0;
     issue_cqs_turn = 1'b0;
     issue_cqs_copy = 1'b0;
     issue_cqs_word = 2'd0;
     if (projection_turn) begin
-      cqs_ce         = projection_read;
-      cqs_addr       = projection_addr;
+      issue_cqs_ce   = projection_read;
+      issue_cqs_addr = projection_addr;
       issue_cqs_tag  = 1'b1;
       issue_cqs_turn = 1'b1;
       issue_cqs_copy = projection_read;
       issue_cqs_word = projection_word;
     end else if (stream_read) begin
-      cqs_ce         = 1'b1;
-      cqs_addr       = stream_addr;
+      issue_cqs_ce   = 1'b1;
+      issue_cqs_addr = stream_addr;
       issue_cqs_tag  = 1'b1;
       issue_cqs_word = stream_slot[1:0];
     end else if (delay_valid[4] && delay_source[4]) begin
-      cqs_ce   = 1'b1;
-      cqs_we   = 1'b1;
-      cqs_addr = delay_addr[4];
+      issue_cqs_ce   = 1'b1;
+      issue_cqs_we   = 1'b1;
+      issue_cqs_addr = delay_addr[4];
     end else if (swap_state == SWAP_WRITE && swap_count < 3'd4) begin
-      cqs_ce         = 1'b1;
-      cqs_we         = 1'b1;
-      cqs_addr       = {qslot, tone_t, swap_count[1:0]};
+      issue_cqs_ce   = 1'b1;
+      issue_cqs_we   = 1'b1;
+      issue_cqs_addr = {qslot, tone_t, swap_count[1:0]};
     end
 
     // Result bank
-    cqt_ce         = 1'b0;
-    cqt_we         = 1'b0;
-    cqt_addr       = 8'd0;
+    issue_cqt_ce   = 1'b0;
+    issue_cqt_we   = 1'b0;
+    issue_cqt_addr = 8'd0;
     issue_cqt_read = 1'b0;
     if (cqs_tag_valid[2] && cqs_tag_copy[2]) begin
-      cqt_ce      = 1'b1;
-      cqt_we      = 1'b1;
-      cqt_addr    = cqs_tag_addr[2];
+      issue_cqt_ce   = 1'b1;
+      issue_cqt_we   = 1'b1;
+      issue_cqt_addr = cqs_tag_addr[2];
     end else if (delay_valid[4] && !delay_source[4]) begin
-      cqt_ce   = 1'b1;
-      cqt_we   = 1'b1;
-      cqt_addr = delay_addr[4];
+      issue_cqt_ce   = 1'b1;
+      issue_cqt_we   = 1'b1;
+      issue_cqt_addr = delay_addr[4];
     end else if (swap_state == SWAP_ROWS && swap_fetch != 3'd4) begin
-      cqt_ce         = 1'b1;
-      cqt_addr       = {qslot, swap_m - 4'd1, swap_fetch[1:0]};
+      issue_cqt_ce   = 1'b1;
+      issue_cqt_addr = {qslot, swap_m - 4'd1, swap_fetch[1:0]};
       issue_cqt_read = 1'b1;
     end
 
     // R bank
-    cr_ce            = 1'b0;
-    cr_we            = 1'b0;
-    cr_addr          = 8'd0;
+    issue_cr_ce      = 1'b0;
+    issue_cr_we      = 1'b0;
+    issue_cr_addr    = 8'd0;
     issue_cr_read    = 1'b0;
     issue_cr_carried = 1'b0;
     issue_cr_row     = 4'd0;
     issue_cr_word    = 3'd0;
     if (r_write_pending) begin
-      cr_ce     = 1'b1;
-      cr_we     = 1'b1;
-      cr_addr   = r_write_addr;
+      issue_cr_ce   = 1'b1;
+      issue_cr_we   = 1'b1;
+      issue_cr_addr = r_write_addr;
     end else if (rows_state == ROWS_READ) begin
-      cr_ce            = 1'b1;
-      cr_addr          = {rslot, row_base(rows_index) + 7'(rows_word)};
+      issue_cr_ce      = 1'b1;
+      issue_cr_addr    = {rslot, row_base(rows_index) + 7'(rows_word)};
       issue_cr_read    = 1'b1;
       issue_cr_carried = rows_to_carried;
       issue_cr_row     = rows_index;
       issue_cr_word    = rows_word;
     end else if (tail_state == TAIL_READ) begin
-      cr_ce         = 1'b1;
-      cr_addr       = {rslot, row_base(tail_load_row) + 7'(tail_word)};
+      issue_cr_ce   = 1'b1;
+      issue_cr_addr = {rslot, row_base(tail_load_row) + 7'(tail_word)};
       issue_cr_read = 1'b1;
       issue_cr_row  = tail_load_row;
       issue_cr_word = tail_word;
@@ -1390,65 +1369,172 @@ module qru_sequencer #(
     end
   end
 
-  // Write data selects, decoded from registers only. Bank writes never overlap
-  // other traffic of their port: gathered words and the carried row and column
-  // come after the reads of their pass, and the copy of the projection ends
-  // before the update pass.
-  assign cqs_write = (delay_valid[4] && delay_source[4]) || (swap_state == SWAP_WRITE && swap_count < 3'd4);
-  assign cqt_write = (cqs_tag_valid[2] && cqs_tag_copy[2]) || (delay_valid[4] && !delay_source[4]);
-  assign cr_write  = r_write_pending;
+  // Write data selects. Bank writes never overlap other traffic of their
+  // port: gathered words and the carried row and column come after the reads
+  // of their pass, and the copy of the projection ends before the update pass.
+  logic       issue_cqs_write;
+  logic       issue_cqt_write;
+  logic       issue_cr_write;
+  logic       issue_row_carried;
+  logic [3:0] issue_row_index;
+  logic [2:0] issue_row_word;
 
-  // The lane array registers these, so they are taken one stage early
-  assign result_copy_next    = cqs_tag_valid[1] && cqs_tag_copy[1];
-  assign result_word_next    = delay_word[3];
-  assign source_carried_next = swap_state_next == SWAP_WRITE;
-  assign source_word_next    = source_carried_next ? swap_count_next[1:0] : delay_word[3];
-  assign row_carried         = swap_state == SWAP_WRITE;
+  assign issue_cqs_write   = (delay_valid[4] && delay_source[4]) || (swap_state == SWAP_WRITE && swap_count < 3'd4);
+  assign issue_cqt_write   = (cqs_tag_valid[2] && cqs_tag_copy[2]) || (delay_valid[4] && !delay_source[4]);
+  assign issue_cr_write    = r_write_pending;
+  assign issue_row_carried = swap_state == SWAP_WRITE;
 
   always_comb begin
     if (rows_state == ROWS_WRITE) begin
-      row_index = rows_index;
-      row_word  = rows_word;
+      issue_row_index = rows_index;
+      issue_row_word  = rows_word;
     end else if (tail_state == TAIL_WRITE) begin
-      row_index = tail_write_row;
-      row_word  = tail_word;
+      issue_row_index = tail_write_row;
+      issue_row_word  = tail_word;
     end else begin
-      row_index = tone_t;
-      row_word  = swap_count;
+      issue_row_index = tone_t;
+      issue_row_word  = swap_count;
     end
   end
 
-  // Row shift-insert, decoded a cycle ahead for the lane array's entry registers
-  logic rows_insert_next;
-  logic tail_insert_next;
+  // Row shift-insert, one cycle ahead of the lane array's entry registers
+  logic       rows_insert_next;
+  logic       tail_insert_next;
+  logic [3:0] issue_insert_position;
 
   assign rows_insert_next = !take_ready && (rows_state == ROWS_WAIT) && (rows_delay == 2'd2) && !rows_to_carried;
   assign tail_insert_next = !take_ready && !tail_start && (tail_state == TAIL_READ_WAIT) && (tail_delay == 2'd2);
-  assign insert_next      = rows_insert_next || tail_insert_next;
   assign insert_limit     = tone_n;
 
   always_comb begin
     if (rows_insert_next)
-      insert_position_next = rows_final ? tone_n : tone_t;
+      issue_insert_position = rows_final ? tone_n : tone_t;
     else
-      insert_position_next = tail_load_row;
+      issue_insert_position = tail_load_row;
   end
 
-  always_comb begin
-    if (!rows_insert_next)
-      insert_value_next = p_file[32*tail_load_row +: 32];
-    else if (rows_final)
-      insert_value_next = alpha;
-    else
-      insert_value_next = p_file[32*rows_index +: 32];
+  // =========================================================================
+  // Port registers to the banks and the lane array
+  // =========================================================================
+
+  // Every control of the banks and the lanes leaves from a register, one
+  // cycle after the state that decodes it, so the lanes and banks run one
+  // cycle behind the schedule. The operation is decoded from the next state
+  // into its register, so that it reaches the lanes in step with the rest.
+  // Stalled cycles hold every port register.
+  operation_t operation;
+  logic       insert_alpha;
+  logic [3:0] insert_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      operation <= '0;
+    else if (!stall_pipeline)
+      operation <= operation_next;
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cc_ce                   <= 1'b0;
+      cqs_ce                  <= 1'b0;
+      cqs_we                  <= 1'b0;
+      cqt_ce                  <= 1'b0;
+      cqt_we                  <= 1'b0;
+      cr_ce                   <= 1'b0;
+      cr_we                   <= 1'b0;
+      cqs_write               <= 1'b0;
+      cqt_write               <= 1'b0;
+      cr_write                <= 1'b0;
+      land_h                  <= 1'b0;
+      land_turn               <= 1'b0;
+      land_column             <= 1'b0;
+      land_column_result_next <= 1'b0;
+      land_row_next           <= 1'b0;
+      insert_next             <= 1'b0;
+      carried_set             <= 1'b0;
+      coef_load               <= 1'b0;
+      result_copy_next        <= 1'b0;
+      source_carried_next     <= 1'b0;
+      row_carried             <= 1'b0;
+    end else if (!stall_pipeline) begin
+      cc_ce                   <= issue_cc_ce;
+      cqs_ce                  <= issue_cqs_ce;
+      cqs_we                  <= issue_cqs_we;
+      cqt_ce                  <= issue_cqt_ce;
+      cqt_we                  <= issue_cqt_we;
+      cr_ce                   <= issue_cr_ce;
+      cr_we                   <= issue_cr_we;
+      cqs_write               <= issue_cqs_write;
+      cqt_write               <= issue_cqt_write;
+      cr_write                <= issue_cr_write;
+      land_h                  <= cc_tag_valid[2];
+      land_turn               <= cqs_tag_valid[2] && cqs_tag_turn[2];
+      land_column             <= (cqs_tag_valid[2] && !cqs_tag_turn[2]) || cqt_tag_valid[2];
+      land_column_result_next <= cqt_tag_valid[1];
+      land_row_next           <= cr_tag_valid[1];
+      insert_next             <= rows_insert_next || tail_insert_next;
+      carried_set             <= giv_take;
+      coef_load               <= giv_take;
+      result_copy_next        <= cqs_tag_valid[1] && cqs_tag_copy[1];
+      source_carried_next     <= swap_state_next == SWAP_WRITE;
+      row_carried             <= issue_row_carried;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall_pipeline) begin
+      cpar                  <= tone_index[0];
+      cc_addr               <= issue_cc_addr;
+      cqs_addr              <= issue_cqs_addr;
+      cqt_addr              <= issue_cqt_addr;
+      cr_addr               <= issue_cr_addr;
+      land_h_word           <= cc_tag_word[2];
+      land_turn_word        <= cqs_tag_word[2];
+      land_column_word      <= cqt_tag_valid[2] ? cqt_tag_word[2] : cqs_tag_word[2];
+      land_row_carried_next <= cr_tag_carried[1];
+      land_row_index_next   <= cr_tag_row[1];
+      land_row_word_next    <= cr_tag_word[1];
+      insert_position_next  <= issue_insert_position;
+      insert_alpha          <= rows_insert_next && rows_final;
+      insert_entry          <= rows_insert_next ? rows_index : tail_load_row;
+      carried_position      <= swap_m - 4'd1;
+      result_word_next      <= delay_word[3];
+      source_word_next      <= (swap_state_next == SWAP_WRITE) ? swap_count_next[1:0] : delay_word[3];
+      row_index             <= issue_row_index;
+      row_word              <= issue_row_word;
+    end
+  end
+
+  // The insert value is chosen after the register, so that p and alpha are
+  // read in the cycle in which the lanes take them. The scalar holds the
+  // Givens coefficients and radius for at least three cycles after the take,
+  // so they reach the lanes straight from it.
+  assign insert_value_next = insert_alpha ? alpha : p_file[32*insert_entry +: 32];
+  assign carried_value     = giv_r;
+
+  assign op_valid            = operation.valid;
+  assign op_active           = operation.active;
+  assign op_source           = operation.source;
+  assign op_slot             = operation.slot;
+  assign op_row              = operation.row;
+  assign op_zero_position    = operation.zero_position;
+  assign op_broadcast_source = operation.broadcast_source;
+  assign op_broadcast_index  = operation.broadcast_index;
+  assign op_conj_own         = operation.conj_own;
+  assign op_conj_broadcast   = operation.conj_broadcast;
+  assign op_negate           = operation.negate;
+  assign op_init             = operation.init;
+  assign op_destination      = operation.destination;
+  assign op_capture          = operation.capture;
+  assign op_shift            = operation.shift;
 
   // =========================================================================
   // Checks
   // =========================================================================
 
-  // Turnaround, counted from the cycle after the last projection product enters
-  // its accumulator; x[n] is broadcast in the cycle after the first u operation
+  // Turnaround in the schedule's cycles, from two cycles after the last
+  // projection operation to the first u operation. Measured in the lanes it
+  // reads two more, so a count of 22 is the limit of 24.
   logic [5:0] turnaround;
   logic       turnaround_on;
   logic       first_u;
