@@ -53,10 +53,13 @@ are named by their plusargs (for example ``test=colbuf``).
      - rst_n falls while s_axis_tready is high: the beat is taken at the edge
        that resets the parser and is lost.
      - high
-     - s_axis_tready and m_axis_tvalid are ANDed with rst_n and with the
-       reset register.
-     - Bench assertion that no transfer completes while rst_n is low, with
-       tvalid held high, in ``test=reset``.
+     - The ports close on a reset register at their own edge, in the cycles
+       in which the logic behind them is in reset, so no path runs from
+       rst_n to an output. A beat taken in the cycle in which rst_n is first
+       low is lost with the tones in flight, as the interface specification
+       states.
+     - Bench check of the port cycles of the interface specification,
+       section 4.6, in ``test=reset`` and ``test=stall_reset``.
    * - R5
      - A one-cycle stall during reads A, B, C: the macro performs C again
        and B on rd_out is overwritten.

@@ -31,8 +31,8 @@ scan_out            out   8     south  scan chain outputs
 A beat is transferred in a cycle in which both tvalid and tready are high.
 Both streams follow AXI4-Stream: once tvalid is high, tdata, tuser and tlast
 hold until the beat is transferred. ``s_axis_tready`` and ``m_axis_tvalid``
-are low in every cycle in which ``rst_n`` is low and in the cycle after it,
-so no transfer completes while the logic behind a port is in reset.
+are low in every cycle in which the logic behind the port is in reset
+(section 4.6), so no transfer completes then.
 
 Each 128-bit beat carries four 32-bit complex entries. Entry e (0 to 3) lies
 in bits 32e+31:32e with the real part in the low half.
@@ -194,12 +194,30 @@ an unstalled run.
 ``rst_n`` low for one or more cycles resets all control state. Tones in
 flight, staged columns and pending flags are lost, the configuration returns
 to its reset values and the tone count restarts at 0. The contents of the
-memories are kept but never read before they are written again. A beat
-offered on ``s_axis`` in the first cycle after ``rst_n`` returns high is not
-accepted in that cycle. ``s_axis_tready`` rises in the second cycle after
-``rst_n`` returns high, the beat is accepted then and is processed
-normally. A beat on
-``m_axis`` that has not been taken when reset starts is lost.
+memories are kept but never read before they are written again.
+
+``rst_n`` is sampled at the rising edge of ``clk``. Let cycle L be the first
+cycle in which ``rst_n`` is low and cycle H the first cycle in which it is
+high again. The logic is in reset in cycles L+1 to H, and each port is closed
+in exactly those cycles by a reset register at its own edge, as listed below.
+A reset of one cycle (H = L+1) closes the ports in cycle L+1 only.
+
+============ ================== ================== ==============================
+Cycle        ``s_axis_tready``  ``m_axis_tvalid``  Beats
+============ ================== ================== ==============================
+L            as in any cycle    as in any cycle    An ``s_axis`` beat transferred
+                                                   is lost with the tones in
+                                                   flight. An ``m_axis`` beat
+                                                   transferred is delivered.
+L+1 to H     low                low                none transferred
+H+1          high               low                An ``s_axis`` beat offered is
+                                                   transferred and processed
+                                                   normally.
+============ ================== ================== ==============================
+
+A beat on ``m_axis`` that has not been transferred by the end of cycle L is
+lost. ``m_axis_tvalid`` stays low after cycle H until the first beat of the
+next tone.
 
 5 Timing
 ========
@@ -220,6 +238,8 @@ m_axis_tready                               400 ps
 rst_n                                       150 ps
 =========================================== ============= ==============
 
-Every input enters a register at its edge and every output leaves one, with
-three exceptions. ``m_axis_tready`` also enables the egress output register,
-and ``s_axis_tready`` and ``m_axis_tvalid`` are gated by ``rst_n``.
+Every input enters a register at its edge and every output leaves one.
+``m_axis_tready`` also enables the egress output register, and
+``s_axis_tready`` and ``m_axis_tvalid`` each pass one AND gate with the reset
+register of their edge. ``rst_n`` enters only the three reset registers, so
+no path runs from ``rst_n`` to an output.

@@ -479,11 +479,21 @@ skid is empty.
 the reset of every control register of the block, so a reset takes effect
 one cycle after ``rst_n`` falls and ends one cycle after it rises. The other
 two sit beside the port gates on the west and east edges, where
-``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with ``rst_n`` and with
-their own copy. The copies are kept distinct in synthesis, so that neither
-port gate waits on the reset tree. Every clock gate is open while the reset register is
-low, and reset has priority over the stall in every hold multiplexer, so a
-reset of one cycle reaches every control register even during a stall.
+``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with their own copy. The
+copies are kept distinct in synthesis, so that neither port gate waits on the
+reset tree, and no path runs from ``rst_n`` to an output. Every clock gate is
+open while the reset register is low, and reset has priority over the stall
+in every hold multiplexer, so a reset of one cycle reaches every control
+register even during a stall.
+
+With cycle L the first cycle in which ``rst_n`` is low and cycle H the first
+in which it is high again, the three registers are low in cycles L+1 to H.
+The logic is in reset in those cycles and both ports are closed in exactly
+those cycles. In cycle L the ports are open as in any cycle: a beat that
+ingress takes then is lost with the tones in flight, and a beat that egress
+sends then is delivered. In cycle H+1 ``s_axis_tready`` is high, and a beat
+offered then is taken and processed normally. The interface specification
+lists the port cycles.
 
 Control state is reset: packet parser, configuration, column buffer places,
 tone descriptors, sequencer, stall, egress counters and output valid. Data

@@ -55,10 +55,11 @@ module qru #(
 
   assign reset = !rst_q;
 
-  // The port handshakes are also gated by the live rst_n, so no transfer
-  // completes in the cycle in which reset is first asserted.
-  assign s_axis_tready = ingress_tready & rst_n & rst_west_q;
-  assign m_axis_tvalid = egress_tvalid & rst_n & rst_east_q;
+  // Each port closes on its own edge's copy, in the same cycles as the reset
+  // of the logic behind it, so no path runs from rst_n to an output. A beat
+  // taken in the cycle in which rst_n is first low is lost to the reset.
+  assign s_axis_tready = ingress_tready & rst_west_q;
+  assign m_axis_tvalid = egress_tvalid & rst_east_q;
 
   // Chains are stitched in the flow
   assign scan_out = 8'd0;

@@ -35,8 +35,8 @@ name      = "clk"
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
-# rst_n reaches the gates at s_axis_tready and m_axis_tvalid on the far edges
-# within the period, so its budget leaves room for the output budgets.
+# rst_n loads the reset register and the port reset registers on the west and
+# east edges, and reaches no output.
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
