@@ -405,38 +405,47 @@ fails any tone above 24.
 5.1 Stall register
 ------------------
 
-The stall is one logical register. It is set from two registers of
-egress, the registered ``m_axis_tready`` and the egress skid level:
+The stall is one register, ``stall`` in the sequencer, reset with the
+control registers. Flat synthesis names its flop after the register and its
+flop type, ``u_sequencer.stall$_SDFF_PN0_``, and scan insertion keeps that
+name. It is set from two registers of egress, the registered
+``m_axis_tready`` and the egress skid level:
 
 ``stall_next = !tready_registered & (skid_level != 0)``
 
-The register is built as several copies, each placed near its own loads.
-Every copy is loaded from ``stall_next`` with the same reset, so all copies
-hold the same value in every cycle. Synthesis keeps them apart. The copies
-are listed below.
+The register drives every load in the block through the ``stall`` port of
+each unit. Its loads are listed below by unit.
 
-================= =========== ==================================================
-Copy              Module      Loads
-================= =========== ==================================================
-stall             sequencer   schedule state of the sequencer
-stall_pipeline    sequencer   read tags, result write delay line, R writes
-stall_ingress     sequencer   ingress and the column buffer places
-stall_banks       sequencer   bank controller and the memory enables
-stall_lanes       sequencer   lane array
-stall_egress      sequencer   egress read pipeline
-stall             scalar      scalar pipeline stages
-stall_p_file      scalar      p file
-stall_x_file      scalar      x file
-stall_w_file      scalar      w file
-stall_tail_root   scalar      inverse square root of the tail sum
-stall_norm_root   scalar      inverse square root of the norm
-stall_recip       scalar      reciprocal
-================= =========== ==================================================
+================= ===========================================================
+Unit              Loads
+================= ===========================================================
+sequencer         schedule state, read tags, result write delay line, R
+                  writes, port registers to the banks and the lanes, Givens
+                  take
+scalar unit       16 stage clock gates, the p, x and w file gates, both
+                  inverse square roots and the reciprocal
+lane array        control gate, gates of the broadcast operand,
+                  coefficients, h, corner turn, column, gather, kept, row
+                  and carried registers, p_valid
+lanes             in each lane the control gate and the gates of the
+                  operand, product, accumulator, final sum, result and u
+                  registers
+bank controller   control gate, port register gates, ingress grants, read
+                  capture gates
+memory wrappers   chip enable and write enable of the seven macros
+ingress           tone taken, tone computed and place released pulses
+egress            read pipeline gate, tone queue, R beat gather, status and
+                  skid pushes, tone released pulse
+================= ===========================================================
+
+The net spans the block and is closed in one cycle without copies and
+without a timing exception. The physical flow places the register at the
+centre of its loads and builds the net as a buffer tree by script.
 
 The sequencer's pulses to ingress and egress (tone taken, tone computed,
 place released, tone done) and the start of the scalar unit are not gated by
 the stall. Each is held through a stall, and the receiving unit gates it with
-its own copy, or loads only through clock gates that its copy closes.
+the stall, or loads only through clock gates that the stall closes.
 
 While the stall is high, every stage from the bank read ports through the
 lanes, the scalar unit, the sequencer and the bank write ports to the egress
@@ -526,9 +535,9 @@ inverts at every flop and the scan shift test allows for it. Clock gates are
 ICGx1 cells behind the ``qru_clock_gate`` wrapper with ``scan_en`` on their
 test enable, so every flop shifts in mode shift.
 
-The copies of the stall register and the broadcast operand register drive
-their loads in one cycle. Both are closed as single-cycle paths
-without timing exceptions.
+The stall register and the broadcast operand register each drive their
+loads across the block in one cycle. Both nets are closed as single-cycle
+paths without timing exceptions.
 
 8 Floorplan
 ===========

@@ -107,12 +107,9 @@ module qru #(
   logic         done_par;
   logic         tone_released;
 
-  // Stall, one register copy for each unit
+  // Stall, one register in the sequencer
   logic         stall_request;
-  logic         stall_ingress;
-  logic         stall_banks;
-  logic         stall_lanes;
-  logic         stall_egress;
+  logic         stall;
   logic         epar;
   logic         eq_ce;
   logic         eq_sel;
@@ -222,7 +219,7 @@ module qru #(
   qru_ingress u_ingress (
     .clk              (clk),
     .reset            (reset),
-    .stall            (stall_ingress),
+    .stall            (stall),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tuser     (s_axis_tuser),
     .s_axis_tlast     (s_axis_tlast),
@@ -258,7 +255,7 @@ module qru #(
   qru_bank_ctrl u_banks (
     .clk         (clk),
     .reset       (reset),
-    .stall       (stall_banks),
+    .stall       (stall),
     .test_enable (scan_en),
     .cpar        (cpar),
     .cqs_ce      (cqs_ce),
@@ -311,10 +308,7 @@ module qru #(
     .clk                 (clk),
     .reset               (reset),
     .stall_request       (stall_request),
-    .stall_ingress       (stall_ingress),
-    .stall_banks         (stall_banks),
-    .stall_lanes         (stall_lanes),
-    .stall_egress        (stall_egress),
+    .stall               (stall),
     .desc_valid          (desc_valid),
     .desc_tone           (desc_tone),
     .desc_m              (desc_m),
@@ -417,7 +411,7 @@ module qru #(
   ) u_lanes (
     .clk                 (clk),
     .reset               (reset),
-    .stall               (stall_lanes),
+    .stall               (stall),
     .test_enable         (scan_en),
     .cc_rdata            (cc_rdata),
     .cqs_rdata           (cqs_rdata),
@@ -482,7 +476,7 @@ module qru #(
   ) u_scalar (
     .clk           (clk),
     .reset         (reset),
-    .stall_request (stall_request),
+    .stall         (stall),
     .test_enable   (scan_en),
     .start         (scalar_start),
     .start_x       (scalar_start_x),
@@ -512,7 +506,7 @@ module qru #(
   qru_egress u_egress (
     .clk           (clk),
     .reset         (reset),
-    .stall         (stall_egress),
+    .stall         (stall),
     .test_enable   (scan_en),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),

@@ -7,7 +7,7 @@ module qru_scalar #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
-  input  logic                 stall_request,
+  input  logic                 stall,
   input  logic                 test_enable,
   input  logic                 start,
   input  logic                 start_x,
@@ -37,76 +37,8 @@ module qru_scalar #(
   localparam int SLOTS = (16 + LANES - 1) / LANES;
 
   // ===========================================================================
-  // Stall copies
+  // Stage clocks
   // ===========================================================================
-
-  // One stall register for the pipeline, one for each register file and one
-  // for each root and reciprocal unit. All are loaded from stall_request with
-  // the sequencer's reset, so they equal the sequencer's stall in every cycle.
-  // Keep stops synthesis from merging them.
-  (* keep *) logic stall;
-  (* keep *) logic stall_p_file;
-  (* keep *) logic stall_x_file;
-  (* keep *) logic stall_w_file;
-  (* keep *) logic stall_tail_root;
-  (* keep *) logic stall_norm_root;
-  (* keep *) logic stall_recip;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall <= 1'b0;
-    else
-      stall <= stall_request;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall_p_file <= 1'b0;
-    else
-      stall_p_file <= stall_request;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall_x_file <= 1'b0;
-    else
-      stall_x_file <= stall_request;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall_w_file <= 1'b0;
-    else
-      stall_w_file <= stall_request;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall_tail_root <= 1'b0;
-    else
-      stall_tail_root <= stall_request;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall_norm_root <= 1'b0;
-    else
-      stall_norm_root <= stall_request;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall_recip <= 1'b0;
-    else
-      stall_recip <= stall_request;
-  end
 
   // Pipeline registers hold under the stall through gated clocks
   logic [15:0] stage_clk;
@@ -180,7 +112,7 @@ module qru_scalar #(
 
     qru_clock_gate u_group_gate (
       .clk         (clk),
-      .enable      (reset | (!stall_p_file & p_valid & (p_group == 3'(g)))),
+      .enable      (reset | (!stall & p_valid & (p_group == 3'(g)))),
       .test_enable (test_enable),
       .gated_clk   (group_clk)
     );
@@ -359,7 +291,7 @@ module qru_scalar #(
   qru_invsqrt u_tail_root (
     .clk         (clk),
     .reset       (reset),
-    .stall       (stall_tail_root),
+    .stall       (stall),
     .test_enable (test_enable),
     .value       (tail_sum),
     .root        (tail_root),
@@ -369,7 +301,7 @@ module qru_scalar #(
   qru_invsqrt u_norm_root (
     .clk         (clk),
     .reset       (reset),
-    .stall       (stall_norm_root),
+    .stall       (stall),
     .test_enable (test_enable),
     .value       (norm),
     .root        (norm_root),
@@ -379,7 +311,7 @@ module qru_scalar #(
   qru_recip u_recip (
     .clk         (clk),
     .reset       (reset),
-    .stall       (stall_recip),
+    .stall       (stall),
     .test_enable (test_enable),
     .value       ({5'b0, recip_input}),
     .quotient    (recip_quotient),
@@ -907,14 +839,14 @@ module qru_scalar #(
 
     qru_clock_gate u_x_gate (
       .clk         (clk),
-      .enable      (reset | (!stall_x_file & (start_x | x_vector | x_head))),
+      .enable      (reset | (!stall & (start_x | x_vector | x_head))),
       .test_enable (test_enable),
       .gated_clk   (x_clk)
     );
 
     qru_clock_gate u_w_gate (
       .clk         (clk),
-      .enable      (reset | (!stall_w_file & (start_w | w_load))),
+      .enable      (reset | (!stall & (start_w | w_load))),
       .test_enable (test_enable),
       .gated_clk   (w_clk)
     );

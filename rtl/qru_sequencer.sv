@@ -8,12 +8,9 @@ module qru_sequencer #(
   input  logic                 clk,
   input  logic                 reset,
 
-  // Stall, one register copy for each unit
+  // Stall, loaded from egress and driven to every unit
   input  logic                 stall_request,
-  output logic                 stall_ingress,
-  output logic                 stall_banks,
-  output logic                 stall_lanes,
-  output logic                 stall_egress,
+  output logic                 stall,
 
   // Tone descriptors from ingress
   input  logic                 desc_valid,
@@ -211,59 +208,14 @@ module qru_sequencer #(
   // Stall
   // =========================================================================
 
-  // Every copy is loaded from stall_request with the same reset, so all copies
-  // hold the same value in every cycle. Keep stops synthesis from merging them.
-  // The schedule holds on stall, and the read tags, the write delay line and
-  // the R writes on stall_pipeline.
-  (* keep *) logic stall;
-  (* keep *) logic stall_pipeline;
-
-  (* keep *)
+  // The block's one stall register. Its net reaches every held stage of
+  // every unit, and the flow places it at the centre of its loads and builds
+  // that net as a buffer tree.
   always_ff @(posedge clk) begin
     if (reset)
       stall <= 1'b0;
     else
       stall <= stall_request;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall_pipeline <= 1'b0;
-    else
-      stall_pipeline <= stall_request;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall_ingress <= 1'b0;
-    else
-      stall_ingress <= stall_request;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall_banks <= 1'b0;
-    else
-      stall_banks <= stall_request;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall_lanes <= 1'b0;
-    else
-      stall_lanes <= stall_request;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall_egress <= 1'b0;
-    else
-      stall_egress <= stall_request;
   end
 
   // =========================================================================
@@ -312,7 +264,7 @@ module qru_sequencer #(
   assign take       = take_ready && !stall;
 
   // Pulses to ingress and egress leave without the stall, because each unit
-  // gates them with its own copy, which holds the same value
+  // gates them with it
   assign desc_take = take_ready;
 
   always_ff @(posedge clk) begin
@@ -403,7 +355,7 @@ module qru_sequencer #(
   // Start and place release, registered from the next state. Each equals its
   // decode of projection_on and pc in every cycle. The scalar unit loads only
   // through clock gates that the stall closes, and ingress gates place_free
-  // with its own stall copy, so neither pulse carries the stall.
+  // with the stall, so neither pulse carries it.
   logic start_next;
   logic place_free_next;
 
@@ -980,7 +932,7 @@ module qru_sequencer #(
       cqs_tag_valid <= 3'd0;
       cqt_tag_valid <= 3'd0;
       cr_tag_valid  <= 3'd0;
-    end else if (!stall_pipeline) begin
+    end else if (!stall) begin
       cc_tag_valid  <= {cc_tag_valid[1:0], issue_cc_ce};
       cqs_tag_valid <= {cqs_tag_valid[1:0], issue_cqs_tag};
       cqt_tag_valid <= {cqt_tag_valid[1:0], issue_cqt_read};
@@ -989,7 +941,7 @@ module qru_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!stall_pipeline) begin
+    if (!stall) begin
       cc_tag_word     <= {cc_tag_word[1:0], issue_cc_addr[0]};
       cqs_tag_turn    <= {cqs_tag_turn[1:0], issue_cqs_turn};
       cqs_tag_copy    <= {cqs_tag_copy[1:0], issue_cqs_copy};
@@ -1025,13 +977,13 @@ module qru_sequencer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       delay_valid <= 5'd0;
-    end else if (!stall_pipeline) begin
+    end else if (!stall) begin
       delay_valid <= {delay_valid[3:0], delay_in};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall_pipeline) begin
+    if (!stall) begin
       delay_source <= {delay_source[3:0], delay_in_source};
       delay_addr[0] <= delay_in_addr;
       delay_word[0] <= delay_in_word;
@@ -1356,14 +1308,14 @@ module qru_sequencer #(
     if (reset) begin
       r_write_early   <= 1'b0;
       r_write_pending <= 1'b0;
-    end else if (!stall_pipeline) begin
+    end else if (!stall) begin
       r_write_early   <= r_write_issue;
       r_write_pending <= r_write_early;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall_pipeline) begin
+    if (!stall) begin
       r_write_early_addr <= r_write_next_addr;
       r_write_addr       <= r_write_early_addr;
     end
@@ -1429,7 +1381,7 @@ module qru_sequencer #(
   always_ff @(posedge clk) begin
     if (reset)
       operation <= '0;
-    else if (!stall_pipeline)
+    else if (!stall)
       operation <= operation_next;
   end
 
@@ -1456,7 +1408,7 @@ module qru_sequencer #(
       result_copy_next        <= 1'b0;
       source_carried_next     <= 1'b0;
       row_carried             <= 1'b0;
-    end else if (!stall_pipeline) begin
+    end else if (!stall) begin
       cc_ce                   <= issue_cc_ce;
       cqs_ce                  <= issue_cqs_ce;
       cqs_we                  <= issue_cqs_we;
@@ -1482,7 +1434,7 @@ module qru_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!stall_pipeline) begin
+    if (!stall) begin
       cpar                  <= tone_index[0];
       cc_addr               <= issue_cc_addr;
       cqs_addr              <= issue_cqs_addr;
