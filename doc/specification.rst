@@ -243,11 +243,12 @@ in its read-data register in cycle c+3, not counting stalled cycles. The
 bank multiplexers take their selects from registered copies, one for each
 16-bit group of read data, and the egress word is formed from a west half
 (u_qbank0, u_qbank1) and an east half (u_qbank2, u_qbank3) that meet at its
-register, so that read data crosses the die once. Write words are chosen by registered one-hot selects in the lane array, and a
-compute write of R reaches the R port register two cycles after the
-sequencer selects its word. An R read of compute waits while such a write
-holds the port. Ingress writes pass through a two-entry queue, and a tone's
-descriptor is queued one cycle after the grant of its last word.
+register, so that read data crosses the die once. Write words are chosen by
+registered one-hot selects in the lane array, and a compute write of R
+reaches the R port register two cycles after its word select leaves the
+sequencer. An R read of compute waits while such a write holds the port.
+Ingress writes pass through a two-entry queue, and a tone's descriptor is
+queued one cycle after the grant of its last word.
 
 3.2 Address maps
 ----------------
@@ -351,6 +352,16 @@ writeback. Indices of 16 and above are idle.
   position takes four cycles (c, s, -conj(s), conj(c)). The Q rotation
   spreads the rows the same way.
 
+The sequencer decodes the lane operation from its next state into an
+operation register, and the lane array decodes its operand and broadcast
+selects from that register. Every other control of the lanes and the banks
+(bank requests, read landings, row inserts, coefficient loads and write
+selects) is registered from the sequencer's present state. The lanes and the
+banks therefore follow the sequencer's schedule one cycle later, all by the
+same cycle, and no decode of the sequencer's next state reaches a lane in the
+cycle in which it is formed. A compute read decoded in cycle c is in its
+read-data register in cycle c+4.
+
 4.3 Turnaround
 --------------
 
@@ -379,13 +390,14 @@ x[n] = SAT(head + e), x_ready                       1
 
 The rest of the scalar chain (sigma and A, RECIP, beta and w) runs while the
 u pass uses x, and w_ready follows x_ready by 11 cycles. The sequencer issues
-the first u operation in the cycle after it sees x_ready, and x[n] is on the
-broadcast register one cycle later. The assertion in the sequencer counts
-from the cycle after the last projection product enters its accumulator and
-fails any tone above 24. Measured between the two points of section 4.3 by
-the turnaround check, which is bound into the lane array in a simulation
-build of its own, the largest turnaround over every bench run is 19 cycles
-at three lanes and 20 at four. The sequencer's own count reads two less.
+the first u operation in the cycle after it sees x_ready, the operation
+register passes it to the lane array a cycle later, and x[n] is on the
+broadcast register one cycle after that. Measured between the two points of
+section 4.3 by the turnaround check, which is bound into the lane array in a
+simulation build of its own, the largest turnaround over every bench run is
+20 cycles at three lanes and 21 at four. An assertion in the sequencer counts
+the turnaround in the sequencer's own schedule, where it reads two less, and
+fails any tone above 24.
 
 5 Stall
 =======
@@ -393,38 +405,47 @@ at three lanes and 20 at four. The sequencer's own count reads two less.
 5.1 Stall register
 ------------------
 
-The stall is one logical register. It is set from two registers of
-egress, the registered ``m_axis_tready`` and the egress skid level:
+The stall is one register, ``stall`` in the sequencer, reset with the
+control registers. Flat synthesis names its flop after the register and its
+flop type, ``u_sequencer.stall$_SDFF_PN0_``, and scan insertion keeps that
+name. It is set from two registers of egress, the registered
+``m_axis_tready`` and the egress skid level:
 
 ``stall_next = !tready_registered & (skid_level != 0)``
 
-The register is built as several copies, each placed near its own loads.
-Every copy is loaded from ``stall_next`` with the same reset, so all copies
-hold the same value in every cycle. Synthesis keeps them apart. The copies
-are listed below.
+The register drives every load in the block through the ``stall`` port of
+each unit. Its loads are listed below by unit.
 
-================= =========== ==================================================
-Copy              Module      Loads
-================= =========== ==================================================
-stall             sequencer   schedule state of the sequencer
-stall_pipeline    sequencer   read tags, result write delay line, R writes
-stall_ingress     sequencer   ingress and the column buffer places
-stall_banks       sequencer   bank controller and the memory enables
-stall_lanes       sequencer   lane array
-stall_egress      sequencer   egress read pipeline
-stall             scalar      scalar pipeline stages
-stall_p_file      scalar      p file
-stall_x_file      scalar      x file
-stall_w_file      scalar      w file
-stall_tail_root   scalar      inverse square root of the tail sum
-stall_norm_root   scalar      inverse square root of the norm
-stall_recip       scalar      reciprocal
-================= =========== ==================================================
+================= ===========================================================
+Unit              Loads
+================= ===========================================================
+sequencer         schedule state, read tags, result write delay line, R
+                  writes, port registers to the banks and the lanes, Givens
+                  take
+scalar unit       16 stage clock gates, the p, x and w file gates, both
+                  inverse square roots and the reciprocal
+lane array        control gate, gates of the broadcast operand,
+                  coefficients, h, corner turn, column, gather, kept, row
+                  and carried registers, p_valid
+lanes             in each lane the control gate and the gates of the
+                  operand, product, accumulator, final sum, result and u
+                  registers
+bank controller   control gate, port register gates, ingress grants, read
+                  capture gates
+memory wrappers   chip enable and write enable of the seven macros
+ingress           tone taken, tone computed and place released pulses
+egress            read pipeline gate, tone queue, R beat gather, status and
+                  skid pushes, tone released pulse
+================= ===========================================================
+
+The net spans the block and is closed in one cycle without copies and
+without a timing exception. The physical flow places the register at the
+centre of its loads and builds the net as a buffer tree by script.
 
 The sequencer's pulses to ingress and egress (tone taken, tone computed,
 place released, tone done) and the start of the scalar unit are not gated by
 the stall. Each is held through a stall, and the receiving unit gates it with
-its own copy, or loads only through clock gates that its copy closes.
+the stall, or loads only through clock gates that the stall closes.
 
 While the stall is high, every stage from the bank read ports through the
 lanes, the scalar unit, the sequencer and the bank write ports to the egress
@@ -467,11 +488,21 @@ skid is empty.
 the reset of every control register of the block, so a reset takes effect
 one cycle after ``rst_n`` falls and ends one cycle after it rises. The other
 two sit beside the port gates on the west and east edges, where
-``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with ``rst_n`` and with
-their own copy. The copies are kept distinct in synthesis, so that neither
-port gate waits on the reset tree. Every clock gate is open while the reset register is
-low, and reset has priority over the stall in every hold multiplexer, so a
-reset of one cycle reaches every control register even during a stall.
+``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with their own copy. The
+copies are kept distinct in synthesis, so that neither port gate waits on the
+reset tree, and no path runs from ``rst_n`` to an output. Every clock gate is
+open while the reset register is low, and reset has priority over the stall
+in every hold multiplexer, so a reset of one cycle reaches every control
+register even during a stall.
+
+With cycle L the first cycle in which ``rst_n`` is low and cycle H the first
+in which it is high again, the three registers are low in cycles L+1 to H.
+The logic is in reset in those cycles and both ports are closed in exactly
+those cycles. In cycle L the ports are open as in any cycle: a beat that
+ingress takes then is lost with the tones in flight, and a beat that egress
+sends then is delivered. In cycle H+1 ``s_axis_tready`` is high, and a beat
+offered then is taken and processed normally. The interface specification
+lists the port cycles.
 
 Control state is reset: packet parser, configuration, column buffer places,
 tone descriptors, sequencer, stall, egress counters and output valid. Data
@@ -504,9 +535,9 @@ inverts at every flop and the scan shift test allows for it. Clock gates are
 ICGx1 cells behind the ``qru_clock_gate`` wrapper with ``scan_en`` on their
 test enable, so every flop shifts in mode shift.
 
-The copies of the stall register and the broadcast operand register drive
-their loads in one cycle. Both are closed as single-cycle paths
-without timing exceptions.
+The stall register and the broadcast operand register each drive their
+loads across the block in one cycle. Both nets are closed as single-cycle
+paths without timing exceptions.
 
 8 Floorplan
 ===========
