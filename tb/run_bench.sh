@@ -9,6 +9,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 lanes=3
+jobs=4
 rtl_folder=rtl
 random_init=""
 only=""
@@ -17,12 +18,13 @@ extra=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --lanes)       lanes=$2; shift 2 ;;
+    --jobs)        jobs=$2; shift 2 ;;
     --rtl)         rtl_folder=$2; shift 2 ;;
     --random-init) random_init="+verilator+rand+reset+2"; shift ;;
     --only)        only=$2; shift 2 ;;
     --run)         chosen=$2; shift 2 ;;
     +*)            extra+=("$1"); shift ;;
-    *)             echo "usage: $0 [--lanes 3|4] [--rtl FOLDER] [--random-init] [--only NAME] [--run "+PLUSARGS"] [+plusarg ...]" >&2; exit 2 ;;
+    *)             echo "usage: $0 [--lanes 3|4] [--jobs N] [--rtl FOLDER] [--random-init] [--only NAME] [--run "+PLUSARGS"] [+plusarg ...]" >&2; exit 2 ;;
   esac
 done
 
@@ -63,7 +65,7 @@ defines=("+define+QRU_LANES=$lanes")
 
 echo "building $build"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-       -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+       -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j "$jobs" \
        --top-module qru_tb -Itb -I"$rtl_folder" "${defines[@]}" --Mdir "$build/obj" -o qru_tb \
        "${rtl[@]}" tb/macros/*.sv tb/cells/qru_cell_models.sv tb/qru_tb.sv > "$build/build.log" 2>&1; then
   grep -m 10 "%Error" "$build/build.log" || tail -20 "$build/build.log"
