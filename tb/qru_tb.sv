@@ -103,6 +103,7 @@ module qru_tb;
   bit        budget_figure;
   bit        passed_summary;
   int        reset_cycles;
+  bit        dip_check;
   int        errors;
 
   beat_t ingress_first[$];
@@ -548,6 +549,7 @@ module qru_tb;
     budget_figure  = 0;
     passed_summary = 0;
     reset_cycles   = 0;
+    dip_check      = 0;
     second_case    = "";
     case (test_name)
       "workload": begin
@@ -559,6 +561,7 @@ module qru_tb;
         first_case   = "workload";
         random_ready = 1;
         budget_check = 1;
+        dip_check    = 1;
       end
       "edges": begin
         first_case   = "edges";
@@ -719,10 +722,13 @@ module qru_tb;
   // Tone interval against the budget
   // ===========================================================================
 
-  // The stall follows m_axis_tready by two cycles, so a cycle counts as
-  // stalled when m_axis_tready was low two cycles before it.
+  // The stall follows m_axis_tready by two cycles and needs a beat in the
+  // egress skid, which is on the port one cycle later. A cycle therefore counts
+  // as stalled only when m_axis_tready was low two cycles before and a beat is
+  // on the port. Counting every low m_axis_tready would also subtract the
+  // cycles in which egress is idle, several hundred in one tone.
   task automatic count_stall();
-    if (!ready_delay[1]) stalled_total++;
+    if (!ready_delay[1] && m_axis_tvalid === 1'b1) stalled_total++;
     ready_delay = {ready_delay[0], m_axis_tready === 1'b1};
   endtask
 
@@ -733,6 +739,11 @@ module qru_tb;
     dip_position = egress_index % TONE_BEATS;
     ready_last   = m_axis_tready;
   endtask
+
+  // 240 cycles plus 48 a swap at four lanes, scaled by ceil(16/LANES) / 4
+  function automatic int tone_budget(input int swaps);
+    return ((240 + 48 * swaps) * ((16 + qru_pkg::LANES - 1) / qru_pkg::LANES)) / 4;
+  endfunction
 
   task automatic note_status(input beat_t expected);
     int    interval;
@@ -746,7 +757,7 @@ module qru_tb;
     if (budget_check && !second && status_seen > SKIPPED_TONES) begin
       interval = (cycle - last_status_cycle) - (stalled_total - last_stalled_total);
       swaps    = int'(expected[35:32]);
-      budget   = qru_pkg::tone_budget(swaps);
+      budget   = tone_budget(swaps);
       percent  = 100.0 * real'(interval) / real'(budget);
       intervals++;
       tones_by_swaps[swaps]++;
@@ -900,11 +911,14 @@ module qru_tb;
     if (random_ready)
       $display("qru_tb: %0d forced m_axis_tready dips, single-cycle dips with a beat waiting at %0d of %0d beat positions",
                ready_dips, $countones(dip_coverage), TONE_BEATS);
+    if (dip_check && $countones(dip_coverage) != TONE_BEATS)
+      port_error($sformatf("single-cycle m_axis_tready dips reached %0d of %0d beat positions", $countones(dip_coverage),
+                           TONE_BEATS));
 
     if (budget_check) begin
       for (int swaps = 0; swaps < 16; swaps++) begin
         if (tones_by_swaps[swaps] == 0) continue;
-        budget = qru_pkg::tone_budget(swaps);
+        budget = tone_budget(swaps);
         $display("qru_tb: %2d swaps, %3d tones, worst interval %5d of %5d cycles (%0.1f%%)", swaps,
                  tones_by_swaps[swaps], worst_by_swaps[swaps], budget,
                  100.0 * real'(worst_by_swaps[swaps]) / real'(budget));
@@ -928,6 +942,7 @@ module qru_tb;
     end
     $display("FIGURE cycles %0d", last_beat_cycle - START_RESET);
 
+    if (over_budget > 0) $display("ERROR: %0d of %0d measured tones over their budget", over_budget, intervals);
     if (mismatches == 0 && errors == 0 && over_budget == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
