@@ -808,12 +808,17 @@ module qru_tb;
     return gap_random(100) < 20;
   endfunction
 
-  // Single-cycle dips cover every beat position of a tone within 33 tones
+  // Single-cycle dips reach every beat position of a tone within 33 tones. A
+  // position at which no beat was waiting is dipped again in later tones.
   function automatic bit ready_dip();
-    int position;
-    position = egress_index % TONE_BEATS;
+    int  position;
+    bit  scheduled;
+    bit  missed;
+    position  = egress_index % TONE_BEATS;
+    scheduled = (position % 33) == ((egress_index / TONE_BEATS + dip_offset) % 33);
+    missed    = egress_index / TONE_BEATS >= 33 && !dip_coverage[position];
     if (dipped_index == egress_index) return 0;
-    if ((position % 33) != ((egress_index / TONE_BEATS + dip_offset) % 33)) return 0;
+    if (!scheduled && !missed) return 0;
     dipped_index = egress_index;
     ready_dips++;
     return 1;
