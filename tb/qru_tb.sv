@@ -408,6 +408,7 @@ module qru_tb;
   int     ready_dips;
   logic   ready_last;
   bit     dip_waiting;
+  bit     dip_release;
   int     dip_position;
   logic [TONE_BEATS-1:0] dip_coverage;
 
@@ -503,6 +504,7 @@ module qru_tb;
     ready_dips         = 0;
     ready_last         = 1'b1;
     dip_waiting        = 0;
+    dip_release        = 0;
     dip_position       = 0;
     dip_coverage       = '0;
     checks_on          = 0;
@@ -809,7 +811,8 @@ module qru_tb;
   endfunction
 
   // Single-cycle dips reach every beat position of a tone within 33 tones. A
-  // position at which no beat was waiting is dipped again in later tones.
+  // position at which no beat was waiting is dipped again in later tones,
+  // every other cycle until its beat arrives in a dip.
   function automatic bit ready_dip();
     int  position;
     bit  scheduled;
@@ -817,14 +820,20 @@ module qru_tb;
     position  = egress_index % TONE_BEATS;
     scheduled = (position % 33) == ((egress_index / TONE_BEATS + dip_offset) % 33);
     missed    = egress_index / TONE_BEATS >= 33 && !dip_coverage[position];
-    if (dipped_index == egress_index) return 0;
+    if (m_axis_tready !== 1'b1) return 0;
+    if (dipped_index == egress_index && !missed) return 0;
     if (!scheduled && !missed) return 0;
     dipped_index = egress_index;
+    dip_release  = 1;
     ready_dips++;
     return 1;
   endfunction
 
   function automatic logic ready_pattern();
+    if (dip_release) begin
+      dip_release = 0;
+      return 1'b1;
+    end
     if (low_remaining > 0) begin
       low_remaining--;
       return 1'b0;
@@ -900,6 +909,7 @@ module qru_tb;
     int    budget;
     string net_note;
     string more;
+    string missing;
 
     net_note = random_ready ? ", net of stalled cycles" : "";
 
@@ -916,9 +926,13 @@ module qru_tb;
     if (random_ready)
       $display("qru_tb: %0d forced m_axis_tready dips, single-cycle dips with a beat waiting at %0d of %0d beat positions",
                ready_dips, $countones(dip_coverage), TONE_BEATS);
-    if (dip_check && $countones(dip_coverage) != TONE_BEATS)
-      port_error($sformatf("single-cycle m_axis_tready dips reached %0d of %0d beat positions", $countones(dip_coverage),
-                           TONE_BEATS));
+    if (dip_check && $countones(dip_coverage) != TONE_BEATS) begin
+      missing = "";
+      for (int position = 0; position < TONE_BEATS; position++)
+        if (!dip_coverage[position]) missing = {missing, $sformatf(" %0d", position)};
+      port_error($sformatf("single-cycle m_axis_tready dips reached %0d of %0d beat positions, not%s",
+                           $countones(dip_coverage), TONE_BEATS, missing));
+    end
 
     if (budget_check) begin
       for (int swaps = 0; swaps < 16; swaps++) begin
