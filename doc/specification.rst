@@ -560,7 +560,9 @@ Run                      Contents
 ======================== =====================================================
 test=workload            sustained stream, several configurations, prints
                          tone_budget_pct, gives the power activity
-test=backpressure        the workload under random m_axis_tready, two seeds
+test=backpressure        the workload under random m_axis_tready, two seeds,
+                         with every tone interval held to its budget net of
+                         the cycles in which the pipeline can be stalled
 test=edges               zero tail, p[n] = 0, n = M-1, t = n, (15, 0), M = 2,
                          full-scale and saturating inputs
 test=review              the cover cases of the design review
@@ -571,7 +573,11 @@ test=pass_through        sustained stream in which runs of one, two and three
                          updated tones, at ten configurations, with every
                          tone interval held to its budget, prints
                          pass_through_budget_pct
-test=reset               reset in mid-traffic, a beat in the first cycle after
+test=reset               a reset of one cycle and one of three cycles in
+                         mid-traffic, each starting with a beat taken on both
+                         ports in the middle of a packet and of a tone, and
+                         the next stream offered from the cycle in which
+                         ``rst_n`` rises and from the cycle after
 test=stall_reset         a one-cycle reset during a stall
 ======================== =====================================================
 

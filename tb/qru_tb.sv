@@ -19,6 +19,7 @@ module qru_tb;
     PHASE_START,
     PHASE_FIRST,
     PHASE_STALL,
+    PHASE_ARM,
     PHASE_RESET,
     PHASE_SECOND,
     PHASE_DRAIN
@@ -37,6 +38,12 @@ module qru_tb;
   localparam int FACTOR_BEATS    = 99;
   localparam int PACED_FROM      = 2;
   localparam int PASSED_RUNS     = 4;
+  localparam int ARM_LIMIT       = 3000;
+
+  // Cycles with s_axis_tready high and no beat offered before a reset. The
+  // ingress then holds no beat, so only the reset could close the port in
+  // cycle L.
+  localparam int IDLE_BEFORE_RESET = 2;
 
   // A factor packet that shares no memory with the pipeline is written at one
   // bank word a cycle: the header, 64 Q words and 72 R words, plus the skid.
@@ -102,7 +109,6 @@ module qru_tb;
   bit        budget_check;
   bit        budget_figure;
   bit        passed_summary;
-  int        reset_cycles;
   bit        dip_check;
   int        errors;
 
@@ -110,6 +116,14 @@ module qru_tb;
   beat_t egress_first[$];
   beat_t ingress_second[$];
   beat_t egress_second[$];
+
+  // Streams in order (0 for the first case, 1 for the second) and the resets
+  // between them: cycles with rst_n low, next stream first offered in cycle
+  // H+1 rather than H, and the egress beat before which the reset may start
+  bit    stream_second[$];
+  int    reset_length[$];
+  bit    reset_late[$];
+  int    reset_target[$];
 
   // Paced factor packets of the second stream
   int    paced_start[$];
@@ -396,8 +410,7 @@ module qru_tb;
   int     last_beat_cycle;
   int     ingress_index;
   int     egress_index;
-  int     first_taken;
-  int     first_sent;
+  int     stream_number;
   int     mismatches;
   int     gap_remaining;
   int     low_remaining;
@@ -439,6 +452,22 @@ module qru_tb;
   int     worst_interval_by_passed[PASSED_RUNS];
   int     worst_budget_by_passed[PASSED_RUNS];
   int     worst_tone_by_passed[PASSED_RUNS];
+
+  // Reset in progress. Cycle L is the first with rst_n low and cycle H the
+  // first with rst_n high again.
+  int     reset_number;
+  bit     reset_armed;
+  int     reset_start;
+  string  reset_case;
+  int     start_sent;
+  int     start_taken;
+  bit     start_sent_fired;
+  bit     start_taken_fired;
+  bit     reset_offer;
+  int     accept_cycle;
+  int     refused_beats;
+  int     refused_ready;
+  int     idle_ready;
 
   // Paced factor packets
   int     paced_next;
@@ -492,8 +521,20 @@ module qru_tb;
     last_beat_cycle    = 0;
     ingress_index      = 0;
     egress_index       = 0;
-    first_taken        = 0;
-    first_sent         = 0;
+    stream_number      = 0;
+    reset_number       = 0;
+    reset_armed        = 0;
+    reset_start        = 0;
+    reset_case         = "";
+    start_sent         = 0;
+    start_taken        = 0;
+    start_sent_fired   = 0;
+    start_taken_fired  = 0;
+    reset_offer        = 0;
+    accept_cycle       = -1;
+    refused_beats      = 0;
+    refused_ready      = 0;
+    idle_ready         = 0;
     mismatches         = 0;
     errors             = 0;
     gap_remaining      = 0;
@@ -508,8 +549,8 @@ module qru_tb;
     dip_position       = 0;
     dip_coverage       = '0;
     checks_on          = 0;
-    rst_n_last         = 1'b0;
-    rst_n_before       = 1'b0;
+    rst_n_last         = 1'b1;
+    rst_n_before       = 1'b1;
     egress_waiting     = 0;
     egress_held        = '0;
     status_seen        = 0;
@@ -550,8 +591,8 @@ module qru_tb;
     budget_check   = 0;
     budget_figure  = 0;
     passed_summary = 0;
-    reset_cycles   = 0;
     dip_check      = 0;
+    stream_second  = '{0};
     second_case    = "";
     case (test_name)
       "workload": begin
@@ -588,17 +629,25 @@ module qru_tb;
         budget_check   = 1;
         passed_summary = 1;
       end
+      // The replayed first case runs until tone 0 has left whole, because its
+      // first packet, the configuration, was offered right after a reset
       "reset": begin
-        first_case   = "reset_a";
-        second_case  = "reset_b";
-        scenario     = RESET_MID;
-        reset_cycles = 3;
+        first_case    = "reset_a";
+        second_case   = "reset_b";
+        scenario      = RESET_MID;
+        stream_second = '{0, 0, 1};
+        reset_length  = '{1, 3};
+        reset_late    = '{1, 0};
+        reset_target  = '{0, TONE_BEATS + 60};
       end
       "stall_reset": begin
-        first_case   = "reset_a";
-        second_case  = "reset_b";
-        scenario     = RESET_STALL;
-        reset_cycles = 1;
+        first_case    = "reset_a";
+        second_case   = "reset_b";
+        scenario      = RESET_STALL;
+        stream_second = '{0, 1};
+        reset_length  = '{1};
+        reset_late    = '{0};
+        reset_target  = '{0};
       end
       default: begin
         $display("ERROR: unknown test %s", test_name);
@@ -619,8 +668,10 @@ module qru_tb;
     gap_state   = 32'h9e3779b9 ^ 32'(seed * 7919);
     ready_state = 32'h7f4a7c15 ^ 32'(seed * 104729);
     dip_offset  = (seed * 11) % 33;
-    cycle_limit = 40 * (ingress_first.size() + egress_first.size() + ingress_second.size() + egress_second.size())
-                  + 4 * STALL_CYCLES + 20000;
+    cycle_limit = 4 * STALL_CYCLES + 20000;
+    foreach (stream_second[i])
+      cycle_limit += stream_second[i] ? 40 * (ingress_second.size() + egress_second.size())
+                                      : 40 * (ingress_first.size() + egress_first.size()) + ARM_LIMIT;
 
     $display("qru_tb: test %s, case %s%s, LANES %0d, seed %0d, period %0.3f ns", test_name, first_case,
              scenario == PLAIN ? "" : {" then ", second_case}, qru_pkg::LANES, seed, period_ns);
@@ -652,10 +703,17 @@ module qru_tb;
     beat_t beat;
     beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
 
-    // Ports closed in reset and in the cycle after it
-    if (!rst_n || !rst_n_last) begin
-      if (s_axis_tready !== 1'b0) port_error("s_axis_tready is not low while rst_n is low or in the cycle after");
-      if (m_axis_tvalid !== 1'b0) port_error("m_axis_tvalid is not low while rst_n is low or in the cycle after");
+    // Ports closed while the logic is in reset, in cycles L+1 to H. The first
+    // cycle of the power-on reset is not judged.
+    if (!rst_n_last) begin
+      if (s_axis_tready !== 1'b0) port_error("s_axis_tready is not low while the logic is in reset");
+      if (m_axis_tvalid !== 1'b0) port_error("m_axis_tvalid is not low while the logic is in reset");
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+        port_error("a beat was transferred on s_axis while the logic was in reset");
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+        port_error("a beat was transferred on m_axis while the logic was in reset");
+      if (s_axis_tvalid === 1'b1) refused_beats++;
+      if (m_axis_tready === 1'b1) refused_ready++;
     end
 
     // The ingress is empty after a reset, so it takes beats once the reset has ended
@@ -674,8 +732,8 @@ module qru_tb;
           port_error($sformatf("m_axis_tlast is %b on a beat of type %0d", m_axis_tlast, m_axis_tuser));
       end
 
-      // Egress beat held until taken
-      if (egress_waiting && rst_n) begin
+      // Egress beat held until taken, in cycle L too
+      if (egress_waiting) begin
         if (m_axis_tvalid !== 1'b1) port_error("m_axis_tvalid fell before the beat was taken");
         else if (beat !== egress_held) port_error("m_axis payload changed while m_axis_tready was low");
       end
@@ -855,10 +913,15 @@ module qru_tb;
     endcase
   endfunction
 
+  function automatic bit mid_tone(input int index);
+    return index % TONE_BEATS != 0 && index % TONE_BEATS < STATUS_POSITION;
+  endfunction
+
   function automatic logic next_ready();
     case (phase)
       PHASE_START:  return 1'b1;
       PHASE_STALL:  return 1'b0;
+      PHASE_ARM:    return !(egress_index >= reset_target[reset_number] && mid_tone(egress_index));
       PHASE_RESET:  return scenario == RESET_STALL ? 1'b0 : 1'b1;
       PHASE_DRAIN:  return 1'b1;
       PHASE_SECOND: if (scenario == RESET_STALL && phase_cycles < 2) return 1'b0;
@@ -902,6 +965,92 @@ module qru_tb;
   endtask
 
   // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  // A reset of the RESET_MID scenario starts when the ingress has been idle
+  // with s_axis_tready high and a beat in the middle of a tone waits on m_axis.
+  // In cycle L the bench then offers the next beat of the packet and raises
+  // m_axis_tready, and both ports must transfer.
+  function automatic bit reset_placed();
+    if (idle_ready < IDLE_BEFORE_RESET) return 0;
+    if (m_axis_tvalid !== 1'b1 || m_axis_tready !== 1'b0) return 0;
+    return egress_index >= reset_target[reset_number] && mid_tone(egress_index);
+  endfunction
+
+  task automatic start_reset(input bit armed);
+    rst_n         <= 1'b0;
+    reset_armed   = armed;
+    reset_start   = cycle + 1;
+    reset_case    = egress_case();
+    start_sent    = ingress_index;
+    start_taken   = egress_index;
+    refused_beats = 0;
+    refused_ready = 0;
+    phase         = PHASE_RESET;
+    phase_cycles  = 0;
+    if (!armed) return;
+
+    // The beat offered in cycle L must lie inside a packet
+    if (ingress_index == 0 || ingress_index >= ingress_length()) begin
+      port_error($sformatf("reset %0d: %s.in has no beat %0d to offer in cycle L", reset_number + 1, reset_case,
+                           ingress_index));
+      return;
+    end
+    if (ingress_beat(ingress_index - 1)[130] || ingress_beat(ingress_index)[130])
+      port_error($sformatf("reset %0d: beat %0d of %s.in offered in cycle L is not in the middle of a packet",
+                           reset_number + 1, ingress_index, reset_case));
+    reset_offer = 1;
+  endtask
+
+  // Called at the end of cycle L
+  task automatic check_reset_start(input bit ingress_fire, input bit egress_fire);
+    start_sent_fired  = ingress_fire;
+    start_taken_fired = egress_fire;
+    if (!reset_armed) return;
+    if (!ingress_fire)
+      port_error($sformatf("reset %0d: beat %0d of %s.in offered in cycle L in the middle of a packet was not transferred, s_axis_tready %b after %0d cycles with it high",
+                           reset_number + 1, start_sent, reset_case, s_axis_tready, IDLE_BEFORE_RESET));
+    if (!egress_fire)
+      port_error($sformatf("reset %0d: beat %0d of %s.out waiting on m_axis in the middle of a tone was not transferred in cycle L, m_axis_tvalid %b",
+                           reset_number + 1, start_taken, reset_case, m_axis_tvalid));
+  endtask
+
+  // Called at the end of cycle H+1
+  task automatic check_reset_end(input bit ingress_fire);
+    string offered;
+    string start_text;
+
+    offered = reset_late[reset_number - 1] ? "H+1" : "H";
+    if (!ingress_fire)
+      port_error($sformatf("reset %0d: the first beat of %s.in, offered in cycle %s, was not accepted in cycle H+1", reset_number,
+                           egress_case(), offered));
+
+    if (reset_armed)
+      start_text = $sformatf("beat %0d of %s.in %s, beat %0d of %s.out %s", start_sent, reset_case,
+                             transfer_text(start_sent_fired), start_taken, reset_case, transfer_text(start_taken_fired));
+    else if (scenario == RESET_STALL)
+      start_text = "in a stall";
+    else
+      start_text = "not placed";
+    $display("qru_tb: reset %0d: rst_n low for %0d cycle%s from cycle %0d, after %0d beats of %s.in and %0d of %s.out",
+             reset_number, reset_length[reset_number - 1], plural(reset_length[reset_number - 1]),
+             reset_start, start_sent, reset_case, start_taken, reset_case);
+    $display("qru_tb: reset %0d: in cycle L %s; cycles L+1 to H refused %0d offered beats and sent none in %0d cycles of m_axis_tready; first beat of %s.in offered in cycle %s and %s in H+1",
+             reset_number, start_text, refused_beats, refused_ready, egress_case(), offered, transfer_text(ingress_fire));
+  endtask
+
+  function automatic string plural(input int count);
+    if (count == 1) return "";
+    return "s";
+  endfunction
+
+  function automatic string transfer_text(input bit taken);
+    if (taken) return "taken";
+    return "not taken";
+  endfunction
+
+  // ===========================================================================
   // Summary
   // ===========================================================================
 
@@ -917,8 +1066,8 @@ module qru_tb;
              last_beat_cycle - START_RESET, ingress_index, ingress_length(), egress_index, egress_length(), mismatches,
              errors);
     if (scenario != PLAIN) begin
-      $display("qru_tb: before the reset %0d beats of %s.in sent and %0d beats of %s.out taken", first_sent, first_case,
-               first_taken, first_case);
+      if (reset_number != reset_length.size())
+        port_error($sformatf("%0d of %0d resets made", reset_number, reset_length.size()));
       $display("qru_tb: %0d of %0d paced factor packets taken, slowest in %0d cycles (limit %0d)", paced_next,
                paced_start.size(), paced_worst, UNCONTENDED_CYCLES);
       if (paced_next != paced_start.size()) port_error("not every paced factor packet was taken");
@@ -975,6 +1124,7 @@ module qru_tb;
     bit ingress_fire;
     bit egress_fire;
     bit release_now;
+    bit late_now;
     bit ingress_done;
     bit egress_done;
 
@@ -994,9 +1144,14 @@ module qru_tb;
     if (egress_fire) take_beat({m_axis_tlast, m_axis_tuser, m_axis_tdata});
     ingress_done = ingress_index >= ingress_length();
     egress_done  = egress_index >= egress_length();
+    if (s_axis_tvalid !== 1'b1 && s_axis_tready === 1'b1) idle_ready++;
+    else idle_ready = 0;
+    if (cycle == accept_cycle) check_reset_end(ingress_fire);
 
     // Scenario
     release_now = 0;
+    late_now    = 0;
+    reset_offer = 0;
     case (phase)
       PHASE_START: begin
         if (cycle >= START_RESET) begin
@@ -1014,8 +1169,7 @@ module qru_tb;
           phase_cycles = 0;
         end
         if (scenario == RESET_MID && ingress_index + RESET_BEFORE >= ingress_length()) begin
-          rst_n        <= 1'b0;
-          phase        = PHASE_RESET;
+          phase        = PHASE_ARM;
           phase_cycles = 0;
         end
         if (scenario == RESET_STALL && egress_index >= STALL_AFTER) begin
@@ -1025,30 +1179,44 @@ module qru_tb;
       end
 
       PHASE_STALL: begin
-        if (phase_cycles >= STALL_CYCLES) begin
-          rst_n        <= 1'b0;
-          phase        = PHASE_RESET;
-          phase_cycles = 0;
+        if (phase_cycles >= STALL_CYCLES) start_reset(0);
+      end
+
+      PHASE_ARM: begin
+        if (reset_placed()) start_reset(1);
+        else if (phase_cycles >= ARM_LIMIT) begin
+          port_error($sformatf("reset %0d could not be placed in %0d cycles", reset_number + 1, ARM_LIMIT));
+          start_reset(0);
         end
       end
 
       PHASE_RESET: begin
-        if (phase_cycles >= reset_cycles) begin
+        if (phase_cycles == 1) check_reset_start(ingress_fire, egress_fire);
+        if (phase_cycles >= reset_length[reset_number]) begin
           rst_n         <= 1'b1;
           release_now   = 1;
-          first_taken   = egress_index;
-          first_sent    = ingress_index;
-          second        = 1;
+          late_now      = reset_late[reset_number];
+          accept_cycle  = cycle + 2;
+          reset_number++;
+          stream_number++;
+          second        = stream_second[stream_number];
           ingress_index = 0;
           egress_index  = 0;
           status_seen   = 0;
+          paced_next    = 0;
+          paced_cycle   = -1;
           phase         = PHASE_SECOND;
           phase_cycles  = 0;
         end
       end
 
       PHASE_SECOND: begin
-        if (ingress_done && egress_done) begin
+        if (reset_number < reset_length.size()) begin
+          if (ingress_index + RESET_BEFORE >= ingress_length()) begin
+            phase        = PHASE_ARM;
+            phase_cycles = 0;
+          end
+        end else if (ingress_done && egress_done) begin
           phase        = PHASE_DRAIN;
           phase_cycles = 0;
         end
@@ -1061,10 +1229,16 @@ module qru_tb;
       default: ;
     endcase
 
-    // Ingress, held until taken except across a reset
-    if (release_now) offer(ingress_beat(0));
-    else if (s_axis_tvalid !== 1'b1 || ingress_fire) begin
-      if (ingress_index < ingress_length() && phase != PHASE_DRAIN && !ingress_held() && !ingress_pause()) begin
+    // Ingress, held until taken except across a reset. The next stream starts
+    // in cycle H, or in H+1 with nothing offered in H.
+    if (release_now) begin
+      if (late_now) s_axis_tvalid <= 1'b0;
+      else offer(ingress_beat(0));
+    end else if (reset_offer) begin
+      offer(ingress_beat(ingress_index));
+    end else if (s_axis_tvalid !== 1'b1 || ingress_fire) begin
+      if (ingress_index < ingress_length() && phase != PHASE_DRAIN && phase != PHASE_ARM && !ingress_held()
+          && !ingress_pause()) begin
         offer(ingress_beat(ingress_index));
         pace_offer();
       end else begin
