@@ -564,7 +564,8 @@ test=backpressure        the workload under random m_axis_tready, two seeds,
                          with every tone interval held to its budget net of
                          the cycles in which the pipeline can be stalled
 test=edges               zero tail, p[n] = 0, n = M-1, t = n, (15, 0), M = 2,
-                         full-scale and saturating inputs
+                         full-scale and saturating inputs, and the joining
+                         indices and targets 10, 11, 13 and 14
 test=review              the cover cases of the design review
 test=malformed           every malformed packet
 test=colbuf              the column buffer at and beyond its lead

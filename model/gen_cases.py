@@ -278,6 +278,14 @@ def case_edges():
     stream.column(4095, 3)
     stream.factors(4094, 3)
     stream.factors(4095, 3)
+
+    # Joining indices and targets that no other case uses
+    comments.append("Tones 20 to 25 use the joining indices and targets 10, 11, 13 and 14")
+    joins = [(16, 10, 10), (12, 11, 11), (16, 13, 13), (16, 14, 14), (16, 14, 10), (15, 13, 11)]
+    for tone, (m, n, t) in enumerate(joins, start=20):
+        stream.config(m, n, t)
+        stream.column(tone, n)
+        stream.factors(tone, n)
     return comments, stream.beats
 
 
