@@ -104,8 +104,9 @@ Open, each listed in `signoff/pending`:
   `make check-pass-through` shows it and fails; it stays out of the
   sign-off bench list so that mutants and gate-level runs keep a passing
   bench.
-* The stall is built as 13 copies of one register, each near its unit,
-  where the specification names a single register.
+* The stall is one register again (u_sequencer.stall), as the
+  specification names it; its net has not yet been placed and routed as a
+  buffer tree, so its timing is unmeasured.
 * There is no ECO stage on the routed database yet.
 
 ## Layout of the repository
