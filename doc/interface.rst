@@ -201,6 +201,22 @@ accepted in that cycle. ``s_axis_tready`` rises in the second cycle after
 normally. A beat on
 ``m_axis`` that has not been taken when reset starts is lost.
 
+4.7 Tone interval
+-----------------
+
+The tone interval is the number of cycles from the status beat of one tone
+to the status beat of the next, less the cycles in which the pipeline is
+stalled (section 4.5). Under sustained streaming the interval of every tone
+after the first is at most its budget (specification, section 4.1), with
+n - t = 0 for a tone passed through. The stream is sustained when all of the
+following hold:
+
+* ``s_axis_tvalid`` is high in every cycle.
+* At most 80 beats lie between the last beat of one factor packet and the
+  first beat of the next.
+* No column packet waits for a place (section 4.2), which holds while every
+  column packet leads its factor packet by at most 24 tones.
+
 5 Timing
 ========
 

@@ -280,10 +280,11 @@ conflict can arise. An assertion in the bank controller checks both.
 
 Ingress may write tone k+2 once tone k has started. Tone k+2 then shares
 the macros of tone k but lies in other slots, and the pipeline goes first on
-them. Tone k starts only when its factor packet has arrived and egress has
-read the last word of tone k-2, whose R slot tone k+2 reuses. Releasing
-ingress at the start rather than the end of tone k keeps the tone after a
-tone passed through within its budget.
+them. Tone k starts when its factor packet has arrived, tone k-1 has
+completed and egress has read the last word of tone k-2. Compute of tone k
+and egress of tone k-2 would otherwise address the same macros, and tone k+2
+reuses the R slot of tone k-2. Every tone holds the compute stage for at
+least 224 cycles (section 4.5), so that ingress stays ahead of the pipeline.
 
 3.4 Location map
 ----------------
@@ -328,7 +329,9 @@ Carried row and column          row t and column t written             none     
 Fills and drains of all passes together take at most 24 cycles, and the swap
 passes of consecutive swaps overlap their bank traffic, so that a tone takes
 at most 240 + 48 (n - t) cycles at four lanes and 360 + 72 (n - t) at three
-lanes. The budget scales with ``ceil(16/LANES) / 4``.
+lanes. The budget scales with ``ceil(16/LANES) / 4``. A tone whose passes
+end in fewer than 224 cycles, and every tone passed through, holds the
+compute stage for 224 cycles (section 4.5).
 
 4.2 Lanes
 ---------
@@ -386,6 +389,69 @@ fails any tone above 24. Measured between the two points of section 4.3 by
 the turnaround check, which is bound into the lane array in a simulation
 build of its own, the largest turnaround over every bench run is 19 cycles
 at three lanes and 20 at four. The sequencer's own count reads two less.
+
+4.5 Tone time
+-------------
+
+A tone holds the compute stage from the cycle in which the sequencer starts
+it to the cycle in which it completes and is queued for egress. Every tone,
+updated or passed through, holds it for at least 224 cycles, not counting
+stalled cycles. The sequencer counts the cycles of each tone from its start
+and completes the tone when its passes have ended and the count has reached
+224. An assertion in the sequencer fails any tone that completes earlier.
+
+The hold keeps egress one tone behind ingress. Without it a run of tones
+passed through, or of updated tones with short passes, leaves the block as
+fast as it arrives. The factor packet of the updated tone that follows is
+then still arriving when the compute stage falls idle, and a (16, 0, 0) tone
+after three tones passed through takes 400 of its 360 cycles at three lanes
+and 306 of its 240 at four.
+
+Under sustained streaming (qru interface specification, section 4.7) the
+compute stage never waits for a tone, because two conditions hold whenever
+tone k-1 completes. Egress has read the last word of tone k-2, and the
+factor packet of tone k has been written. Egress is then idle whenever a
+tone completes, so each status beat follows the completion of its tone by
+the same number of cycles, and the interval between two status beats is the
+larger of 224 cycles and the cycles of the later tone's passes.
+
+The following table counts cycles from the completion of tone k-2 (cycle 0)
+in the worst case, in which tone k-2 was passed through and egress reads its
+Q words from the source bank that ingress writes for tone k. Tone k-1 started
+in cycle 0 and belongs to the other parity, so it uses none of these macros.
+Tone k has not started.
+
+=========== ==================================== ================================
+Cycles      Egress of tone k-2                   Ingress of tone k
+=========== ==================================== ================================
+2 to 65     64 Q reads from the source bank      Q writes wait
+66 to 129   R reads                              64 Q writes
+130 to 137  R reads, 72 in all                   R writes wait
+138 to 209  released in cycle 140                72 R writes
+210 to 224  idle                                 descriptor queued in cycle 210,
+                                                 visible in cycle 211
+=========== ==================================== ================================
+
+Tone k-1 completes in cycle 224 at the earliest, and tone k starts in the
+same cycle. The worst case needs 211 cycles, so the hold of 224 cycles leaves
+13 cycles of margin, and it stays 16 cycles below the budget of a tone
+without swaps at four lanes. A tone k-2 that was updated leaves the source
+bank free for all or part of its Q reads, which can only shorten the wait.
+
+Ingress reaches the Q words of tone k in time. By the same argument one tone
+earlier, the factor packet of tone k-1 was written before tone k-2
+completed. At most 80 beats of other packets lie between the two factor
+packets, so the first Q word of tone k is written by cycle 86. Its Q writes
+then end by cycle 149 and its R writes by cycle 221, and the descriptor is
+visible by cycle 223. The factor packet of tone 1 shares no macro with
+egress, so it is written at most 80 beats and 137 cycles after that of
+tone 0, before tone 0 completes.
+
+A tone passed through thus takes 224 cycles instead of the 137 that egress
+needs for it. The R banks keep their 64-bit words and the factor packet its
+order. A wider R path alone would not meet the budget at four lanes, because
+the factor packet of the updated tone must be written before egress starts
+on the tone ahead of it.
 
 5 Stall
 =======
@@ -551,9 +617,10 @@ into tests/cases, and its own tests compare it with a floating-point QR
 update. The top-level bench plays the cases through the two stream ports
 and compares every egress beat. Its ten runs are listed below. The sign-off
 bench holds the first nine. test=pass_through fails on the present RTL,
-since a tone that follows tones passed through exceeds its budget, so it is
-run by ``make check-pass-through`` at both lane counts and is listed as open
-until the RTL meets it.
+which does not yet hold a tone for the 224 cycles of section 4.5, so a tone
+that follows short tones exceeds its budget. It is run by
+``make check-pass-through`` at both lane counts and is listed as open until
+the RTL meets it.
 
 ======================== =====================================================
 Run                      Contents
@@ -566,8 +633,9 @@ test=edges               zero tail, p[n] = 0, n = M-1, t = n, (15, 0), M = 2,
 test=review              the cover cases of the design review
 test=malformed           every malformed packet
 test=colbuf              the column buffer at and beyond its lead
-test=pass_through        sustained stream in which runs of one, two and three
-                         tones passed through are each followed by three
+test=pass_through        sustained stream in which runs of one, two, three
+                         and five tones passed through, and a run of three
+                         updated (2, 1, 1) tones, are each followed by three
                          updated tones, at ten configurations, with every
                          tone interval held to its budget, prints
                          pass_through_budget_pct
@@ -575,6 +643,6 @@ test=reset               reset in mid-traffic, a beat in the first cycle after
 test=stall_reset         a one-cycle reset during a stall
 ======================== =====================================================
 
-RTL assertions check the turnaround bound, one grant per memory per cycle,
-that each issued read is captured exactly once and the register-only write
-data selects.
+RTL assertions check the turnaround bound, the tone hold, one grant per
+memory per cycle, that each issued read is captured exactly once and the
+register-only write data selects.
