@@ -441,19 +441,26 @@ def case_pass_through():
     stream = Stream(8008)
     ahead = 3
     first_tone = 300
-    comments = ["Sustained stream with runs of one, two and three tones passed through, each run",
-                "followed by three updated tones, columns three tones ahead. A tone passed through",
-                "has no column, or its column lies outside the range in force."]
+    comments = ["Sustained stream with runs of one, two, three and five tones passed through, and",
+                "a run of three updated (2, 1, 1) tones, each run followed by three updated tones,",
+                "columns three tones ahead. A tone passed through has no column, or its column",
+                "lies outside the range in force; the run of five alternates the two."]
 
-    # Configuration of the tones that follow, tones passed through before them, and how
+    # Configuration of the tones that follow, length of the run before them, and its kind
     groups = [((16, 0, 0), 2, "none"), ((16, 0, 0), 3, "range"), ((2, 1, 1), 2, "range"),
               ((8, 5, 0), 3, "none"), ((16, 15, 0), 2, "none"), ((12, 6, 6), 3, "range"),
               ((16, 8, 3), 2, "range"), ((5, 4, 2), 3, "none"), ((16, 1, 0), 2, "range"),
-              ((15, 0, 0), 3, "none"), ((16, 3, 3), 1, "none"), ((16, 0, 0), 1, "range")]
+              ((15, 0, 0), 3, "none"), ((16, 3, 3), 1, "none"), ((16, 0, 0), 1, "range"),
+              ((16, 0, 0), 3, "short"), ((16, 1, 0), 5, "alternate")]
     fill = (16, 0, 0)
     plan = [(fill, "full")] * 3
-    for config, passed, kind in groups:
-        plan += [(config, kind)] * passed
+    for config, run, kind in groups:
+        if kind == "short":
+            plan += [((2, 1, 1), "full")] * run
+        elif kind == "alternate":
+            plan += [(config, ("range", "none")[k % 2]) for k in range(run)]
+        else:
+            plan += [(config, kind)] * run
         plan += [(config, "full")] * 3
 
     # A configuration is sent only when the next staged column needs another one

@@ -181,8 +181,12 @@ def column(rng, tone, line=4):
     return gen_cases.column_packet(tone, gen_cases.random_column(rng, line))
 
 
+def statuses_of(egress):
+    return [data for tuser, _, data in egress if tuser == model.BEAT_STATUS]
+
+
 def statuses(beats):
-    return [data for tuser, _, data in model.process_stream(beats) if tuser == model.BEAT_STATUS]
+    return statuses_of(model.process_stream(beats))
 
 
 def flags_of(status):
@@ -340,6 +344,29 @@ def test_configuration_copied_with_column():
 # =============================================================================
 # Case files
 # =============================================================================
+
+def test_pass_through_case_runs():
+    egress = gen_cases.build("pass_through")[2]
+    tones = [(fields(s)["m"], fields(s)["n"], fields(s)["t"], model.FLAG_NO_COLUMN in flags_of(s))
+             for s in statuses_of(egress)]
+
+    # Updated configurations that follow each length of run of tones passed through
+    after_run = {}
+    passed = 0
+    for m, n, t, no_column in tones:
+        if no_column:
+            passed += 1
+            continue
+        if passed:
+            after_run.setdefault(passed, set()).add((m, n, t))
+        passed = 0
+    for run in (1, 2, 3):
+        assert (16, 0, 0) in after_run[run]
+    assert (16, 1, 0) in after_run[2] and (16, 1, 0) in after_run[5]
+
+    short = [(2, 1, 1, False)] * 3
+    assert any(tones[k - 3:k] == short and tones[k][:3] == (16, 0, 0) for k in range(3, len(tones)))
+
 
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
 def test_case_files_are_current(name):
