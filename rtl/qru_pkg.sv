@@ -36,6 +36,9 @@ package qru_pkg;
   localparam int FLAG_COL_DROPPED = 4;
   localparam int FLAG_COL_DISCARD = 5;
 
+  // Shortest tone, in unstalled cycles from its start to its completion
+  localparam int TONE_HOLD_CYCLES = 224;
+
   // Cycle budget of one tone, in cycles at LANES lanes
   function automatic int tone_budget(input int swaps);
     return ((240 + 48 * swaps) * SLOTS) / 4;

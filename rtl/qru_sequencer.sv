@@ -325,14 +325,43 @@ module qru_sequencer #(
       outstanding <= outstanding + {1'b0, take} - {1'b0, tone_released};
       if (take) begin
         tone_count <= tone_count + 3'd1;
-        tone_state <= desc_update ? TONE_RUN : TONE_DONE;
-      end else if (tone_state == TONE_RUN && finished) begin
+        tone_state <= TONE_RUN;
+      end else if (tone_state == TONE_RUN && (finished || !tone_update) && tone_held) begin
         tone_state <= TONE_DONE;
       end else if (tone_state == TONE_DONE) begin
         tone_state <= TONE_IDLE;
       end
     end
   end
+
+  // Tone hold. A tone passed through, or one whose passes end early, stays in
+  // TONE_RUN until TONE_HOLD_CYCLES unstalled cycles after its start, so that
+  // egress stays a tone behind ingress. The count starts in the cycle after the
+  // start and the tone completes in the cycle after it stops, so it stops two short.
+  localparam logic [7:0] HOLD_LAST = 8'(qru_pkg::TONE_HOLD_CYCLES - 2);
+
+  logic [7:0] tone_time;
+  logic       tone_held;
+
+  assign tone_held = (tone_time == HOLD_LAST);
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (take)
+        tone_time <= 8'd0;
+      else if (tone_state == TONE_RUN && !tone_held)
+        tone_time <= tone_time + 8'd1;
+    end
+  end
+
+  // Hold checks
+  tone_hold : assert property (@(posedge clk) disable iff (reset)
+    tone_done |-> tone_held);
+
+  // The held cycles of an updated tone must not raise a saturation flag, which
+  // would reach the tone's SAT bit
+  tone_hold_quiet : assert property (@(posedge clk) disable iff (reset)
+    (tone_state == TONE_RUN) && tone_update && finished |-> !lane_sat && (!scalar_sat || tone_sat));
 
   always_ff @(posedge clk) begin
     if (!stall && take) begin
