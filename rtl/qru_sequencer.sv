@@ -289,6 +289,8 @@ module qru_sequencer #(
   logic [4:0]  tone_place;
   logic [5:0]  tone_flags;
   logic        tone_sat;
+  logic [7:0]  tone_time;
+  logic        tone_held;
   logic        take;
   logic        take_ready;
   logic        finished;
@@ -339,9 +341,6 @@ module qru_sequencer #(
   // egress stays a tone behind ingress. The count starts in the cycle after the
   // start and the tone completes in the cycle after it stops, so it stops two short.
   localparam logic [7:0] HOLD_LAST = 8'(qru_pkg::TONE_HOLD_CYCLES - 2);
-
-  logic [7:0] tone_time;
-  logic       tone_held;
 
   assign tone_held = (tone_time == HOLD_LAST);
 
