@@ -204,18 +204,35 @@ normally. A beat on
 4.7 Tone interval
 -----------------
 
-The tone interval is the number of cycles from the status beat of one tone
-to the status beat of the next, less the cycles in which the pipeline is
-stalled (section 4.5). Under sustained streaming the interval of every tone
-after the first is at most its budget (specification, section 4.1), with
-n - t = 0 for a tone passed through. The stream is sustained when all of the
-following hold:
+The tone interval of a tone is the number of cycles after the transfer of
+the previous status beat up to and including the transfer of its own, less
+the cycles among them in which ``m_axis_tvalid`` is high and
+``m_axis_tready`` was low two cycles earlier. The first tone after reset has
+no interval. The cycles left out include every cycle in which the pipeline
+is stalled (section 4.5), because the stall follows ``m_axis_tready`` by two
+cycles and is raised only while a beat waits in the egress skid, which keeps
+a beat on the port. They also include cycles that raise no stall, such as
+those in which a status beat waits at the port while the skid is empty.
+
+A status beat held at the port by ``m_axis_tready`` for L cycles is
+transferred L cycles later, and at least L - 1 of those cycles are left out,
+so the hold lengthens the interval of its tone by at most one cycle. The
+interval of the next tone starts when the beat is transferred.
+
+Under sustained streaming the interval of every tone after the first is at
+most its budget (specification, section 4.1), with n - t = 0 for a tone
+passed through. The stream is sustained when all of the following hold:
 
 * ``s_axis_tvalid`` is high in every cycle.
-* At most 80 beats lie between the last beat of one factor packet and the
-  first beat of the next.
+* Every packet is well formed, so none is dropped (section 4.3).
+* At most 68 beats of other packets lie between the last beat of one factor
+  packet and the first beat of the next.
 * No column packet waits for a place (section 4.2), which holds while every
   column packet leads its factor packet by at most 24 tones.
+
+A dropped factor packet sends no tone, and its beats count among those
+between the factor packets before and after it. The tone whose factor packet
+follows a dropped one is not held to its budget.
 
 5 Timing
 ========

@@ -398,22 +398,25 @@ it to the cycle in which it completes and is queued for egress. Every tone,
 updated or passed through, holds it for at least 224 cycles, not counting
 stalled cycles. The sequencer counts the cycles of each tone from its start
 and completes the tone when its passes have ended and the count has reached
-224. An assertion in the sequencer fails any tone that completes earlier.
+224. The lanes and the scalar unit are idle in the held cycles. An assertion
+in the sequencer fails any tone that completes earlier, and another fails a
+saturation flag raised in the held cycles of an updated tone.
 
 The hold keeps egress one tone behind ingress. Without it a run of tones
 passed through, or of updated tones with short passes, leaves the block as
 fast as it arrives. The factor packet of the updated tone that follows is
 then still arriving when the compute stage falls idle, and a (16, 0, 0) tone
-after three tones passed through takes 400 of its 360 cycles at three lanes
-and 306 of its 240 at four.
+takes 400 of its 360 cycles at three lanes after three tones passed through,
+306 of its 240 at four lanes after three tones passed through and 288 of its
+240 at four lanes after three (2, 1, 1) tones.
 
 Under sustained streaming (qru interface specification, section 4.7) the
 compute stage never waits for a tone, because two conditions hold whenever
 tone k-1 completes. Egress has read the last word of tone k-2, and the
 factor packet of tone k has been written. Egress is then idle whenever a
-tone completes, so each status beat follows the completion of its tone by
-the same number of cycles, and the interval between two status beats is the
-larger of 224 cycles and the cycles of the later tone's passes.
+tone completes, so each status beat reaches the port 143 cycles after its
+tone completes, and the interval between two status beats is the larger of
+224 cycles and the cycles of the later tone's passes.
 
 The following table counts cycles from the completion of tone k-2 (cycle 0)
 in the worst case, in which tone k-2 was passed through and egress reads its
@@ -427,25 +430,35 @@ Cycles      Egress of tone k-2                   Ingress of tone k
 2 to 65     64 Q reads from the source bank      Q writes wait
 66 to 129   R reads                              64 Q writes
 130 to 137  R reads, 72 in all                   R writes wait
-138 to 209  released in cycle 140                72 R writes
+138 to 209  status beat issued in cycle 138,     72 R writes
+            tone k-2 released in cycle 140,
+            status beat on the port in cycle 143
 210 to 224  idle                                 descriptor queued in cycle 210,
                                                  visible in cycle 211
 =========== ==================================== ================================
 
-Tone k-1 completes in cycle 224 at the earliest, and tone k starts in the
-same cycle. The worst case needs 211 cycles, so the hold of 224 cycles leaves
-13 cycles of margin, and it stays 16 cycles below the budget of a tone
-without swaps at four lanes. A tone k-2 that was updated leaves the source
-bank free for all or part of its Q reads, which can only shorten the wait.
+Egress releases tone k-2 in cycle 140, when the word of its last R read
+(cycle 137) reaches the read data register. The sequencer then counts one
+tone fewer in flight, so tone k may start on the macros of tone k-2. Tone
+k-1 completes in cycle 224 at the earliest, and tone k starts in the same
+cycle. A tone k-2 that was updated leaves the source bank free for all or
+part of its Q reads, which can only shorten the wait.
 
-Ingress reaches the Q words of tone k in time. By the same argument one tone
-earlier, the factor packet of tone k-1 was written before tone k-2
-completed. At most 80 beats of other packets lie between the two factor
-packets, so the first Q word of tone k is written by cycle 86. Its Q writes
-then end by cycle 149 and its R writes by cycle 221, and the descriptor is
-visible by cycle 223. The factor packet of tone 1 shares no macro with
-egress, so it is written at most 80 beats and 137 cycles after that of
-tone 0, before tone 0 completes.
+Ingress can also hold back the descriptor of tone k. By the same argument one
+tone earlier, the factor packet of tone k-1 was written before tone k-2
+completed. With X beats of other packets between the two factor packets, the
+first Q word of tone k is written by cycle 6 + X, its Q writes end by cycle
+69 + X and its R writes by cycle 141 + X, and its descriptor is visible by
+cycle 143 + X. The descriptor is therefore visible by cycle
+max(211, 143 + X). Sustained streaming allows at most 68 such beats, so the
+worst case is cycle 211 on both paths and the hold of 224 cycles leaves 13
+cycles of margin. The hold stays 16 cycles below the budget of a tone
+without swaps at four lanes.
+
+Tone 1 has no tone k-2, and its factor packet shares no macro with tone 0,
+so its descriptor is visible at most 143 + 68 = 211 cycles after the factor
+packet of tone 0 was written. Tone 0 starts after that packet is written and
+completes 224 cycles after its start, so tone 1 does not wait either.
 
 A tone passed through thus takes 224 cycles instead of the 137 that egress
 needs for it. The R banks keep their 64-bit words and the factor packet its
@@ -616,11 +629,8 @@ The Python model fixes every result. Its generator writes the bench's cases
 into tests/cases, and its own tests compare it with a floating-point QR
 update. The top-level bench plays the cases through the two stream ports
 and compares every egress beat. Its ten runs are listed below. The sign-off
-bench holds the first nine. test=pass_through fails on the present RTL,
-which does not yet hold a tone for the 224 cycles of section 4.5, so a tone
-that follows short tones exceeds its budget. It is run by
-``make check-pass-through`` at both lane counts and is listed as open until
-the RTL meets it.
+bench holds every run but test=pass_through, which is run by
+``make check-pass-through`` at both lane counts.
 
 ======================== =====================================================
 Run                      Contents
@@ -643,6 +653,6 @@ test=reset               reset in mid-traffic, a beat in the first cycle after
 test=stall_reset         a one-cycle reset during a stall
 ======================== =====================================================
 
-RTL assertions check the turnaround bound, the tone hold, one grant per
-memory per cycle, that each issued read is captured exactly once and the
-register-only write data selects.
+RTL assertions check the turnaround bound, the tone hold and its held
+cycles, one grant per memory per cycle, that each issued read is captured
+exactly once and the register-only write data selects.
