@@ -8,10 +8,13 @@ qru design review
 The architecture plan was reviewed against the requirements before any RTL
 was written, by reviewers who had no part in the plan. They worked concrete
 cases through it and reported only faults they could show. A second reading
-of the plan added three cases (D1 to D3). Every fault was fixed in the plan
-and carried into the qru specification. The table below gives each failing
-case, its severity, the fix and the test or run that covers it. Bench runs
-are named by their plusargs (for example ``test=colbuf``).
+of the plan added three cases (D1 to D3). The minimum tone time (qru
+specification, section 4.5) was added later to fix the throughput fault T1,
+and its review gave T2 to T5. Every fault was fixed in the plan and carried
+into the qru specification and the qru interface specification. The table
+below gives each failing case, its severity, the fix and the test or run
+that covers it. Bench runs are named by their plusargs (for example
+``test=colbuf``).
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +126,57 @@ are named by their plusargs (for example ``test=colbuf``).
      - Every clock gate opens while the reset register is low, and reset has
        priority over the stall in every hold multiplexer.
      - ``test=stall_reset``.
+   * - T1
+     - A (16, 0, 0) tone after three tones passed through takes 400 of its
+       360 cycles at LANES = 3. After three (2, 1, 1) tones it takes 288 of
+       240 at LANES = 4. Egress keeps pace with ingress, so the factor
+       packet of the updated tone is still arriving when compute falls idle.
+     - high
+     - Every tone, updated or passed through, holds the compute stage for at
+       least 224 unstalled cycles, which keeps egress a tone behind ingress.
+     - ``test=pass_through`` at both lane counts, run by
+       ``make check-pass-through``. Sequencer assertions on the hold and on
+       saturation in the held cycles.
+   * - T2
+     - m_axis_tready is low while the status beat waits at the port with the
+       egress skid empty. No stall is raised, so the tone interval as first
+       defined, less stalled cycles only, grows by the whole hold, and a tone
+       near its budget misses it.
+     - medium
+     - The tone interval leaves out every cycle in which m_axis_tvalid is
+       high and m_axis_tready was low two cycles earlier, as the bench counts
+       it. A held status beat adds at most one cycle.
+     - ``test=backpressure``, two seeds, which checks the tone intervals
+       against their budgets with this count.
+   * - T3
+     - Tone k-2 passed through, then factor packet k-1, 80 beats of other
+       packets and factor packet k. The descriptor of tone k can be visible
+       as late as cycle 143 + 80 = 223 after tone k-2 completes, which leaves
+       one cycle of margin, not 13.
+     - medium
+     - Sustained streaming allows at most 68 beats of other packets between
+       two factor packets, so the descriptor is visible by cycle
+       max(211, 143 + 68) = 211 and the hold leaves 13 cycles of margin.
+     - Not covered yet. The bench needs a case with exactly 68 beats of
+       other packets between a tone passed through and a (16, 0, 0) tone, at
+       both lane counts.
+   * - T4
+     - A malformed factor packet is dropped between two factor packets. The
+       stream met every condition of sustained streaming, but the next factor
+       packet arrives at least 99 beats later than counted, and its tone can
+       miss its budget.
+     - medium
+     - Sustained streaming has only well-formed packets. The tone after a
+       dropped factor packet is not held to its budget.
+     - ``test=malformed`` checks the output of such streams. Their tone
+       intervals are not checked, by definition.
+   * - T5
+     - The worst-case table of the tone time says only "released in cycle
+       140", and the first tones are bounded by "80 beats and 137 cycles"
+       rather than a total.
+     - low
+     - Egress releases tone k-2 in cycle 140, when its last R word reaches
+       the read data register. The descriptor of tone 1 is visible at most
+       211 cycles after the factor packet of tone 0.
+     - Not covered yet. The bench needs a check that the next descriptor is
+       visible when a tone completes in a sustained run.
