@@ -281,10 +281,11 @@ conflict can arise. An assertion in the bank controller checks both.
 
 Ingress may write tone k+2 once tone k has started. Tone k+2 then shares
 the macros of tone k but lies in other slots, and the pipeline goes first on
-them. Tone k starts only when its factor packet has arrived and egress has
-read the last word of tone k-2, whose R slot tone k+2 reuses. Releasing
-ingress at the start rather than the end of tone k keeps the tone after a
-tone passed through within its budget.
+them. Tone k starts when its factor packet has arrived, tone k-1 has
+completed and egress has read the last word of tone k-2. Compute of tone k
+and egress of tone k-2 would otherwise address the same macros, and tone k+2
+reuses the R slot of tone k-2. Every tone holds the compute stage for at
+least 224 cycles (section 4.5), so that ingress stays ahead of the pipeline.
 
 3.4 Location map
 ----------------
@@ -329,7 +330,9 @@ Carried row and column          row t and column t written             none     
 Fills and drains of all passes together take at most 24 cycles, and the swap
 passes of consecutive swaps overlap their bank traffic, so that a tone takes
 at most 240 + 48 (n - t) cycles at four lanes and 360 + 72 (n - t) at three
-lanes. The budget scales with ``ceil(16/LANES) / 4``.
+lanes. The budget scales with ``ceil(16/LANES) / 4``. A tone whose passes
+end in fewer than 224 cycles, and every tone passed through, holds the
+compute stage for 224 cycles (section 4.5).
 
 4.2 Lanes
 ---------
@@ -398,6 +401,82 @@ simulation build of its own, the largest turnaround over every bench run is
 20 cycles at three lanes and 21 at four. An assertion in the sequencer counts
 the turnaround in the sequencer's own schedule, where it reads two less, and
 fails any tone above 24.
+
+4.5 Tone time
+-------------
+
+A tone holds the compute stage from the cycle in which the sequencer starts
+it to the cycle in which it completes and is queued for egress. Every tone,
+updated or passed through, holds it for at least 224 cycles, not counting
+stalled cycles. The sequencer counts the cycles of each tone from its start
+and completes the tone when its passes have ended and the count has reached
+224. The lanes and the scalar unit are idle in the held cycles. An assertion
+in the sequencer fails any tone that completes earlier, and another fails a
+saturation flag raised in the held cycles of an updated tone.
+
+The hold keeps egress one tone behind ingress. Without it a run of tones
+passed through, or of updated tones with short passes, leaves the block as
+fast as it arrives. The factor packet of the updated tone that follows is
+then still arriving when the compute stage falls idle, and a (16, 0, 0) tone
+takes 400 of its 360 cycles at three lanes after three tones passed through,
+306 of its 240 at four lanes after three tones passed through and 288 of its
+240 at four lanes after three (2, 1, 1) tones.
+
+Under sustained streaming (qru interface specification, section 4.7) the
+compute stage never waits for a tone, because two conditions hold whenever
+tone k-1 completes. Egress has read the last word of tone k-2, and the
+factor packet of tone k has been written. Egress is then idle whenever a
+tone completes, so each status beat reaches the port 143 cycles after its
+tone completes, and the interval between two status beats is the larger of
+224 cycles and the cycles of the later tone's passes.
+
+The following table counts cycles from the completion of tone k-2 (cycle 0)
+in the worst case, in which tone k-2 was passed through and egress reads its
+Q words from the source bank that ingress writes for tone k. Tone k-1 started
+in cycle 0 and belongs to the other parity, so it uses none of these macros.
+Tone k has not started.
+
+=========== ==================================== ================================
+Cycles      Egress of tone k-2                   Ingress of tone k
+=========== ==================================== ================================
+2 to 65     64 Q reads from the source bank      Q writes wait
+66 to 129   R reads                              64 Q writes
+130 to 137  R reads, 72 in all                   R writes wait
+138 to 209  status beat issued in cycle 138,     72 R writes
+            tone k-2 released in cycle 140,
+            status beat on the port in cycle 143
+210 to 224  idle                                 descriptor queued in cycle 210,
+                                                 visible in cycle 211
+=========== ==================================== ================================
+
+Egress releases tone k-2 in cycle 140, when the word of its last R read
+(cycle 137) reaches the read data register. The sequencer then counts one
+tone fewer in flight, so tone k may start on the macros of tone k-2. Tone
+k-1 completes in cycle 224 at the earliest, and tone k starts in the same
+cycle. A tone k-2 that was updated leaves the source bank free for all or
+part of its Q reads, which can only shorten the wait.
+
+Ingress can also hold back the descriptor of tone k. By the same argument one
+tone earlier, the factor packet of tone k-1 was written before tone k-2
+completed. With X beats of other packets between the two factor packets, the
+first Q word of tone k is written by cycle 6 + X, its Q writes end by cycle
+69 + X and its R writes by cycle 141 + X, and its descriptor is visible by
+cycle 143 + X. The descriptor is therefore visible by cycle
+max(211, 143 + X). Sustained streaming allows at most 68 such beats, so the
+worst case is cycle 211 on both paths and the hold of 224 cycles leaves 13
+cycles of margin. The hold stays 16 cycles below the budget of a tone
+without swaps at four lanes.
+
+Tone 1 has no tone k-2, and its factor packet shares no macro with tone 0,
+so its descriptor is visible at most 143 + 68 = 211 cycles after the factor
+packet of tone 0 was written. Tone 0 starts after that packet is written and
+completes 224 cycles after its start, so tone 1 does not wait either.
+
+A tone passed through thus takes 224 cycles instead of the 137 that egress
+needs for it. The R banks keep their 64-bit words and the factor packet its
+order. A wider R path alone would not meet the budget at four lanes, because
+the factor packet of the updated tone must be written before egress starts
+on the tone ahead of it.
 
 5 Stall
 =======
@@ -582,10 +661,8 @@ The Python model fixes every result. Its generator writes the bench's cases
 into tests/cases, and its own tests compare it with a floating-point QR
 update. The top-level bench plays the cases through the two stream ports
 and compares every egress beat. Its ten runs are listed below. The sign-off
-bench holds the first nine. test=pass_through fails on the present RTL,
-since a tone that follows tones passed through exceeds its budget, so it is
-run by ``make check-pass-through`` at both lane counts and is listed as open
-until the RTL meets it.
+bench holds every run but test=pass_through, which is run by
+``make check-pass-through`` at both lane counts.
 
 ======================== =====================================================
 Run                      Contents
@@ -601,8 +678,9 @@ test=edges               zero tail, p[n] = 0, n = M-1, t = n, (15, 0), M = 2,
 test=review              the cover cases of the design review
 test=malformed           every malformed packet
 test=colbuf              the column buffer at and beyond its lead
-test=pass_through        sustained stream in which runs of one, two and three
-                         tones passed through are each followed by three
+test=pass_through        sustained stream in which runs of one, two, three
+                         and five tones passed through, and a run of three
+                         updated (2, 1, 1) tones, are each followed by three
                          updated tones, at ten configurations, with every
                          tone interval held to its budget, prints
                          pass_through_budget_pct
@@ -614,6 +692,6 @@ test=reset               a reset of one cycle and one of three cycles in
 test=stall_reset         a one-cycle reset during a stall
 ======================== =====================================================
 
-RTL assertions check the turnaround bound, one grant per memory per cycle,
-that each issued read is captured exactly once and the register-only write
-data selects.
+RTL assertions check the turnaround bound, the tone hold and its held
+cycles, one grant per memory per cycle, that each issued read is captured
+exactly once and the register-only write data selects.
