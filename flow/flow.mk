@@ -163,8 +163,12 @@ flow-route: $(FLOW_DIR)/5_route.stamp
 $(FLOW_DIR)/5_1_global_route.stamp: $(FLOW_DIR)/4_cts.stamp $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,global_route,5_1_global_route)
 
-$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_1_global_route.stamp $(FLOW_SCRIPTS)/route.tcl $(FLOW_SETTINGS) FORCE
-	$(call flow_stamped,$(call flow_session,route,5_route) \
+$(FLOW_DIR)/5_2_detail_route.stamp: $(FLOW_DIR)/5_1_global_route.stamp $(FLOW_SCRIPTS)/route.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,route,5_2_detail_route)
+
+# ECO on the routed database, then fill
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stamped,$(call flow_session,eco,5_route) \
 	  && $(call flow_image,5_route),$(FLOW_DIR)/5_route.odb)
 
 # ------------------------------------------------------------------------------

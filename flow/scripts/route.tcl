@@ -33,17 +33,6 @@ if {[file exists $flow_dir/reports/5_2_route_drc.rpt]} {
   close $channel
 }
 puts "route: $markers routing violations, $antennas antenna violations"
-save_stage 5_2_detail_route
-
-# ------------------------------------------------------------------------------
-# Fill and supplies
-# ------------------------------------------------------------------------------
-
-# Filler cells only: decap cells placed after routing can break M1 spacing.
-# SLVT cells sit on their own implant and take the SLVT fillers (DPL-0050).
-filler_placement $filler_masters
-check_placement
 global_connect
-
-save_stage 5_route
+save_stage 5_2_detail_route
 report_design_area

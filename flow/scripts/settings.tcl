@@ -42,6 +42,11 @@ set route_setup_iterations 300
 set route_hold_buffers     5
 set route_displacement     {400 40}
 
+# ECO on the routed database
+set eco_setup_iterations   100
+set eco_hold_buffers       1
+set eco_end_iteration      20
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
