@@ -627,7 +627,11 @@ sized so that the synthesized standard cells and the seven memories fill
 8,578.5 um2 of memories, so the core is 258.444 by 172.260 um (4,786 sites
 by 638 rows, 52.9% utilization) and the die 261.900 by 175.500 um. The
 outline is fixed at these dimensions, and the floorplan stage takes them as
-constants. The memories are placed from the data flow, as listed below.
+constants. The RTL is frozen at commit 344f807. Its synthesis (flow run
+r014) gives 116,908 cells with 14,794.7 um2 of standard cells, which with
+the memories fill 52.5% of the core. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, given in its
+commit message. The memories are placed from the data flow, as listed below.
 
 =================== =========================================================
 Memories            Place
@@ -649,8 +653,7 @@ banks, and the clock, reset and scan pins at the south centre.
 
 ``LANES`` is 3. At the first synthesis the block had 157,181 cells at four
 lanes and 154,283 at three, so three lanes come nearer the estimate of about
-49,000 placed cells. After the timing restructure it has about 118,000
-cells. The count is about 2.4 times the estimate because of the exact 40-bit
+49,000 placed cells. The frozen RTL synthesizes to 116,908 cells. The count is about 2.4 times the estimate because of the exact 40-bit
 accumulators, about 16,000 flops and about 40 multipliers. Neither padding
 nor cutting is applied.
 
