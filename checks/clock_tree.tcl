@@ -1,16 +1,23 @@
 # =============================================================================
-# clock_tree.tcl  Clock skew and insertion delay at three corners
+# clock_tree.tcl  Clock skew, insertion delay and slew at three corners
 # =============================================================================
 #
 # Usage: QRU_ODB=DATABASE openroad -no_init -exit checks/clock_tree.tcl
 # QRU_SDC selects other constraints (default: the functional mode's). Where
 # QRU_SPEF names an existing file its parasitics are read, else they are
-# estimated from placement.
+# estimated from placement. QRU_LOGS is the folder for the corner sessions'
+# logs (default: build/checks/clock_tree).
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set corners {SS TT FF}
+
+# Limits, in ps: register skew at SS, port registers from the register mean
+# at every corner (5% of the 889 ps period), clock pin slew at TT
+set register_skew_limit 50.0
+set port_skew_limit     44.45
+set slew_limit          60.0
 
 proc fail {message} {
   puts "FAIL clock_tree: $message"
@@ -35,32 +42,46 @@ if {[info exists ::env(QRU_SPEF)] && [file exists $::env(QRU_SPEF)]} {
 # =============================================================================
 
 # A pin's arrival property is the worst over every corner loaded, so each
-# corner is timed in a session of its own and the results are collected here.
+# corner is timed in a session of its own. The three run side by side, one
+# thread each, and their results are collected here.
 if {![info exists ::env(QRU_CORNER)]} {
+  set log_dir [expr {[info exists ::env(QRU_LOGS)] ? $::env(QRU_LOGS) : "$root/build/checks/clock_tree"}]
+  file mkdir $log_dir
+  set sessions {}
+  foreach corner $corners {
+    set log $log_dir/$corner.log
+    file delete $log $log.status
+    lappend sessions "QRU_CORNER=$corner openroad -no_init -no_splash -exit -threads 1 $script > $log 2>&1;\
+echo \$? > $log.status &"
+  }
+  exec sh -c "[join $sessions "\n"]\nwait"
+
   set rows {}
+  set slews {}
   set tree {}
   foreach corner $corners {
-    set ::env(QRU_CORNER) $corner
-    if {[catch {exec openroad -no_init -no_splash -exit -threads 4 $script 2>@1} output]} {
+    set log $log_dir/$corner.log
+    set status [expr {[file exists $log.status] ? [string trim [read [open $log.status]]] : "none"}]
+    set output [read [open $log]]
+    if {$status ne "0"} {
       puts [join [lrange [split $output "\n"] end-15 end] "\n"]
-      fail "the $corner session failed"
+      fail "the $corner session failed (exit $status, log $log)"
     }
     set found 0
     foreach line [split $output "\n"] {
-      if {[lindex $line 0] eq "ROW"} {
-        lappend rows [lrange $line 1 end]
-        incr found
-      } elseif {[lindex $line 0] eq "TREE" && $tree eq ""} {
-        set tree [lrange $line 1 end]
-      } elseif {[regexp {^(FAIL|WARNING|NOTE) } $line]} {
-        puts $line
+      switch -- [lindex $line 0] {
+        ROW   { lappend rows [lrange $line 1 end]; incr found }
+        SLEW  { lappend slews [lrange $line 1 end] }
+        TREE  { if {$tree eq ""} { set tree [lrange $line 1 end] } }
+        default {
+          if {[regexp {^(FAIL|WARNING|NOTE) } $line]} { puts $line }
+        }
       }
     }
-    if {$found != 2} {
-      fail "no result from the $corner session"
+    if {$found < 2} {
+      fail "no result from the $corner session (log $log)"
     }
   }
-  unset ::env(QRU_CORNER)
 
   lassign $tree clock propagated buffers gates registers macros other unreached
   puts "clock_tree: [file tail $odb_file], clock $clock, propagated $propagated, $buffers buffers and inverters,\
@@ -70,15 +91,28 @@ $gates clock gates, $registers register and $macros macro clock pins, $other oth
   } else {
     puts "parasitics read from [file tail $spef_file], arrivals late (max) with the constraints' derates, rising edge"
   }
-  puts [format "%-6s %-10s %6s %9s %9s %9s %9s" corner sinks count min_ps mean_ps max_ps skew_ps]
+  puts "port registers: registers on a timing path from or to a port on that edge; offset: farthest from the register mean"
+  puts ""
+  puts [format "%-6s %-14s %6s %9s %9s %9s %9s %10s" corner sinks count min_ps mean_ps max_ps skew_ps offset_ps]
+  set failures {}
   foreach row $rows {
-    lassign $row corner kind count low mean high
+    lassign $row corner kind count low mean high offset
     if {$count == 0} {
-      puts [format "%-6s %-10s %6d %9s %9s %9s %9s" $corner $kind 0 - - - -]
-    } else {
-      puts [format "%-6s %-10s %6d %9.1f %9.1f %9.1f %9.1f" $corner $kind $count $low $mean $high [expr {$high - $low}]]
+      puts [format "%-6s %-14s %6d %9s %9s %9s %9s %10s" $corner $kind 0 - - - - -]
+      continue
+    }
+    set skew [expr {$high - $low}]
+    puts [format "%-6s %-14s %6d %9.1f %9.1f %9.1f %9.1f %+10.1f" $corner $kind $count $low $mean $high $skew $offset]
+    if {$kind eq "registers" && $corner eq "SS" && $skew > $register_skew_limit} {
+      lappend failures [format "register skew %.1f ps at SS, limit %.1f ps" $skew $register_skew_limit]
+    }
+    if {$kind eq "port_registers" && abs($offset) > $port_skew_limit} {
+      lappend failures [format "port register %.1f ps from the register mean at %s, limit %.2f ps" \
+        $offset $corner $port_skew_limit]
     }
   }
+
+  puts ""
   foreach corner $corners {
     set means {}
     foreach row $rows {
@@ -92,11 +126,27 @@ $gates clock gates, $registers register and $macros macro clock pins, $other oth
     }
   }
 
+  puts ""
+  puts [format "%-6s %14s %8s  %s" corner worst_slew_ps over worst_pin]
+  foreach entry $slews {
+    lassign $entry corner worst over pin
+    puts [format "%-6s %14.1f %8d  %s" $corner $worst $over $pin]
+    if {$corner eq "TT" && $worst > $slew_limit} {
+      lappend failures [format "clock slew %.1f ps at TT on %s, %d clock pins over %.0f ps" $worst $pin $over $slew_limit]
+    }
+  }
+
   if {$propagated ne "yes"} {
-    fail "clock $clock is not propagated by $sdc_file"
+    lappend failures "clock $clock is not propagated by $sdc_file"
   }
   if {$buffers == 0} {
-    fail "no clock buffers: the tree is not built"
+    lappend failures "no clock buffers: the tree is not built"
+  }
+  if {[llength $failures]} {
+    foreach failure $failures {
+      puts "FAIL clock_tree: $failure"
+    }
+    exit 1
   }
   puts "PASS clock_tree"
   exit 0
@@ -154,10 +204,10 @@ if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
 }
 
 set buffers 0
-set gates 0
 set other 0
 set sinks(registers) {}
 set sinks(macros) {}
+set sinks(gates) {}
 array set seen {}
 set queue [list [$bterm getNet]]
 while {[llength $queue]} {
@@ -185,7 +235,7 @@ while {[llength $queue]} {
       }
     } elseif {[regexp {^ICG} $master_name]} {
       if {[[$iterm getMTerm] getName] eq "CLK"} {
-        incr gates
+        lappend sinks(gates) $pin_name
         set output [$inst findITerm GCLK]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
@@ -208,17 +258,63 @@ foreach inst [$block getInsts] {
   }
 }
 set unreached [expr {$flops - [llength $sinks(registers)]}]
-puts "TREE $clock_name $propagated $buffers $gates [llength $sinks(registers)] [llength $sinks(macros)] $other $unreached"
+puts "TREE $clock_name $propagated $buffers [llength $sinks(gates)] [llength $sinks(registers)]\
+[llength $sinks(macros)] $other $unreached"
 
 # -----------------------------------------------------------------------------
-# Arrival at each sink
+# Port registers by edge
 # -----------------------------------------------------------------------------
 
-foreach kind {registers macros} {
-  set count 0
-  set total 0.0
-  set low 1e30
-  set high -1e30
+# A port's edge is the side of the die that its pin is placed on. The
+# registers are those on a timing path from an input or to an output,
+# through enabled arcs, so that scan paths count in shift only.
+set die [$block getDieArea]
+foreach name $sinks(registers) {
+  set register_pin([lindex [split $name /] 0]) $name
+}
+foreach edge {west east south north} {
+  set sinks(${edge}_ports) {}
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] eq [get_name $source]} {
+    continue
+  }
+  set port_bterm [$block findBTerm [get_full_name $port]]
+  set box [$port_bterm getBBox]
+  set sides [list \
+    west  [expr {[$box xMin] - [$die xMin]}] \
+    east  [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] \
+    north [expr {[$die yMax] - [$box yMax]}]]
+  set edge [lindex [lsort -stride 2 -index 1 -integer $sides] 0]
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
+  }
+  foreach pin $pins {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} {
+      continue
+    }
+    set inst_name [[$db_pin getInst] getName]
+    if {[info exists register_pin($inst_name)]} {
+      lappend sinks(${edge}_ports) $register_pin($inst_name)
+    }
+  }
+}
+set sinks(port_registers) {}
+foreach edge {west east south north} {
+  set sinks(${edge}_ports) [lsort -unique $sinks(${edge}_ports)]
+  lappend sinks(port_registers) {*}$sinks(${edge}_ports)
+}
+set sinks(port_registers) [lsort -unique $sinks(port_registers)]
+
+# -----------------------------------------------------------------------------
+# Arrival and slew at each sink
+# -----------------------------------------------------------------------------
+
+foreach kind {registers macros gates} {
   foreach name $sinks($kind) {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
@@ -230,14 +326,49 @@ foreach kind {registers macros} {
       puts "FAIL clock_tree: no clock arrival at $name ($arrival)"
       exit 1
     }
-    incr count
-    set total [expr {$total + $arrival}]
-    set low [expr {min($low, $arrival)}]
-    set high [expr {max($high, $arrival)}]
-  }
-  if {$count == 0} {
-    puts "ROW $corner $kind 0 0 0 0"
-  } else {
-    puts "ROW $corner $kind $count $low [expr {$total / $count}] $high"
+    set arrivals($name) $arrival
+    set slews($name) [get_property $pin slew_max]
   }
 }
+
+proc mean_arrival {names} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + $::arrivals($name)}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+
+set register_mean [mean_arrival $sinks(registers)]
+foreach kind {registers macros gates west_ports east_ports south_ports north_ports port_registers} {
+  if {[llength $sinks($kind)] == 0} {
+    puts "ROW $corner $kind 0 0 0 0 0"
+    continue
+  }
+  set low 1e30
+  set high -1e30
+  set offset 0.0
+  foreach name $sinks($kind) {
+    set arrival $arrivals($name)
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+    if {abs($arrival - $register_mean) > abs($offset)} {
+      set offset [expr {$arrival - $register_mean}]
+    }
+  }
+  puts "ROW $corner $kind [llength $sinks($kind)] $low [mean_arrival $sinks($kind)] $high $offset"
+}
+
+set worst 0.0
+set worst_pin -
+set over 0
+foreach name [concat $sinks(registers) $sinks(macros) $sinks(gates)] {
+  if {$slews($name) > $worst} {
+    set worst $slews($name)
+    set worst_pin $name
+  }
+  if {$slews($name) > $slew_limit} {
+    incr over
+  }
+}
+puts "SLEW $corner $worst $over $worst_pin"
