@@ -88,10 +88,16 @@ worst at u_rbank0.
 5 Clock
 =======
 
-The clock enters on the south edge. Each memory clock pin is driven by a
-clock buffer of its own beside the pin, fed from the register tree one level
-above the nearest register leaf. Port budgets count from the mean clock
-arrival at the port registers.
+The clock enters on the south edge. A buffer beside the port drives an
+H-tree of four levels from the centre of the core, and its taps drive the
+branches: every clock gate, one branch for the free registers behind the
+west ports and one for those behind the east ports, one for the other free
+registers in each square of about 45 um, and one buffer beside each memory
+clock pin. Pad buffers ahead of each branch, and ahead of the leaves inside
+it, bring the middle of every branch's register arrivals to the latest one
+at the slow corner, so that the memory clock pins and the port registers
+arrive with the registers. Port budgets count from the mean clock arrival at
+the registers.
 
 The table gives the clock arrival at the registers of the routed block of
 run 012, from the clock port, with extracted parasitics and the derates of

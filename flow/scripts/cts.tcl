@@ -7,133 +7,217 @@ load_stage 3_4_detail_place
 load_constraints
 
 set block [ord::get_db_block]
+source $::env(FLOW_ROOT)/flow/scripts/clock_balance.tcl
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins off the tree builder
+# Sinks on the clock port's net
 # ------------------------------------------------------------------------------
 
-# The tree builder puts macros on a tree of their own, clocked well ahead of
-# the flops. Their clock pins are taken off before the tree and hung on the
-# nearest leaf of the register tree after it.
-set sram_clocks {}
-foreach inst [macro_instances] {
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    lappend sram_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
+set clock_port [lindex [get_property [lindex [all_clocks] 0] sources] 0]
+set clock_net [[$block findBTerm [get_full_name $clock_port]] getNet]
+set gates {}
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $iterm
+  } elseif {[is_register $inst]} {
+    set free($iterm) 1
   }
 }
-if {[llength $sram_clocks] != [llength [macro_instances]]} {
-  error "cts: [llength $sram_clocks] clock pins on [llength [macro_instances]] macros"
+puts "cts: [array size free] free registers, [llength $gates] clock gates, [llength $sram_pins] SRAM clock pins"
+
+# ------------------------------------------------------------------------------
+# Port register branches
+# ------------------------------------------------------------------------------
+
+# The free registers on a timing path from or to a port of the west (s_axis)
+# and east (m_axis) edges each get a branch of their own, so that they can be
+# held to the mean arrival that the port budgets count from. The registers
+# behind the egress output gate stay on that gate's branch.
+set die [$block getDieArea]
+foreach edge {west east} {
+  set port_registers($edge) {}
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] eq [get_full_name $clock_port]} continue
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  if {[$box xMin] - [$die xMin] < [$die xMax] - [$box xMax]} {
+    set edge west
+    set distance [expr {[$box xMin] - [$die xMin]}]
+  } else {
+    set edge east
+    set distance [expr {[$die xMax] - [$box xMax]}]
+  }
+  if {$distance > min([$box yMin] - [$die yMin], [$die yMax] - [$box yMax])} continue
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
+  }
+  foreach pin $pins {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} continue
+    set iterm [[$db_pin getInst] findITerm CLK]
+    if {$iterm ne "NULL" && [info exists free($iterm)]} {
+      lappend port_registers($edge) $iterm
+      unset free($iterm)
+    }
+  }
+}
+
+set branch_nets {}
+foreach edge {west east} {
+  if {[llength $port_registers($edge)] == 0} continue
+  set inst [clock_branch clock_${edge}_ports $clock_branch_buffer $port_registers($edge) {*}[centroid_um $port_registers($edge)]]
+  lappend branch_nets [[output_net $inst] getName]
+  puts "cts: [llength $port_registers($edge)] $edge port registers on [$inst getName]"
 }
 
 # ------------------------------------------------------------------------------
-# Register tree
+# Free register branches
 # ------------------------------------------------------------------------------
 
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
+# The other free registers are split by a grid of squares about
+# clock_branch_size wide, one branch to a square.
+set core [$block getCoreArea]
+set units [$block getDbUnitsPerMicron]
+set core_box [list [expr {[$core xMin] / double($units)}] [expr {[$core yMin] / double($units)}] \
+  [expr {[$core xMax] / double($units)}] [expr {[$core yMax] / double($units)}]]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set columns [expr {int(ceil(($core_x1 - $core_x0) / $clock_branch_size))}]
+set rows [expr {int(ceil(($core_y1 - $core_y0) / $clock_branch_size))}]
+foreach iterm [array names free] {
+  lassign [location_um $iterm] x y
+  set column [expr {min($columns - 1, int(($x - $core_x0) * $columns / ($core_x1 - $core_x0)))}]
+  set row [expr {min($rows - 1, int(($y - $core_y0) * $rows / ($core_y1 - $core_y0)))}]
+  lappend square($column,$row) $iterm
+}
+foreach key [lsort [array names square]] {
+  lassign [split $key ,] column row
+  set inst [clock_branch clock_free_${column}_$row $clock_branch_buffer $square($key) {*}[centroid_um $square($key)]]
+  lappend branch_nets [[output_net $inst] getName]
+}
+puts "cts: [array size square] free register branches on a $columns by $rows grid"
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# Each SRAM clock pin gets a buffer of its own just outside the macro's halo,
+# on the side of its pin, and is balanced as a branch of one register.
+set sram_buffers {}
+foreach iterm $sram_pins {
+  set inst [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set outline [$inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+  set halo [expr {$macro_halo + 1.0}]
+  if {$x - [$outline xMin] / double($units) < [$outline xMax] / double($units) - $x} {
+    set x [expr {[$outline xMin] / double($units) - $halo}]
+  } else {
+    set x [expr {[$outline xMax] / double($units) + $halo}]
+  }
+  lappend sram_buffers [clock_branch clock_sram_[llength $sram_buffers] $clock_buffer [list $iterm] $x $y]
+}
+
+# ------------------------------------------------------------------------------
+# Trees inside the branches
+# ------------------------------------------------------------------------------
+
+# The tree builder works on the branch nets and the gated nets only. It
+# passes over a net that a buffer of its own list drives, so branch roots
+# are of another size, and it reads the names in its list as they stand in
+# the database. It moves each clock gate to the centre of its registers, so
+# the trunk is built afterwards.
+foreach iterm $gates {
+  lappend branch_nets [[output_net [$iterm getInst]] getName]
+}
+clock_tree_synthesis -clk_nets [join $branch_nets " "] -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
-# Leaves are found from the clock root through tree buffers only, so a clock
-# gate ends the search. Only leaves that clock registers take an SRAM: the
-# leaves that feed the clock gates arrive up to 150 ps earlier (run 007).
-proc driven_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-  }
-  return NULL
-}
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
 
-proc clocks_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match {*DFF*} [[[$iterm getInst] getMaster] getName]]} { return 1 }
-    if {[$iterm isInputSignal] && [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} { return 1 }
-  }
-  return 0
+# One buffer beside the clock port drives an H-tree from the core's centre,
+# whose taps take the branch roots: clock gates, branch buffers and SRAM
+# buffers. Where the lane array packs 76 gates into one square of the
+# H-tree, its tap drives a buffer for each group of gates, since one tap for
+# all of them clocked their registers 300 ps after the rest.
+set roots {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend roots $iterm }
 }
-
-proc register_leaves {root} {
-  global clock_buffer
-  set leaves {}
-  set queue [list [list $root NULL]]
-  while {[llength $queue]} {
-    set queue [lassign $queue entry]
-    lassign $entry net parent
-    set branches 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne $clock_buffer} continue
-      set child [driven_net $inst]
-      if {$child ne "NULL"} {
-        lappend queue [list $child $net]
-        incr branches
-      }
-    }
-    if {$branches == 0 && $parent ne "NULL" && [clocks_registers $net]} { lappend leaves [list $net $parent] }
-  }
-  return $leaves
+set port_box [[$block findBTerm [get_full_name $clock_port]] getBBox]
+clock_branch clock_root $clock_buffer $roots [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}] [expr {$core_y0 + 1.0}]
+set taps [clock_h_tree clock_trunk $roots $core_box $clock_trunk_depth $clock_tap_fanout]
+foreach tap $taps {
+  puts "cts: [$tap getName] takes [expr {[llength [[output_net $tap] getITerms]] - 1}] branch roots"
 }
+repair_clock_nets
 
-# Each SRAM gets a clock buffer of its own beside its clock pin, driven from
-# the net above the nearest register leaf, so that the pin arrives with the
-# registers. Hung on the leaf itself, the pins arrived 14 to 128 ps after
-# their leaf (run 008).
-set units [$block getDbUnitsPerMicron]
-set sram_index 0
-foreach entry $sram_clocks {
-  lassign $entry iterm root
-  set inst [$iterm getInst]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best NULL
-  set distance 1e18
-  foreach leaf [register_leaves $root] {
-    lassign $leaf net parent
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      lassign [[$driver getInst] getLocation] bx by
-      set d [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$d < $distance} {
-        set distance $d
-        set best $parent
-      }
+# ------------------------------------------------------------------------------
+# Leaf buffers
+# ------------------------------------------------------------------------------
+
+# The tree builder places the leaf buffers of a gated net on its H-tree, up
+# to 47 um from their registers, which gave 154 ps of clock slew. Each leaf
+# buffer is moved to the centre of its registers. Where the registers of one
+# leaf lie far apart (the egress pipeline gate's span 166 um), the leaf
+# drives one more buffer for each group of them.
+set leaves 0
+set splits 0
+foreach root $roots {
+  foreach inst [leaf_buffers $root] {
+    set registers [centre_leaf $inst]
+    incr leaves
+    set groups [split_span $registers $clock_leaf_span]
+    if {[llength $groups] == 1} continue
+    foreach group $groups {
+      clock_branch clock_leaf_$splits $clock_buffer $group {*}[centroid_um $group]
+      incr splits
     }
   }
-  if {$best eq "NULL"} { error "cts: no register leaf for [$inst getName]" }
-  $iterm connect $best
-  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"]
-  set halo [expr {$macro_halo + 1.0}]
-  set outline [$inst getBBox]
-  if {$x - [$outline xMin] < [$outline xMax] - $x} {
-    set bx [expr {[$outline xMin] / double($units) - $halo}]
-  } else {
-    set bx [expr {[$outline xMax] / double($units) + $halo}]
-  }
-  set by [expr {$y / double($units)}]
-  insert_buffer -buffer_cell $clock_buffer -load_pins $pin -location [list $bx $by] \
-    -buffer_name sram_clkbuf_$sram_index -net_name sram_clk_$sram_index
-  puts [format "cts: %s clocked from %s by sram_clkbuf_%d, leaf %.1f um away" [$inst getName] [$best getName] \
-    $sram_index [expr {$distance / double($units)}]]
-  incr sram_index
 }
-
+puts "cts: $leaves leaf buffers moved to their registers, $splits buffers added below wide leaves"
 detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Clock gate branches
+# Balancing
 # ------------------------------------------------------------------------------
 
-# On run 012's tree database, four rounds at a window of 15 ps added 89 clock
-# buffers and moved 30 gates above a delay buffer: the earliest register
-# clock went from 363.6 to 428.1 ps, and setup repair then ended at
-# -28.9 ps / -0.78 ns against -39.1 ps / -2.29 ns, and hold repair took
-# 3,003 buffers against 4,935.
-source $::env(FLOW_ROOT)/flow/scripts/clock_balance.tcl
-set balance_window 15
-set balance_rounds 4
-balance_clock_gates $balance_window $balance_rounds
+# Leaves are balanced inside each branch first, where the tree builder left
+# up to 51 ps between them, and then the branches against each other, first
+# by pads that a tap's branches share and then by pads of their own. The
+# timer updates the parasitics of the nets that each pad changes.
+set clock_pads 0
+set clock_pad_insts {}
+set leaf_sets {}
+set branches [dict create]
+foreach root $roots {
+  set leaves [dict create]
+  foreach inst [leaf_buffers $root] {
+    dict set leaves [input_iterm $inst] [timing_pins [sinks_below [input_iterm $inst]]]
+  }
+  if {[dict size $leaves] > 1} {
+    lappend leaf_sets $leaves
+  }
+  dict set branches $root [timing_pins [sinks_below $root]]
+}
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  if {[pad_groups "leaves, round $round" $leaf_sets $clock_pad_buffer $clock_pad_step] == 0} break
+}
+pad_taps $taps $branches $clock_pad_buffer $clock_pad_step
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  if {[pad_groups "branches, round $round" [list $branches] $clock_pad_buffer $clock_pad_step] == 0} break
+}
+puts "cts: $clock_pads pad buffers"
 detailed_placement
 estimate_parasitics -placement
 
@@ -147,7 +231,6 @@ set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
 report_clock_skew
-report_clock_latency
 save_stage 4_1_tree
 report_stage 4_1_tree
 

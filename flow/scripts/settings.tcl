@@ -34,6 +34,14 @@ set south_span       40.0
 # ------------------------------------------------------------------------------
 
 set clock_buffer           BUFx12f_ASAP7_75t_L
+set clock_branch_buffer    BUFx16f_ASAP7_75t_L
+set clock_branch_size      45.0
+set clock_trunk_depth      4
+set clock_tap_fanout       12
+set clock_leaf_span        40.0
+set clock_pad_buffer       BUFx4f_ASAP7_75t_L
+set clock_pad_step         20.0
+set clock_balance_rounds   3
 set hold_margin            10
 set hold_buffers           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_tns             0
