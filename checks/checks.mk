@@ -8,7 +8,8 @@ QRU_SPEF    ?= $(patsubst %.odb,%.spef,$(QRU_ODB))
 OPENROAD    ?= openroad
 
 .PHONY: checks check-four-state check-turnaround check-scan check-clock-tree check-vt check-m7 \
-  check-utilization check-turnaround-selftest check-utilization-selftest check-pass-through
+  check-utilization check-turnaround-selftest check-utilization-selftest check-clock-tree-selftest \
+  check-pass-through
 
 checks: check-four-state check-turnaround check-pass-through check-scan check-clock-tree check-vt check-m7 check-utilization
 
@@ -73,3 +74,13 @@ check-utilization-selftest:
 	if QRU_ODB=$(CHECKS_BAD)/utilization.odb $(OPENROAD) -no_init -no_splash -exit checks/utilization.tcl \
 	  > $(CHECKS_BAD)/utilization.log 2>&1; then echo "utilization accepted a square core"; false; fi
 	grep "^utilization\|^FAIL" $(CHECKS_BAD)/utilization.log
+
+check-clock-tree-selftest:
+	mkdir -p $(CHECKS_BAD)
+	QRU_ODB=$(QRU_ODB) QRU_SPOILED=$(CHECKS_BAD)/clock_tree.odb \
+	  $(OPENROAD) -no_init -no_splash -exit checks/clock_tree_spoil.tcl > $(CHECKS_BAD)/clock_tree_spoil.log 2>&1
+	if QRU_ODB=$(CHECKS_BAD)/clock_tree.odb QRU_LOGS=$(CHECKS_BAD)/clock_tree \
+	  $(OPENROAD) -no_init -no_splash -exit checks/clock_tree.tcl > $(CHECKS_BAD)/clock_tree.log 2>&1; \
+	  then echo "clock_tree accepted an unbalanced branch"; false; fi
+	grep "^clock_tree_spoil" $(CHECKS_BAD)/clock_tree_spoil.log
+	grep "^FAIL clock_tree: register skew" $(CHECKS_BAD)/clock_tree.log
