@@ -113,11 +113,13 @@ flow-place: $(FLOW_DIR)/3_4_detail_place.stamp
 $(FLOW_DIR)/3_1_scan.stamp: $(FLOW_DIR)/2_5_pdn.stamp $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,scan,3_1_scan)
 
-$(FLOW_DIR)/3_2_global_place.stamp: $(FLOW_DIR)/3_1_scan.stamp $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SETTINGS) FORCE
+$(FLOW_DIR)/3_2_global_place.stamp: $(FLOW_DIR)/3_1_scan.stamp $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/stall_tree.tcl \
+    $(FLOW_SETTINGS) FORCE
 	$(call flow_stamped,$(call flow_session,global_place,3_2_global_place) \
 	  && $(call flow_image,3_2_global_place),$(FLOW_DIR)/3_2_global_place.odb)
 
-$(FLOW_DIR)/3_3_repair.stamp: $(FLOW_DIR)/3_2_global_place.stamp $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SETTINGS) FORCE
+$(FLOW_DIR)/3_3_repair.stamp: $(FLOW_DIR)/3_2_global_place.stamp $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/stall_tree.tcl \
+    $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,repair,3_3_repair)
 
 $(FLOW_DIR)/3_4_detail_place.stamp: $(FLOW_DIR)/3_3_repair.stamp $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SETTINGS) FORCE

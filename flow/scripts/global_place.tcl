@@ -18,6 +18,20 @@ foreach {layer adjustment} $layer_adjustments {
 global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven -timing_driven
 
 # ------------------------------------------------------------------------------
+# Stall tree
+# ------------------------------------------------------------------------------
+
+# The stall register reaches loads all over the block in one cycle. Its tree
+# is built from the placed loads before repair, which would buffer the net by
+# its own rules, and before the scan chains, so that the moved register is
+# stitched where it ends. The broadcast operand registers are left to repair,
+# which served them better than trees of their own.
+source $::env(FLOW_ROOT)/flow/scripts/stall_tree.tcl
+estimate_parasitics -placement
+stall_trees {u_*.stall*}
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -86,3 +100,4 @@ global_connect
 save_stage 3_2_global_place
 estimate_parasitics -placement
 report_stage 3_2_global_place
+stall_tree_report $flow_dir/reports/3_2_stall_tree.rpt

@@ -21,3 +21,7 @@ global_connect
 
 save_stage 3_3_repair
 report_stage 3_3_repair
+
+# What repair did to the stall tree
+source $::env(FLOW_ROOT)/flow/scripts/stall_tree.tcl
+stall_tree_report $flow_dir/reports/3_3_stall_tree.rpt
