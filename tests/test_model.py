@@ -368,6 +368,56 @@ def test_pass_through_case_runs():
     assert any(tones[k - 3:k] == short and tones[k][:3] == (16, 0, 0) for k in range(3, len(tones)))
 
 
+def packets_of(beats):
+    """Packets of a stream as (tuser, first beat index, beats)."""
+    packets = []
+    start = 0
+    for index, (tuser, tlast, _) in enumerate(beats):
+        if tlast:
+            packets.append((beats[start][0], start, beats[start:index + 1]))
+            start = index + 1
+    return packets
+
+
+@pytest.mark.parametrize("name", ["workload", "pass_through"])
+def test_budget_cases_are_sustained(name):
+    beats = gen_cases.CASES[name]()[1]
+    packets = packets_of(beats)
+    assert sum(len(p[2]) for p in packets) == len(beats)
+    for tuser, _, packet in packets:
+        assert all(b[0] == tuser for b in packet)
+        assert len(packet) == model.PACKET_BEATS[tuser]
+
+    # Beats of other packets between two factor packets
+    factors = [(start, packet) for tuser, start, packet in packets if tuser == model.PKT_FACTORS]
+    gaps = [start - (previous + 99) for (previous, _), (start, _) in zip(factors, factors[1:])]
+    assert max(gaps) <= gen_cases.SUSTAINED_GAP_BEATS
+
+    # Factor packets by which a column leads its own
+    order = {packet[0][2] & 0xFFF: number for number, (_, packet) in enumerate(factors)}
+    seen = 0
+    for tuser, _, packet in packets:
+        if tuser == model.PKT_FACTORS:
+            seen += 1
+        elif tuser == model.PKT_COLUMN and packet[0][2] & 0xFFF in order:
+            assert order[packet[0][2] & 0xFFF] - seen <= gen_cases.COLUMN_LEAD_TONES
+
+
+def test_pass_through_case_widest_gaps():
+    beats = gen_cases.CASES["pass_through"]()[1]
+    factors = [start for tuser, start, _ in packets_of(beats) if tuser == model.PKT_FACTORS]
+    egress = gen_cases.build("pass_through")[2]
+    tones = [((fields(s)["m"], fields(s)["n"], fields(s)["t"]), model.FLAG_NO_COLUMN in flags_of(s))
+             for s in statuses_of(egress)]
+    assert len(tones) == len(factors)
+
+    # Tone k two after a tone passed through, 68 beats after factor packet k-1
+    widest = [tones[k][0] for k in range(2, len(tones))
+              if factors[k] - (factors[k - 1] + 99) == gen_cases.SUSTAINED_GAP_BEATS
+              and tones[k - 2][1] and not tones[k - 1][1] and not tones[k][1]]
+    assert sorted(widest) == [(16, 0, 0), (16, 1, 0)]
+
+
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
 def test_case_files_are_current(name):
     text_in, text_out, egress = gen_cases.build(name)
@@ -376,4 +426,4 @@ def test_case_files_are_current(name):
     assert gen_cases.read_beats(CASE_DIR / f"{name}.out") == egress
     beats = gen_cases.read_beats(CASE_DIR / f"{name}.in")
     assert model.process_stream(beats) == egress
-    assert sum(1 for b in egress if b[0] == model.BEAT_STATUS) <= 80
+    assert sum(1 for b in egress if b[0] == model.BEAT_STATUS) <= 88
