@@ -34,7 +34,7 @@ module qru_tb;
   localparam int STALL_AFTER     = 60;
   localparam int RESET_BEFORE    = 5;
   localparam int MAX_REPORTS     = 8;
-  localparam int SKIPPED_TONES   = 3;
+  localparam int SKIPPED_TONES   = 1;
   localparam int FACTOR_BEATS    = 99;
   localparam int PACED_FROM      = 2;
   localparam int PASSED_RUNS     = 4;
@@ -48,6 +48,14 @@ module qru_tb;
   // A factor packet that shares no memory with the pipeline is written at one
   // bank word a cycle: the header, 64 Q words and 72 R words, plus the skid.
   localparam int UNCONTENDED_CYCLES = 150;
+
+  // Tone interval under sustained streaming: the hold of every tone, the
+  // beats of other packets allowed between two factor packets, and the limits
+  // of the turnaround and of all fills and drains together
+  localparam int HOLD_CYCLES         = 224;
+  localparam int SUSTAINED_GAP_BEATS = 68;
+  localparam int TURNAROUND_LIMIT    = 24;
+  localparam int FILL_LIMIT          = 24;
 
   // ===========================================================================
   // Clock
@@ -110,6 +118,7 @@ module qru_tb;
   bit        budget_figure;
   bit        passed_summary;
   bit        dip_check;
+  bit        hold_check;
   int        errors;
 
   beat_t ingress_first[$];
@@ -128,6 +137,9 @@ module qru_tb;
   // Paced factor packets of the second stream
   int    paced_start[$];
   int    paced_tone[$];
+
+  // Beats of other packets before each factor packet of the first stream
+  int    factor_gap[$];
 
   function automatic int hex_value(input byte character);
     if (character >= "0" && character <= "9") return int'(character - "0");
@@ -206,6 +218,58 @@ module qru_tb;
       start   = i + 1;
       uniform = 1;
     end
+  endtask
+
+  // Beats of other packets before each factor packet, and the stream's
+  // malformed packets, which a sustained stream must not hold
+  task automatic find_gaps(ref beat_t beats[$], input string name, inout bit ok);
+    int         start;
+    int         since;
+    int         length;
+    int         widest;
+    bit         uniform;
+    bit         formed;
+    logic [1:0] kind;
+    logic [127:0] word;
+
+    start  = 0;
+    since  = -1;
+    widest = 0;
+    factor_gap.delete();
+    for (int i = 0; i < beats.size(); i++) begin
+      if (beats[i][130] !== 1'b1) continue;
+      kind    = beats[start][129:128];
+      word    = beats[start][127:0];
+      length  = i - start + 1;
+      uniform = 1;
+      for (int b = start; b <= i; b++) if (beats[b][129:128] != kind) uniform = 0;
+      case (kind)
+        qru_pkg::PKT_FACTORS: formed = length == FACTOR_BEATS;
+        qru_pkg::PKT_COLUMN:  formed = length == qru_pkg::COLUMN_BEATS;
+        qru_pkg::PKT_CONFIG:  formed = length == 1 && word[4:0] >= 2 && word[4:0] <= 16 && word[11:8] < word[4:0]
+                                       && word[19:16] <= word[11:8] && word[43:32] <= word[59:48];
+        default:              formed = 0;
+      endcase
+      if (!uniform || !formed) begin
+        $display("ERROR: %s.in beats %0d to %0d are a malformed packet, which a sustained stream does not hold", name,
+                 start, i);
+        ok = 0;
+      end else if (kind == qru_pkg::PKT_FACTORS) begin
+        factor_gap.push_back(since);
+        if (since > widest) widest = since;
+        if (since > SUSTAINED_GAP_BEATS) begin
+          $display("ERROR: %s.in has %0d beats of other packets before factor packet %0d, more than the %0d of sustained streaming",
+                   name, since, factor_gap.size() - 1, SUSTAINED_GAP_BEATS);
+          ok = 0;
+        end
+        since = 0;
+      end else if (since >= 0) begin
+        since += length;
+      end
+      start = i + 1;
+    end
+    $display("qru_tb: %s.in holds %0d factor packets, at most %0d beats of other packets between two", name,
+             factor_gap.size(), widest);
   endtask
 
   // ===========================================================================
@@ -453,6 +517,20 @@ module qru_tb;
   int     worst_budget_by_passed[PASSED_RUNS];
   int     worst_tone_by_passed[PASSED_RUNS];
 
+  // Tone intervals against the hold, and by configuration
+  int     hold_errors;
+  int     held_passed;
+  int     held_short;
+  int     interval_by_config[int];
+  int     tone_by_config[int];
+
+  // Tone intervals after the widest gap between factor packets
+  int     widest_tones;
+  real    widest_percent;
+  int     widest_interval;
+  int     widest_budget;
+  int     widest_tone;
+
   // Reset in progress. Cycle L is the first with rst_n low and cycle H the
   // first with rst_n high again.
   int     reset_number;
@@ -569,7 +647,15 @@ module qru_tb;
       worst_by_swaps[swaps] = 0;
       tones_by_swaps[swaps] = 0;
     end
-    passed_before = 0;
+    passed_before   = 0;
+    hold_errors     = 0;
+    held_passed     = 0;
+    held_short      = 0;
+    widest_tones    = 0;
+    widest_percent  = 0.0;
+    widest_interval = 0;
+    widest_budget   = 0;
+    widest_tone     = -1;
     for (int run = 0; run < PASSED_RUNS; run++) begin
       tones_by_passed[run]          = 0;
       worst_by_passed[run]          = 0.0;
@@ -592,6 +678,7 @@ module qru_tb;
     budget_figure  = 0;
     passed_summary = 0;
     dip_check      = 0;
+    hold_check     = 0;
     stream_second  = '{0};
     second_case    = "";
     case (test_name)
@@ -599,6 +686,7 @@ module qru_tb;
         first_case    = "workload";
         budget_check  = 1;
         budget_figure = 1;
+        hold_check    = 1;
       end
       "backpressure": begin
         first_case   = "workload";
@@ -628,6 +716,7 @@ module qru_tb;
         first_case     = "pass_through";
         budget_check   = 1;
         passed_summary = 1;
+        hold_check     = 1;
       end
       // The replayed first case runs until tone 0 has left whole, because its
       // first packet, the configuration, was offered right after a reset
@@ -675,6 +764,7 @@ module qru_tb;
 
     $display("qru_tb: test %s, case %s%s, LANES %0d, seed %0d, period %0.3f ns", test_name, first_case,
              scenario == PLAIN ? "" : {" then ", second_case}, qru_pkg::LANES, seed, period_ns);
+    if (ok && budget_check) find_gaps(ingress_first, first_case, ok);
     if (!ok) begin
       $display("BENCH FAIL");
       $finish;
@@ -805,6 +895,63 @@ module qru_tb;
     return ((240 + 48 * swaps) * ((16 + qru_pkg::LANES - 1) / qru_pkg::LANES)) / 4;
   endfunction
 
+  // Cycles by which the passes of a tone end at the latest: the passes of the
+  // pass table, with the turnaround and all fills and drains at their limits
+  // and each swap at the budget's share of 48 cycles at four lanes
+  function automatic int passes_bound(input int m, input int n, input int t);
+    int slots;
+    slots = (16 + qru_pkg::LANES - 1) / qru_pkg::LANES;
+    return TURNAROUND_LIMIT + FILL_LIMIT + slots * (16 + 2 * (m - n) + 12 * (n - t));
+  endfunction
+
+  task automatic hold_error(input string message);
+    hold_errors++;
+    if (hold_errors <= MAX_REPORTS) $display("ERROR: %s", message);
+  endtask
+
+  // Under sustained streaming with m_axis_tready high, each status beat leaves
+  // a fixed time after its tone completes and no tone waits to start, so the
+  // interval of a tone is the larger of the hold and the cycles of its passes.
+  // A tone passed through, or one whose passes end earlier, takes exactly the
+  // hold. The passes follow a static schedule, so every tone of one
+  // configuration takes the same interval.
+  task automatic check_hold(input int tone, input int interval, input beat_t expected);
+    int    m;
+    int    n;
+    int    t;
+    int    key;
+    string name;
+
+    m    = int'(expected[20:16]);
+    n    = int'(expected[27:24]);
+    t    = int'(expected[31:28]);
+    key  = 256 * m + 16 * n + t;
+    name = $sformatf("(%0d, %0d, %0d)", m, n, t);
+    if (expected[40 + qru_pkg::FLAG_NO_COLUMN]) begin
+      held_passed++;
+      if (interval != HOLD_CYCLES)
+        hold_error($sformatf("tone %0d, passed through, took %0d cycles instead of the hold of %0d", tone, interval,
+                             HOLD_CYCLES));
+      return;
+    end
+    if (interval < HOLD_CYCLES)
+      hold_error($sformatf("tone %0d %s took %0d cycles, fewer than the hold of %0d", tone, name, interval,
+                           HOLD_CYCLES));
+    if (passes_bound(m, n, t) < HOLD_CYCLES) begin
+      held_short++;
+      if (interval != HOLD_CYCLES)
+        hold_error($sformatf("tone %0d %s took %0d cycles, but its passes end by cycle %0d and the hold is %0d",
+                             tone, name, interval, passes_bound(m, n, t), HOLD_CYCLES));
+    end
+    if (!interval_by_config.exists(key)) begin
+      interval_by_config[key] = interval;
+      tone_by_config[key]     = tone;
+    end else if (interval != interval_by_config[key]) begin
+      hold_error($sformatf("tone %0d %s took %0d cycles and tone %0d of the same configuration %0d, so the compute stage waited before one of them",
+                           tone, name, interval, tone_by_config[key], interval_by_config[key]));
+    end
+  endtask
+
   task automatic note_status(input beat_t expected);
     int    interval;
     int    swaps;
@@ -813,6 +960,7 @@ module qru_tb;
     real   percent;
     string after;
 
+    // The first tone after reset has no interval
     status_seen++;
     if (budget_check && !second && status_seen > SKIPPED_TONES) begin
       interval = (cycle - last_status_cycle) - (stalled_total - last_stalled_total);
@@ -834,6 +982,18 @@ module qru_tb;
         worst_interval_by_passed[run] = interval;
         worst_budget_by_passed[run]   = budget;
         worst_tone_by_passed[run]     = status_seen - 1;
+      end
+
+      if (hold_check) check_hold(status_seen - 1, interval, expected);
+
+      if (status_seen - 1 < factor_gap.size() && factor_gap[status_seen - 1] == SUSTAINED_GAP_BEATS) begin
+        widest_tones++;
+        if (percent > widest_percent) begin
+          widest_percent  = percent;
+          widest_interval = interval;
+          widest_budget   = budget;
+          widest_tone     = status_seen - 1;
+        end
       end
 
       if (interval > budget) begin
@@ -1108,10 +1268,20 @@ module qru_tb;
       end
       if (intervals > 0) $display("FIGURE pass_through_budget_pct %0.1f", worst_percent);
     end
+    if (budget_check && widest_tones > 0)
+      $display("qru_tb: %0d beats of other packets before the factor packet of %0d tone%s, worst interval %0d of %0d cycles (%0.1f%%) at tone %0d",
+               SUSTAINED_GAP_BEATS, widest_tones, plural(widest_tones), widest_interval, widest_budget, widest_percent,
+               widest_tone);
+    if (hold_check)
+      $display("qru_tb: hold of %0d cycles met by %0d tone%s passed through and %0d short updated tone%s, %0d configuration%s at one interval each",
+               HOLD_CYCLES, held_passed, plural(held_passed), held_short, plural(held_short), interval_by_config.num(),
+               plural(interval_by_config.num()));
     $display("FIGURE cycles %0d", last_beat_cycle - START_RESET);
 
     if (over_budget > 0) $display("ERROR: %0d of %0d measured tones over their budget", over_budget, intervals);
-    if (mismatches == 0 && errors == 0 && over_budget == 0) $display("BENCH PASS");
+    if (hold_errors > 0)
+      $display("ERROR: %0d failed checks of tone intervals against the hold and the configuration", hold_errors);
+    if (mismatches == 0 && errors == 0 && over_budget == 0 && hold_errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   endtask
