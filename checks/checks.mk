@@ -22,10 +22,10 @@ check-four-state:
 check-turnaround:
 	checks/turnaround.sh
 
-# Tone intervals after tones passed through, at both lane counts
+# Tone intervals after tones passed through at LANES = 4. The sign-off bench
+# runs test=pass_through at LANES = 3 only.
 check-pass-through:
-	tb/run_bench.sh --lanes 3 --run +test=pass_through; status=$$?; \
-	tb/run_bench.sh --lanes 4 --run +test=pass_through || status=1; exit $$status
+	tb/run_bench.sh --lanes 4 --run +test=pass_through
 
 # -----------------------------------------------------------------------------
 # Netlist and layout

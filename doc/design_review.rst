@@ -137,7 +137,7 @@ that covers it. Bench runs are named by their plusargs (for example
      - high
      - Every tone, updated or passed through, holds the compute stage for at
        least 224 unstalled cycles, which keeps egress a tone behind ingress.
-     - ``test=pass_through`` at both lane counts, run by
+     - ``test=pass_through`` in the sign-off bench, and at LANES = 4 by
        ``make check-pass-through``. Sequencer assertions on the hold and on
        saturation in the held cycles.
    * - T2
@@ -160,9 +160,10 @@ that covers it. Bench runs are named by their plusargs (for example
      - Sustained streaming allows at most 68 beats of other packets between
        two factor packets, so the descriptor is visible by cycle
        max(211, 143 + 68) = 211 and the hold leaves 13 cycles of margin.
-     - Not covered yet. The bench needs a case with exactly 68 beats of
-       other packets between a tone passed through and a (16, 0, 0) tone, at
-       both lane counts.
+     - ``test=pass_through``: a tone passed through, factor packet k-1, 68
+       beats of configuration and column packets and a (16, 0, 0) tone, and
+       the same before a (16, 1, 0) tone, each within its budget at both
+       lane counts.
    * - T4
      - A malformed factor packet is dropped between two factor packets. The
        stream met every condition of sustained streaming, but the next factor
@@ -181,5 +182,9 @@ that covers it. Bench runs are named by their plusargs (for example
      - Egress releases tone k-2 in cycle 140, when its last R word reaches
        the read data register. The descriptor of tone 1 is visible at most
        211 cycles after the factor packet of tone 0.
-     - Not covered yet. The bench needs a check that the next descriptor is
-       visible when a tone completes in a sustained run.
+     - ``test=workload`` and ``test=pass_through`` from the second tone
+       after reset: a tone passed through or with short passes takes
+       exactly 224 cycles, and every tone of one configuration the same
+       interval, so a tone that waits for its descriptor fails. A wait
+       shared by every tone of a long configuration is not seen at the
+       ports.

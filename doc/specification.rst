@@ -660,15 +660,16 @@ nor cutting is applied.
 The Python model fixes every result. Its generator writes the bench's cases
 into tests/cases, and its own tests compare it with a floating-point QR
 update. The top-level bench plays the cases through the two stream ports
-and compares every egress beat. Its ten runs are listed below. The sign-off
-bench holds every run but test=pass_through, which is run by
-``make check-pass-through`` at both lane counts.
+and compares every egress beat. Its ten runs are listed below, and the
+sign-off bench holds all ten. Sign-off runs them at LANES = 3, and
+``make check-pass-through`` runs test=pass_through at LANES = 4.
 
 ======================== =====================================================
 Run                      Contents
 ======================== =====================================================
-test=workload            sustained stream, several configurations, prints
-                         tone_budget_pct, gives the power activity
+test=workload            sustained stream, several configurations, with every
+                         tone interval held to its budget and to the hold,
+                         prints tone_budget_pct, gives the power activity
 test=backpressure        the workload under random m_axis_tready, two seeds,
                          with every tone interval held to its budget net of
                          the cycles in which the pipeline can be stalled
@@ -682,8 +683,11 @@ test=pass_through        sustained stream in which runs of one, two, three
                          and five tones passed through, and a run of three
                          updated (2, 1, 1) tones, are each followed by three
                          updated tones, at ten configurations, with every
-                         tone interval held to its budget, prints
-                         pass_through_budget_pct
+                         tone interval held to its budget and to the hold,
+                         prints pass_through_budget_pct. In two runs of one
+                         tone passed through, 68 beats of other packets lie
+                         between the factor packets of the next two updated
+                         tones, (16, 0, 0) and (16, 1, 0).
 test=reset               a reset of one cycle and one of three cycles in
                          mid-traffic, each starting with a beat taken on both
                          ports in the middle of a packet and of a tone, and
@@ -691,6 +695,16 @@ test=reset               a reset of one cycle and one of three cycles in
                          ``rst_n`` rises and from the cycle after
 test=stall_reset         a one-cycle reset during a stall
 ======================== =====================================================
+
+The tone interval is judged from the second tone after reset. In the
+workload and pass-through runs m_axis_tready stays high, and the bench checks
+what section 4.5 states of the interval. A tone passed through takes exactly
+224 cycles, and so does an updated tone whose passes end before cycle 224
+(the passes of section 4.1 with the turnaround and the fills at 24 cycles
+each and a swap at 48 cycles at four lanes). No tone takes fewer than 224
+cycles, and every tone of one configuration takes the same interval. These
+runs also fail when their case holds a malformed packet or more than 68
+beats of other packets between two factor packets.
 
 RTL assertions check the turnaround bound, the tone hold and its held
 cycles, one grant per memory per cycle, that each issued read is captured
