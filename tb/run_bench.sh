@@ -85,7 +85,8 @@ for entry in "${runs[@]}"; do
   if [ -n "$only" ] && [[ "$name" != *"$only"* ]]; then
     continue
   fi
-  log="$build/run.$name.log"
+  # A plusarg may hold a path, such as +cases=FOLDER, which must not split the log name
+  log="$build/run.$(echo "$name" | tr '/' '_').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   "$build/obj/qru_tb" +verilator+seed+1 $random_init $entry "${extra[@]}" +period_ns=0.889 > "$log" 2>&1 || true
