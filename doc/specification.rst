@@ -699,10 +699,10 @@ test=stall_reset         a one-cycle reset during a stall
 The tone interval is judged from the second tone after reset. In the
 workload and pass-through runs m_axis_tready stays high, and the bench checks
 what section 4.5 states of the interval. A tone passed through takes exactly
-224 cycles, and so does an updated tone whose passes end before cycle 224
-(the passes of section 4.1 with the turnaround and the fills at 24 cycles
-each and a swap at 48 cycles at four lanes). No tone takes fewer than 224
-cycles, and every tone of one configuration takes the same interval. These
+224 cycles, and so does an updated tone without swaps whose passes end
+before cycle 224 (the passes of section 4.1 with the turnaround and the fills
+at 24 cycles each). No tone takes fewer than 224 cycles, and every tone of
+one configuration takes the same interval. These
 runs also fail when their case holds a malformed packet or more than 68
 beats of other packets between two factor packets.
 

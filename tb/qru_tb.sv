@@ -895,13 +895,14 @@ module qru_tb;
     return ((240 + 48 * swaps) * ((16 + qru_pkg::LANES - 1) / qru_pkg::LANES)) / 4;
   endfunction
 
-  // Cycles by which the passes of a tone end at the latest: the passes of the
-  // pass table, with the turnaround and all fills and drains at their limits
-  // and each swap at the budget's share of 48 cycles at four lanes
-  function automatic int passes_bound(input int m, input int n, input int t);
+  // Cycles by which the passes of a tone without swaps end at the latest: the
+  // passes of the pass table, with the turnaround and all fills and drains at
+  // their limits. A first swap takes longer than the table's two swap passes
+  // (66 cycles at four lanes), so tones with swaps get no such bound.
+  function automatic int passes_bound(input int m, input int n);
     int slots;
     slots = (16 + qru_pkg::LANES - 1) / qru_pkg::LANES;
-    return TURNAROUND_LIMIT + FILL_LIMIT + slots * (16 + 2 * (m - n) + 12 * (n - t));
+    return TURNAROUND_LIMIT + FILL_LIMIT + slots * (16 + 2 * (m - n));
   endfunction
 
   task automatic hold_error(input string message);
@@ -912,8 +913,8 @@ module qru_tb;
   // Under sustained streaming with m_axis_tready high, each status beat leaves
   // a fixed time after its tone completes and no tone waits to start, so the
   // interval of a tone is the larger of the hold and the cycles of its passes.
-  // A tone passed through, or one whose passes end earlier, takes exactly the
-  // hold. The passes follow a static schedule, so every tone of one
+  // A tone passed through, or one without swaps whose passes end earlier,
+  // takes exactly the hold. The passes follow a static schedule, so every tone of one
   // configuration takes the same interval.
   task automatic check_hold(input int tone, input int interval, input beat_t expected);
     int    m;
@@ -937,11 +938,11 @@ module qru_tb;
     if (interval < HOLD_CYCLES)
       hold_error($sformatf("tone %0d %s took %0d cycles, fewer than the hold of %0d", tone, name, interval,
                            HOLD_CYCLES));
-    if (passes_bound(m, n, t) < HOLD_CYCLES) begin
+    if (n == t && passes_bound(m, n) < HOLD_CYCLES) begin
       held_short++;
       if (interval != HOLD_CYCLES)
         hold_error($sformatf("tone %0d %s took %0d cycles, but its passes end by cycle %0d and the hold is %0d",
-                             tone, name, interval, passes_bound(m, n, t), HOLD_CYCLES));
+                             tone, name, interval, passes_bound(m, n), HOLD_CYCLES));
     end
     if (!interval_by_config.exists(key)) begin
       interval_by_config[key] = interval;
