@@ -41,10 +41,10 @@ else
        rtl/qru_egress.sv rtl/qru_lzc.sv rtl/qru_invsqrt.sv rtl/qru_recip.sv rtl/qru_scalar.sv
        rtl/qru_lane.sv rtl/qru_lane_array.sv rtl/qru_sequencer.sv rtl/qru.sv)
   runs=("+test=workload" "+test=backpressure +seed=1" "+test=backpressure +seed=2" "+test=edges"
-        "+test=review" "+test=malformed" "+test=colbuf" "+test=reset" "+test=stall_reset")
+        "+test=review" "+test=malformed" "+test=colbuf" "+test=pass_through" "+test=reset" "+test=stall_reset")
 fi
 
-# A run outside the sign-off list, such as test=pass_through
+# One run instead of the sign-off list
 if [ -n "$chosen" ]; then
   runs=("$chosen")
 fi
@@ -85,7 +85,8 @@ for entry in "${runs[@]}"; do
   if [ -n "$only" ] && [[ "$name" != *"$only"* ]]; then
     continue
   fi
-  log="$build/run.$name.log"
+  # A plusarg may hold a path, such as +cases=FOLDER, which must not split the log name
+  log="$build/run.$(echo "$name" | tr '/' '_').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   "$build/obj/qru_tb" +verilator+seed+1 $random_init $entry "${extra[@]}" +period_ns=0.889 > "$log" 2>&1 || true
