@@ -23,7 +23,7 @@ updated factors leave on a 128-bit AXI4-Stream on the east edge. The ports,
 packets and status words are specified in the qru interface specification.
 
 The sizing parameter ``LANES`` sets the number of complex multiply-accumulate
-lanes. It may be 3 or 4 and is 4 in the delivered block (section 9). Every
+lanes. It may be 3 or 4 and is 3 in the delivered block (section 9). Every
 pass that runs on the lanes takes ``ceil(16/LANES)`` times as many cycles as
 at one lane per four rows, so the figures below are given at four lanes with
 the three-lane value where it differs.
