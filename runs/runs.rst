@@ -8,8 +8,9 @@ otherwise. Runs 009 and 012 give the sign-off command's figures with
 extracted parasitics, the earlier runs the flow's own estimates. The WNS and TNS of
 run 010 are at global route before repair, those of run 011 after the tree;
 run 011's overflow is that of a global route with congestion allowed, read
-for the congestion map (runs/012). Each run has a record of its own in this
-folder.
+for the congestion map (runs/012). Run 013 and its side runs xp and e1
+stop at global route or placement, with e1's figures before the global
+route's repair. Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
 Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC        Cell area (um2) Record
@@ -26,4 +27,7 @@ Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow  
 010   e8c7b9e            global route -1946.6   -1079.5     +9.1      0          --         27,592          010
 011   c96c410            global route -272.1    -90.5       +9.8      671        --         27,562          010, 012
 012   07ecb0c, fc32ccc   sign-off     -213.0    -65.3       -4.6      0          9,574      27,443          012
+013   3f1d370            global route -171.5    -91.8       --        0          --         27,398          013
+xp    3f1d370            placement    -62.6     -30.5       --        --         --         24,273          013
+e1    3f1d370            global route -545.7    -260.9      --        0          --         27,073          013
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
