@@ -5,10 +5,11 @@
 QRU_ODB     ?= build/flow/qru/final.odb
 QRU_NETLIST ?= build/flow/qru/final.v
 QRU_SPEF    ?= $(patsubst %.odb,%.spef,$(QRU_ODB))
+QRU_LEF     ?= build/views/qru.lef
 OPENROAD    ?= openroad
 
 .PHONY: checks check-four-state check-turnaround check-scan check-clock-tree check-vt check-m7 \
-  check-utilization check-turnaround-selftest check-utilization-selftest check-pass-through
+  check-utilization check-turnaround-selftest check-utilization-selftest check-m7-selftest check-pass-through
 
 checks: check-four-state check-turnaround check-pass-through check-scan check-clock-tree check-vt check-m7 check-utilization
 
@@ -40,8 +41,9 @@ check-clock-tree:
 check-vt:
 	QRU_ODB=$(QRU_ODB) $(OPENROAD) -no_init -no_splash -exit checks/vt_mix.tcl
 
+# The database and the abstract LEF
 check-m7:
-	$(OPENROAD) -python -exit checks/m7_reserved.py $(QRU_ODB)
+	$(OPENROAD) -python -exit checks/m7_reserved.py $(QRU_ODB) $(QRU_LEF)
 
 check-utilization:
 	QRU_ODB=$(QRU_ODB) $(OPENROAD) -no_init -no_splash -exit checks/utilization.tcl
@@ -73,3 +75,12 @@ check-utilization-selftest:
 	if QRU_ODB=$(CHECKS_BAD)/utilization.odb $(OPENROAD) -no_init -no_splash -exit checks/utilization.tcl \
 	  > $(CHECKS_BAD)/utilization.log 2>&1; then echo "utilization accepted a square core"; false; fi
 	grep "^utilization\|^FAIL" $(CHECKS_BAD)/utilization.log
+
+# An M7 obstruction 0.2 um wide, more than the 0.192 um between reserved
+# tracks, covers one of them whatever their phase
+check-m7-selftest:
+	mkdir -p $(CHECKS_BAD)
+	sed '/^  OBS$$/a\    LAYER M7 ;\n      RECT 100.000 50.000 100.200 60.000 ;' $(QRU_LEF) > $(CHECKS_BAD)/m7_reserved.lef
+	if $(OPENROAD) -python -exit checks/m7_reserved.py $(QRU_ODB) $(CHECKS_BAD)/m7_reserved.lef \
+	  > $(CHECKS_BAD)/m7_reserved.log 2>&1; then echo "m7_reserved accepted a LEF that blocks a reserved track"; false; fi
+	grep "^FAIL\|on the track" $(CHECKS_BAD)/m7_reserved.log
