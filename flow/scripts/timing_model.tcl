@@ -1,11 +1,18 @@
 # ==============================================================================
-# timing_model.tcl  Liberty model of the block at one corner
+# timing_model.tcl  Liberty model of the routed block at one corner
 # ==============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 load_stage final
-set corner [lindex $corner_tags 0]
-set tag [string tolower [lindex $corner_tags 1]]
+if {[llength $corner_tags] != 2} {
+  error "timing_model: name one corner in FLOW_CORNER, since with several loaded every view gets the slow clock-to-output"
+}
+lassign $corner_tags corner tag
+set name qru_[string tolower $tag]
+
+# ------------------------------------------------------------------------------
+# Constraints for the model
+# ------------------------------------------------------------------------------
 
 # The clock port's driving cell would count into every arc of the model, so
 # the functional constraints are read without it.
@@ -13,17 +20,64 @@ set channel [open $flow_root/constraints/qru_func.sdc]
 set constraints [read $channel]
 close $channel
 set dropped [regsub -all -line {^\s*set_driving_cell\s.*\[get_ports clk\].*$} $constraints "" constraints]
-if {$dropped != 1} { error "timing_model: $dropped clock driving cells found in qru_func.sdc, expected one" }
-set model_sdc $flow_dir/timing_model_$tag.sdc
+if {$dropped != 1} {
+  error "timing_model: $dropped clock driving cells found in qru_func.sdc, expected one"
+}
+set model_sdc $flow_dir/timing_model_[string tolower $tag].sdc
 set channel [open $model_sdc w]
 puts $channel $constraints
 close $channel
 
-# The parasitics are read again after the constraints' set_load
-read_spef $flow_dir/final.spef
 set ::clock_tree_built 1
 read_sdc $model_sdc
+
+# The scan enable is left free, so that the model also holds its arcs and
+# those of the chains for shift mode at the chip.
+unset_case_analysis [get_ports scan_en]
+
+# Port delays do not enter the model, so the parasitics are read after the
+# constraints, which also times their loads right.
 read_spef $flow_dir/final.spef
 
-write_timing_model -library_name qru_$tag -cell_name qru $::env(FLOW_VIEWS)/qru_$tag.lib
-puts "timing_model: $corner corner written to qru_$tag.lib"
+# ------------------------------------------------------------------------------
+# Model
+# ------------------------------------------------------------------------------
+
+set written $::env(FLOW_VIEWS)/$name.lib
+write_timing_model -library_name $name -cell_name qru $written.body
+
+set channel [open $written.body]
+set body [read $channel]
+close $channel
+file delete $written.body
+
+# Supply pins come out as signal inputs: they are written as the kit's cells
+# have them, with a voltage map at the corner's supply.
+regexp {\n  nom_voltage\s*:\s*([0-9.]+);} $body -> volts
+set block [ord::get_db_block]
+set maps ""
+foreach bterm [$block getBTerms] {
+  set type [$bterm getSigType]
+  if {$type ni {POWER GROUND}} continue
+  set pin [$bterm getName]
+  set role [dict get {POWER primary_power GROUND primary_ground} $type]
+  set pin_text "pg_pin(\"$pin\") \{\n      voltage_name : $pin;\n      pg_type : $role;\n    \}"
+  if {[regsub "pin\\(\"$pin\"\\) \\{\[^\}\]*\\}" $body $pin_text body] != 1} {
+    error "timing_model: supply pin $pin not found in the model"
+  }
+  append maps "  voltage_map ($pin, [expr {$type eq "POWER" ? $volts : 0}]);\n"
+}
+regsub {\n  nom_voltage[^\n]*\n} $body "&$maps" body
+
+# The area is the outline's, as for any hard macro, not the cells' sum
+set die [$block getDieArea]
+set outline [format %.3f [expr {[$die dx] * [$die dy] / pow([$block getDbUnitsPerMicron], 2)}]]
+if {[regsub {\n    area : [0-9.]+ *\n} $body "\n    area : $outline;\n" body] != 1} {
+  error "timing_model: no cell area found in the model"
+}
+
+set channel [open $written w]
+puts $channel "/* $name.lib  Generated from the final database by flow/scripts/timing_model.tcl (make views) */"
+puts -nonewline $channel $body
+close $channel
+puts "timing_model: $corner corner written to $name.lib"
