@@ -60,7 +60,7 @@ flow_image = cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) FL
 flow_stage = $(call flow_stamped,$(call flow_session,$(1),$(2)),$(FLOW_DIR)/$(2).odb)
 
 .PHONY: FORCE flow-synth flow-floorplan flow-place flow-check flow-check-selftest flow-cts flow-grt flow-route \
-  flow-final flow-gds flow-ci flow-clean views power-sources
+  flow-final flow-gds flow-ci flow-clean views views-update power-sources
 
 FORCE:
 
@@ -214,26 +214,48 @@ flow-ci: $(FLOW_DIR)/3_2_global_place.stamp
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-views: $(FLOW_VIEWS)/qru_ss.lib.stamp $(FLOW_VIEWS)/qru_tt.lib.stamp $(FLOW_VIEWS)/qru_ff.lib.stamp \
-    $(FLOW_VIEWS)/qru.lef.stamp $(FLOW_DIR)/gds.stamp
+# Each view is written from the final database by a script of its own. The
+# kit has one extraction rule set, so every corner gets the same parasitics.
+views: $(FLOW_VIEWS)/qru.lef.stamp $(addprefix $(FLOW_VIEWS)/qru_,ss.lib.stamp tt.lib.stamp ff.lib.stamp) \
+    $(FLOW_VIEWS)/qru.v.stamp $(FLOW_VIEWS)/qru_func.sdc.stamp $(FLOW_VIEWS)/qru_shift.sdc.stamp $(FLOW_DIR)/gds.stamp
 	cp $(FLOW_DIR)/final.gds $(FLOW_VIEWS)/qru.gds
-	cp $(FLOW_DIR)/final.v $(FLOW_VIEWS)/qru.v
-	cp $(FLOW_DIR)/final.spef $(FLOW_VIEWS)/qru.spef
-	cp $(FLOW_ROOT)/constraints/qru_func.sdc $(FLOW_VIEWS)/qru.sdc
+	for corner in ss tt ff; do cp $(FLOW_DIR)/final.spef $(FLOW_VIEWS)/qru_$$corner.spef; done
 	ls -l $(FLOW_VIEWS)
 
-$(FLOW_VIEWS)/qru.lef.stamp: $(FLOW_DIR)/final.stamp $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SETTINGS) FORCE
+$(FLOW_VIEWS)/qru.lef.stamp: $(FLOW_DIR)/final.stamp $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/settings.tcl FORCE
 	mkdir -p $(FLOW_VIEWS)
 	$(call flow_stamped,$(call flow_session,abstract,views_lef),$(FLOW_VIEWS)/qru.lef)
+
+$(FLOW_VIEWS)/qru.v.stamp: $(FLOW_DIR)/final.stamp $(FLOW_SCRIPTS)/netlist.tcl $(FLOW_SCRIPTS)/settings.tcl FORCE
+	mkdir -p $(FLOW_VIEWS)
+	$(call flow_stamped,$(call flow_session,netlist,views_netlist),$(FLOW_VIEWS)/qru.v)
 
 # One session a corner
 $(FLOW_VIEWS)/qru_%.lib.stamp: $(FLOW_DIR)/final.stamp $(FLOW_SCRIPTS)/timing_model.tcl $(FLOW_SETTINGS) FORCE
 	mkdir -p $(FLOW_VIEWS)
-	$(call flow_stamped,$(call flow_session,timing_model,views_$*,FLOW_CORNER=$(FLOW_CORNER_$*)),$(FLOW_VIEWS)/qru_$*.lib)
+	$(call flow_stamped,$(call flow_session,timing_model,views_$*_lib,FLOW_CORNER=$(FLOW_CORNER_$*)),$(FLOW_VIEWS)/qru_$*.lib)
 
 FLOW_CORNER_ss = slow
 FLOW_CORNER_tt = typical
 FLOW_CORNER_ff = fast
+
+# One session a mode
+$(FLOW_VIEWS)/qru_%.sdc.stamp: $(FLOW_DIR)/final.stamp $(FLOW_SCRIPTS)/mode_constraints.tcl $(FLOW_SETTINGS) \
+    $(FLOW_ROOT)/constraints/qru_%.sdc FORCE
+	mkdir -p $(FLOW_VIEWS)
+	$(call flow_stamped,$(call flow_session,mode_constraints,views_$*_sdc,FLOW_MODE=$*),$(FLOW_VIEWS)/qru_$*.sdc)
+
+# Sign-off compares the committed views with these, and check-m7 reads the LEF
+signoff: views
+
+# The committed views are renewed only from a detail-routed final database
+FLOW_COMMITTED_VIEWS = qru.lef qru_ss.lib qru_tt.lib qru_ff.lib
+
+views-update: views
+	@grep -q '5_route.stamp' $(FLOW_DIR)/final.stamp \
+	  || { echo "views-update: $(FLOW_DIR)/final.odb was not made from a routed database"; exit 1; }
+	mkdir -p $(FLOW_ROOT)/views
+	cp $(addprefix $(FLOW_VIEWS)/,$(FLOW_COMMITTED_VIEWS)) $(FLOW_ROOT)/views/
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
