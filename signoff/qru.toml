@@ -86,3 +86,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the eight chains stitched by placement in the flow"
+
+# -----------------------------------------------------------------------------
+# Hand-off views, committed under views/ from a routed run by make views-update
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/qru.lef"
+built     = "build/views/qru.lef"
+
+[[rebuilt]]
+committed = "views/qru_*.lib"
+built     = "build/views/qru_*.lib"
