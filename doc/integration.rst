@@ -14,42 +14,77 @@ power views are estimates.
 2 Outline and pins
 ==================
 
-The outline is rectangular with a width to height ratio of 3:2. Its size is
-fixed at RTL freeze from 53% utilization of the synthesized standard cells
-and the seven memories. The pins are placed by edge as listed below.
+The outline is rectangular with a width to height ratio of 3:2, 261.900 um by
+175.500 um, with its origin at the south-west corner. Its size is fixed at RTL
+freeze from 53% utilization of the synthesized standard cells and the seven
+memories. The block is placed unmirrored (R0), because the reserved M7 tracks
+of section 3 are given for that orientation, so the LEF declares no symmetry.
 
-========== ====================================================================
-Edge       Pins
-========== ====================================================================
-west       s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid,
-           s_axis_tready, above the south Q banks
-east       m_axis_tdata, m_axis_tuser, m_axis_tlast, m_axis_tvalid,
-           m_axis_tready, above the south Q banks
-south      clk, rst_n, scan_en, scan_in, scan_out, within 20 um of the centre
-========== ====================================================================
+Each signal pin is a rectangle 0.024 um wide that reaches 0.084 um into the
+die from its edge. The pins lie on a pitch of 0.240 um by edge as listed
+below, with positions of the pin centres from the die origin.
 
-West and east pins lie on M4 and south pins on M5.
+====== ===== ===== =========================== ======================================
+Edge   Layer Pins  Span                        Ports
+====== ===== ===== =========================== ======================================
+west   M4    133   y = 89.772 to 121.452 um    s_axis_tdata, s_axis_tuser,
+                                               s_axis_tlast, s_axis_tvalid,
+                                               s_axis_tready
+east   M4    133   y = 89.772 to 121.452 um    m_axis_tdata, m_axis_tuser,
+                                               m_axis_tlast, m_axis_tvalid,
+                                               m_axis_tready
+south  M5    19    x = 111.132 to 132.012 um   clk, rst_n, scan_en, scan_in,
+                                               scan_out
+====== ===== ===== =========================== ======================================
+
+The west and east pins start above the south Q banks. The pin placer orders
+them along each edge for the shortest wiring, not by bit index, and a new
+floorplan can change the order, so the LEF is the reference for the position
+of each pin. The south pins lie within 20 um of the centre of the edge in two
+groups, in the order from west to east given below.
+
+=========================== ======================================================
+Span                        Pins, west to east
+=========================== ======================================================
+x = 111.132 to 113.052 um   clk, scan_in[0] to scan_in[7]
+x = 129.852 to 132.012 um   rst_n, scan_out[6], scan_out[2], scan_out[5],
+                            scan_out[0], scan_out[4], scan_out[1], scan_out[7],
+                            scan_out[3], scan_en
+=========================== ======================================================
+
+The figures are those of the floorplan of run 013. Pins are placed in the
+floorplan and do not move in later stages.
 
 3 Layers
 ========
 
 Signals of the block route on M1 to M7. M8 and M9 belong to the chip. Every
-third M7 track over the block, counted from the first M7 track of the block
-(x = 0.016 um from the die's west edge, pitch 0.064 um, so reserved tracks
-lie at x = 0.016 + 0.192 k um), is left free for the chip's precoder buses.
-The block places an obstruction one wire wide on each reserved track and
-none of its wires, vias, straps or pins on them.
+third M7 track over the block, counted from the first M7 track of the block,
+is left free for the chip's precoder buses. The M7 tracks lie at
+x = 0.016 + 0.064 i um from the die's west edge, so the reserved tracks lie at
+x = 0.016 + 0.192 k um for k = 0 to 1363, the last at 261.712 um. The block
+places an obstruction one wire wide on each reserved track and none of its
+wires, vias, straps or pins on them.
+
+The LEF abstract obstructs M1 to M6 over the whole die, apart from a keep-out
+of 0.072 um around each signal pin. On M7 it obstructs each of the other
+tracks with a strip one wire wide (0.032 um) over the die height, which
+leaves 0.096 um open around each reserved track for a minimum-width wire at
+minimum spacing. The strips are drawn one for each track because a merged
+band wider than 0.033 um would claim the wide-metal spacing of 0.072 um from
+the chip's wire. The strips on the supply straps' tracks stop 0.072 um short
+of the strap ends. The LEF has no shape on M8 or M9.
 
 4 Power
 =======
 
-The block's supplies VDD and VSS are pins on its M7 straps. Each strap is one
-minimum-width M7 wire over the full core height, on the free track 0.064 um
-east of a reserved track. The reserved tracks lie at x = 0.016 + 0.192 k um
-and are obstructed after the grid is built (section 3).
-A VSS strap and a VDD strap one reserved-track group (0.192 um) east of it
-repeat every 28 groups (5.376 um), so the straps keep their phase to the
-reserved tracks across the block.
+The block's supplies are the pins VDD and VSS, which are its M7 straps and
+are listed in the LEF as power and ground pins. Each strap is one
+minimum-width M7 wire from y = 1.611 to 173.889 um, on the free track 0.064 um
+east of a reserved track (section 3). A VSS strap and a VDD strap one
+reserved-track group (0.192 um) east of it repeat every 28 groups
+(5.376 um), so the straps keep their phase to the reserved tracks across the
+block.
 
 The chip is assumed to cross the M7 straps with horizontal M8 straps of each
 rail, and static IR drop is computed with the supplies fed where an M8 strap
@@ -74,7 +109,7 @@ Feed points                    384                      384
 ============================== ======================== ========================
 
 The VDD strap at y = 0 lies below the M7 straps, which span y = 1.611 to
-173.619 um. For a different chip grid, the M8 pitch, width and offsets are
+173.889 um. For a different chip grid, the M8 pitch, width and offsets are
 changed in the feed point generator and the points are rewritten from the
 final database by ``make power-sources``.
 
@@ -108,3 +143,59 @@ FF     210.9       268.4       371.0       286.8 to 383.9
 Run 012 was built before the clock gate branches were balanced after the
 tree, which moves the earliest register clocks later. The block's clock
 latency is not final.
+
+6 Hand-off views
+================
+
+The views that chip integration receives are written from the final database
+of the flow, with extracted parasitics, each by a script of its own. They are
+listed in the following table.
+
+=================================== ================================================ =====================================
+File                                Contents                                         Written by
+=================================== ================================================ =====================================
+qru.gds                             layout, merged with the kit's cell layouts;      flow-gds, as the flow's final stage
+                                    the memories are empty cells of their own names
+qru.lef                             abstract: size, pins and obstructions            flow/scripts/abstract.tcl
+qru_ss.lib, qru_tt.lib, qru_ff.lib  timing models at SS, TT and FF, libraries        flow/scripts/timing_model.tcl
+                                    qru_ss, qru_tt and qru_ff, cell qru
+qru.v                               netlist without fillers and taps                 flow/scripts/netlist.tcl
+qru_physical.v                      netlist of every cell with its supplies          flow/scripts/netlist.tcl
+qru_ss.spef, qru_tt.spef,           parasitics of the routed block                   flow/scripts/final.tcl
+qru_ff.spef
+qru_func.sdc, qru_shift.sdc         constraints of the functional and scan shift     flow/scripts/mode_constraints.tcl
+                                    modes
+=================================== ================================================ =====================================
+
+``make views`` builds them into build/views, after the flow where its final
+database is out of date. Each text view opens with a line that names the
+script and the make target that wrote it. The kit has one extraction rule
+set, so the three SPEF files hold the same extraction. The kit has no layout
+of the memories, so their cells in the GDS are empty and the memory layouts
+are merged at the chip.
+
+Each timing model is written in an OpenROAD session with its corner alone,
+because with several corners loaded every model takes the slow corner's
+clock-to-output delay. A model gives every port with its direction and
+capacitance, the supplies as power and ground pins, the clock latency of the
+tree as minimum and maximum clock tree path arcs on ``clk``, setup and hold
+arcs at the inputs and clock-to-output arcs at the outputs. It is written
+from the functional constraints without the driving cell on ``clk``, because
+that cell's delay would count into every arc. ``scan_en`` is left free, so
+that the model also holds its arcs and those of the scan chains for shift
+mode. The arcs include the block's own derates (5% on cells and nets, 10% on
+the memories), and the memories have a typical view only, so the models are
+estimates. The area is that of the outline.
+
+The constraints of each mode are read on the routed block with its clock tree
+and written out again. Every port budget then names the register whose clock
+arrival it counts from, and the file needs no helper script.
+
+The LEF and the three timing models are kept in the folder views/, where
+sign-off checks that they equal the ones just built. ``make views-update``
+copies them there from build/views, and refuses a final database that was
+not made from a detail-routed one. No view is kept there yet, because no
+detail-routed final database has been built since the views scripts were
+written. ``make check-m7`` checks the LEF against the reserved tracks
+(section 3), and ``make check-m7-selftest`` shows that the check fails on a
+LEF that blocks one.
