@@ -75,6 +75,16 @@ band wider than 0.033 um would claim the wide-metal spacing of 0.072 um from
 the chip's wire. The strips on the supply straps' tracks stop 0.072 um short
 of the strap ends. The LEF has no shape on M8 or M9.
 
+The chip's M7 tracks must pass 0.016 um east of the block's west edge, on
+the 0.064 um pitch, so that its wires lie on the reserved tracks. A trial in
+OpenROAD, with two nets routed across a chip exactly as wide as the block and
+the block at its west edge, showed that the detailed router routes on the
+reserved tracks without violations. Its global router, however, counts no M7
+capacity over the block from these strips (one obstruction 0.002 um wide
+already takes several tracks from it) and stops with congestion unless it
+is run with ``-allow_congestion``. The chip's global routing of the precoder
+buses must allow for this.
+
 4 Power
 =======
 
