@@ -19,95 +19,79 @@ picture is drawn by flow/scripts/image.tcl at 0.8 um a pixel
 ## Targets and results
 
 The table gives each target against its latest measurement, with the run
-that made it (records in `runs/`). Run 012 is `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder:
-the whole flow from synthesis to GDS, then the sign-off command whole,
-both modes at SS, TT and FF, and the own checks. The stages up to global
-route ran from the files of commit 07ecb0c and the route stage from those
-of commit fc32ccc, which stops detailed routing after iteration 1
-(runs/012).
-Its verdict is SIGNOFF OPEN (not signed off): 22 checks pass, and
-routing, drc, lvs, slack, clocks and electrical stay open, each listed in
-`signoff/pending`. The block is not signed off.
+that made it (records in `runs/`). The last whole sign-off ran in run 012
+(`make signoff SIGNOFF_ARGS=--record` from a clean checkout, commits
+07ecb0c and fc32ccc): its verdict was SIGNOFF OPEN (not signed off), with
+22 checks passing and routing, drc, lvs, slack, clocks and electrical
+open. Since then the RTL has changed and was frozen at commit 344f807, and
+the clock tree and the stall net are built to a plan. Run 014 (commit
+c3fa6e6) took the frozen RTL to global route only, so its figures are the
+flow's estimates, not sign-off's. The figures of this README come from
+commit 28c08d4 and the runs it names. The block is not signed off.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench, nine runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4; 12 of 12 sign-off bench runs | runs/006, 012 | closed |
+| Bench, ten runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4, test=pass_through included | `make function` on 28c08d4, `make bench-lanes4` | closed |
 | Backpressure run bit-identical to unstalled | identical | identical, two seeds | `test=backpressure` | closed |
-| Tone interval under sustained streaming | at most 100% of budget | 90.0% (LANES 3), 95.8% (LANES 4) on the workload; 111.1% and 127.5% after tones passed through | `test=workload`, `make check-pass-through` (run 012) | open |
-| Turnaround, last projection product to first broadcast | at most 24 cycles | 19 (LANES 3) | `make check-turnaround` (run 012) | closed |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 100% of control mutants | runs/012 | closed |
-| Coverage | 90% of lines and branches | 99.95% lines, 99.62% branches | runs/012 | closed |
-| Equivalence, gate-level simulation, crossings | pass | pass on the routed netlist, 18 of 18 gate-level runs | runs/012 | closed |
-| Cell count | about 49,000 placed | 116,328 synthesized, 134,981 routed (LANES 3) | runs/012 | open |
-| Setup at SS, func, 889 ps | WNS >= 0 | -213.0 ps routed (1,086 endpoints, TNS -65.3 ns); TT +31.5 ps, FF +161.5 ps; -1.7 ps placed | runs/012 | open |
-| Hold at SS, TT and FF | >= 0 | +12.0 / +9.0 / -4.6 ps (7 endpoints at FF) | runs/012 | open |
-| Port register skew | at most 44.45 ps | 63.3 ps at SS | runs/012 | open |
-| Clock slew | at most 60 ps | 173.3 ps at TT on 92 clock pins | runs/012 | open |
+| Tone interval under sustained streaming | at most 100% of budget | 89.2% (LANES 3) and 94.6% (LANES 4) on the workload; 90.5% and 99.0% after tones passed through | `test=workload`, `test=pass_through` on 28c08d4 | closed |
+| Turnaround, last projection product to first broadcast | at most 24 cycles | 20 (LANES 3) | `make check-turnaround` on 28c08d4 | closed |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 100% of control mutants | `make function` on 28c08d4 | closed |
+| Coverage | 90% of lines and branches | 99.95% lines, 99.49% branches | `make function` on 28c08d4 | closed |
+| Equivalence, gate-level simulation, crossings | pass | pass on run 012's routed netlist, 18 of 18 gate-level runs; not run on the frozen RTL | runs/012 | open |
+| Cell count | about 49,000 placed | 116,908 synthesized (LANES 3) | runs/014 | open |
+| Setup at SS, func, 889 ps | WNS >= 0 | -74.1 ps at global route (TNS -11.6 ns), +1.8 ps placed, estimates; -213.0 ps routed on run 012's RTL | runs/014, runs/012 | open |
+| Hold at SS, TT and FF | >= 0 | +12.0 / +9.0 / -4.6 ps (7 endpoints at FF) on run 012's RTL | runs/012 | open |
+| Stall and broadcast nets single-cycle, no exception | met | stall -2.4 ps at global route as a buffer tree; broadcast operand to lane 1 -52.4 ps after the tree | runs/014 | open |
+| Register clock skew | at most 50 ps at SS (plan) | 40.3 ps at SS, estimated; 190.3 ps at sign-off on run 012 | runs/014, runs/012 | open |
+| Port register skew | at most 44.45 ps | within 18.1 ps of the register mean, estimated; 63.3 ps at sign-off on run 012 | runs/014, runs/012 | open |
+| Clock slew | at most 60 ps | 32.9 ps at SS and 24.3 ps at TT, estimated; 173.3 ps at TT on run 012 | runs/014, runs/012 | open |
 | SLVT share | at most 28% of cells | 14.73% routed | runs/012 | closed |
-| Utilization | at most 70% | 61.3% routed | runs/012 | closed |
+| Outline and utilization | die 261.900 by 175.500 um, at most 70% | fixed die; 52.5% synthesized, 62% at global route | runs/014 | closed |
 | Static IR drop | at most 3% a rail | 2.23% VDD, 2.10% VSS, an estimate, since the SRAMs draw the specification's estimated power | runs/012 | closed |
 | Power on the workload at TT | reported | 83.9 mW, an estimate, of which 40.3 mW are the SRAMs at the specification's estimates | runs/012 | reported |
-| Routing, DRC, LVS | clean | 9,574 router markers (8,184 rule hits and 1,003 shorts at sign-off), 524 deck hits, 457 shorts | runs/012 | open |
+| Routing layers and reserved tracks | M1 to M7, every third M7 track free | 1,364 reserved tracks clear on run 012; the LEF check is written and has run on a stand-in only | runs/012 | closed |
+| Routing, DRC, LVS | clean | 9,574 router markers after iteration 1 (8,184 rule hits and 1,003 shorts at sign-off), 524 deck hits, 457 shorts, all on run 012 | runs/012 | open |
 | Antennas | clean | no antenna rule in the kit; router found 0 | runs/012 | not applicable |
 
-The outline follows from synthesis: 14,953.7 um2 of standard cells and
-8,578.5 um2 of SRAMs at 53% utilization and a 3:2 aspect give a core of
-258.444 by 172.260 um and a die of 261.900 by 175.500 um (synthesis of
-run 012, the outline of run 010). It is fixed when the RTL is
-frozen, which it is not yet, since setup at SS is still missed.
-
-Commits after 07ecb0c other than the route cap change the flow but not
-the RTL: the supplies of the
-placement buffers are connected at global placement (the database is
-otherwise the same: placement repeats -1.7 ps / -3.9 ps), the clock gate
-branches are balanced after the tree (on run 012's tree database: setup
-after repair -28.9 ps / -0.84 ns against -39.2 ps / -2.28 ns, 3,000 hold
-buffers against 4,935), and the global-route stage reads the incremental
-pass's congestion report under the name it sets. These have not been
-routed.
+The outline is fixed at die 261.900 by 175.500 um and core 258.444 by
+172.260 um, which the floorplan stage takes as constants. The frozen RTL's
+synthesis (run 014) has 14,794.7 um2 of standard cells, which with the
+8,578.5 um2 of memories fill 52.5% of the core.
 
 ## Closed and open
 
 Closed: the specification and model, the whole RTL at full size with
-LANES = 3, the bench and its nine runs, mutants and coverage, the
-constraints of both modes, the floorplan, macro and pin placement, power
-grid, reserved M7 tracks and scan chains, placement within 1.7 ps of the
-period at SS, the clock tree, global route without overflow, and a whole
-sign-off run on a routed GDS rebuilt by `make signoff` from a clean
-checkout (run 012), in which the logic checks, power, IR drop, the grid
-and setup at TT and FF pass. The own checks pass on the routed database:
-four-state reset, 24-cycle turnaround, scan flush, Vt mix, clock tree
-report, reserved tracks and utilization.
+LANES = 3, frozen at commit 344f807, the bench and its ten runs, mutants
+and coverage, the constraints of both modes, the fixed outline, macro and
+pin placement, power grid, reserved M7 tracks and scan chains, placement
+at +1.8 ps at SS, the clock tree to its plan (the own check passes at
+every corner on estimated parasitics), the stall as one register with its
+buffer tree, and global route without overflow. In run 012's sign-off the
+logic checks, power, IR drop, the grid and setup at TT and FF passed.
 
 Open, each listed in `signoff/pending`:
 
-* Setup at SS misses by 213 ps on 1,086 endpoints. The worst paths run
-  from the reset register and the configuration register cfg_m through
-  the sequencer's next-state decode of the lane operation (about twenty
-  cells) to the lanes' clock-gate enables and u pick registers, with up to
-  116 ps of clock skew against them. The decode has to be registered a
-  cycle earlier in the RTL.
-* Detailed routing: the first pass leaves 45,304 markers, so the route
-  stage stops after iteration 1, with 9,574 markers gathered in the lane
-  array; they give the routing, DRC and LVS failures.
-* Hold misses by 4.6 ps at FF on 7 ingress endpoints, and rst_n to
-  m_axis_tvalid misses its output budget by 10.2 ps at SS.
-* Port register skew (63.3 ps), clock slew at TT on 92 clock pins, and
-  slew on 221 pins at SS.
+* Detailed routing does not converge. In the lane array the global route's
+  guides fill 78% of the raw tracks of M2 to M7 (run 013), and the placer
+  already packs the design at its uniform density of 0.68 in the fixed
+  outline; raising the layer adjustments moved the hot spot to M5 and M6
+  and cost 278 ps (run 013). Run 012's router left 9,574 markers after
+  iteration 1, which give the routing, DRC and LVS failures.
+* Setup at SS: -74.1 ps at global route on the frozen RTL (run 014), with
+  the worst paths in ingress and from the broadcast operand to the lane
+  multipliers; no routed timing of the frozen RTL exists.
+* Hold: about 10,750 hold cells at global route; run 012 missed by 4.6 ps
+  at FF on 7 endpoints.
+* The ECO stage (flow/scripts/eco.tcl) is written and wired into `make
+  signoff`, but has not run, since no routed database of the frozen RTL
+  exists.
+* The hand-off views are built by `make views` but not committed, since
+  they come only from a routed final database (`qru:rebuilt`).
 * The cell count is about 2.4 times the specification's estimate of about
   49,000 placed cells (exact 40-bit accumulators, about 16,000 flops and
   about 40 multipliers).
-* A tone that follows tones passed through exceeds its budget (400 of 360
-  cycles at three lanes after three of them, 300 of 240 at four lanes
-  after one), because egress then becomes the bottleneck.
-  `make check-pass-through` shows it and fails; it stays out of the
-  sign-off bench list so that mutants and gate-level runs keep a passing
-  bench.
-* The stall is one register again (u_sequencer.stall), as the
-  specification names it; its net has not yet been placed and routed as a
-  buffer tree, so its timing is unmeasured.
-* There is no ECO stage on the routed database yet.
+* The first swap of a tone takes 66 cycles at LANES 4 against the
+  specification's 32 (`swap_cycles`); every tone still meets its budget.
 
 ## Layout of the repository
 
