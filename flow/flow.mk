@@ -72,7 +72,11 @@ flow-synth: $(FLOW_DIR)/1_synth.stamp
 
 # ORFS decides by file dates, so its work area is cleared whenever the stamp is
 # stale. It is called as plain make, not $(MAKE), so that make -n runs nothing.
-$(FLOW_DIR)/1_synth.stamp: $(FLOW_SOURCES) $(FLOW_ROOT)/design.json $(FLOW_ROOT)/flow/config.mk \
+# The bench part of design.json does not reach synthesis, so only its source
+# list is recorded, as a value.
+FLOW_SOURCE_LIST := $(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))" 2>/dev/null)
+
+$(FLOW_DIR)/1_synth.stamp: $(FLOW_SOURCES) $(FLOW_ROOT)/flow/config.mk \
     $(FLOW_ROOT)/constraints/qru_func.sdc FORCE
 	$(call flow_stamped,rm -rf $(FLOW_DIR)/orfs && mkdir -p $(FLOW_DIR)/orfs \
 	  && make -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
@@ -83,7 +87,7 @@ $(FLOW_DIR)/1_synth.stamp: $(FLOW_SOURCES) $(FLOW_ROOT)/design.json $(FLOW_ROOT)
 	    $(FLOW_DIR)/orfs/results/1_2_yosys.v \
 	  && cp $(FLOW_DIR)/orfs/results/1_2_yosys.v $(FLOW_DIR)/1_synth.v \
 	  && grep -A3 "Chip area" $(FLOW_DIR)/orfs/reports/synth_stat.txt | head -4,$(FLOW_DIR)/1_synth.v, \
-	  --value '$(FLOW_DONT_USE)' --value '$(FLOW_ORFS_ARGS)')
+	  --value '$(FLOW_DONT_USE)' --value '$(FLOW_ORFS_ARGS)' --value '$(FLOW_SOURCE_LIST)')
 
 # ------------------------------------------------------------------------------
 # Floorplan
