@@ -91,6 +91,31 @@ In the 40 um square at (120, 80) um the guides of M2 to M7 come to
 shortened the wires elsewhere but did not thin the lane array, so a
 detailed route is expected to leave markers there as in run 012.
 
+Detailed route, first pass
+==========================
+
+To measure the router on the frozen RTL, the route stage (stop after
+iteration 1) was started on run 014's global-route database with 8
+threads, after commit 6ef4e3e. The merge of the bench's run list had made
+the stamps stale with an unchanged netlist, so the stages up to global
+route were adopted (``FLOW_ADOPT=1``) rather than rebuilt. The first pass
+took 51 minutes at a peak of 40.4 GB and left 43,454 markers, against
+45,304 in run 012:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1076      0    663      0    106      0     17      0
+   EOL                  0   1666      0    420      0    572      0     94      0     25      0      8
+   Metal Spacing      256    885      0   2683      0   2185      0    518      0    147      0     14
+   Recheck             28   5095      0   3430      0   1311      0    396      0    108      0     12
+   Short                0   2579    110    922     43   1947     87    389     16    247      0      3
+   eolKeepOut           0  10602      0   1511      0   2730      0    444      0     84      0     24
+
+The distribution by layer and rule is that of run 012, with end-of-line
+keep-out on M2 first, as the unchanged congestion of the lane array
+predicts.
+
 What was not done
 =================
 
