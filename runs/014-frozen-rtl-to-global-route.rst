@@ -6,9 +6,9 @@ Flow run ``r014`` built commit c3fa6e6 from synthesis to global route with
 4 threads, 8 for global route. The commit holds the RTL frozen at 344f807
 (registered lane operation, port reset registers, the stall as one
 register, the minimum tone time), the clock tree built to a plan and the
-stall net built as a buffer tree at global placement. No detailed route
-ran, since the lane array's congestion is unchanged (below) and setup at
-global route still misses.
+stall net built as a buffer tree at global placement. The route stage ran
+only to measure the router's first pass, since the lane array's
+congestion is unchanged (below) and setup at global route still misses.
 
 Figures
 =======
@@ -119,6 +119,6 @@ predicts.
 What was not done
 =================
 
-No detailed route, extraction or sign-off ran on this database. The
-figures are the flow's estimates. The ECO stage (flow/scripts/eco.tcl) and
+Apart from the route stage above, no extraction or sign-off ran on this
+database. The timing figures are the flow's estimates. The ECO stage (flow/scripts/eco.tcl) and
 the views scripts have not run on a routed database.
