@@ -116,6 +116,15 @@ The distribution by layer and rule is that of run 012, with end-of-line
 keep-out on M2 first, as the unchanged congestion of the lane array
 predicts.
 
+Iteration 1 left 8,147 markers (run 012: 9,574), 1,539 of them in the 40
+um square at (120, 80) um (run 012: 2,515), with no antenna violation. The
+stage took 2 hours 12 minutes at a peak of 44.7 GB of the machine's 47 GB.
+The 40 um squares with the most markers are at (120, 80), (160, 120) and
+(160, 80) um (1,539, 926 and 782), the lane array and its east side. The
+database 5_2_detail_route.odb is kept in the build folder; the ECO stage,
+final database, extraction and sign-off were not run on it in this
+session.
+
 What was not done
 =================
 

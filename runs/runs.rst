@@ -8,9 +8,10 @@ otherwise. Runs 009 and 012 give the sign-off command's figures with
 extracted parasitics, the earlier runs the flow's own estimates. The WNS and TNS of
 run 010 are at global route before repair, those of run 011 after the tree;
 run 011's overflow is that of a global route with congestion allowed, read
-for the congestion map (runs/012). Runs 013 and 014 and the side runs xp
-and e1 stop at global route or placement, with e1's figures before the global
-route's repair. Each run has a record of its own in this folder.
+for the congestion map (runs/012). Run 013 and the side runs xp and e1 stop
+at global route or placement, with e1's figures before the global route's
+repair; run 014's WNS and TNS are at global route after repair, and its
+route stopped after iteration 1. Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
 Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC        Cell area (um2) Record
@@ -30,5 +31,5 @@ Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow  
 013   3f1d370            global route -171.5    -91.8       --        0          --         27,398          013
 xp    3f1d370            placement    -62.6     -30.5       --        --         --         24,273          013
 e1    3f1d370            global route -545.7    -260.9      --        0          --         27,073          013
-014   c3fa6e6            global route -74.1     -11.6       --        0          --         27,415          014
+014   c3fa6e6            route        -74.1     -11.6       --        0          8,147      27,415          014
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

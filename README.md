@@ -75,8 +75,10 @@ Open, each listed in `signoff/pending`:
   guides fill 78% of the raw tracks of M2 to M7 (run 013), and the placer
   already packs the design at its uniform density of 0.68 in the fixed
   outline; raising the layer adjustments moved the hot spot to M5 and M6
-  and cost 278 ps (run 013). Run 012's router left 9,574 markers after
-  iteration 1, which give the routing, DRC and LVS failures.
+  and cost 278 ps (run 013). On the frozen RTL the router's first pass
+  left 43,454 markers and iteration 1 left 8,147, 1,539 of them in the
+  lane array's 40 um square at (120, 80) um (run 014); run 012's 9,574
+  gave its routing, DRC and LVS failures.
 * Setup at SS: -74.1 ps at global route on the frozen RTL (run 014), with
   the worst paths in ingress and from the broadcast operand to the lane
   multipliers; no routed timing of the frozen RTL exists.
