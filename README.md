@@ -50,7 +50,7 @@ commit 28c08d4 and the runs it names. The block is not signed off.
 | Static IR drop | at most 3% a rail | 2.23% VDD, 2.10% VSS, an estimate, since the SRAMs draw the specification's estimated power | runs/012 | closed |
 | Power on the workload at TT | reported | 83.9 mW, an estimate, of which 40.3 mW are the SRAMs at the specification's estimates | runs/012 | reported |
 | Routing layers and reserved tracks | M1 to M7, every third M7 track free | 1,364 reserved tracks clear on run 012; the LEF check is written and has run on a stand-in only | runs/012 | closed |
-| Routing, DRC, LVS | clean | 9,574 router markers after iteration 1 (8,184 rule hits and 1,003 shorts at sign-off), 524 deck hits, 457 shorts, all on run 012 | runs/012 | open |
+| Routing, DRC, LVS | clean | 8,147 router markers after iteration 1 on the frozen RTL; on run 012 9,574 markers (8,184 rule hits and 1,003 shorts at sign-off), 524 deck hits, 457 shorts | runs/014, runs/012 | open |
 | Antennas | clean | no antenna rule in the kit; router found 0 | runs/012 | not applicable |
 
 The outline is fixed at die 261.900 by 175.500 um and core 258.444 by
