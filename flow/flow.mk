@@ -172,9 +172,13 @@ $(FLOW_DIR)/5_1_global_route.stamp: $(FLOW_DIR)/4_cts.stamp $(FLOW_SCRIPTS)/glob
 $(FLOW_DIR)/5_2_detail_route.stamp: $(FLOW_DIR)/5_1_global_route.stamp $(FLOW_SCRIPTS)/route.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,route,5_2_detail_route)
 
-# ECO on the routed database, then fill
-$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SETTINGS) FORCE
-	$(call flow_stamped,$(call flow_session,eco,5_route) \
+# ECO on the routed database with its extracted parasitics, then, in a
+# session of its own, the detailed route of the changed database and fill
+$(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,eco,5_3_eco)
+
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_3_eco.stamp $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stamped,$(call flow_session,eco_route,5_route) \
 	  && $(call flow_image,5_route),$(FLOW_DIR)/5_route.odb)
 
 # ------------------------------------------------------------------------------

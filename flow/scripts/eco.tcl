@@ -86,34 +86,25 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_3_eco_congestion.rpt
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt -droute_end_iter $eco_end_iteration -verbose 1
-set markers 0
-if {[file exists $flow_dir/reports/5_3_eco_drc.rpt]} {
-  set channel [open $flow_dir/reports/5_3_eco_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel]]
-  close $channel
+
+# The router of this OpenROAD routes every net again from its guides, and the
+# wires of the routed database are not kept (run 015: track assignment of
+# the ECO's route took the same 1,049,000 wires as the route stage's). Its
+# memory is the machine's, so it runs in a session of its own, eco_route.tcl,
+# with neither parasitics nor timing loaded. Every signal net must then have
+# its guides in the database.
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+    if {$unguided <= 10} { puts "eco: net [$net getName] has no route guides" }
+  }
 }
-puts "eco: $markers routing violations after the ECO route"
+if {$unguided > 0} {
+  error "eco: $unguided signal nets have no route guides after the incremental global route"
+}
 global_connect
 save_stage 5_3_eco
-
-# ------------------------------------------------------------------------------
-# Fill and supplies
-# ------------------------------------------------------------------------------
-
-# Filler cells only: decap cells placed after routing can break M1 spacing.
-# SLVT cells sit on their own implant and take the SLVT fillers (DPL-0050).
-filler_placement $filler_masters
-check_placement
-global_connect
-save_stage 5_route
-
-# ------------------------------------------------------------------------------
-# Timing after the ECO
-# ------------------------------------------------------------------------------
-
-read_extracted 5_3_eco_after
-report_stage 5_3_eco_after
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/5_3_eco_after_electrical.rpt
 report_design_area
