@@ -160,7 +160,31 @@ Run 012 was built before the clock gate branches were balanced after the
 tree, which moves the earliest register clocks later. The block's clock
 latency is not final.
 
-6 Hand-off views
+6 Reset and scan at the ports
+=============================
+
+``rst_n`` is sampled at the rising edge of ``clk`` by three reset registers:
+the block's own, one at the west edge and one at the east edge. If cycle L is
+the first with ``rst_n`` low and cycle H the first with it high again,
+``s_axis_tready`` and ``m_axis_tvalid`` are low in cycles L+1 to H, and
+``s_axis_tready`` is high again in cycle H+1 (qru interface specification,
+section 4.6). No path runs from ``rst_n`` to an output, so the chip may
+drive ``rst_n`` from any register of the clock within its 150 ps input
+budget. The memories keep their contents over reset.
+
+Scan shift runs on ``clk`` with ``scan_en`` high, at the 10 ns period of mode
+shift with every scan port at 40% of the period. The 16,988 flops lie in
+eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of 2,123 flops
+(chains 0, 2, 4 and 6) and 2,124 flops (chains 1, 3, 5 and 7), stitched in
+order of placement at global placement (flow run r014). The scan flop
+SDFHx1 has only an inverting output, so each chain inverts at every flop,
+and the chip's patterns must allow for it, as the block's own scan shift
+check (``make check-scan``) does on the final netlist.
+Every clock gate takes ``scan_en`` on its test enable, so every flop shifts.
+``scan_en`` is held at 0 in mode func, where the scan ports carry no budget
+of the interface; the block's own constraints give them 356 ps in and out.
+
+7 Hand-off views
 ================
 
 The views that chip integration receives are written from the final database

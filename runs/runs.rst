@@ -11,7 +11,8 @@ run 011's overflow is that of a global route with congestion allowed, read
 for the congestion map (runs/012). Run 013 and the side runs xp and e1 stop
 at global route or placement, with e1's figures before the global route's
 repair; run 014's WNS and TNS are at global route after repair, and its
-route stopped after iteration 1. Each run has a record of its own in this folder.
+route stopped after iteration 1. Run 015's WNS, TNS and hold (at FF) are
+extracted from run 014's route before the ECO, and its cell area after it. Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
 Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC        Cell area (um2) Record
@@ -32,4 +33,5 @@ Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow  
 xp    3f1d370            placement    -62.6     -30.5       --        --         --         24,273          013
 e1    3f1d370            global route -545.7    -260.9      --        0          --         27,073          013
 014   c3fa6e6            route        -74.1     -11.6       --        0          8,147      27,415          014
+015   1320576, 4e5d7ce   ECO          -77.3     -6.8        -4.5      0          --         27,452          015
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

@@ -25,9 +25,12 @@ that made it (records in `runs/`). The last whole sign-off ran in run 012
 22 checks passing and routing, drc, lvs, slack, clocks and electrical
 open. Since then the RTL has changed and was frozen at commit 344f807, and
 the clock tree and the stall net are built to a plan. Run 014 (commit
-c3fa6e6) took the frozen RTL to global route only, so its figures are the
-flow's estimates, not sign-off's. The figures of this README come from
-commit 28c08d4 and the runs it names. The block is not signed off.
+c3fa6e6) took the frozen RTL to global route and through iteration 1 of
+the detailed route, and run 015 (commits 1320576 and 4e5d7ce) ran the ECO
+stage on that database, so the frozen RTL's figures are the flow's, with
+parasitics extracted from an unfinished route at best, not sign-off's. The
+figures of this README come from commit 28c08d4 and the runs it names. The
+block is not signed off.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -39,8 +42,8 @@ commit 28c08d4 and the runs it names. The block is not signed off.
 | Coverage | 90% of lines and branches | 99.95% lines, 99.49% branches | `make function` on 28c08d4 | closed |
 | Equivalence, gate-level simulation, crossings | pass | pass on run 012's routed netlist, 18 of 18 gate-level runs; not run on the frozen RTL | runs/012 | open |
 | Cell count | about 49,000 placed | 116,908 synthesized (LANES 3) | runs/014 | open |
-| Setup at SS, func, 889 ps | WNS >= 0 | -74.1 ps at global route (TNS -11.6 ns), +1.8 ps placed, estimates; -213.0 ps routed on run 012's RTL | runs/014, runs/012 | open |
-| Hold at SS, TT and FF | >= 0 | +12.0 / +9.0 / -4.6 ps (7 endpoints at FF) on run 012's RTL | runs/012 | open |
+| Setup at SS, func, 889 ps | WNS >= 0 | -77.3 ps (TNS -6.76 ns) extracted from run 014's route after iteration 1, before the ECO; -74.1 ps at global route, +1.8 ps placed, estimates; -213.0 ps signed off on run 012's RTL | runs/015, runs/014, runs/012 | open |
+| Hold at SS, TT and FF | >= 0 | +7.1 ps at SS and -4.5 ps at FF extracted from run 014's route, before the ECO's 254 hold buffers; +12.0 / +9.0 / -4.6 ps signed off on run 012's RTL | runs/015, runs/012 | open |
 | Stall and broadcast nets single-cycle, no exception | met | stall -2.4 ps at global route as a buffer tree; broadcast operand to lane 1 -52.4 ps after the tree | runs/014 | open |
 | Register clock skew | at most 50 ps at SS (plan) | 40.3 ps at SS, estimated; 190.3 ps at sign-off on run 012 | runs/014, runs/012 | open |
 | Port register skew | at most 44.45 ps | within 18.1 ps of the register mean, estimated; 63.3 ps at sign-off on run 012 | runs/014, runs/012 | open |
@@ -84,9 +87,11 @@ Open, each listed in `signoff/pending`:
   multipliers; no routed timing of the frozen RTL exists.
 * Hold: about 10,750 hold cells at global route; run 012 missed by 4.6 ps
   at FF on 7 endpoints.
-* The ECO stage (flow/scripts/eco.tcl) is written and wired into `make
-  signoff`, but has not run, since no routed database of the frozen RTL
-  exists.
+* The ECO stage (flow/scripts/eco.tcl, then eco_route.tcl) ran on run
+  014's route (run 015): with extracted parasitics it resized 1,276 cells
+  and added 254 hold and 99 slew buffers. OpenROAD's detailed router routes
+  every net again from its guides, so the ECO's route is a whole detailed
+  route of the changed database; its result is not in this README.
 * The hand-off views are built by `make views` but not committed, since
   they come only from a routed final database (`qru:rebuilt`).
 * The cell count is about 2.4 times the specification's estimate of about
