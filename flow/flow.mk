@@ -177,9 +177,20 @@ $(FLOW_DIR)/5_2_detail_route.stamp: $(FLOW_DIR)/5_1_global_route.stamp $(FLOW_SC
 $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,eco,5_3_eco)
 
+#
+# The ECO's route is a whole detailed route (runs/015). With FLOW_ECO=0 the
+# routed database of the route stage is filled as it is, without the ECO, to
+# measure a route that the router does not finish in a session.
+FLOW_ECO ?= 1
+ifeq ($(FLOW_ECO),1)
 $(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_3_eco.stamp $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stamped,$(call flow_session,eco_route,5_route) \
 	  && $(call flow_image,5_route),$(FLOW_DIR)/5_route.odb)
+else
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stamped,$(call flow_session,fill,5_route) \
+	  && $(call flow_image,5_route),$(FLOW_DIR)/5_route.odb)
+endif
 
 # ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS

@@ -88,5 +88,36 @@ the ECO's route is a whole detailed route of the changed database, as long
 as the route stage's: its first pass took 51 minutes and iteration 1 another
 73 minutes in run 014.
 
-When this record was written, the route of commit 4e5d7ce was in its first
-pass; its markers and the final stage's timing are not part of it.
+The ECO's route
+===============
+
+The route of commit 4e5d7ce ran from 04:05 to 06:57 UTC with 8 threads and
+the machine at 44.6 GB at most:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 45828.
+   [INFO DRT-0267] cpu time = 06:49:50, elapsed time = 00:52:44, memory = 38206.30 (MB), peak = 39942.13 (MB)
+   [INFO DRT-0199]   Number of violations = 9063.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    349      0    150      0     28      0      2      0
+   EOL                  0    444      0    150      0    247      0     22      0      9      0      1
+   Metal Spacing      186    159      0   1220      0    532      0     79      0     14      0      1
+   Recheck             15    460      0    307      0     31      0      0      0      0      0      0
+   Short                0    331     10    233      3    345      1     22      0     12      0      0
+   eolKeepOut           0   1965      0    515      0   1094      0     96      0     27      0      3
+   [INFO DRT-0267] cpu time = 10:57:56, elapsed time = 01:24:05, memory = 41415.79 (MB), peak = 43778.98 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 30% with 8234 violations.
+       Completing 40% with 8234 violations.
+
+The first pass left 45,828 markers (run 014: 43,454) and iteration 1 left
+9,063 (run 014: 8,147), with the same spread over layers and rules: M2
+end-of-line keep-out first, then metal spacing on M3. Iteration 2 had
+removed 829 markers in its first 30%, about 30 minutes, at the pace of
+iteration 1. At about 70 minutes an iteration and some 10% fewer markers
+each, the twenty iterations could not end in the session, and the router
+saves nothing before its last iteration, so the run was stopped. The
+route, not the ECO, is what the block's closure now waits for: the lane
+array's wire demand (runs 013 and 014) leaves the router thousands of
+markers that it removes only slowly.
