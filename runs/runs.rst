@@ -12,7 +12,9 @@ for the congestion map (runs/012). Run 013 and the side runs xp and e1 stop
 at global route or placement, with e1's figures before the global route's
 repair; run 014's WNS and TNS are at global route after repair, and its
 route stopped after iteration 1. Run 015's WNS, TNS and hold (at FF) are
-extracted from run 014's route before the ECO, and its cell area after it. Each run has a record of its own in this folder.
+extracted from run 014's route before the ECO, and its cell area after it.
+Run 016 signs off run 014's route without the ECO, and its DRC column gives
+sign-off's rule hits. Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
 Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC        Cell area (um2) Record
@@ -34,4 +36,5 @@ xp    3f1d370            placement    -62.6     -30.5       --        --        
 e1    3f1d370            global route -545.7    -260.9      --        0          --         27,073          013
 014   c3fa6e6            route        -74.1     -11.6       --        0          8,147      27,415          014
 015   1320576, 4e5d7ce   ECO          -77.3     -6.8        -4.5      0          --         27,452          015
+016   c3fa6e6, 3d23473   sign-off     -77.3     -6.8        -4.5      0          7,516      27,415          016
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
