@@ -144,21 +144,36 @@ at the slow corner, so that the memory clock pins and the port registers
 arrive with the registers. Port budgets count from the mean clock arrival at
 the registers.
 
-The table gives the clock arrival at the registers of the routed block of
-run 012, from the clock port, with extracted parasitics and the derates of
-the constraints, as checks/clock_tree.tcl reports it.
+The table gives the clock arrival at the registers of the frozen RTL's
+block after iteration 1 of its detailed route (runs/016), from the clock
+port, with extracted parasitics and the derates of the constraints, as
+checks/clock_tree.tcl reports it.
 
 ====== =========== =========== =========== ==============
 Corner Minimum, ps Mean, ps    Maximum, ps SRAM pins, ps
 ====== =========== =========== =========== ==============
-SS     378.3       457.6       568.6       477.2 to 584.9
-TT     269.3       334.4       440.7       354.1 to 454.8
-FF     210.9       268.4       371.0       286.8 to 383.9
+SS     443.6       489.5       540.2       472.4 to 503.9
+TT     342.9       374.9       419.5       360.4 to 383.3
+FF     288.2       310.9       352.5       295.6 to 314.0
 ====== =========== =========== =========== ==============
 
-Run 012 was built before the clock gate branches were balanced after the
-tree, which moves the earliest register clocks later. The block's clock
-latency is not final.
+The port registers lie within 39.1 ps of the register mean at SS, 26.2 ps
+at TT and 17.4 ps at FF (sign-off, limit 44.45 ps). The register skew of
+96.6 ps at SS misses the plan's 50 ps, and the route is not finished, so the
+block's clock latency is not final.
+
+Port timing
+-----------
+
+The output budgets of the qru interface specification, section 5, pass at
+SS, TT and FF in run 016; the least output slack at SS is 146.4 ps, on
+``s_axis_tready`` from the west reset register. The input budgets are
+judged with the register paths: setup passes at TT and FF, and at SS, where
+406 endpoints miss, the misses were not sorted by startpoint in this run. In the timing models of
+that run, the clock-to-output delay of ``m_axis_tvalid`` at the smallest
+load of the table is 584.4 ps at SS, 439.5 ps at TT and 357.0 ps at FF,
+the clock tree's latency included. These figures rest on the memories'
+typical-only timing views and an unfinished route, and are estimates.
 
 6 Reset and scan at the ports
 =============================
@@ -234,8 +249,8 @@ arrival it counts from, and the file needs no helper script.
 The LEF and the three timing models are kept in the folder views/, where
 sign-off checks that they equal the ones just built. ``make views-update``
 copies them there from build/views, and refuses a final database that was
-not made from a detail-routed one. No view is kept there yet, because no
-detail-routed final database has been built since the views scripts were
-written. ``make check-m7`` checks the LEF against the reserved tracks
+not made from a detail-routed one. The views kept there were built by commit fe8d03c from the final database
+of run 016, whose route stopped after iteration 1, so they are not those of
+a signed-off block. ``make check-m7`` checks the LEF against the reserved tracks
 (section 3), and ``make check-m7-selftest`` shows that the check fails on a
 LEF that blocks one.
