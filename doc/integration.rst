@@ -127,8 +127,8 @@ The IR drop limit is the specification's, 3% of the supply on each rail. The
 memories' power in the analysis is the specification's estimate: 3.0 mW per
 256x128 macro, 1.8 mW per 256x64 macro and 2.5 mW per 64x256 macro, 18.1 mW
 for the seven. IR drop figures are therefore estimates. With these feed
-points the static drop of run 012 was 2.23% on VDD and 2.10% on VSS, both
-worst at u_rbank0.
+points the static drop of run 016 was 2.24% on VDD and 2.11% on VSS, both
+worst at u_rbank1.
 
 5 Clock
 =======
