@@ -14,7 +14,11 @@ repair; run 014's WNS and TNS are at global route after repair, and its
 route stopped after iteration 1. Run 015's WNS, TNS and hold (at FF) are
 extracted from run 014's route before the ECO, and its cell area after it.
 Run 016 signs off run 014's route without the ECO, and its DRC column gives
-sign-off's rule hits. Each run has a record of its own in this folder.
+sign-off's rule hits. Run 017 repeats run 016's sign-off on the same
+database for its verdict (SIGNOFF OPEN). Run 018 routed the nets of run
+014's markers again by hand with flow/scripts/reroute.tcl; its DRC column
+gives the router's markers after iteration 3, and the run had not ended.
+Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
 Run   Commit             Stage        WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC        Cell area (um2) Record
@@ -37,4 +41,6 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 014   c3fa6e6            route        -74.1     -11.6       --        0          8,147      27,415          014
 015   1320576, 4e5d7ce   ECO          -77.3     -6.8        -4.5      0          --         27,452          015
 016   c3fa6e6, 3d23473   sign-off     -77.3     -6.8        -4.5      0          7,516      27,415          016
+017   c3fa6e6, 8b6110a   sign-off     -77.3     -6.8        -4.5      0          7,516      27,415          017
+018   --                 reroute      --        --          --        --         2,129      27,415          018
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

@@ -1,0 +1,93 @@
+# ==============================================================================
+# reroute.tcl  Route again the nets of the route stage's markers
+# ==============================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+set_thread_count $route_threads
+load_stage 5_2_detail_route
+file mkdir $flow_dir/reports
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# The route stage stops after iteration 1 (route.tcl). This script takes up
+# its database and routes again only the nets that its markers name.
+#
+# The router routes a net from its guides when the net has guides, and keeps
+# the wires of a net that has none: on the platform's gcd example (a scratch
+# test outside this flow, runs/018) a database with guides on every net had
+# all its wires assigned to tracks again, while one whose wired nets had lost
+# their guides routed only the 22 nets without wires and kept the other 409.
+# Here the wires of each net named in a marker are destroyed, so that both
+# nets of a spacing or short marker are routed again from their global-route
+# guides, and every other net loses its guides, so that the router keeps its
+# wires. The router's own end is 64 iterations, or fewer once no marker is
+# left. It is not yet a stage of flow.mk: run 018 ran it by hand, and it had
+# not ended when the session did.
+set report $flow_dir/reports/5_2_route_drc.rpt
+if {![file exists $report]} { error "reroute: the route stage's marker report $report is missing" }
+set channel [open $report]
+set marker_nets [dict create]
+set markers_read 0
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^violation type} $line]} { incr markers_read }
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {[regexp {^net:(.+)$} $source -> name]} { dict set marker_nets $name 1 }
+  }
+}
+close $channel
+set missing 0
+set ripped 0
+foreach name [dict keys $marker_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+  if {$net eq "NULL"} {
+    incr missing
+    if {$missing <= 10} { puts "reroute: marker net $name is not in the database" }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr ripped
+  }
+}
+if {$missing > 0} { error "reroute: $missing nets of the route stage's markers are not in the database" }
+puts "reroute: $markers_read markers of the route stage name [dict size $marker_nets] nets; $ripped of them lost their wires"
+
+set kept 0
+set to_route 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+      if {$unguided <= 10} { puts "reroute: net [$net getName] has neither wires nor guides" }
+    }
+    incr to_route
+  }
+}
+if {$unguided > 0} { error "reroute: $unguided signal nets have neither wires nor guides" }
+puts "reroute: $to_route nets to route, $kept nets keep their wires"
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+detailed_route -output_drc $flow_dir/reports/5_2_reroute_drc.rpt -droute_end_iter 64 \
+  -drc_report_iter_step 5 -verbose 1
+set antennas [check_antennas -report_file $flow_dir/reports/5_2_reroute_antennas.rpt]
+set markers 0
+if {[file exists $flow_dir/reports/5_2_reroute_drc.rpt]} {
+  set channel [open $flow_dir/reports/5_2_reroute_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "reroute: $markers routing violations, $antennas antenna violations after the reroute"
+global_connect
+save_stage 5_2_reroute
+
+# ------------------------------------------------------------------------------

@@ -19,16 +19,16 @@ by flow/scripts/image.tcl at 0.8 um a pixel (`FLOW_IMAGE_RESOLUTION=0.8`).
 ## Targets and results
 
 The table gives each target against its latest measurement, with the run
-that made it (records in `runs/`). The last whole sign-off, run 016, ran
-`signoff run signoff/qru.toml --record` from commit 3d23473 on the frozen
-RTL's database after iteration 1 of the detailed route (flow run r014,
-stages to the route from commit c3fa6e6, equal by content stamps), not from
-a clean checkout. Its verdict was SIGNOFF FAIL (not signed off): 23 checks
-passed; clocks failed only because its pending row had nothing left to
-cover (the row is removed in 8c42e9b, and no run has repeated the verdict
-since); routing, drc, lvs, slack and electrical are open. The figures of
-this README come from commit 5f3c7a7 and the runs it names. The block is
-not signed off.
+that made it (records in `runs/`). The last whole sign-off, run 017, ran `signoff run signoff/qru.toml
+--record` from commit 8b6110a on the frozen RTL's database after iteration
+1 of the detailed route (flow run r014, stages to the route from commit
+c3fa6e6, equal by content stamps), not from a clean checkout. Its verdict:
+SIGNOFF OPEN qru (not signed off): 24 checks passed; routing, drc, lvs,
+slack and electrical are open, each under its pending row. Run 017 read
+the same database as run 016, whose figures the table gives. The figures
+of this README come from commit 5f3c7a7 and the runs it names, the
+verdict and the reroute from the commit that adds runs/017 and runs/018.
+The block is not signed off.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -81,6 +81,11 @@ Open, each listed in `signoff/pending`:
   route guides fill 78% of the raw tracks of M2 to M7 (run 013); it needs
   fewer wires through it, for example each lane's entries and operand
   picks kept inside the lane, or a route that can run for many hours.
+  Routing only the 4,075 nets of the route's markers again
+  (flow/scripts/reroute.tcl, run 018) brought the router from 8,147 to
+  2,129 markers after three more iterations, at about 40 minutes an
+  iteration; it had not ended when the session did, so it gave no
+  database, and no flow stage runs it yet.
 * Setup at SS misses by 77.3 ps (406 endpoints); the worst paths run in the
   ingress skid, where the capture clock arrives 74.1 ps before the launch
   clock. Hold misses by 4.5 ps at FF on 3 scan inputs; 145 pins exceed the
@@ -89,8 +94,11 @@ Open, each listed in `signoff/pending`:
   plan's 50 ps (own check; 40.3 ps estimated before routing).
 * The ECO stage (flow/scripts/eco.tcl, then eco_route.tcl) ran once, on run
   014's route (run 015). OpenROAD's detailed router routes every net again
-  from its guides and keeps old wires beside new ones, so the ECO's route
-  is a whole detailed route, which did not end in the session.
+  from its guides, so the ECO's route is a whole detailed route, which did
+  not end in the session. With the guides taken off the untouched nets the
+  router keeps their wires, but on the ECO's database it then reported
+  1,515,048 markers at 30% of its first pass (run 018); the cause is not
+  found.
   `FLOW_ECO=0` measures the route stage's database without it.
 * No `make signoff` from a clean checkout with an empty build folder has
   run on the frozen RTL: the whole flow takes longer than a working
