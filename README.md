@@ -19,16 +19,16 @@ by flow/scripts/image.tcl at 0.8 um a pixel (`FLOW_IMAGE_RESOLUTION=0.8`).
 ## Targets and results
 
 The table gives each target against its latest measurement, with the run
-that made it (records in `runs/`). The last whole sign-off, run 017, ran `signoff run signoff/qru.toml
---record` from commit 8b6110a on the frozen RTL's database after iteration
+that made it (records in `runs/`). The last whole sign-off, run 017, ran
+`signoff run signoff/qru.toml --record` from commit 8b6110a on the frozen RTL's database after iteration
 1 of the detailed route (flow run r014, stages to the route from commit
 c3fa6e6, equal by content stamps), not from a clean checkout. Its verdict:
 SIGNOFF OPEN qru (not signed off): 24 checks passed; routing, drc, lvs,
 slack and electrical are open, each under its pending row. Run 017 read
 the same database as run 016, whose figures the table gives. The figures
 of this README come from commit 5f3c7a7 and the runs it names, the
-verdict and the reroute from the commit that adds runs/017 and runs/018.
-The block is not signed off.
+verdict and the reroute from commits 268221b (runs/017) and 538ca56
+(runs/018). The block is not signed off.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
