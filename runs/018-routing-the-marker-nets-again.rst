@@ -77,16 +77,15 @@ Iteration    Markers     Elapsed   Peak memory
 1            6,681       65 min    43.4 GB
 2            4,461       46 min    43.5 GB
 3            2,129       34 min    43.5 GB
-4            2,004 at    --        --
-             40%
+4            1,577       27 min    43.5 GB
 ============ =========== ========= ===============
 
 The first pass took as long as the route stage's and left as many
 markers, so routing some 3% of the nets again costs a whole pass; but the
 route then fell below the 8,147 markers that the route stage had left, to
 2,129 after iteration 3, with M1 and M2 metal spacing (886) and M2
-end-of-line keep-out (174) first, and the wire length unchanged at
-1,027,334 um. The router saves nothing before its end, and it had not
+end-of-line keep-out (174) first, and 1,577 after iteration 4; the router gave 1,027,334 um of wire after
+iteration 3. The router saves nothing before its end, and it had not
 ended when the session did, so no database, sign-off or figure of the
 block comes from this run; its markers per iteration are the router's own
 log lines.

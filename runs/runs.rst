@@ -17,7 +17,7 @@ Run 016 signs off run 014's route without the ECO, and its DRC column gives
 sign-off's rule hits. Run 017 repeats run 016's sign-off on the same
 database for its verdict (SIGNOFF OPEN). Run 018 routed the nets of run
 014's markers again by hand with flow/scripts/reroute.tcl; its DRC column
-gives the router's markers after iteration 3, and the run had not ended.
+gives the router's markers after iteration 4, and the run had not ended.
 Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
@@ -42,5 +42,5 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 015   1320576, 4e5d7ce   ECO          -77.3     -6.8        -4.5      0          --         27,452          015
 016   c3fa6e6, 3d23473   sign-off     -77.3     -6.8        -4.5      0          7,516      27,415          016
 017   c3fa6e6, 8b6110a   sign-off     -77.3     -6.8        -4.5      0          7,516      27,415          017
-018   --                 reroute      --        --          --        --         2,129      27,415          018
+018   --                 reroute      --        --          --        --         1,577      27,415          018
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

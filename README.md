@@ -83,7 +83,7 @@ Open, each listed in `signoff/pending`:
   picks kept inside the lane, or a route that can run for many hours.
   Routing only the 4,075 nets of the route's markers again
   (flow/scripts/reroute.tcl, run 018) brought the router from 8,147 to
-  2,129 markers after three more iterations, at about 40 minutes an
+  1,577 markers after four more iterations, at about 27 to 65 minutes an
   iteration; it had not ended when the session did, so it gave no
   database, and no flow stage runs it yet.
 * Setup at SS misses by 77.3 ps (406 endpoints); the worst paths run in the
