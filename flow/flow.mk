@@ -172,25 +172,24 @@ $(FLOW_DIR)/5_1_global_route.stamp: $(FLOW_DIR)/4_cts.stamp $(FLOW_SCRIPTS)/glob
 $(FLOW_DIR)/5_2_detail_route.stamp: $(FLOW_DIR)/5_1_global_route.stamp $(FLOW_SCRIPTS)/route.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,route,5_2_detail_route)
 
-# ECO on the routed database with its extracted parasitics, then, in a
-# session of its own, the detailed route of the changed database and fill
-$(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SETTINGS) FORCE
+# The route stage stops after iteration 1. The reroute stage takes up its
+# database and routes again only the nets that its markers name, keeping the
+# wires of every other net (flow/scripts/reroute.tcl, runs/018).
+$(FLOW_DIR)/5_2_reroute.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS)/reroute.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,reroute,5_2_reroute)
+
+# ECO on the rerouted database with its extracted parasitics, by
+# threshold-voltage swaps only, which need no route (flow/scripts/eco.tcl),
+# then fill in a session of its own. With FLOW_ECO=0 the rerouted database is
+# filled as it is, to measure the route without the ECO.
+$(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_2_reroute.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,eco,5_3_eco)
 
-#
-# The ECO's route is a whole detailed route (runs/015). With FLOW_ECO=0 the
-# routed database of the route stage is filled as it is, without the ECO, to
-# measure a route that the router does not finish in a session.
 FLOW_ECO ?= 1
-ifeq ($(FLOW_ECO),1)
-$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_3_eco.stamp $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SETTINGS) FORCE
-	$(call flow_stamped,$(call flow_session,eco_route,5_route) \
-	  && $(call flow_image,5_route),$(FLOW_DIR)/5_route.odb)
-else
-$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SETTINGS) FORCE
-	$(call flow_stamped,$(call flow_session,fill,5_route) \
-	  && $(call flow_image,5_route),$(FLOW_DIR)/5_route.odb)
-endif
+FLOW_FILL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_3_eco,5_2_reroute)
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/$(FLOW_FILL_FROM).stamp $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stamped,$(call flow_session,fill,5_route,FLOW_FILL_FROM=$(FLOW_FILL_FROM)) \
+	  && $(call flow_image,5_route),$(FLOW_DIR)/5_route.odb,--value $(FLOW_FILL_FROM))
 
 # ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS

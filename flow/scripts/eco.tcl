@@ -1,10 +1,10 @@
 # ==============================================================================
-# eco.tcl  Timing and electrical ECO on the routed database
+# eco.tcl  Timing ECO on the routed database, by threshold voltage only
 # ==============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 set_thread_count $route_threads
-load_stage 5_2_detail_route
+load_stage 5_2_reroute
 set ::clock_tree_built 1
 load_constraints
 file mkdir $flow_dir/reports
@@ -32,79 +32,78 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir
 # Repair
 # ------------------------------------------------------------------------------
 
+# Why only threshold voltage. An ECO that adds, moves or resizes cells needs
+# a detailed route afterwards, and on this block that route is a whole one:
+# with guides on every net the router routes every net again (runs/015), and
+# with the guides taken off the nets that keep their wires, the nets under
+# the 1,616 cells that the first ECO had legalized gave 1,515,048 markers at
+# 30% of the first pass (runs/018). A cell and its twin of the other
+# threshold voltage share their layout apart from the implant, so a swap
+# needs no route, no legalization and no new extraction: the wires and the
+# parasitics read above stay valid, and the GDS is written anew from the
+# swapped database. Hold and slew repair, which need new cells, are left to
+# the route stage's repair and listed as misses where they remain.
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-
+# The resizer reports each swap to the global router, which must hold the
+# design's guides for that (without it the swap ends in a segmentation fault
+# inside the global router, seen on the platform's gcd example). The
+# incremental global route is started for that alone and never ended: no
+# route follows the swaps, so no guide is used again. Every violating
+# endpoint is worked on (-repair_tns 100), not only the worst.
 global_route -start_incremental
-repair_electrical
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $eco_setup_iterations -skip_last_gasp
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_hold_buffers
-set_dont_use $hold_buffers
+repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 \
+  -max_iterations $eco_setup_iterations -skip_last_gasp
 
-# ------------------------------------------------------------------------------
-# Legalization of the changed cells
-# ------------------------------------------------------------------------------
-
-# Unchanged cells are locked, so that only new and resized cells move
-set changed {}
-set locked {}
+# Every change must be a swap to the twin of the other threshold voltage:
+# the same cell name up to the library's suffix, the same size. Anything
+# else would need a route, so it stops the stage.
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
+  return $base
+}
+set swapped 0
+set other 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
-    lappend locked [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
+  if {![dict exists $masters_before $name]} {
+    incr other
+    puts "eco: new instance $name"
+    continue
   }
-}
-puts "eco: [llength $changed] new or resized cells"
-detailed_placement -max_displacement $route_displacement
-foreach entry $locked {
-  [lindex $entry 0] setPlacementStatus [lindex $entry 1]
-}
-check_placement
-
-# ------------------------------------------------------------------------------
-# Route the touched nets
-# ------------------------------------------------------------------------------
-
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+  set before [dict get $masters_before $name]
+  set master [$inst getMaster]
+  set after [$master getName]
+  if {$before eq $after} continue
+  set old [[ord::get_db] findMaster $before]
+  if {[vt_base $before] ne [vt_base $after] || [$old getWidth] != [$master getWidth]
+      || [$old getHeight] != [$master getHeight]} {
+    incr other
+    puts "eco: $name changed from $before to $after, which is not a threshold-voltage twin"
+    continue
   }
+  incr swapped
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+if {[dict size $masters_before] != [llength [$block getInsts]]} {
+  incr other
+  puts "eco: [dict size $masters_before] instances before the repair, [llength [$block getInsts]] after"
 }
-puts "eco: [dict size $touched] nets routed again"
+if {$other > 0} { error "eco: $other changes other than threshold-voltage swaps" }
+puts "eco: $swapped cells swapped to the other threshold voltage"
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+}
+puts [format "eco: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+# The specification allows SLVT on at most 28% of the cells ($slvt_limit).
+if {$slvt > $slvt_limit * $cells} { error [format "eco: the swaps take the SLVT share above %.0f%%" [expr {100 * $slvt_limit}]] }
 
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_3_eco_congestion.rpt
-
-# The router of this OpenROAD routes every net again from its guides, and the
-# wires of the routed database are not kept (run 015: track assignment of
-# the ECO's route took the same 1,049,000 wires as the route stage's). Its
-# memory is the machine's, so it runs in a session of its own, eco_route.tcl,
-# with neither parasitics nor timing loaded. Every signal net must then have
-# its guides in the database.
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[llength [$net getGuides]] == 0} {
-    incr unguided
-    if {$unguided <= 10} { puts "eco: net [$net getName] has no route guides" }
-  }
-}
-if {$unguided > 0} {
-  error "eco: $unguided signal nets have no route guides after the incremental global route"
-}
-global_connect
+report_stage 5_3_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/5_3_eco_electrical.rpt
 save_stage 5_3_eco
-report_design_area

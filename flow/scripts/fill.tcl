@@ -1,9 +1,13 @@
 # ==============================================================================
-# fill.tcl  Fill of the routed database without the ECO (FLOW_ECO=0)
+# fill.tcl  Fill of the routed database
 # ==============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
-load_stage 5_2_detail_route
+# The ECO's database, or with FLOW_ECO=0 the reroute's (flow.mk)
+if {![info exists ::env(FLOW_FILL_FROM)] || $::env(FLOW_FILL_FROM) ni {5_3_eco 5_2_reroute}} {
+  error "fill: FLOW_FILL_FROM must name 5_3_eco or 5_2_reroute"
+}
+load_stage $::env(FLOW_FILL_FROM)
 
 # Filler cells only: decap cells placed after routing can break M1 spacing.
 # SLVT cells sit on their own implant and take the SLVT fillers (DPL-0050).

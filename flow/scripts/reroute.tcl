@@ -23,9 +23,15 @@ set block [ord::get_db_block]
 # Here the wires of each net named in a marker are destroyed, so that both
 # nets of a spacing or short marker are routed again from their global-route
 # guides, and every other net loses its guides, so that the router keeps its
-# wires. The router's own end is 64 iterations, or fewer once no marker is
-# left. It is not yet a stage of flow.mk: run 018 ran it by hand, and it had
-# not ended when the session did.
+# wires.
+#
+# Run 018 ran this script by hand with the router's own end of 64
+# iterations: after iterations 0 to 4 its markers were 43,965 / 6,681 /
+# 4,461 / 2,129 / 1,577, at 27 to 65 minutes an iteration and 43.5 GB peak,
+# and the session ended before the router did, which saves nothing before
+# its end. The stage therefore ends after iteration 6, which fits with the
+# stages after it in one working session; the markers left are misses.
+set reroute_end_iteration 6
 set report $flow_dir/reports/5_2_route_drc.rpt
 if {![file exists $report]} { error "reroute: the route stage's marker report $report is missing" }
 set channel [open $report]
@@ -77,7 +83,7 @@ foreach net [$block getNets] {
 if {$unguided > 0} { error "reroute: $unguided signal nets have neither wires nor guides" }
 puts "reroute: $to_route nets to route, $kept nets keep their wires"
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-detailed_route -output_drc $flow_dir/reports/5_2_reroute_drc.rpt -droute_end_iter 64 \
+detailed_route -output_drc $flow_dir/reports/5_2_reroute_drc.rpt -droute_end_iter $reroute_end_iteration \
   -drc_report_iter_step 5 -verbose 1
 set antennas [check_antennas -report_file $flow_dir/reports/5_2_reroute_antennas.rpt]
 set markers 0

@@ -85,21 +85,24 @@ Open, each listed in `signoff/pending`:
   (flow/scripts/reroute.tcl, run 018) brought the router from 8,147 to
   1,577 markers after four more iterations, at about 27 to 65 minutes an
   iteration; it had not ended when the session did, so it gave no
-  database, and no flow stage runs it yet.
+  database. It is now the flow stage 5_2_reroute, which ends after
+  iteration 6 so that the stages after it fit in a working session.
 * Setup at SS misses by 77.3 ps (406 endpoints); the worst paths run in the
   ingress skid, where the capture clock arrives 74.1 ps before the launch
   clock. Hold misses by 4.5 ps at FF on 3 scan inputs; 145 pins exceed the
   320 ps slew limit at SS.
 * Register clock skew at SS is 96.6 ps with routed parasitics against the
   plan's 50 ps (own check; 40.3 ps estimated before routing).
-* The ECO stage (flow/scripts/eco.tcl, then eco_route.tcl) ran once, on run
-  014's route (run 015). OpenROAD's detailed router routes every net again
-  from its guides, so the ECO's route is a whole detailed route, which did
-  not end in the session. With the guides taken off the untouched nets the
-  router keeps their wires, but on the ECO's database it then reported
-  1,515,048 markers at 30% of its first pass (run 018); the cause is not
-  found.
-  `FLOW_ECO=0` measures the route stage's database without it.
+* The ECO stage (flow/scripts/eco.tcl) first resized and buffered cells and
+  then routed again (run 015). OpenROAD's detailed router routes every net
+  again from its guides, so that route was a whole detailed route, which did
+  not end in the session, and with the guides taken off the untouched nets
+  the router reported 1,515,048 markers at 30% of its first pass on the
+  ECO's database (run 018; the cause is not found). The ECO stage now swaps
+  cells to their twin of the other threshold voltage only, which keeps
+  every wire, and fill follows it; hold and slew repair, which need new
+  cells, are left to the stages before the route. `FLOW_ECO=0` fills the
+  rerouted database without the ECO.
 * No `make signoff` from a clean checkout with an empty build folder has
   run on the frozen RTL: the whole flow takes longer than a working
   session. Release 1.0 has not been made.
