@@ -55,8 +55,10 @@ include checks/checks.mk
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
-# The checks run after a failed sign-off too, so that one run shows every miss
-signoff: flow-final
+# The checks run after a failed sign-off too, so that one run shows every miss.
+# The views come first, since sign-off compares the committed LEF and Liberty
+# with the ones just built.
+signoff: flow-final views
 	$(SIGNOFF) run signoff/qru.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k checks || status=1; exit $$status
 

@@ -235,8 +235,10 @@ clock-to-output delay. A model gives every port with its direction and
 capacitance, the supplies as power and ground pins, the clock latency of the
 tree as minimum and maximum clock tree path arcs on ``clk``, setup and hold
 arcs at the inputs and clock-to-output arcs at the outputs. It is written
-from the functional constraints without the driving cell on ``clk``, because
-that cell's delay would count into every arc. ``scan_en`` is left free, so
+from the functional constraints without their driving cells, on ``clk`` and
+on the data inputs, because a driving cell's delay would count into the
+model's arcs: the clock's into every arc, a data input's into that input's.
+The chip's own drivers are timed at the top. ``scan_en`` is left free, so
 that the model also holds its arcs and those of the scan chains for shift
 mode. The arcs include the block's own derates (5% on cells and nets, 10% on
 the memories), and the memories have a typical view only, so the models are

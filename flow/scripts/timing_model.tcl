@@ -14,14 +14,17 @@ set name qru_[string tolower $tag]
 # Constraints for the model
 # ------------------------------------------------------------------------------
 
-# The clock port's driving cell would count into every arc of the model, so
-# the functional constraints are read without it.
+# A driving cell counts into the model's arcs: the clock port's into every
+# arc (about 25 ps, by the sign-off tool's closing notes), a data port's
+# into that port's arcs. The chip's own drivers stand at the top, so the
+# functional constraints are read without any set_driving_cell: the clock
+# port's and the data inputs' line.
 set channel [open $flow_root/constraints/qru_func.sdc]
 set constraints [read $channel]
 close $channel
-set dropped [regsub -all -line {^\s*set_driving_cell\s.*\[get_ports clk\].*$} $constraints "" constraints]
-if {$dropped != 1} {
-  error "timing_model: $dropped clock driving cells found in qru_func.sdc, expected one"
+set dropped [regsub -all -line {^\s*set_driving_cell\s.*$} $constraints "" constraints]
+if {$dropped != 2} {
+  error "timing_model: $dropped set_driving_cell lines found in qru_func.sdc, expected two (data inputs and clock)"
 }
 set model_sdc $flow_dir/timing_model_[string tolower $tag].sdc
 set channel [open $model_sdc w]
