@@ -180,13 +180,18 @@ $(FLOW_DIR)/5_2_reroute.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS
 
 # ECO on the rerouted database with its extracted parasitics, by
 # threshold-voltage swaps only, which need no route (flow/scripts/eco.tcl),
-# then fill in a session of its own. With FLOW_ECO=0 the rerouted database is
+# then fill in a session of its own. With FLOW_ECO=0 the routed database is
 # filled as it is, to measure the route without the ECO.
-$(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_2_reroute.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SETTINGS) FORCE
-	$(call flow_stage,eco,5_3_eco)
+# With FLOW_REROUTE=0 the ECO and fill take the route stage's database
+# without the reroute, whose iterations outlast a working session on their
+# own (runs/018, runs/019).
+FLOW_REROUTE ?= 1
+FLOW_ROUTED = $(if $(filter 1,$(FLOW_REROUTE)),5_2_reroute,5_2_detail_route)
+$(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/$(FLOW_ROUTED).stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stamped,$(call flow_session,eco,5_3_eco,FLOW_ROUTED=$(FLOW_ROUTED)),$(FLOW_DIR)/5_3_eco.odb,--value $(FLOW_ROUTED))
 
 FLOW_ECO ?= 1
-FLOW_FILL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_3_eco,5_2_reroute)
+FLOW_FILL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_3_eco,$(FLOW_ROUTED))
 $(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/$(FLOW_FILL_FROM).stamp $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stamped,$(call flow_session,fill,5_route,FLOW_FILL_FROM=$(FLOW_FILL_FROM)) \
 	  && $(call flow_image,5_route),$(FLOW_DIR)/5_route.odb,--value $(FLOW_FILL_FROM))

@@ -4,7 +4,11 @@
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 set_thread_count $route_threads
-load_stage 5_2_reroute
+# The reroute's database, or with FLOW_REROUTE=0 the route stage's (flow.mk)
+if {![info exists ::env(FLOW_ROUTED)] || $::env(FLOW_ROUTED) ni {5_2_reroute 5_2_detail_route}} {
+  error "eco: FLOW_ROUTED must name 5_2_reroute or 5_2_detail_route"
+}
+load_stage $::env(FLOW_ROUTED)
 set ::clock_tree_built 1
 load_constraints
 file mkdir $flow_dir/reports

@@ -47,11 +47,13 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_bu
 # Scan-in pins that hold repair left short get a hold buffer of their own on
 # the pin, in two rounds. repair_timing buffers the driving net, which also
 # feeds registers short of setup, and stopped there (RSZ-0064): run 009
-# signed off with hold misses of up to 51.3 ps, all on scan-in pins.
+# signed off with hold misses of up to 51.3 ps, all on scan-in pins. The
+# pins are mended up to the hold margin: run 016 met 0 here and signed off
+# 3 scan-in pins at FF 4.5 ps short with the routed parasitics.
 set mended 0
 foreach round {1 2} {
   foreach corner [dict keys $corner_tags] {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1] {
       set pin [get_property $path_end endpoint]
       if {[get_property $pin lib_pin_name] ne "SI"} continue
       insert_buffer -buffer_cell [lindex $hold_buffers end] -load_pins $pin \

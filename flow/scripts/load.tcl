@@ -74,6 +74,8 @@ proc load_constraints {{mode func}} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use
+  global detail_padding
+  set_placement_padding -global -left $detail_padding -right $detail_padding
 }
 
 # The scan enable is held by case analysis in both modes, and repair_design

@@ -96,4 +96,10 @@ set scan_chains      8
 set slvt_limit       0.28
 set filler_masters   {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set place_density    0.60
+# Sites kept free on each side of a cell at every legalization, as global
+# placement pads its cells (global_place.tcl). Without it the legalizer
+# abutted the cells that the placer had spread, and run 014's router left
+# 10,602 of its 43,454 first-pass markers as end-of-line keep-out on M2 and
+# 20,827 on M2 in all, where the cells' pins are reached.
+set detail_padding   1
 set threads          4
