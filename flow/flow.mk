@@ -182,10 +182,12 @@ $(FLOW_DIR)/5_2_reroute.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS
 # threshold-voltage swaps only, which need no route (flow/scripts/eco.tcl),
 # then fill in a session of its own. With FLOW_ECO=0 the routed database is
 # filled as it is, to measure the route without the ECO.
-# With FLOW_REROUTE=0 the ECO and fill take the route stage's database
-# without the reroute, whose iterations outlast a working session on their
-# own (runs/018, runs/019).
-FLOW_REROUTE ?= 1
+# The ECO and fill take the route stage's database (after iteration 1)
+# unless FLOW_REROUTE=1 puts the reroute stage between them. The reroute
+# takes about five hours to its iteration 6 (runs/018), so the route,
+# reroute and sign-off do not fit in one working session, and the default
+# flow leaves it out (runs/019).
+FLOW_REROUTE ?= 0
 FLOW_ROUTED = $(if $(filter 1,$(FLOW_REROUTE)),5_2_reroute,5_2_detail_route)
 $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/$(FLOW_ROUTED).stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stamped,$(call flow_session,eco,5_3_eco,FLOW_ROUTED=$(FLOW_ROUTED)),$(FLOW_DIR)/5_3_eco.odb,--value $(FLOW_ROUTED))

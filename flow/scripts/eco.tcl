@@ -58,8 +58,24 @@ foreach inst [$block getInsts] {
 # route follows the swaps, so no guide is used again. Every violating
 # endpoint is worked on (-repair_tns 100), not only the worst.
 global_route -start_incremental
+# The hold buffers are kept as they are. Their twins of the other threshold
+# voltage are barred with the other fractional drives (settings.tcl), so
+# the swap took 67 of them in run 019 to BUFx4 of the other threshold
+# voltage, a different cell that the check below refused; and a faster hold
+# buffer would give back the hold margin that it was placed for.
+set held 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hold_buffers} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "eco: $held hold buffers kept as they are"
 repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 \
   -max_iterations $eco_setup_iterations -skip_last_gasp
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hold_buffers} { $inst setDoNotTouch 0 }
+}
 
 # Every change must be a swap to the twin of the other threshold voltage:
 # the same cell name up to the library's suffix, the same size. Anything

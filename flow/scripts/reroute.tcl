@@ -29,8 +29,10 @@ set block [ord::get_db_block]
 # iterations: after iterations 0 to 4 its markers were 43,965 / 6,681 /
 # 4,461 / 2,129 / 1,577, at 27 to 65 minutes an iteration and 43.5 GB peak,
 # and the session ended before the router did, which saves nothing before
-# its end. The stage therefore ends after iteration 6, which fits with the
-# stages after it in one working session; the markers left are misses.
+# its end. The stage therefore ends after iteration 6, about five hours;
+# with the stages before and after it that outlasts a working session, so
+# the default flow leaves the stage out and make runs it only with
+# FLOW_REROUTE=1 (flow.mk). The markers left are misses.
 set reroute_end_iteration 6
 set report $flow_dir/reports/5_2_route_drc.rpt
 if {![file exists $report]} { error "reroute: the route stage's marker report $report is missing" }

@@ -86,7 +86,9 @@ Open, each listed in `signoff/pending`:
   1,577 markers after four more iterations, at about 27 to 65 minutes an
   iteration; it had not ended when the session did, so it gave no
   database. It is now the flow stage 5_2_reroute, which ends after
-  iteration 6 so that the stages after it fit in a working session.
+  iteration 6, about five hours; the default flow leaves it out
+  (`FLOW_REROUTE=1` puts it in), since with it the flow outlasts a
+  working session.
 * Setup at SS misses by 77.3 ps (406 endpoints); the worst paths run in the
   ingress skid, where the capture clock arrives 74.1 ps before the launch
   clock. Hold misses by 4.5 ps at FF on 3 scan inputs; 145 pins exceed the
