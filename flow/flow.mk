@@ -189,8 +189,10 @@ $(FLOW_DIR)/5_2_reroute.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS
 # flow leaves it out (runs/019).
 FLOW_REROUTE ?= 0
 FLOW_ROUTED = $(if $(filter 1,$(FLOW_REROUTE)),5_2_reroute,5_2_detail_route)
-$(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/$(FLOW_ROUTED).stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SETTINGS) FORCE
-	$(call flow_stamped,$(call flow_session,eco,5_3_eco,FLOW_ROUTED=$(FLOW_ROUTED)),$(FLOW_DIR)/5_3_eco.odb,--value $(FLOW_ROUTED))
+$(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/$(FLOW_ROUTED).stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_apply.tcl \
+    $(FLOW_SCRIPTS)/wire_check.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stamped,$(call flow_session,eco,5_3_eco_repair,FLOW_ROUTED=$(FLOW_ROUTED)) \
+	  && $(call flow_session,eco_apply,5_3_eco,FLOW_ROUTED=$(FLOW_ROUTED)),$(FLOW_DIR)/5_3_eco.odb,--value $(FLOW_ROUTED))
 
 FLOW_ECO ?= 1
 FLOW_FILL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_3_eco,$(FLOW_ROUTED))

@@ -1,5 +1,6 @@
 # ==============================================================================
-# eco.tcl  Timing ECO on the routed database, by threshold voltage only
+# eco.tcl  Timing ECO on the routed database, by threshold voltage only:
+#          the swaps, which eco_apply.tcl makes
 # ==============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
@@ -124,6 +125,19 @@ puts [format "eco: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $sl
 # The specification allows SLVT on at most 28% of the cells ($slvt_limit).
 if {$slvt > $slvt_limit * $cells} { error [format "eco: the swaps take the SLVT share above %.0f%%" [expr {100 * $slvt_limit}]] }
 
-report_stage 5_3_eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/5_3_eco_electrical.rpt
-save_stage 5_3_eco
+report_stage 5_3_eco_repair
+
+# The resizer's swaps destroy the wires of the swapped cells' nets through
+# the incremental global route: run 019's first ECO database had 911
+# signal nets without a wire, which sign-off found open. This session
+# therefore saves no database. It writes the swaps, and eco_apply.tcl makes
+# them in a session of its own on the routed database, without the global
+# router, and checks that every wire is kept.
+set channel [open $flow_dir/5_3_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set after [[$inst getMaster] getName]
+  if {$after ne [dict get $masters_before $name]} { puts $channel [list $name $after] }
+}
+close $channel
+puts "eco: $swapped swaps written to $flow_dir/5_3_eco_swaps.txt"
