@@ -85,3 +85,60 @@ demand in the lane array, which the padding leaves as it was. The padding
 stays in the flow, since this run and its database follow it; global
 route after repair read 21.9 ps better than the control, which one pair of
 runs does not separate from placement noise. It is not a fix for routing.
+
+Iteration 1 left 8,040 markers (run 014: 8,147), with no antenna
+violation. The route stage took 2 hours 27 minutes (8,824 s) at a peak of
+44.2 GB by the router's count, 45.3 GB for the process, of the machine's
+47 GB:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    297      0    152      0     25      0      6
+   EOL                  0    408      0    106      0    179      0     21      0      9      0
+   Metal Spacing      134    141      0   1107      0    487      0     73      0     14      0
+   Recheck             12    445      0    325      0     40      0      1      0      0      0
+   Short                0    290     15    240      3    333      5     24      0      7      0
+   eolKeepOut           0   1767      0    397      0    848      0     99      0     30      0
+
+The reroute stage (flow/scripts/reroute.tcl) did not run: it takes about
+five hours to its iteration 6 (runs/018), and with it the flow does not fit
+in a working session. Commit 84926d0 makes the flow leave it out by
+default (``FLOW_REROUTE=1`` puts it back), so that ``make signoff`` takes
+the route stage's database through the ECO.
+
+ECO
+===
+
+The ECO stage (flow/scripts/eco.tcl) ran for the first time on the block.
+Its first start, at commit a877c69, swapped 410 cells, 67 of them hold
+buffers HB4xp67 to BUFx4 of the other threshold voltage, since the twins of
+the hold buffers are barred with the other fractional drives; the stage's
+own check refused those 67 changes and stopped:
+
+.. code-block:: text
+
+   eco: hold25806 changed from HB4xp67_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, which is not a threshold-voltage twin
+   Error: eco.tcl, 97 eco: 67 changes other than threshold-voltage swaps
+
+Commit 84926d0 keeps the 11,453 hold buffers out of the repair (a faster
+hold buffer would also give back the hold margin it was placed for). The
+stage then took 232 s at a peak of 4.7 GB:
+
+=============================== ===================== =====================
+SS, mode func, extracted        Before the ECO        After the ECO
+=============================== ===================== =====================
+worst setup slack               -73.5 ps              -36.7 ps
+setup TNS                       -3.33 ns              -0.57 ns
+endpoints short of setup        251                   --
+hold at SS / FF                 +15.5 / -8.5 ps       +15.5 / -8.5 ps
+cells swapped                   --                    409, all twins
+SLVT share                      --                    14.43% (19,542 of
+                                                      135,464 cells)
+=============================== ===================== =====================
+
+The worst path after the ECO runs from the broadcast operand register
+``u_lanes.broadcast[17]`` to ``u_lanes.g_lane[2].u_lane.p_ii_low[24]``;
+repair_timing ended with RSZ-0062 (unable to repair all setup violations),
+since no further swap improved a path. The ECO's figures are the flow's
+own extraction; the sign-off figures follow.
