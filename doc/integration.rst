@@ -145,33 +145,35 @@ arrive with the registers. Port budgets count from the mean clock arrival at
 the registers.
 
 The table gives the clock arrival at the registers of the frozen RTL's
-block after iteration 1 of its detailed route (runs/016), from the clock
-port, with extracted parasitics and the derates of the constraints, as
-checks/clock_tree.tcl reports it.
+block after iteration 1 of its detailed route and the ECO (runs/019), from
+the clock port, with extracted parasitics and the derates of the
+constraints, as checks/clock_tree.tcl reports it.
 
 ====== =========== =========== =========== ==============
 Corner Minimum, ps Mean, ps    Maximum, ps SRAM pins, ps
 ====== =========== =========== =========== ==============
-SS     443.6       489.5       540.2       472.4 to 503.9
-TT     342.9       374.9       419.5       360.4 to 383.3
-FF     288.2       310.9       352.5       295.6 to 314.0
+SS     489.8       533.6       606.6       491.0 to 550.0
+TT     373.0       408.1       479.4       373.4 to 422.7
+FF     304.2       336.6       408.3       304.8 to 349.1
 ====== =========== =========== =========== ==============
 
-The port registers lie within 39.1 ps of the register mean at SS, 26.2 ps
-at TT and 17.4 ps at FF (sign-off, limit 44.45 ps). The register skew of
-96.6 ps at SS misses the plan's 50 ps, and the route is not finished, so the
-block's clock latency is not final.
+The port registers lie within 43.8 ps of the register mean at SS, 33.3 ps
+at TT and 27.5 ps at FF (own check; the limit is 44.45 ps). The register
+skew of 116.7 ps at SS misses the plan's 50 ps, and the route is not
+finished, so the block's clock latency is not final.
 
 Port timing
 -----------
 
-The output budgets of the qru interface specification, section 5, pass at
-SS, TT and FF in run 016; the least output slack at SS is 146.4 ps, on
-``s_axis_tready`` from the west reset register. The input budgets are
-judged with the register paths: setup passes at TT and FF, and at SS, where
-406 endpoints miss, the misses were not sorted by startpoint in this run. In the timing models of
-that run, the clock-to-output delay of ``m_axis_tvalid`` at the smallest
-load of the table is 584.4 ps at SS, 439.5 ps at TT and 357.0 ps at FF,
+The port budgets of the qru interface specification, section 5, are judged
+with the register paths. In run 019 setup passes at TT and FF; at SS 17
+endpoints miss, and the worst paths in the sign-off report run from the
+broadcast operand registers to the lanes' product registers. The port
+paths were not read out on their own in run 019; in run 016 every output
+budget passed, the least output slack at SS being 146.4 ps on
+``s_axis_tready`` from the west reset register. In the timing models of
+run 019, the clock-to-output delay of ``m_axis_tvalid`` at the smallest
+load of the table is 632.7 ps at SS, 475.8 ps at TT and 385.4 ps at FF,
 the clock tree's latency included. These figures rest on the memories'
 typical-only timing views and an unfinished route, and are estimates.
 
@@ -191,7 +193,7 @@ Scan shift runs on ``clk`` with ``scan_en`` high, at the 10 ns period of mode
 shift with every scan port at 40% of the period. The 16,988 flops lie in
 eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of 2,123 flops
 (chains 0, 2, 4 and 6) and 2,124 flops (chains 1, 3, 5 and 7), stitched in
-order of placement at global placement (flow run r014). The scan flop
+order of placement at global placement (flow run qru, runs/019). The scan flop
 SDFHx1 has only an inverting output, so each chain inverts at every flop,
 and the chip's patterns must allow for it, as the block's own scan shift
 check (``make check-scan``) does on the final netlist.
@@ -251,8 +253,9 @@ arrival it counts from, and the file needs no helper script.
 The LEF and the three timing models are kept in the folder views/, where
 sign-off checks that they equal the ones just built. ``make views-update``
 copies them there from build/views, and refuses a final database that was
-not made from a detail-routed one. The views kept there were built by commit fe8d03c from the final database
-of run 016, whose route stopped after iteration 1, so they are not those of
-a signed-off block. ``make check-m7`` checks the LEF against the reserved tracks
+not made from a detail-routed one. The timing models kept there were built
+by commit 1336d6e from the final database of run 019, whose route stopped
+after iteration 1, and the LEF built from it equals the one of commit
+fe8d03c, so they are not those of a signed-off block. ``make check-m7`` checks the LEF against the reserved tracks
 (section 3), and ``make check-m7-selftest`` shows that the check fails on a
 LEF that blocks one.

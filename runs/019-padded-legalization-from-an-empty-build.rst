@@ -110,27 +110,51 @@ the route stage's database through the ECO.
 ECO
 ===
 
-The ECO stage (flow/scripts/eco.tcl) ran for the first time on the block.
-Its first start, at commit a877c69, swapped 410 cells, 67 of them hold
-buffers HB4xp67 to BUFx4 of the other threshold voltage, since the twins of
-the hold buffers are barred with the other fractional drives; the stage's
-own check refused those 67 changes and stopped:
+The ECO stage ran for the first time on the block, in three starts.
 
-.. code-block:: text
+1. At commit a877c69 the resizer's threshold-voltage swap took 410 cells,
+   67 of them hold buffers HB4xp67 to BUFx4 of the other threshold voltage,
+   since the twins of the hold buffers are barred with the other fractional
+   drives. The stage's own twin check refused those 67 and stopped:
 
-   eco: hold25806 changed from HB4xp67_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, which is not a threshold-voltage twin
-   Error: eco.tcl, 97 eco: 67 changes other than threshold-voltage swaps
+   .. code-block:: text
 
-Commit 84926d0 keeps the 11,453 hold buffers out of the repair (a faster
-hold buffer would also give back the hold margin it was placed for). The
-stage then took 232 s at a peak of 4.7 GB:
+      eco: hold25806 changed from HB4xp67_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, which is not a threshold-voltage twin
+      Error: eco.tcl, 97 eco: 67 changes other than threshold-voltage swaps
+
+2. Commit 84926d0 keeps the 11,453 hold buffers out of the repair (a faster
+   hold buffer would also give back the hold margin it was placed for). The
+   stage then swapped 409 cells, all twins, and the flow went on to GDS and
+   the views. The sign-off run of that database (commit 84926d0, stopped
+   after 52 minutes, once its findings were in) failed ``parasitics``:
+   911 of 135,283 loaded nets had no parasitics, and ``lvs`` found the same
+   911 nets open, for example ``_026548_ (_182299_/A on M1 at 118.567
+   73.746 um does not reach place16247/A)``. The route stage's database
+   has a wire on every signal net and the ECO's had none on those 911: the
+   resizer's swaps under the incremental global route, which the swaps need
+   to run at all (runs/018), destroyed the wires of the swapped cells'
+   nets. The scratch test on the platform's gcd example had checked the
+   swaps and not the wires.
+
+3. Commit 062ee0b splits the stage. eco.tcl finds and checks the swaps as
+   before and writes them to 5_3_eco_swaps.txt without saving a database;
+   eco_apply.tcl loads the routed database again, makes the swaps with
+   odb's swapMaster without the global router, and fails if any signal net
+   with two or more pins has no wire (flow/scripts/wire_check.tcl). The
+   check failed on the database of start 2 (``911 signal nets have no wire,
+   first _000134_ _000211_ _000397_ _000477_ _000594_``) and passed on the
+   route stage's database and on the new ECO database. The platform's L and
+   SL LEFs give every cell the same size and pins (a comparison of all 212
+   cells), so a swap moves no pin.
+
+The two sessions took 8 minutes together. With the flow's own extraction:
 
 =============================== ===================== =====================
 SS, mode func, extracted        Before the ECO        After the ECO
 =============================== ===================== =====================
 worst setup slack               -73.5 ps              -36.7 ps
 setup TNS                       -3.33 ns              -0.57 ns
-endpoints short of setup        251                   --
+endpoints short of setup        251                   not counted
 hold at SS / FF                 +15.5 / -8.5 ps       +15.5 / -8.5 ps
 cells swapped                   --                    409, all twins
 SLVT share                      --                    14.43% (19,542 of
@@ -140,5 +164,25 @@ SLVT share                      --                    14.43% (19,542 of
 The worst path after the ECO runs from the broadcast operand register
 ``u_lanes.broadcast[17]`` to ``u_lanes.g_lane[2].u_lane.p_ii_low[24]``;
 repair_timing ended with RSZ-0062 (unable to repair all setup violations),
-since no further swap improved a path. The ECO's figures are the flow's
-own extraction; the sign-off figures follow.
+since no further swap improved a path.
+
+Clock tree with routed parasitics
+=================================
+
+``make check-clock-tree`` on the final database with its extraction:
+
+====== ============ ============ ============ =============== ============
+Corner Registers,   Registers,   Register     Port registers, Worst clock
+       min-max, ps  mean, ps     skew, ps     farthest, ps    slew, ps
+====== ============ ============ ============ =============== ============
+SS     489.8-606.6  533.6        116.7        -43.8           55.1
+TT     373.0-479.4  408.1        106.4        -33.3           40.8
+FF     304.2-408.3  336.6        104.1        -27.5           34.2
+====== ============ ============ ============ =============== ============
+
+The check fails on the plan's 50 ps (``FAIL clock_tree: register skew 116.7
+ps at SS, limit 50.0 ps``; run 016: 96.6 ps). The same tree read 40.6 ps
+with estimated parasitics after the tree stage, so the routed clock wires,
+not the tree's plan, make the spread; the latest registers sit 72.9 ps
+after the mean. Which branches they are on was not looked into in this
+run. The SRAM clock pins lie 10.6 ps before the register mean at SS.

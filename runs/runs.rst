@@ -18,6 +18,9 @@ sign-off's rule hits. Run 017 repeats run 016's sign-off on the same
 database for its verdict (SIGNOFF OPEN). Run 018 routed the nets of run
 014's markers again by hand with flow/scripts/reroute.tcl; its DRC column
 gives the router's markers after iteration 4, and the run had not ended.
+Run 019 is the first from an empty build folder on the frozen RTL, with
+padded legalization; its WNS, TNS and hold are the sign-off command's after
+the ECO, and its DRC column gives the router's markers after iteration 1.
 Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
