@@ -96,10 +96,12 @@ set scan_chains      8
 set slvt_limit       0.28
 set filler_masters   {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set place_density    0.60
-# Sites kept free on each side of a cell at every legalization, as global
-# placement pads its cells (global_place.tcl). Without it the legalizer
-# abutted the cells that the placer had spread, and run 014's router left
-# 10,602 of its 43,454 first-pass markers as end-of-line keep-out on M2 and
-# 20,827 on M2 in all, where the cells' pins are reached.
-set detail_padding   1
+# Sites kept free on each side of a cell at every legalization. Run 019
+# padded by one site, since run 014's router had left 20,827 of its 43,454
+# first-pass markers on M2, where the pins are reached, and the legalizer
+# had abutted a third of the neighbouring cells. The first pass then left
+# 44,076 markers (10,404 end-of-line keep-out on M2 against 10,602), and
+# sign-off found 32,479 hits of the V1 enclosure rule (V1.M2.EN.2), which
+# run 016's unpadded route did not have. The padding is therefore off.
+set detail_padding   0
 set threads          4
