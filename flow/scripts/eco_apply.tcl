@@ -45,6 +45,12 @@ foreach inst [$block getInsts] {
 puts [format "eco_apply: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 if {$slvt > $slvt_limit * $cells} { error "eco_apply: the SLVT share is above the specification's limit" }
 
+# Saved before the extraction, which drops the router's patches (the
+# min-area and end-of-line pieces of wire): run 019's ECO database, saved
+# after it, had none of the 34,425 patches that the route had on its first
+# 20,000 nets, and sign-off found 25,795 M2 min-area faults on it.
+save_stage 5_3_eco
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/5_3_eco.spef
@@ -53,4 +59,3 @@ foreach corner [dict keys $corner_tags] {
 }
 report_stage 5_3_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/5_3_eco_electrical.rpt
-save_stage 5_3_eco
