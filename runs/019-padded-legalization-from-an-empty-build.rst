@@ -186,3 +186,72 @@ with estimated parasitics after the tree stage, so the routed clock wires,
 not the tree's plan, make the spread; the latest registers sit 72.9 ps
 after the mean. Which branches they are on was not looked into in this
 run. The SRAM clock pins lie 10.6 ps before the register mean at SS.
+
+Sign-off
+========
+
+From a clean checkout of commit 1336d6e, with build/ linked to the build
+folder of this run, ``make signoff SIGNOFF_ARGS=--record`` found every
+stage up to date by its content stamp, built nothing, and ran
+``signoff run signoff/qru.toml -j 6 --record`` (78 minutes, the routing
+check alone 4,690 s) and then ``make -k checks``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN qru (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+============== ================================================ ===================
+Check          Run 019 (padded, route after iteration 1, ECO)   Run 016
+============== ================================================ ===================
+setup SS       -36.7 ps, 17 of 35,154 endpoints, 0.23 ns        -77.3 ps, 406,
+               (broadcast operand to lane products)             6.76 ns
+hold FF        -8.5 ps, 52 endpoints, 0.10 ns (scan-in and D    -4.5 ps, 3
+               pins, worst u_scalar.giv_r[6] to                 (scan-in)
+               u_lanes.carried_diagonal[6])
+hold SS, TT    pass                                             +7.1, +1.8 ps
+slew           121 pins at SS, 36 at TT, 65 at FF, worst        145, 79, 83;
+               513.4 ps                                         397.6 ps
+port skew      39.1 ps SS, 30.1 TT, 25.0 FF (limit 44.45)       39.1, 26.2, 17.4
+clock slew     40.8 ps at TT                                    34.1 ps
+IR drop        2.24% VDD, 2.12% VSS (estimate)                  2.24%, 2.11%
+power          86.5 mW on the workload at TT (estimate)         86.4 mW
+routing        51,416 rule hits, 785 shorts, no open            7,516, 754 shorts
+deck           17 rules that stock blocks pass, 32,479 V1       486 hits in 14
+               enclosure by M2, 2,907 M3 corner spacing         rules
+LVS            340 shorts, 8 database wires on M2 missing from  350 shorts
+               the GDS, no open
+utilization    61.8%, 135,464 placed cells                      61.2%, 134,692
+============== ================================================ ===================
+
+The routing check's count is six times the router's own 8,040: 25,795 of
+its hits are M2 min-area and 10,443 M3 corner spacing. The ECO's database
+had lost every patch of the route (the small pieces of wire that the router
+adds for minimum area and end-of-line rules): eco_apply.tcl saved it after
+``extract_parasitics``, which drops them, as the sign-off command's note
+says. On the first 20,000 wired nets the route stage's database holds
+34,425 patches and the ECO's none. Commit 9021881 saves the database
+before the extraction; run on a copy of this run's route and swap list, the
+corrected stage kept all 34,425 patches with the same 409 swaps and the
+same -36.7 ps. No sign-off has run on the corrected ECO, so the routing,
+deck and LVS figures above overstate what the route leaves, and the V1
+enclosure hits may come from the lost patches as well as from the padding;
+the two causes were not separated.
+
+The own checks after the sign-off run (``make -k checks``): four_state,
+turnaround, scan_trace, scan_flush (8 chains of 2,123 and 2,124 flops),
+vt_mix, m7_reserved (1,364 reserved M7 tracks, 2,728 of 2,728 block tracks
+closed in the LEF) and utilization passed, test=pass_through at LANES = 4
+passed at 99.0% of the budget, and the clock tree check failed on the
+plan's 50 ps as above, so ``make signoff`` ended with a failure.
+
+What was not done
+=================
+
+* The reroute stage did not run.
+* No release run: ``signoff run signoff/qru.toml --release`` was started
+  from the same checkout after the --record run and stopped after a few
+  minutes, once the lost patches were found, since its database was not
+  the one to release. Release 1.0 is not made.
+* Commit a703c0c turns the padding off again after this run; no run has
+  been made with the padding off and the scan-in margin, beyond the
+  control's global route above.

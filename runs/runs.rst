@@ -46,4 +46,5 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 016   c3fa6e6, 3d23473   sign-off     -77.3     -6.8        -4.5      0          7,516      27,415          016
 017   c3fa6e6, 8b6110a   sign-off     -77.3     -6.8        -4.5      0          7,516      27,415          017
 018   --                 reroute      --        --          --        --         1,577      27,415          018
+019   a877c69, 1336d6e   sign-off     -36.7     -0.23       -8.5      0          8,040      27,492          019
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
