@@ -233,9 +233,8 @@ says. On the first 20,000 wired nets the route stage's database holds
 before the extraction; run on a copy of this run's route and swap list, the
 corrected stage kept all 34,425 patches with the same 409 swaps and the
 same -36.7 ps. No sign-off has run on the corrected ECO, so the routing,
-deck and LVS figures above overstate what the route leaves, and the V1
-enclosure hits may come from the lost patches as well as from the padding;
-the two causes were not separated.
+deck and LVS figures above overstate what the route leaves; the deck and
+LVS with the corrected ECO follow.
 
 The own checks after the sign-off run (``make -k checks``): four_state,
 turnaround, scan_trace, scan_flush (8 chains of 2,123 and 2,124 flops),
@@ -243,6 +242,39 @@ vt_mix, m7_reserved (1,364 reserved M7 tracks, 2,728 of 2,728 block tracks
 closed in the LEF) and utilization passed, test=pass_through at LANES = 4
 passed at 99.0% of the budget, and the clock tree check failed on the
 plan's 50 ps as above, so ``make signoff`` ended with a failure.
+
+Deck and LVS with the corrected ECO
+====================================
+
+From a clean checkout of commit 1336d6e with the corrected eco_apply.tcl of
+commit 9021881 in place, the ECO stage ran again (the same 409 swaps), then
+fill, the final stage, GDS and views, and ``signoff run signoff/qru.toml
+-j 6 --only drc,lvs`` on the result (the deck on the same 98 windows):
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL qru (not signed off): 0 passed; open: drc, lvs; ...
+
+================================ ======================== ====================
+Deck rule or LVS item            Corrected ECO            ECO without patches
+================================ ======================== ====================
+V1 enclosure by M2 (V1.M2.EN.2)  0                        32,479
+M2, M3 corner spacing            0                        402, 2,907
+database wires missing from GDS  0                        8
+M4 bends and spacing             390                      334
+vias V3 to V6 spacing            56                       not listed apart
+M5, M6 spacing; M3 width         26; 2                    24; 2
+rules hit, in all                11                       17
+LVS shorts                       361                      340
+LVS opens                        0                        0
+================================ ======================== ====================
+
+So the V1 enclosure and corner-spacing hits came from the ECO's lost
+patches, not from the padded legalization. What is left is the route's own
+unfinished work in the lane array, as in run 016 (486 hits in 14 rules,
+350 shorts). The routing check, which takes 78 minutes, was not run again.
+The padding is off since commit a703c0c because it did not reduce the
+router's markers; its comment was corrected after this result.
 
 What was not done
 =================

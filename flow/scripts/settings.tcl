@@ -100,8 +100,10 @@ set place_density    0.60
 # padded by one site, since run 014's router had left 20,827 of its 43,454
 # first-pass markers on M2, where the pins are reached, and the legalizer
 # had abutted a third of the neighbouring cells. The first pass then left
-# 44,076 markers (10,404 end-of-line keep-out on M2 against 10,602), and
-# sign-off found 32,479 hits of the V1 enclosure rule (V1.M2.EN.2), which
-# run 016's unpadded route did not have. The padding is therefore off.
+# 44,076 markers (10,404 end-of-line keep-out on M2 against 10,602) and
+# iteration 1 8,040 against 8,147, for 1.1% more wire after legalization
+# and 671 more hold buffers at global route. The padding is therefore off.
+# (Its database's V1 enclosure hits at sign-off came from the ECO's lost
+# patches, not from the padding: runs/019.)
 set detail_padding   0
 set threads          4

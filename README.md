@@ -28,8 +28,9 @@ SIGNOFF OPEN qru (not signed off): 24 passed; open: routing, drc, lvs,
 slack, electrical; not applicable: frozen, antenna, levels, faults, record.
 The ECO of that build saved its database after an extraction, which drops
 the router's patches, so the routing check found 51,416 rule hits, 25,795
-of them M2 min-area; commit 9021881 saves it before the extraction, and no
-sign-off has run on the corrected ECO yet.
+of them M2 min-area; commit 9021881 saves it before the extraction. On the
+corrected ECO only the deck and LVS ran again (474 hits in 11 rules, 361
+shorts, no open); the whole sign-off has not.
 The figures of this README come from run 019 unless the table names
 another run. The block is not signed off.
 
@@ -54,7 +55,7 @@ another run. The block is not signed off.
 | Static IR drop | at most 3% a rail | 2.24% VDD, 2.12% VSS, an estimate, since the SRAMs draw the specification's estimated power | run 019 | closed |
 | Power on the workload at TT | reported | 86.5 mW, an estimate resting on the SRAMs' estimated power | run 019 | reported |
 | Routing layers and reserved tracks | M1 to M7, every third M7 track free | no net above M7 (sign-off); 1,364 reserved M7 tracks clear in the database and the LEF (own check) | run 019 | closed |
-| Routing, DRC, LVS | clean | route stopped after iteration 1 with 8,040 router markers; sign-off's routing check 51,416 rule hits with 785 shorts and no open, most of them from the ECO's lost patches; 17 deck rules hit that stock blocks pass, 32,479 of them V1 enclosure by M2; 340 LVS shorts, no open | run 019 | open |
+| Routing, DRC, LVS | clean | route stopped after iteration 1 with 8,040 router markers; with the corrected ECO 474 deck hits in 11 rules that stock blocks pass and 361 LVS shorts, no open; the routing check (51,416 hits) ran only on the ECO database that had lost its patches | run 019 | open |
 | Antennas | clean | no antenna rule in the kit | run 019 | not applicable |
 
 The outline is fixed at die 261.900 by 175.500 um and core 258.444 by
@@ -79,13 +80,12 @@ Open, each listed in `signoff/pending`:
   pass leaves about 44,000 markers and takes about an hour, iteration 1
   another 90 minutes, and later iterations remove markers slowly
   (runs/015, runs/018), so the route stage stops after iteration 1: run
-  019 keeps 8,040 markers, which give its deck hits and 340 LVS shorts.
+  019 keeps 8,040 markers, which give its deck hits and 361 LVS shorts.
   The markers gather in the lane array, whose global-route guides fill
   about 75% of the raw tracks of M2 to M7 in its 40 um square at (120,
   80) um (146,073 um of guides; runs/013, run 019). Padding the cells at
   legalization left the first pass as it was (44,076 markers against
-  43,454) and brought 32,479 hits of the V1 enclosure rule; the fix
-  needs fewer wires through the array, for example each lane's entries
+  43,454), so it is off again; the fix needs fewer wires through the array, for example each lane's entries
   and operand picks kept inside the lane. The reroute stage
   (flow/scripts/reroute.tcl), which routes the markers' nets again, took
   the router to 1,577 markers after four more iterations (run 018), but it
