@@ -37,12 +37,12 @@ report_stage 5_1_global_route
 # every touched net and held run 007 for over three hours. Capped at 300 on
 # the database of run 008 it took WNS from -578.5 to -442.2 ps in minutes,
 # nearly all by Vt swaps, which need no new routing.
-repair_electrical
+repair_electrical $route_slew_margin
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $route_setup_iterations -skip_last_gasp
 estimate_parasitics -global_routing
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_buffers
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffers
 
 # Scan-in pins that hold repair left short get a hold buffer of their own on
 # the pin, in two rounds. repair_timing buffers the driving net, which also
@@ -53,7 +53,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_bu
 set mended 0
 foreach round {1 2} {
   foreach corner [dict keys $corner_tags] {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $route_hold_margin -group_path_count 2000 -endpoint_path_count 1] {
       set pin [get_property $path_end endpoint]
       if {[get_property $pin lib_pin_name] ne "SI"} continue
       insert_buffer -buffer_cell [lindex $hold_buffers end] -load_pins $pin \

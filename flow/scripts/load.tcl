@@ -81,9 +81,11 @@ proc load_constraints {{mode func}} {
 # The scan enable is held by case analysis in both modes, and repair_design
 # passes such a net by, so its 14,000 loads would keep one driver. It is
 # repaired with the case lifted.
-proc repair_electrical {} {
+# The margins are percent of the Liberty limits. The route stage passes a
+# larger one (settings.tcl, route_slew_margin).
+proc repair_electrical {{margin 10}} {
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $margin -cap_margin $margin
   set_case_analysis 0 [get_ports scan_en]
 }
 

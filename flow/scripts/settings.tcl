@@ -43,6 +43,16 @@ set clock_pad_buffer       BUFx4f_ASAP7_75t_L
 set clock_pad_step         20.0
 set clock_balance_rounds   3
 set hold_margin            10
+# The route stage repairs hold and slew with wider margins than the tree
+# stage, since its estimates fall short of the extracted figures. Run 019's
+# hold repair at global route reached +10.0 ps at FF, the incremental route
+# after it +4.4 ps, and the extracted parasitics -8.5 ps on 52 endpoints:
+# 18.5 ps of estimate error, so 25 ps leaves about 6 ps. Its slew repair at a
+# 10% margin (288 ps) left 121 pins at SS above the 320 ps limit once
+# extracted, most at 330 to 350 ps on nets of 9 to 72 loads that the repair
+# had buffered, so up to 20% of estimate error: 25% aims at 240 ps.
+set route_hold_margin      25
+set route_slew_margin      25
 set hold_buffers           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_tns             0
 set cts_setup_iterations   300
