@@ -7,6 +7,10 @@
 # QRU_SPEF names an existing file its parasitics are read, else they are
 # estimated from placement. QRU_LOGS is the folder for the corner sessions'
 # logs (default: build/checks/clock_tree).
+# QRU_ESTIMATE=global_route estimates them from the database's global route
+# instead of from placement. QRU_ARRIVALS=PREFIX writes every sink's
+# arrival, location and clock net to PREFIX.CORNER (compared leaf by leaf by
+# checks/clock_arrivals.py).
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
@@ -178,7 +182,11 @@ read_sdc $sdc_file
 if {$spef_file eq ""} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  if {[info exists ::env(QRU_ESTIMATE)] && $::env(QRU_ESTIMATE) eq "global_route"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 } else {
   read_spef $spef_file
 }
@@ -337,6 +345,18 @@ proc mean_arrival {names} {
     set total [expr {$total + $::arrivals($name)}]
   }
   return [expr {$total / [llength $names]}]
+}
+
+if {[info exists ::env(QRU_ARRIVALS)]} {
+  set channel [open $::env(QRU_ARRIVALS).$corner w]
+  foreach kind {registers macros gates} {
+    foreach name $sinks($kind) {
+      set inst [$block findInst [join [lrange [split $name /] 0 end-1] /]]
+      set net [[$inst findITerm [lindex [split $name /] end]] getNet]
+      puts $channel [join [list $kind $name $arrivals($name) {*}[$inst getLocation] [$net getName]] \t]
+    }
+  }
+  close $channel
 }
 
 set register_mean [mean_arrival $sinks(registers)]
