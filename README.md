@@ -113,7 +113,7 @@ Open, each listed in `signoff/pending`:
 
 `make views` builds GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and
 the SDC of both modes into build/views. The three Liberty files in views/
-were built by commit 1336d6e from run 019's final database and the LEF,
+were built by commit 1b1c0ad from run 020's final database and the LEF,
 unchanged since, by commit fe8d03c; they describe a block that is not
 signed off. The qru integration notes list each view.
 
