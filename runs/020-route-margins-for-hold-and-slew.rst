@@ -114,3 +114,69 @@ views from the final database; the three Liberty models changed and the
 LEF came out byte for byte as before (commit 1b1c0ad, whose message names
 the LEF too, though only the Liberty files changed in it).
 
+
+Sign-off
+========
+
+From a clean checkout of commit 1b1c0ad, with build/ linked to the build
+folder of this run, ``make signoff SIGNOFF_ARGS=--record`` found every
+stage up to date by its content stamp, rebuilt the views (equal to the
+committed ones), and ran ``signoff run signoff/qru.toml -j 6 --record``
+(50 minutes, the routing check 2,127 s against run 019's 4,690 s) and then
+``make -k checks``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN qru (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+============== ================================================ ==================
+Check          Run 020                                          Run 019
+============== ================================================ ==================
+setup SS       -76.4 ps, 58 of 35,154 endpoints, 1.27 ns        -36.7 ps, 17,
+               (broadcast operand to lane products)             0.23 ns
+setup TT, FF   +126.2, +192.2 ps                                pass
+hold SS, TT,   +36.1, +21.3, +10.7 ps                           +15.5, pass,
+FF                                                              -8.5 ps
+slew           45 pins at SS, 22 at TT, 23 at FF, worst         121, 36, 65;
+               363.7 ps                                         513.4 ps
+capacitance    pass, worst 17.3 of 23.0 fF                      pass
+port skew      37.2 ps SS, 24.6 TT, 16.0 FF (limit 44.45)       39.1, 30.1, 25.0
+clock slew     34.0 ps at TT                                    40.8 ps
+IR drop        2.24% VDD, 2.12% VSS (estimate)                  2.24%, 2.12%
+power          86.8 mW on the workload at TT (estimate)         86.5 mW
+routing        7,146 rule hits, 839 shorts, no open             51,416 (ECO had
+                                                                lost its
+                                                                patches), 785
+deck           463 hits in 11 rules that stock blocks pass      474 in 11 (with
+                                                                the corrected
+                                                                ECO)
+LVS            389 shorts, no open                              361 (corrected
+                                                                ECO)
+utilization    63.5%, 142,920 placed cells, 19,527.4 um2        61.8%, 135,464
+============== ================================================ ==================
+
+The own checks (``make -k checks``) passed except the clock tree check:
+
+.. code-block:: text
+
+   FAIL clock_tree: register skew 97.2 ps at SS, limit 50.0 ps
+
+====== ============ ============ ============ =============== ============
+Corner Registers,   Registers,   Register     Port registers, Worst clock
+       min-max, ps  mean, ps     skew, ps     farthest, ps    slew, ps
+====== ============ ============ ============ =============== ============
+SS     446.5-543.7  490.0        97.2         -40.1           40.8
+TT     345.4-422.8  375.5        77.3         -26.5           34.0
+FF     290.5-355.3  311.5        64.8         -17.2           31.5
+====== ============ ============ ============ =============== ============
+
+runs/signoff.csv holds this run's figures.
+
+The margins did what they were set for: hold passes at every corner once
+extracted, and the slew misses fell from 121 to 45 pins at SS, the worst
+from 513.4 to 363.7 ps. They cost setup: the 2,068 hold buffers and the
+legalization around them left global route 18.5 ps short of run 019 after
+repair, and the extracted setup after the ECO 39.7 ps short of it. Slew
+repair at a 25% margin still leaves 45 pins, so the estimate error on
+those nets exceeds 25%. The routing check's hits fell from 51,416 to 7,146
+with the ECO's patches kept.

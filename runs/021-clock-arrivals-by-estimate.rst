@@ -112,6 +112,26 @@ The trial meets the plan's 50 ps by the global route's estimate, whose
 error against the extraction was 10.5 ps leaf by leaf, but it delays the
 early branches by up to 100 ps, and the paths from early registers into
 the lane array lose the skew that helped them: setup TNS triples and hold
-needs a new repair. It is not in the flow of main. It would be judged at
-global route after the stage's repair, in a flow run of its own, before
-any route.
+needs a new repair. It is not in the flow of main.
+
+The branch then ran as a flow of its own (``make flow-grt`` in a clean
+checkout of commit 1ed461c with a build folder of its own, beside run
+020's sign-off), on run 020's flow, whose tree equals run 014's. At its
+first global route the register arrivals at SS spread from 498.0 to 568.7
+ps (70.7 ps) by the global route's estimate; 946 pads (441 on leaves, 505
+on branches) took them to 542.9 to 580.6 ps before the last pad, about 38
+ps. The incremental global route that follows the pads then stopped the
+stage:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: global_route.tcl, 92 GRT-0116
+
+The first global route of that run had ended with no overflow. The pads
+stand beside the roots of the lane array's clock gates, where the
+placement is densest, so the next form of the trial places them, or their
+chains, outside the hot square, or lets the incremental route end with
+congestion and leaves it to the repair's incremental route and its bound
+of 20 overflowing gcells. Setup and hold after the stage's repair were not
+reached.
