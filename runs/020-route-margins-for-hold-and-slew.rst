@@ -180,3 +180,19 @@ repair, and the extracted setup after the ECO 39.7 ps short of it. Slew
 repair at a 25% margin still leaves 45 pins, so the estimate error on
 those nets exceeds 25%. The routing check's hits fell from 51,416 to 7,146
 with the ECO's patches kept.
+
+Release run
+===========
+
+In the same checkout, on the same results and with runs/signoff.csv as
+the first run had written it, ``signoff run signoff/qru.toml --release -j 6
+--out build/signoff/release`` (38 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL qru (not signed off): 25 passed; failed: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, levels, faults
+
+The same five checks as in the first run are open, and under the release
+bars an open item fails; the record check passed (17 figures within 2%).
+Commit 1b1c0ad is tagged ``v1.0``, and the qru release 1.0 notes give the
+release.

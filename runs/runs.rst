@@ -23,7 +23,9 @@ padded legalization; its WNS, TNS and hold are the sign-off command's after
 the ECO, and its DRC column gives the router's markers after iteration 1.
 Run 020's WNS, TNS and hold (at FF) are the flow's extraction after the
 ECO, its DRC column the router's markers after iteration 1, and its cell
-area the global route stage's after repair. Run 021 read clock arrivals
+area the global route stage's after repair; its sign-off row gives the
+sign-off command's figures, the routing check's hits and the cells' area
+(the release run on 1b1c0ad gave the same). Run 021 read clock arrivals
 of run 019's databases and built nothing.
 Each run has a record of its own in this folder.
 
@@ -52,5 +54,6 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 018   --                 reroute      --        --          --        --         1,577      27,415          018
 019   a877c69, 1336d6e   sign-off     -36.7     -0.23       -8.5      0          8,040      27,492          019
 020   99d0b94            ECO          -76.4     -1.33       +10.7     0          8,318      28,268          020
+020   1b1c0ad            sign-off     -76.4     -1.27       +10.7     0          7,146      19,527          020
 021   --                 probe        --        --          --        --         --         --              021
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

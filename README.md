@@ -27,6 +27,10 @@ commit 1b1c0ad, whose flow inputs equal those of 99d0b94, on that build.
 Its verdict:
 SIGNOFF OPEN qru (not signed off): 24 passed; open: routing, drc, lvs,
 slack, electrical; not applicable: frozen, antenna, levels, faults, record.
+Then `signoff run signoff/qru.toml --release` on the same results gave
+SIGNOFF FAIL qru (not signed off): 25 passed; failed: routing, drc, lvs,
+slack, electrical; not applicable: frozen, antenna, levels, faults.
+Commit 1b1c0ad is release 1.0 (tag `v1.0`; see the qru release 1.0 notes).
 The figures of this README come from run 020 unless the table names
 another run. The block is not signed off.
 
