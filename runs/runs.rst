@@ -26,7 +26,9 @@ ECO, its DRC column the router's markers after iteration 1, and its cell
 area the global route stage's after repair; its sign-off row gives the
 sign-off command's figures, the routing check's hits and the cells' area
 (the release run on 1b1c0ad gave the same). Run 021 read clock arrivals
-of run 019's databases and built nothing.
+of run 019's databases and built nothing. Run 022 probed the router on the
+platform's gcd example and on run 020's global route database, and built
+nothing of the block.
 Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
@@ -56,4 +58,5 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 020   99d0b94            ECO          -76.4     -1.33       +10.7     0          8,318      28,268          020
 020   1b1c0ad            sign-off     -76.4     -1.27       +10.7     0          7,146      19,527          020
 021   --                 probe        --        --          --        --         --         --              021
+022   --                 probe        --        --          --        --         --         --              022
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
