@@ -51,8 +51,12 @@ set hold_margin            10
 # 10% margin (288 ps) left 121 pins at SS above the 320 ps limit once
 # extracted, most at 330 to 350 ps on nets of 9 to 72 loads that the repair
 # had buffered, so up to 20% of estimate error: 25% aims at 240 ps.
+# Run 020 at 25% still left 45 pins at SS from 323 to 364 ps on twelve
+# nets, nine of them placement's BUFx2 and BUFx3 driving 1 to 12 loads over
+# 83 to 184 um and one a BUFx6f whose 70 loads see 2.3 times its output
+# slew, so the estimate fell up to a third short there. 40% aims at 192 ps.
 set route_hold_margin      25
-set route_slew_margin      25
+set route_slew_margin      40
 set hold_buffers           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_tns             0
 set cts_setup_iterations   300
