@@ -24,8 +24,14 @@ foreach {layer adjustment} $layer_adjustments {
 # Global route
 # ------------------------------------------------------------------------------
 
+# Layer assignment by resistance moves wire from M2 to M5 onto M6 and M7
+# (runs/023). On run 020's tree it took the registers' clock spread at SS
+# from 70.7 to 42.6 ps by the global route's estimate, and setup before
+# repair from -138.4 ps and -53.1 ns to -89.9 ps and -21.7 ns. Each call
+# sets the option afresh, so every call below repeats it.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose \
+  -resistance_aware
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
 
@@ -68,7 +74,7 @@ set_dont_use $hold_buffers
 
 # Only the nets that repair and legalization touched are routed again. The
 # wider displacement lets the egress registers at the east edge find sites.
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 detailed_placement -max_displacement $route_displacement
 check_placement
 # The incremental pass runs no extra iterations, and in run 012 it left one
@@ -82,7 +88,7 @@ set route_overflow_limit 20
 set repair_report $flow_dir/reports/5_1_congestion_repair.rpt
 file delete $repair_report
 grt::set_congestion_report_file $repair_report
-global_route -end_incremental -allow_congestion -congestion_report_file $repair_report
+global_route -end_incremental -allow_congestion -congestion_report_file $repair_report -resistance_aware
 set overflows 0
 if {[file exists $repair_report]} {
   set channel [open $repair_report]
