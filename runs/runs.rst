@@ -28,7 +28,8 @@ sign-off command's figures, the routing check's hits and the cells' area
 (the release run on 1b1c0ad gave the same). Run 021 read clock arrivals
 of run 019's databases and built nothing. Run 022 probed the router on the
 platform's gcd example and on run 020's global route database, and built
-nothing of the block.
+nothing of the block. Run 023's row gives the first global route of run
+020's tree with layer assignment by resistance, before repair.
 Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
@@ -59,4 +60,5 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 020   1b1c0ad            sign-off     -76.4     -1.27       +10.7     0          7,146      19,527          020
 021   --                 probe        --        --          --        --         --         --              021
 022   --                 probe        --        --          --        --         --         --              022
+023   a8ee260            global route -89.9     -21.7       -8.6      0          --         --              023
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
