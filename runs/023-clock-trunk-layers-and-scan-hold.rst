@@ -1,6 +1,6 @@
-====================================================
+=======================================================
 Run 023: clock trunk layers and scan-input hold buffers
-====================================================
+=======================================================
 
 Run 021 found that the registers' clock spread at SS grows from 40.6 ps
 after the tree stage to 100 ps and more once routed, and that the global
@@ -104,10 +104,48 @@ at FF and 1,215 under 0 (before: 9,002 and 3,736). Commit 055e71a
 same-leaf scan inputs to the tree stage's 10 ps margin in the route
 stage's hold repair; run 025 takes it through the route stage.
 
+Wire demand in the hot square
+=============================
+
+Run 020's router markers and guides were read by RTL group with scratch
+scripts on its global route database and its route after iteration 1. The
+40 um square with the most markers lies at x = 120 to 160 um and y = 80
+to 120 um (1,527 of the 8,318 markers). Cells cover 69.2% of it, hold
+buffers 12.1% of that (1,312 cells, 1,229 of them on scan inputs). The
+groups that the lanes' operand entries make up carry most of its wire:
+
+============================================== ======== ============== ============
+Nets                                           Markers  Guide in the   Routed in
+                                               in the   square, um     the square,
+                                               square                  um
+============================================== ======== ============== ============
+lane operand selects (pick registers, OR       423      25,616         15,738
+trees, turn, u)
+entry register outputs (column, row, carried,  333      19,137         11,183
+kept, gather)
+entry loading (results, landing, insert, gate  391      27,043         16,396
+enables)
+bank read data into the array                  169      12,980         9,137
+Q and R write multiplexers                     334      17,884         11,326
+clock tree and gated clocks                    342      16,752         9,400
+scan chains and scan enable                    115      10,759         4,487
+broadcast operand and its multiplexer          0        272            213
+============================================== ======== ============== ============
+
+A marker is counted in each group whose net it names. The entry registers
+(column, row, carried, kept, turn, 2,688 flops) are declared once in the
+lane array for all 16 positions and read by the bank write multiplexers
+and the row shift as well as by the lanes, so the placer gathers the
+three lanes' entries in one band at the array's centre, 57 to 101 um from
+the lanes' operand registers. No lane reads another lane's entries. Moving
+each lane's entries into the lane would cut the bits between the lanes and
+the shared registers from about 5,900 to about 2,400, with no register or
+cycle added, by a count from the RTL; its effect on the route was not
+estimated by any placement.
+
 What was not done
 =================
 
 No trial of this run was repaired, detail-routed or extracted; its figures
 are the first global route's estimates. The trials' scratch sessions are
-not kept. The lane array's wire demand by RTL group was read from run
-020's databases in the same session and is not part of this record.
+not kept, nor are the scripts that read the hot square.
