@@ -159,14 +159,15 @@ flow-check-selftest: $(FLOW_DIR)/$(FLOW_CHECK_STAGE).stamp
 flow-cts: $(FLOW_DIR)/4_cts.stamp
 
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_4_detail_place.stamp $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_balance.tcl \
-    $(FLOW_SETTINGS) FORCE
+    $(FLOW_SCRIPTS)/scan_order.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,cts,4_cts)
 
 flow-grt: $(FLOW_DIR)/5_1_global_route.stamp
 
 flow-route: $(FLOW_DIR)/5_route.stamp
 
-$(FLOW_DIR)/5_1_global_route.stamp: $(FLOW_DIR)/4_cts.stamp $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SETTINGS) FORCE
+$(FLOW_DIR)/5_1_global_route.stamp: $(FLOW_DIR)/4_cts.stamp $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/scan_order.tcl \
+    $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,global_route,5_1_global_route)
 
 $(FLOW_DIR)/5_2_detail_route.stamp: $(FLOW_DIR)/5_1_global_route.stamp $(FLOW_SCRIPTS)/route.tcl $(FLOW_SETTINGS) FORCE

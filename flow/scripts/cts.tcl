@@ -222,6 +222,21 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+# Placement stitched the chains by place alone, so four scan inputs in five
+# took their data from a register on another clock leaf, and hold repair put
+# 18,735 buffers into run 020, 16,968 of them on scan inputs. On run 020's
+# tree every scan input fed from its own leaf had at least 14.7 ps of hold
+# slack at FF, and three in five of the others less than 10 ps (runs/023).
+# Ordered by leaf within windows of scan_window, three links in four stay on
+# one leaf, and the chains come out shorter.
+source $::env(FLOW_ROOT)/flow/scripts/scan_order.tcl
+scan_order_by_leaf $scan_chains $scan_window
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Port budgets against the built tree
 # ------------------------------------------------------------------------------
 

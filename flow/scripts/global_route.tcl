@@ -48,7 +48,22 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $route_setup_iterations -skip_last_gasp
 estimate_parasitics -global_routing
 unset_dont_use $hold_buffers
+
+# A scan input fed from its own clock leaf shares the leaf's arrival with its
+# launch, so an error in the estimated clock falls alike on both ends. Such
+# links are held to the tree stage's margin and every other path to the
+# route stage's. The check arc is disabled in this session only, for the
+# first pass.
+source $::env(FLOW_ROOT)/flow/scripts/scan_order.tcl
+set shared_leaf [scan_shared_leaf_pins]
+set shared_cells [get_cells -of_objects $shared_leaf]
+set shared_names [dict create]
+foreach pin $shared_leaf { dict set shared_names [get_full_name $pin] 1 }
+puts "global_route: [llength $shared_leaf] scan inputs fed from their own clock leaf"
+set_disable_timing -from CLK -to SI $shared_cells
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffers
+unset_disable_timing -from CLK -to SI $shared_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_buffers
 
 # Scan-in pins that hold repair left short get a hold buffer of their own on
 # the pin, in two rounds. repair_timing buffers the driving net, which also
@@ -62,6 +77,7 @@ foreach round {1 2} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $route_hold_margin -group_path_count 2000 -endpoint_path_count 1] {
       set pin [get_property $path_end endpoint]
       if {[get_property $pin lib_pin_name] ne "SI"} continue
+      if {[dict exists $shared_names [get_full_name $pin]] && [get_property $path_end slack] >= $hold_margin} continue
       insert_buffer -buffer_cell [lindex $hold_buffers end] -load_pins $pin \
         -buffer_name scan_hold_$mended -net_name scan_hold_net_$mended
       incr mended

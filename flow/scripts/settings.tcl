@@ -107,6 +107,7 @@ lappend dont_use     *_ASAP7_75t_R
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_distance     25
 set scan_chains      8
+set scan_window      10.0
 set slvt_limit       0.28
 set filler_masters   {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set place_density    0.60
