@@ -196,7 +196,9 @@ Scan shift runs on ``clk`` with ``scan_en`` high, at the 10 ns period of mode
 shift with every scan port at 40% of the period. The 16,988 flops lie in
 eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of 2,123 flops
 (chains 0, 2, 4 and 6) and 2,124 flops (chains 1, 3, 5 and 7), stitched in
-order of placement at global placement (flow run qru, runs/019). The scan flop
+order of placement at global placement and ordered again by clock leaf
+after the clock tree, so that about three links in four join two flops of
+one leaf (runs/023). The scan flop
 SDFHx1 has only an inverting output, so each chain inverts at every flop,
 and the chip's patterns must allow for it, as the block's own scan shift
 check (``make check-scan``) does on the final netlist.

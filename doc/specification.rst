@@ -608,8 +608,9 @@ and a further 10% on the memories, whose timing views are typical only. Port
 delays count from the mean clock arrival at the registers. The memory clock
 pins hang on the register tree.
 
-Full scan uses SDFHx1 flops in eight chains balanced to within one flop and
-stitched by placement. SDFHx1 has only an inverting output, so a chain
+Full scan uses SDFHx1 flops in eight chains balanced to within one flop,
+stitched by placement and ordered by clock leaf after the clock tree, which
+keeps the scan inputs' hold repair small. SDFHx1 has only an inverting output, so a chain
 inverts at every flop and the scan shift test allows for it. Clock gates are
 ICGx1 cells behind the ``qru_clock_gate`` wrapper with ``scan_en`` on their
 test enable, so every flop shifts in mode shift.
