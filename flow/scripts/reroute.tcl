@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
-set_thread_count $route_threads
+set_thread_count $detail_route_threads
 load_stage 5_2_detail_route
 file mkdir $flow_dir/reports
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
-set_thread_count $route_threads
+set_thread_count $detail_route_threads
 load_stage 5_1_global_route
 set ::clock_tree_built 1
 load_constraints

@@ -86,6 +86,10 @@ set reserved_every   3
 # the power straps instead of 32%.
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.15 M5 0.20 M6 0.05 M7 0.20}
 set route_threads    8
+# The detailed router runs on fewer threads than global route, so that its
+# peak memory leaves a quarter of the machine's 47 GB free: run 020's router
+# peaked at 46.7 GB on 8 threads.
+set detail_route_threads 6
 
 # ------------------------------------------------------------------------------
 # Cells
