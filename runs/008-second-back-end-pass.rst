@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 Run 008: second back-end pass, tree and hold repair reworked
-==========================================================
+============================================================
 
 The RTL of run 004 (LANES = 3) went through the flow from an empty build
 folder on a new machine, flow run ``qru``, 4 threads up to the tree and 8
@@ -34,15 +34,15 @@ clock pin is hung only on a leaf that clocks registers (run 007 hung
 u_qbank3 on a leaf of the gate tree), and hold is repaired with the
 platform's hold buffers (HB1xp67 to HB4xp67), which it otherwise bars.
 
-========================= ============== ==============
-After the tree            Run 007        Run 008
-========================= ============== ==============
+========================= =============== ===============
+After the tree            Run 007         Run 008
+========================= =============== ===============
 Setup WNS / TNS, SS       -195.8 / -183.4 -196.2 / -199.0
-Hold, SS / FF             -62.0 / -47.6  +14.5 / +1.4
-Hold buffers              19,547         10,130
-Cell area (um2)           28,026         27,635
-Stage time                16 min         11 min
-========================= ============== ==============
+Hold, SS / FF             -62.0 / -47.6   +14.5 / +1.4
+Hold buffers              19,547          10,130
+Cell area (um2)           28,026          27,635
+Stage time                16 min          11 min
+========================= =============== ===============
 
 Global route
 ============

@@ -1,6 +1,6 @@
-====================================================
+=======================================================
 Run 013: congestion in the lane array and wire estimate
-====================================================
+=======================================================
 
 The build folder was empty at the start of this run, so flow run ``r013``
 rebuilt commit 3f1d370 (the RTL of run 012, the clock gate balancing of

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run 014: frozen RTL, planned clock tree, stall tree
-==================================================
+===================================================
 
 Flow run ``r014`` built commit c3fa6e6 from synthesis to global route with
 4 threads, 8 for global route. The commit holds the RTL frozen at 344f807

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 016: sign-off of the frozen RTL's unfinished route
-=====================================================
+======================================================
 
 The ECO's route could not end in a session (runs/015), so commit fe8d03c
 added ``FLOW_ECO=0``, which fills the route stage's database as it is. Flow

@@ -1,6 +1,6 @@
-===================================================
+====================================================
 Run 020: wider hold and slew margins at global route
-===================================================
+====================================================
 
 Run 019 signed off with hold 8.5 ps short at FF on 52 endpoints and 121
 pins over the 320 ps slew limit at SS. Both come from the route stage's

@@ -40,8 +40,8 @@ wires at M5's resistance
 and capacitance)
 global route                505.1 to 605.6    100.5            335.6 to 482.0
 (5_1_global_route.odb,
-``estimate_parasitics
--global_routing``)
+estimate_parasitics
+-global_routing)
 extracted (final database,  489.8 to 606.6    116.7            341.9 to 478.1
 flow extraction)
 =========================== ================= ================ =============

@@ -1,0 +1,161 @@
+===================================================
+Runs 024 and 025: scan chains ordered by clock leaf
+===================================================
+
+Run 023 counted 18,735 hold buffers in run 020's global route database,
+16,968 of them on scan inputs, and found that a scan input fed from a
+register on its own clock leaf had at least 14.7 ps of hold slack at FF on
+run 020's tree, while three in five of the others had less than 10 ps. The
+placement stage stitches the chains by place alone, in bands, so four links
+in five crossed from one clock leaf to another.
+
+Commit 85acdfb orders the chains again at the tree stage, after the tree is
+balanced (flow/scripts/scan_order.tcl, called from flow/scripts/cts.tcl):
+each chain keeps its first and last register and its length; its other
+registers are grouped by chip half, by clock leaf net and by 10 um windows
+in y (``scan_window``), the groups follow each other in the order of their
+mean place on the old chain, and each scan input is connected again to the
+inverted output of the register before it. At global route, scan inputs fed
+from their own clock leaf are held to the tree stage's 10 ps hold margin
+instead of the route stage's 25 ps: their check arc is disabled for the
+first hold repair (25 ps, every other endpoint) and enabled again for a
+second repair at 10 ps, in the same session. No constraint of the sign-off
+changes. Commit 28a3091 runs the detailed router on 6 threads instead of 8
+(``detail_route_threads``), since run 020's router peaked at 46.7 GB of the
+machine's 47 GB.
+
+The build folder was empty at the start. Run 024 is the control: flow run
+``qru`` from commit 59197bb of main, whose flow inputs equal those of
+a8ee260 (global route with layer assignment by resistance, slew repair at a
+40% margin), from synthesis to global route. Run 025 is the trial: commit
+28a3091 in a work tree of its own with its own build folder, its synthesis
+copied from run 024's by its content stamp (the change does not reach
+synthesis), and every stage from the floorplan built again. Both ran with 4
+threads a stage and 8 for global route, side by side on the machine.
+
+Placement and tree
+==================
+
+Placement is the same in both runs and equals run 020's, figure for figure:
+-80.7 ps and -5.09 ns at SS after global placement, +1.8 ps after
+legalization, 25,384 um2. Slack at SS in mode func with the flow's
+estimated parasitics, and hold buffers:
+
+============================== ===================== =====================
+Tree stage                     Run 024 (control)     Run 025 (by leaf)
+============================== ===================== =====================
+scan links within one leaf     --                    12,538 of 16,980
+hold endpoints before repair   10,370                4,395
+hold buffers inserted          10,133                4,815
+setup after repair             -52.4 ps, -6.10 ns    -58.0 ps, -6.68 ns
+hold after repair, SS / FF     +11.3 / +3.1 ps       +12.4 / +9.9 ps
+design area after the stage    27,333 um2, 61%       26,791 um2, 60%
+tree stage                     774 s                 486 s
+============================== ===================== =====================
+
+Global route
+============
+
+============================== ===================== =====================
+Route stage                    Run 024 (control)     Run 025 (by leaf)
+============================== ===================== =====================
+first global route             -89.9 ps, -21.68 ns   -89.0 ps, -22.71 ns
+                               1,254,707 um, no      1,237,606 um, no
+                               overflow              overflow
+hold at SS / FF before repair  +3.5 / -8.6 ps        +6.3 / -5.0 ps
+slew repair at a 40% margin    623 slew, 7 cap       586 slew, 6 cap
+                               violations, 1,063     violations, 982
+                               buffers in 558 nets   buffers in 516 nets
+setup repair                   -16.8 ps left on 175  -11.7 ps left on 63
+                               endpoints             endpoints
+hold repair                    8,899 endpoints, 18.2 2,765 endpoints (own
+                               ps reached against    leaf at 10 ps, the
+                               the 25 ps margin      rest at 25 ps), 2,584
+                                                     buffers, +1.0% area
+scan-in buffers of their own   stopped (below)       0
+after repair                   --                    -12.1 ps, -0.23 ns
+hold after repair, SS / FF     --                    +36.9 / +14.3 ps
+overflow after the incremental --                    0
+route
+hold buffers in the database   --                    7,399 (755 um2)
+cells without taps and fillers --                    132,318 (18,469 um2)
+design area                    --                    27,210 um2, 61%
+route stage                    7,752 s, stopped      3,508 s
+============================== ===================== =====================
+
+Run 024 stopped in the step that gives scan inputs left short of the
+margin a hold buffer of their own, with no database saved:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 50 hold buffers.
+   .../stl_vector.h:1149: ... Assertion '__n < this->size()' failed.
+   Signal 6 received
+    7# sta::Properties::getProperty(sta::PathEnd*, ...) in /usr/local/bin/openroad.bin
+
+The step read the path ends of a corner and put a buffer on each short
+scan input in the same loop, so the path ends still to be read referred
+to a timing graph that the buffers had changed; that cause is read from
+the stack and the loop, and the fault was not reproduced. Run 025 had no
+scan input short of the margin and passed the step; run 020 passed it too
+(its log is not kept). The step is to list a corner's pins before it
+inserts any buffer; that change is not in commit 28a3091, and run 025's
+figures do not depend on the step, since it inserted none there.
+
+Run 020, the last control through this stage, ended it at -70.7 ps and
+-6.05 ns with 18,735 hold buffers and 63% utilization; it had neither the
+layer assignment by resistance nor the 40% slew margin.
+
+The own clock tree check with the global route's parasitics
+(``QRU_ESTIMATE=global_route`` on run 025's ``5_1_global_route.odb``)
+passes: register arrivals at SS from 446.6 to 488.6 ps, 42.0 ps of skew
+(TT 33.2 ps, FF 29.6 ps), the SRAM clock pins within 15.6 ps and 1.1 ps of
+the registers' mean, port registers 23.4 ps at SS, worst clock slew 35.0
+ps at SS.
+
+Detailed route
+==============
+
+Run 025's route stage ran on 6 threads, with nothing else on the machine.
+The router's first pass took 82 minutes (run 020 on 8 threads: 56) at a
+peak of 40.0 GB by the router's count (run 020: 45.6 GB), and left 56,308
+markers against run 020's 44,261 and run 019's 44,076:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    695      0   1021      0   1453      0    787      0
+   EOL                  0      0   1407      0    284      0    826      0    603      0    177      0     38
+   Metal Spacing      296      0    694      0   1958      0   1435      0   1788      0   3562      0    902
+   Recheck             25      0   4384      0   3147      0   1704      0   1159      0    701      0    130
+   Short                0      1   1527     66    539     27   1589    145    848    176   3036     67    574
+   eolKeepOut           0      0   9507      0   1051      0   4070      0   2819      0    967      0    123
+
+Against run 019's first pass (the table in runs/019), M2 to M4 have
+fewer markers (M2 end-of-line keep-out 9,507 against 10,404, M3 spacing
+1,958 against 2,780, M4 spacing 1,435 against 2,384), and M5 to M7 have
+many more: M6 spacing 3,562 against 138 and shorts 3,036 against 244, M5
+end-of-line keep-out 2,819 against 420, cut spacing on V5 1,453 against
+108. The global route's layer assignment by resistance (commit a8ee260)
+moved wire from M2 to M5 onto M6 and M7 (runs/023), and the global
+router counts M6 at 95% of its tracks (adjustment 0.05), where the power
+straps take about 12% (runs/012).
+
+Iteration 1 had passed half the die at 42,978 markers after 73 minutes,
+at 42.0 GB, when this record was written; its result is not in it.
+
+What was not done
+=================
+
+* Run 024 did not finish the route stage, so the two flows are compared
+  after the route stage's hold repair only by run 020's figures, which
+  lack the layer assignment by resistance and the 40% slew margin.
+* The step that stopped run 024 is not yet changed, and run 024 was
+  not repeated.
+* Run 025 was not extracted or signed off in this session; its route,
+  ECO, fill, final database and views were left to build after the
+  route stage.
+* The route stage's peak memory on 6 threads, 42.0 GB by the process
+  count so far, is more than the three quarters of the machine (35 GB)
+  that a run beside others may take; fewer threads were not tried.

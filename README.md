@@ -43,7 +43,7 @@ another run. The block is not signed off.
 | Mutants caught | 85% of 30, 70% of 20 | 100% and 100% of control mutants | run 020 | closed |
 | Coverage | 90% of lines and branches | 99.95% lines, 99.49% branches | run 020 | closed |
 | Equivalence, gate-level simulation, crossings | pass | pass on the routed netlist, 20 of 20 gate-level runs | run 020 | closed |
-| Cell count | about 49,000 placed | 116,901 synthesized, 142,920 placed without taps and fillers (LANES 3), 2,068 of them hold buffers added at global route | run 020 | open |
+| Cell count | about 49,000 placed | 116,901 synthesized, 142,920 placed without taps and fillers (LANES 3), 18,735 of them hold buffers (runs/023); 132,318 at global route with 7,399 hold buffers once the scan chains are ordered by clock leaf (run 025, not routed to the end) | run 020, run 025 | open |
 | Setup at SS, func, 889 ps | WNS >= 0 | -76.4 ps, 58 endpoints, TNS -1.27 ns; TT +126.2 ps and FF +192.2 ps | run 020 | open |
 | Hold at SS, TT and FF | >= 0 | +36.1, +21.3 and +10.7 ps | run 020 | closed |
 | Stall and broadcast nets single-cycle, no exception | met | no exception on either; the worst setup path starts at a broadcast operand register and misses by 76.4 ps | run 020 | open |
@@ -75,6 +75,19 @@ In run 020's sign-off the logic checks, equivalence and gate-level
 simulation of the routed netlist, parasitics, port register skew, clock
 slew, setup at TT and FF, hold at every corner, capacitance, IR drop,
 power, the grid and the committed hand-off views passed.
+
+Since run 020's sign-off, the route stage assigns layers by resistance
+(commit a8ee260, runs/023) and the tree stage orders the scan chains by
+clock leaf (commit 85acdfb). Run 025 built every stage from an empty
+build folder on commit 28a3091 (runs/024): at global route after repair
+setup at SS reads -12.1 ps and -0.23 ns with the global route's
+parasitics (run 020: -70.7 ps and -6.05 ns), hold +36.9 ps at SS and
++14.3 ps at FF, register clock skew 42.0 ps at SS by the same estimate,
+7,399 hold buffers (run 020: 18,735) and no overflow. Its detailed route's
+first pass left 56,308 markers (run 020: 44,261), fewer on M2 to M4 and
+many more on M5 to M7, where the layer assignment moved wire. These are
+estimates before the route; run 025 has not been signed off, and the
+table above keeps run 020's sign-off figures.
 
 Open, each listed in `signoff/pending`:
 
