@@ -121,7 +121,7 @@ the tail p[n..M-1]. The block uses the reflection vector scaled by the tail
 norm, x = v / sigma, instead of the v and tau of the textbook form, because
 every entry of x then lies within 2 in magnitude and fits a 16-bit broadcast
 operand. The reflection is ``H = I - beta x x^H`` with beta =
-sigma / (sigma + |p[n]|), which is the same matrix as ``I - tau v v^H``.
+``sigma / (sigma + |p[n]|)``, which is the same matrix as ``I - tau v v^H``.
 
 The integer quantities, all exact, are
 
@@ -134,9 +134,9 @@ flag is raised. Otherwise:
 
 * ``(YS, ES) = INVSQRT(S2)`` and, when QN > 0, ``(YA, EA) = INVSQRT(QN)``.
 * ``SIG = RND(S2 * YS, 15 + ES)``: sigma in units of 2^-12, below 2^18.
-* ``A = RND(QN * YA, 15 + EA)``: |p[n]| in units of 2^-12, and A = 0 when
+* ``A = RND(QN * YA, 15 + EA)``: ``|p[n]|`` in units of 2^-12, and A = 0 when
   QN = 0.
-* ``e = SAT(RND(p[n] * YA, 1 + EA))``: the unit phasor p[n]/|p[n]| in Q2.14,
+* ``e = SAT(RND(p[n] * YA, 1 + EA))``: the unit phasor ``p[n]/|p[n]|`` in Q2.14,
   and e = 1 (16384 + 0i) when QN = 0.
 * ``x[j] = SAT(RND(p[j] * YS, 1 + ES))`` for j = n+1..M-1, in Q2.14.
 * ``x[n] = SAT(SAT(RND(p[n] * YS, 1 + ES)) + e)``: v[n]/sigma.
