@@ -142,8 +142,32 @@ moved wire from M2 to M5 onto M6 and M7 (runs/023), and the global
 router counts M6 at 95% of its tracks (adjustment 0.05), where the power
 straps take about 12% (runs/012).
 
-Iteration 1 had passed half the die at 42,978 markers after 73 minutes,
-at 42.0 GB, when this record was written; its result is not in it.
+Iteration 1 took 148 minutes (run 020 on 8 threads: 83) and left 11,052
+markers against run 020's 8,318:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    411      0    394      0    129      0     61      0
+   EOL                  0    345      0    108      0    381      0     86      0     36      0      3
+   Metal Spacing      156    132      0    978      0    563      0    297      0    251      0      7
+   Recheck             16    464      0    318      0     40      0      1      0      0      0      0
+   Short                0    375     19    262      4    512      9    111      2    101      1      3
+   eolKeepOut           0   1635      0    423      0   1821      0    438      0    150      0      9
+
+Against run 020 after iteration 1, M2 and M3 are about where they were
+(M2 end-of-line keep-out 1,635 against 1,893, M3 spacing 978 against
+1,177), and M4 to M6 have more: M4 end-of-line keep-out 1,821 against
+976, V4 cut spacing 394 against 164, M5 438 against 123 and M6 150 against
+30, M5 and M6 spacing 297 and 251 against 81 and 10. The wire that layer
+assignment by resistance lifted to M5 and M6 reaches them by via stacks
+through M4, and the markers left follow it there.
+
+The route stage took 14,379 s at a peak of 43.9 GB by the router's count
+and 44.9 GB for the process (run 020 on 8 threads: 8,830 s, 45.6 and 46.7
+GB). Two fewer threads cut the peak by 1.8 GB only and cost 63% more
+time, so the router's memory is held by the design's route data, not by
+its threads, and no thread count leaves a quarter of the machine free.
 
 What was not done
 =================
@@ -156,6 +180,4 @@ What was not done
 * Run 025 was not extracted or signed off in this session; its route,
   ECO, fill, final database and views were left to build after the
   route stage.
-* The route stage's peak memory on 6 threads, 42.0 GB by the process
-  count so far, is more than the three quarters of the machine (35 GB)
-  that a run beside others may take; fewer threads were not tried.
+* Fewer than 6 threads were not tried for the detailed router.

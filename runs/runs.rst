@@ -32,8 +32,8 @@ nothing of the block. Run 023's row gives the first global route of run
 020's tree with layer assignment by resistance, before repair. Run 024, the
 control of run 025 from an empty build, stopped in the route stage on a
 tool assertion; its row gives the tree stage. Run 025's WNS, TNS and hold
-(at FF) are at global route after repair, its DRC column is empty, since
-its route had not ended when the row was written, and its cell area the global
+(at FF) are at global route after repair, its DRC column the router's
+markers after iteration 1, and its cell area the global
 route stage's.
 Each run has a record of its own in this folder.
 
@@ -67,5 +67,5 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 022   --                 probe        --        --          --        --         --         --              022
 023   a8ee260            global route -89.9     -21.7       -8.6      0          --         --              023
 024   59197bb            tree         -52.4     -6.10       +11.3     --         --         27,333          024
-025   28a3091            route        -12.1     -0.23       +14.3     0          --         27,210          024
+025   28a3091            route        -12.1     -0.23       +14.3     0          11,052     27,210          024
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

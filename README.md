@@ -84,8 +84,9 @@ setup at SS reads -12.1 ps and -0.23 ns with the global route's
 parasitics (run 020: -70.7 ps and -6.05 ns), hold +36.9 ps at SS and
 +14.3 ps at FF, register clock skew 42.0 ps at SS by the same estimate,
 7,399 hold buffers (run 020: 18,735) and no overflow. Its detailed route's
-first pass left 56,308 markers (run 020: 44,261), fewer on M2 to M4 and
-many more on M5 to M7, where the layer assignment moved wire. These are
+first pass left 56,308 markers (run 020: 44,261) and iteration 1 11,052
+(run 020: 8,318), more on M4 to M6, where the layer assignment moved wire;
+its route stage took 4.0 hours on 6 threads at a peak of 44.9 GB. These are
 estimates before the route; run 025 has not been signed off, and the
 table above keeps run 020's sign-off figures.
 
