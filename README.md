@@ -137,7 +137,8 @@ Open, each listed in `signoff/pending`:
 
 `make views` builds GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and
 the SDC of both modes into build/views. The three Liberty files in views/
-were built by commit 1b1c0ad from run 020's final database and the LEF,
+were built from run 025's final database (route after iteration 1, ECO,
+fill), whose flow inputs are those of commit a4ea866, and the LEF,
 unchanged since, by commit fe8d03c; they describe a block that is not
 signed off. The qru integration notes list each view.
 
