@@ -96,12 +96,16 @@ margin a hold buffer of their own, with no database saved:
 
 The step read the path ends of a corner and put a buffer on each short
 scan input in the same loop, so the path ends still to be read referred
-to a timing graph that the buffers had changed; that cause is read from
-the stack and the loop, and the fault was not reproduced. Run 025 had no
-scan input short of the margin and passed the step; run 020 passed it too
-(its log is not kept). The step is to list a corner's pins before it
-inserts any buffer; that change is not in commit 28a3091, and run 025's
-figures do not depend on the step, since it inserted none there.
+to a timing graph that the buffers had changed; that cause was read from
+the stack and the loop. It was not reproduced: in a scratch session on
+run 025's global route database (placement legalized first, hold margin
+raised to 40 ps so that the step has work), the loop as it stood
+buffered 205 scan inputs (5 at SS, 200 at FF) without fault, and so did
+the loop that lists a corner's pins first. Run 025 had no scan input
+short of the margin and passed the step; run 020 passed it too (its log
+is not kept). The step now lists a corner's pins before it inserts any
+buffer, as a guard (the commit after 5af8beb); run 025's figures do not
+depend on the step, since it inserted none there.
 
 Run 020, the last control through this stage, ended it at -70.7 ps and
 -6.05 ns with 18,735 hold buffers and 63% utilization; it had neither the
@@ -175,8 +179,8 @@ What was not done
 * Run 024 did not finish the route stage, so the two flows are compared
   after the route stage's hold repair only by run 020's figures, which
   lack the layer assignment by resistance and the 40% slew margin.
-* The step that stopped run 024 is not yet changed, and run 024 was
-  not repeated.
+* The cause of run 024's stop is not known, and run 024 was not
+  repeated.
 * Run 025 was not extracted or signed off in this session; its route,
   ECO, fill, final database and views were left to build after the
   route stage.

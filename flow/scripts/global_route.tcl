@@ -71,13 +71,23 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_bu
 # signed off with hold misses of up to 51.3 ps, all on scan-in pins. The
 # pins are mended up to the hold margin: run 016 met 0 here and signed off
 # 3 scan-in pins at FF 4.5 ps short with the routed parasitics.
+# The pins of a corner are listed before any buffer goes in, so that no
+# path end is read across a change of the netlist. Run 024 stopped in this
+# step on an assertion in get_property of a path end; the cause was not
+# reproduced (on run 025's database the interleaved loop buffered 205 pins
+# at a 40 ps margin without fault), so this is a guard, not a proven fix
+# (runs/024).
 set mended 0
 foreach round {1 2} {
   foreach corner [dict keys $corner_tags] {
+    set short {}
     foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $route_hold_margin -group_path_count 2000 -endpoint_path_count 1] {
       set pin [get_property $path_end endpoint]
       if {[get_property $pin lib_pin_name] ne "SI"} continue
       if {[dict exists $shared_names [get_full_name $pin]] && [get_property $path_end slack] >= $hold_margin} continue
+      lappend short $pin
+    }
+    foreach pin $short {
       insert_buffer -buffer_cell [lindex $hold_buffers end] -load_pins $pin \
         -buffer_name scan_hold_$mended -net_name scan_hold_net_$mended
       incr mended
