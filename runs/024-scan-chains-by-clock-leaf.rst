@@ -173,6 +173,44 @@ GB). Two fewer threads cut the peak by 1.8 GB only and cost 63% more
 time, so the router's memory is held by the design's route data, not by
 its threads, and no thread count leaves a quarter of the machine free.
 
+ECO, views and sign-off
+=======================
+
+``make flow-final`` went on from the route: the ECO stage wrote 52
+threshold-voltage swaps, then fill, the final database and the GDS.
+``make views`` rebuilt the views, and the three Liberty files changed
+(commit 5af8beb; the LEF came out the same). ``make signoff
+SIGNOFF_ARGS=--record`` then ran from a clean checkout of commit 5af8beb
+with its build folder linked to run 025's, every stage reading "inputs
+unchanged". Its figures against run 020's sign-off:
+
+============================== ===================== =====================
+Sign-off                       Run 020               Run 025
+============================== ===================== =====================
+setup at SS, func              -76.4 ps, 58          -19.8 ps, 5
+                               endpoints, -1.27 ns   endpoints, -0.03 ns
+setup at TT / FF               +126.2 / +192.2 ps    +150.7 / +209.9 ps
+hold at SS / TT / FF           +36.1 / +21.3 /       +34.1 / +18.3 / +2.4
+                               +10.7 ps              ps
+electrical (slew, cap)         45 slew pins over     pass (the row in
+                               320 ps at SS          pending had to go)
+LVS shorts                     389                   499
+============================== ===================== =====================
+
+The worst setup path runs, as in run 020, from the broadcast operand
+register u_lanes.broadcast[29] to a product register of lane 2
+(p_ii_high[19]). The electrical check passed, but sign-off failed it
+because signoff/pending still held its row; the row is removed in the
+commit after this record.
+
+The routing and DRC checks had not reported, after 38 minutes, when this
+record was committed, so the verdict and the routing, DRC and own check
+figures of this sign-off are not in it. Passed so far: lock, rebuilt,
+size, design, structure, bench, equiv, placement, coverage, grid,
+crossings, gatesim, power, mutants, parasitics, corners, macros, rtl,
+exceptions, constrained, clocks, sdc and ir; open: lvs and slack; failed:
+electrical, by the stale row.
+
 What was not done
 =================
 
@@ -181,7 +219,7 @@ What was not done
   lack the layer assignment by resistance and the 40% slew margin.
 * The cause of run 024's stop is not known, and run 024 was not
   repeated.
-* Run 025 was not extracted or signed off in this session; its route,
-  ECO, fill, final database and views were left to build after the
-  route stage.
 * Fewer than 6 threads were not tried for the detailed router.
+* The README's picture stays run 020's; run 025's routed picture, drawn
+  by flow/scripts/image.tcl at 0.8 um a pixel, is
+  doc/images/qru_routed_run025.png.

@@ -32,7 +32,11 @@ SIGNOFF FAIL qru (not signed off): 25 passed; failed: routing, drc, lvs,
 slack, electrical; not applicable: frozen, antenna, levels, faults.
 Commit 1b1c0ad is release 1.0 (tag `v1.0`; see the qru release 1.0 notes).
 The figures of this README come from run 020 unless the table names
-another run. The block is not signed off.
+another run. Run 025 (runs/024) built every stage from an empty build
+folder with the flow inputs of commit a4ea866, and `make signoff
+SIGNOFF_ARGS=--record` ran on its build from a clean checkout of commit
+5af8beb, which adds only its views; the rows that name it come from that
+sign-off. The block is not signed off.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -44,13 +48,13 @@ another run. The block is not signed off.
 | Coverage | 90% of lines and branches | 99.95% lines, 99.49% branches | run 020 | closed |
 | Equivalence, gate-level simulation, crossings | pass | pass on the routed netlist, 20 of 20 gate-level runs | run 020 | closed |
 | Cell count | about 49,000 placed | 116,901 synthesized, 142,920 placed without taps and fillers (LANES 3), 18,735 of them hold buffers (runs/023); 132,318 at global route with 7,399 hold buffers once the scan chains are ordered by clock leaf (run 025, not routed to the end) | run 020, run 025 | open |
-| Setup at SS, func, 889 ps | WNS >= 0 | -76.4 ps, 58 endpoints, TNS -1.27 ns; TT +126.2 ps and FF +192.2 ps | run 020 | open |
-| Hold at SS, TT and FF | >= 0 | +36.1, +21.3 and +10.7 ps | run 020 | closed |
-| Stall and broadcast nets single-cycle, no exception | met | no exception on either; the worst setup path starts at a broadcast operand register and misses by 76.4 ps | run 020 | open |
+| Setup at SS, func, 889 ps | WNS >= 0 | -19.8 ps, 5 endpoints, TNS -0.03 ns; TT +150.7 ps and FF +209.9 ps | run 025 sign-off on 5af8beb | open |
+| Hold at SS, TT and FF | >= 0 | +34.1, +18.3 and +2.4 ps | run 025 sign-off on 5af8beb | closed |
+| Stall and broadcast nets single-cycle, no exception | met | no exception on either; the worst setup path starts at a broadcast operand register and misses by 19.8 ps | run 025 sign-off on 5af8beb | open |
 | Register clock skew | at most 50 ps at SS (plan) | 97.2 ps at SS with extracted parasitics (own check); 40.6 ps estimated after the tree | run 020, runs/021 | open |
 | Port register skew | at most 44.45 ps | 37.2 ps at SS, 24.6 TT, 16.0 FF | run 020 | closed |
 | Clock slew | at most 60 ps | 34.0 ps at TT | run 020 | closed |
-| Slew and capacitance | within the Liberty limits | capacitance passes; slew over 320 ps on 45 pins at SS, worst 363.7 ps | run 020 | open |
+| Slew and capacitance | within the Liberty limits | pass at every corner (run 020: 45 pins over at SS) | run 025 sign-off on 5af8beb | closed |
 | SLVT share | at most 28% of cells | 14.45% (20,651 of 142,920) after the ECO | run 020 | closed |
 | Outline and utilization | die 261.900 by 175.500 um, at most 70% | fixed die; 52.5% synthesized, 63.5% routed | runs/014, run 020 | closed |
 | Static IR drop | at most 3% a rail | 2.24% VDD, 2.12% VSS, an estimate, since the SRAMs draw the specification's estimated power | run 020 | closed |
@@ -107,12 +111,9 @@ Open, each listed in `signoff/pending`:
   took the router to 1,577 markers after four more iterations (run 018),
   but it takes about five hours, so the default flow leaves it out
   (`FLOW_REROUTE=1` puts it in).
-* Setup at SS misses by 76.4 ps on 58 endpoints after the ECO (from
-  -84.8 ps by 801 threshold-voltage swaps); run 019 missed by 36.7 ps,
-  but 8.5 ps of hold at FF with it. The route stage's 25 ps hold margin
-  closed hold and cost setup (runs/020).
-* 45 pins exceed the 320 ps slew limit at SS after the route stage's slew
-  repair at a 25% margin (run 019: 121 at 10%).
+* Setup at SS misses by 19.8 ps on 5 endpoints after the ECO in run
+  025's sign-off (run 020: 76.4 ps on 58), from the broadcast operand
+  register to lane 2's product registers.
 * Register clock skew at SS is 97.2 ps with routed parasitics against the
   plan's 50 ps (own check; 40.6 ps estimated after the tree). The global
   route's parasitics predict the routed clock arrivals within 10.5 ps
