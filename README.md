@@ -90,9 +90,10 @@ parasitics (run 020: -70.7 ps and -6.05 ns), hold +36.9 ps at SS and
 7,399 hold buffers (run 020: 18,735) and no overflow. Its detailed route's
 first pass left 56,308 markers (run 020: 44,261) and iteration 1 11,052
 (run 020: 8,318), more on M4 to M6, where the layer assignment moved wire;
-its route stage took 4.0 hours on 6 threads at a peak of 44.9 GB. These are
-estimates before the route; run 025 has not been signed off, and the
-table above keeps run 020's sign-off figures.
+its route stage took 4.0 hours on 6 threads at a peak of 44.9 GB. The figures
+before the route are the flow's estimates; the rows of the table above
+that name run 025 come from its sign-off, whose routing and DRC checks
+had not reported when this was written.
 
 Open, each listed in `signoff/pending`:
 
