@@ -203,13 +203,17 @@ register u_lanes.broadcast[29] to a product register of lane 2
 because signoff/pending still held its row; the row is removed in the
 commit after this record.
 
-The routing and DRC checks had not reported, after 38 minutes, when this
-record was committed, so the verdict and the routing, DRC and own check
-figures of this sign-off are not in it. Passed so far: lock, rebuilt,
-size, design, structure, bench, equiv, placement, coverage, grid,
-crossings, gatesim, power, mutants, parasitics, corners, macros, rtl,
-exceptions, constrained, clocks, sdc and ir; open: lvs and slack; failed:
-electrical, by the stale row.
+The verdict, after 2,979 s (the routing check last):
+
+.. code-block:: text
+
+   SIGNOFF FAIL qru (not signed off): 24 passed; failed: electrical; open: routing, drc, lvs, slack; not applicable: frozen, antenna, levels, faults, record
+
+The routing check passed 4 of 39 items and the DRC check 3 of 17 (M4
+bends 146, M4 vertical spacing 150 and horizontal spacing 322 among the
+rules that stock blocks do not have); their full counts were not summed
+for this record. The own checks (``make -k checks``) were still running
+when it was committed; four_state, turnaround and scan_trace had passed.
 
 What was not done
 =================

@@ -92,8 +92,9 @@ first pass left 56,308 markers (run 020: 44,261) and iteration 1 11,052
 (run 020: 8,318), more on M4 to M6, where the layer assignment moved wire;
 its route stage took 4.0 hours on 6 threads at a peak of 44.9 GB. The figures
 before the route are the flow's estimates; the rows of the table above
-that name run 025 come from its sign-off, whose routing and DRC checks
-had not reported when this was written.
+that name run 025 come from its sign-off: SIGNOFF FAIL qru (not signed off):
+24 passed; failed: electrical (only for the pending row, since removed);
+open: routing, drc, lvs, slack.
 
 Open, each listed in `signoff/pending`:
 
