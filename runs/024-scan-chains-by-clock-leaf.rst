@@ -212,8 +212,48 @@ The verdict, after 2,979 s (the routing check last):
 The routing check passed 4 of 39 items and the DRC check 3 of 17 (M4
 bends 146, M4 vertical spacing 150 and horizontal spacing 322 among the
 rules that stock blocks do not have); their full counts were not summed
-for this record. The own checks (``make -k checks``) were still running
-when it was committed; four_state, turnaround and scan_trace had passed.
+for this record.
+
+Own checks on run 025
+=====================
+
+``make -k checks`` ran again from the clean checkout of commit 5af8beb on
+run 025's build (the first try had been cut off by the end of a working
+session). Every own check passed but the clock tree's:
+
+============================== ==============================================
+Check                          Run 025
+============================== ==============================================
+four_state                     pass at LANES 3 and 4
+turnaround                     20 cycles at most over 367 tones (limit 24)
+pass_through at LANES 4        pass, 99.0% of the budget
+scan_trace, scan_flush         8 chains, 16,988 flops, every chain flushed
+vt_mix                         SLVT 14.59% of 132,319 cells (limit 28%)
+m7_reserved                    1,364 reserved tracks closed in the database
+                               and the LEF
+utilization                    60.8% (bar 70%)
+clock_tree                     FAIL: register skew 60.0 ps at SS, limit 50
+============================== ==============================================
+
+The clock tree check reads the flow's extraction of the final database
+(``final.spef``), late arrivals with the constraints' derates:
+
+.. code-block:: text
+
+   corner sinks           count    min_ps   mean_ps    max_ps   skew_ps  offset_ps
+   SS     registers       16988     448.7     472.9     508.6      60.0      +35.8
+   SS     macros              7     449.8     469.0     482.6      32.8      -23.1
+   SS     port_registers    289     452.5     469.7     478.7      26.2      -20.3
+   TT     registers       16988     332.9     351.2     380.7      47.8      +29.5
+   FF     registers       16988     266.4     282.0     311.8      45.4      +29.8
+   SS worst clock slew 38.6 ps (u_egress.q_word[4]$_DFF_P_/CLK), 0 pins over
+
+Register skew at SS fell from run 020's 97.2 ps to 60.0 ps, against the
+plan's 50 ps and the global route's estimate of 42.0 ps; the spread is one
+sided (the latest register lies 35.8 ps after the mean, the earliest 24.2
+ps before it), so a few late leaves set it. Which leaves those are was not
+read for this record. Port register skew is 26.2 ps at SS against the
+44.45 ps limit.
 
 What was not done
 =================

@@ -51,7 +51,7 @@ sign-off. The block is not signed off.
 | Setup at SS, func, 889 ps | WNS >= 0 | -19.8 ps, 5 endpoints, TNS -0.03 ns; TT +150.7 ps and FF +209.9 ps | run 025 sign-off on 5af8beb | open |
 | Hold at SS, TT and FF | >= 0 | +34.1, +18.3 and +2.4 ps | run 025 sign-off on 5af8beb | closed |
 | Stall and broadcast nets single-cycle, no exception | met | no exception on either; the worst setup path starts at a broadcast operand register and misses by 19.8 ps | run 025 sign-off on 5af8beb | open |
-| Register clock skew | at most 50 ps at SS (plan) | 97.2 ps at SS with extracted parasitics (own check); 40.6 ps estimated after the tree | run 020, runs/021 | open |
+| Register clock skew | at most 50 ps at SS (plan) | 60.0 ps at SS with the flow's extraction of the final database (own check; run 020: 97.2 ps); 42.0 ps estimated at global route | run 025 (runs/024) | open |
 | Port register skew | at most 44.45 ps | 37.2 ps at SS, 24.6 TT, 16.0 FF | run 020 | closed |
 | Clock slew | at most 60 ps | 34.0 ps at TT | run 020 | closed |
 | Slew and capacitance | within the Liberty limits | pass at every corner (run 020: 45 pins over at SS) | run 025 sign-off on 5af8beb | closed |
@@ -116,12 +116,10 @@ Open, each listed in `signoff/pending`:
 * Setup at SS misses by 19.8 ps on 5 endpoints after the ECO in run
   025's sign-off (run 020: 76.4 ps on 58), from the broadcast operand
   register to lane 2's product registers.
-* Register clock skew at SS is 97.2 ps with routed parasitics against the
-  plan's 50 ps (own check; 40.6 ps estimated after the tree). The global
-  route's parasitics predict the routed clock arrivals within 10.5 ps
-  leaf by leaf, so the tree is to be balanced again at global route; the
-  first trial did so (70.7 to about 38 ps by that estimate) but left the
-  incremental route congested (runs/021).
+* Register clock skew at SS is 60.0 ps with routed parasitics in run 025
+  against the plan's 50 ps (own check on the flow's extraction; run 020:
+  97.2 ps; 42.0 ps estimated at global route). Port register skew is
+  26.2 ps against its 44.45 ps limit (runs/024).
 * The ECO stage (flow/scripts/eco.tcl and eco_apply.tcl) swaps cells to
   their twin of the other threshold voltage only, which keeps every wire,
   and checks that no wire is lost; hold and slew repair, which need new
