@@ -34,7 +34,12 @@ control of run 025 from an empty build, stopped in the route stage on a
 tool assertion; its row gives the tree stage. Run 025's WNS, TNS and hold
 (at FF) are at global route after repair, its DRC column the router's
 markers after iteration 1, and its cell area the global
-route stage's.
+route stage's. Runs 026 to 028 are trials of the global router's layer
+adjustments on side branches: run 026's WNS, TNS and hold (at FF) are at
+global route after repair, its DRC column the router's markers after a
+first pass run alone; runs 027 and 028 were stopped in their global route
+stage, run 027 with its overflow not cleared and run 028 in its repair,
+whose WNS and TNS are before repair.
 Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
@@ -68,4 +73,7 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 023   a8ee260            global route -89.9     -21.7       -8.6      0          --         --              023
 024   59197bb            tree         -52.4     -6.10       +11.3     --         --         27,333          024
 025   28a3091            route        -12.1     -0.23       +14.3     0          11,052     27,210          024
+026   0dfea2c            first pass   -25.2     -1.06       +10.0     0          55,748     27,445          026
+027   bd43f74            global route --        --          --        remained   --         --              026
+028   c9475cb            global route -40.1     -4.35       --        0          --         --              026
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

@@ -112,7 +112,14 @@ Open, each listed in `signoff/pending`:
   stage (flow/scripts/reroute.tcl), which routes the markers' nets again,
   took the router to 1,577 markers after four more iterations (run 018),
   but it takes about five hours, so the default flow leaves it out
-  (`FLOW_REROUTE=1` puts it in).
+  (`FLOW_REROUTE=1` puts it in). Run 025's router left 56,308 markers
+  after its first pass and 11,052 after iteration 1 (runs/024). Runs 026
+  to 028 (runs/026) derated M3 to M6 for the global router and the placer:
+  the first route spread, but the repair's incremental route filled M4 and
+  M6 of the lane array's hot window to 85% of their raw tracks again, and
+  the first pass left 55,748 markers; with M2 at 0.65 the global route did
+  not clear its overflow. Other adder maps (Brent-Kung, Booth) change the
+  synthesized cell count by 3% at most.
 * Setup at SS misses by 19.8 ps on 5 endpoints after the ECO in run
   025's sign-off (run 020: 76.4 ps on 58), from the broadcast operand
   register to lane 2's product registers.
