@@ -1,10 +1,10 @@
 =====================================================
-Runs 026 to 028: global-route capacity and the router
+Runs 026 to 029: global-route capacity and the router
 =====================================================
 
 Run 025's router left 56,308 markers after its first pass and 11,052 after
 iteration 1 (runs/024). This record asks where the wire that the router
-cannot place comes from, and tries three changes at placement and global
+cannot place comes from, and tries four changes at placement and global
 route that give the router less to do in the lane array. Each is judged by
 its global route and by the router's first pass alone, which is the part
 of a route that fits in a working session beside the other runs.
@@ -203,3 +203,29 @@ What was not done
   started again after it.
 * The synthesis probe's netlists were not placed, and their timing was
   not read.
+
+Routing every net again after the repair
+========================================
+
+A scratch probe (p4) loaded run 025's saved global route database, after
+its repair, and routed every net again with the route stage's own
+settings and rip-up and reroute (``global_route -congestion_iterations
+50 -resistance_aware``, run 025's adjustments): no overflow, 7 min 46 s,
+1,243,294 um of wire. Its guides look like a first route's again:
+
+============================== ==== ==== ==== ==== ==== ====
+Guides / raw tracks (%)        M2   M3   M4   M5   M6   M7
+============================== ==== ==== ==== ==== ==== ====
+run 025, first route (g0)      63   71   78   44   63   11
+run 025, saved after repair    58   62   82   48   84   33
+run 025's netlist routed again 63   71   76   45   60   10
+(p4)
+============================== ==== ==== ==== ==== ==== ====
+
+Commit 72b3b2b (branch full-reroute) makes this the route stage: after
+the repair and its legalization every net is routed again in place of
+the incremental route. Run 029 builds that stage from run 025's tree
+database (flow inputs of main up to the tree, equal by their content
+stamps), and the detailed router's first pass runs on the probe's
+database, whose netlist and placement are run 025's, so that its count
+compares with run 025's 56,308 on the guides alone.

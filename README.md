@@ -118,8 +118,12 @@ Open, each listed in `signoff/pending`:
   the first route spread, but the repair's incremental route filled M4 and
   M6 of the lane array's hot window to 85% of their raw tracks again, and
   the first pass left 55,748 markers; with M2 at 0.65 the global route did
-  not clear its overflow. Other adder maps (Brent-Kung, Booth) change the
-  synthesized cell count by 3% at most.
+  not clear its overflow. Routing every net of run 025's repaired
+  database again, with rip-up and reroute, brought those layers back to
+  76% and 60% (probe p4), so the route stage is to route every net again
+  after its repair (branch full-reroute, run 029, not yet merged). Other
+  adder maps (Brent-Kung, Booth) change the synthesized cell count by 3%
+  at most.
 * Setup at SS misses by 19.8 ps on 5 endpoints after the ECO in run
   025's sign-off (run 020: 76.4 ps on 58), from the broadcast operand
   register to lane 2's product registers.
