@@ -229,3 +229,8 @@ database (flow inputs of main up to the tree, equal by their content
 stamps), and the detailed router's first pass runs on the probe's
 database, whose netlist and placement are run 025's, so that its count
 compares with run 025's 56,308 on the guides alone.
+
+The first pass on the probe's database had reached 60% when this was
+written, with 25,232 markers counted against run 025's 29,679 and run
+026's 27,062 at the same point of their passes (30%: 12,577, 15,248 and
+14,157). Run 029's stage was in its hold repair.
