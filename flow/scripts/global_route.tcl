@@ -98,23 +98,25 @@ foreach round {1 2} {
 puts "global_route: $mended hold buffers on scan-in pins"
 set_dont_use $hold_buffers
 
-# Only the nets that repair and legalization touched are routed again. The
-# wider displacement lets the egress registers at the east edge find sites.
-global_route -start_incremental -resistance_aware
+# The wider displacement lets the egress registers at the east edge find
+# sites.
 detailed_placement -max_displacement $route_displacement
 check_placement
-# The incremental pass runs no extra iterations, and in run 012 it left one
-# overflowing gcell (two clock nets at a corner of an R bank) where the full
-# route had none. A few such gcells are left to the detailed router; more
-# than the bound stop the stage. The router writes its congestion report
-# only when overflow remains, and the -end_incremental pass ignores the
-# option's file name (run 012 wrote over the first report), so the name is
-# set beforehand and no earlier file of that name is left.
+# Every net is routed again, with the first route's rip-up and reroute. In
+# run 025 the repair and the incremental route after it put the guides of M4
+# and M6 in the lane array on 82% and 84% of their raw tracks, against 78%
+# and 63% after the first route, and the detailed router's first pass left
+# most of its markers on those layers; an incremental route with no change
+# moved no guide, so the extra wire came with the repair's nets (runs/026).
+# A few overflowing gcells are left to the detailed router; more than the
+# bound stop the stage. The router writes its congestion report only when
+# overflow remains, so no earlier file of that name is left.
 set route_overflow_limit 20
 set repair_report $flow_dir/reports/5_1_congestion_repair.rpt
 file delete $repair_report
 grt::set_congestion_report_file $repair_report
-global_route -end_incremental -allow_congestion -congestion_report_file $repair_report -resistance_aware
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $repair_report -verbose \
+  -resistance_aware
 set overflows 0
 if {[file exists $repair_report]} {
   set channel [open $repair_report]
@@ -124,7 +126,7 @@ if {[file exists $repair_report]} {
 } else {
   puts "global_route: no congestion report written, so no overflow remains"
 }
-puts "global_route: $overflows overflowing gcells after the incremental route"
+puts "global_route: $overflows overflowing gcells after the second route"
 if {$overflows > $route_overflow_limit} {
   error "global_route: $overflows overflowing gcells after repair, more than $route_overflow_limit"
 }
