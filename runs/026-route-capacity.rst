@@ -230,7 +230,55 @@ stamps), and the detailed router's first pass runs on the probe's
 database, whose netlist and placement are run 025's, so that its count
 compares with run 025's 56,308 on the guides alone.
 
-The first pass on the probe's database had reached 60% when this was
-written, with 25,232 markers counted against run 025's 29,679 and run
-026's 27,062 at the same point of their passes (30%: 12,577, 15,248 and
-14,157). Run 029's stage was in its hold repair.
+First pass on the rerouted database, and run 029
+=================================================
+
+The router's first pass on the probe's database (same scratch session
+settings as for run 026) against run 025's first pass on its own saved
+database, same netlist and placement:
+
+============================== ===================== =====================
+First pass                     Run 025               Run 025's netlist
+                                                     routed again (p4)
+============================== ===================== =====================
+markers                        56,308                51,047 (-9.3%)
+M2 end-of-line keep-out        9,507                 10,176
+M2 shorts / M3 spacing         1,527 / 1,958         1,984 / 2,559
+M4 end-of-line keep-out        4,070                 3,137
+M5 spacing / shorts            1,788 / 848           1,386 / 559
+M6 spacing / shorts            3,562 / 3,036         2,562 / 1,832
+V3 to V6 cut spacing           695 / 1,021 / 1,453   671 / 639 / 882 /
+                               / 787                 632
+wire after the pass            1,014,572 um          1,016,773 um
+time, peak memory              82 min, 40.0 GB       71 min, 40.7 GB
+============================== ===================== =====================
+
+The markers on M4 to M6 and on the vias between them fall by a fifth
+to two fifths, those on M2 and M3 rise with the wire that the full route
+keeps there, and the pass leaves 9% fewer in all, 11 minutes sooner. The
+lane array stays where the markers gather: the first pass still leaves
+about 51,000, an order of magnitude above the few thousand that a route
+converging in a session would need, so the layer mix of the guides moves
+markers between layers more than it removes them.
+
+Run 029 (commit 72b3b2b) built the route stage with the full reroute from
+run 025's tree database in 3,918 s (run 025: 3,508 s). Its first route,
+repair and hold buffers equal run 025's, figure for figure; the second
+route took 6 min 29 s, 1,245,253 um, no overflow, and its saved guides
+match the probe's (hot window M2 64, M3 72, M4 77, M5 44, M6 58, M7 10%).
+After the stage, with the global route's parasitics: setup at SS -21.0 ps
+and -0.49 ns (run 025: -12.1 ps and -0.23 ns), hold +36.3 ps at SS and
++14.3 ps at FF (run 025: +36.9 and +14.3), 27,210 um2. The repair sized
+against the earlier routes, so the reroute costs 9 ps of setup by this
+estimate. Run 029's database was not routed in detail.
+
+The full reroute is taken into the route stage (merged from branch
+full-reroute): it gives the router 9% fewer first-pass markers for 9 ps
+of estimated setup. The routing miss stands: three different, measured
+attempts on the route's input in this record (derated capacity for the
+global router, the same for the placer, and the full reroute after the
+repair), with run 019's padded legalization before them (44,076), left
+the first pass between 44,000 and 56,000 markers. The cause that they
+share is the lane array's wire: its hot window carries guides on 58 to
+85% of the raw tracks of M2, M3, M4 and M6 however the layers are shared
+out, with the R banks closing the north to every east-west layer but M6.

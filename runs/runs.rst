@@ -39,7 +39,10 @@ adjustments on side branches: run 026's WNS, TNS and hold (at FF) are at
 global route after repair, its DRC column the router's markers after a
 first pass run alone; runs 027 and 028 were stopped in their global route
 stage, run 027 with its overflow not cleared and run 028 in its repair,
-whose WNS and TNS are before repair.
+whose WNS and TNS are before repair. Run 029 routes every net again after
+the route stage's repair; its WNS, TNS and hold (at FF) are after the
+stage, and its DRC column gives the first pass on a probe database of run
+025's netlist routed the same way.
 Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
@@ -76,4 +79,5 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 026   0dfea2c            first pass   -25.2     -1.06       +10.0     0          55,748     27,445          026
 027   bd43f74            global route --        --          --        remained   --         --              026
 028   c9475cb            global route -40.1     -4.35       --        0          --         --              026
+029   72b3b2b            global route -21.0     -0.49       +14.3     0          51,047     27,210          026
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

@@ -120,8 +120,11 @@ Open, each listed in `signoff/pending`:
   the first pass left 55,748 markers; with M2 at 0.65 the global route did
   not clear its overflow. Routing every net of run 025's repaired
   database again, with rip-up and reroute, brought those layers back to
-  76% and 60% (probe p4), so the route stage is to route every net again
-  after its repair (branch full-reroute, run 029, not yet merged). Other
+  76% and 60% (probe p4), and the router's first pass on it left 51,047
+  markers (-9%); the route stage now routes every net again after its
+  repair (run 029: setup at SS -21.0 ps by the global route's estimate,
+  against -12.1 ps). Each of these moves markers between layers more than
+  it removes them: the lane array's wire is the cause. Other
   adder maps (Brent-Kung, Booth) change the synthesized cell count by 3%
   at most.
 * Setup at SS misses by 19.8 ps on 5 endpoints after the ECO in run
