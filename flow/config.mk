@@ -24,7 +24,7 @@ export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# Mapping for delay
+# ABC mapping by its area script, with buffering and sizing to the period
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export ABC_AREA          ?= 1
 export ADDER_MAP_FILE    ?=

@@ -433,6 +433,67 @@ module qru_bank_ctrl (
     assign er_selected[16 * g +: 16] = er_par[g] ? r_rdata[1][16 * g +: 16] : r_rdata[0][16 * g +: 16];
   end
 
+  // A read reaches rd_out at the edge that ends an unstalled cycle. The macro
+  // keeps no word through a stall, so a word that arrives in a stalled cycle
+  // is held at once and the read data register takes the held copy later.
+  logic [5:0] arrived;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      arrived <= 6'd0;
+    else
+      arrived <= {er_issued, eq_issued, cc_issued, cr_issued, cqt_issued, cqs_issued} & {6{!stall}};
+  end
+
+  logic [127:0] cqs_held;
+  logic [127:0] cqt_held;
+  logic [63:0]  cr_held;
+  logic [127:0] eq_held;
+  logic [63:0]  er_held;
+  logic [255:0] cc_held;
+  logic [6:0]   hold_clk;
+  logic [6:0]   hold_load;
+
+  assign hold_load = {arrived[3], arrived[3], arrived[5], arrived[4], arrived[2], arrived[1], arrived[0]}
+                   & {7{stall}};
+
+  for (genvar g = 0; g < 7; g++) begin : g_hold
+    qru_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (reset | hold_load[g]),
+      .test_enable (test_enable),
+      .gated_clk   (hold_clk[g])
+    );
+  end
+
+  always_ff @(posedge hold_clk[0]) begin
+    cqs_held <= cqs_selected;
+  end
+
+  always_ff @(posedge hold_clk[1]) begin
+    cqt_held <= cqt_selected;
+  end
+
+  always_ff @(posedge hold_clk[2]) begin
+    cr_held <= cr_selected;
+  end
+
+  always_ff @(posedge hold_clk[3]) begin
+    eq_held <= eq_selected;
+  end
+
+  always_ff @(posedge hold_clk[4]) begin
+    er_held <= er_selected;
+  end
+
+  always_ff @(posedge hold_clk[5]) begin
+    cc_held[127:0] <= c_rdata[127:0];
+  end
+
+  always_ff @(posedge hold_clk[6]) begin
+    cc_held[255:128] <= c_rdata[255:128];
+  end
+
   // Read data registers load through gated clocks
   logic [6:0] capture;
   logic [6:0] capture_clk;
@@ -449,31 +510,31 @@ module qru_bank_ctrl (
   end
 
   always_ff @(posedge capture_clk[0]) begin
-    cqs_rdata <= cqs_selected;
+    cqs_rdata <= arrived[0] ? cqs_selected : cqs_held;
   end
 
   always_ff @(posedge capture_clk[1]) begin
-    cqt_rdata <= cqt_selected;
+    cqt_rdata <= arrived[1] ? cqt_selected : cqt_held;
   end
 
   always_ff @(posedge capture_clk[2]) begin
-    cr_rdata <= cr_selected;
+    cr_rdata <= arrived[2] ? cr_selected : cr_held;
   end
 
   always_ff @(posedge capture_clk[3]) begin
-    eq_rdata <= eq_selected;
+    eq_rdata <= arrived[4] ? eq_selected : eq_held;
   end
 
   always_ff @(posedge capture_clk[4]) begin
-    er_rdata <= er_selected;
+    er_rdata <= arrived[5] ? er_selected : er_held;
   end
 
   always_ff @(posedge capture_clk[5]) begin
-    cc_rdata[127:0] <= c_rdata[127:0];
+    cc_rdata[127:0] <= arrived[3] ? c_rdata[127:0] : cc_held[127:0];
   end
 
   always_ff @(posedge capture_clk[6]) begin
-    cc_rdata[255:128] <= c_rdata[255:128];
+    cc_rdata[255:128] <= arrived[3] ? c_rdata[255:128] : cc_held[255:128];
   end
 
   // ===========================================================================
@@ -506,18 +567,14 @@ module qru_bank_ctrl (
       $onehot0({pipeline_hit[m] & !stall, egress_hit[m] & !stall, ingress_hit[m]}));
   end
 
-  // A read waiting through a stall must find rd_out unchanged when it is captured
-  cqs_captured_once : assert property (@(posedge clk) disable iff (reset)
-    (cqs_pending && stall) |=> (cqs_selected == $past(cqs_selected)));
-  cqt_captured_once : assert property (@(posedge clk) disable iff (reset)
-    (cqt_pending && stall) |=> (cqt_selected == $past(cqt_selected)));
-  cr_captured_once : assert property (@(posedge clk) disable iff (reset)
-    (cr_pending && stall) |=> (cr_selected == $past(cr_selected)));
-  cc_captured_once : assert property (@(posedge clk) disable iff (reset)
-    (cc_pending && stall) |=> (c_rdata == $past(c_rdata)));
-  eq_captured_once : assert property (@(posedge clk) disable iff (reset)
-    (eq_pending && stall) |=> (eq_selected == $past(eq_selected)));
-  er_captured_once : assert property (@(posedge clk) disable iff (reset)
-    (er_pending && stall) |=> (er_selected == $past(er_selected)));
+  // A pending read that did not arrive in this cycle arrived in a stalled one
+  logic [5:0] pending;
+
+  assign pending = {er_pending, eq_pending, cc_pending, cr_pending, cqt_pending, cqs_pending};
+
+  for (genvar g = 0; g < 6; g++) begin : g_arrival_checks
+    held_after_stall : assert property (@(posedge clk) disable iff (reset)
+      (pending[g] && !arrived[g]) |-> $past(stall));
+  end
 
 endmodule

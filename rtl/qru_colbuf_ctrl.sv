@@ -10,6 +10,7 @@ module qru_colbuf_ctrl (
   output logic        place_ready,
   output logic [4:0]  free_place,
   output logic        awaiting_full,
+  input  logic        evict,
   input  logic        alloc,
   input  logic        release_place,
   input  logic [4:0]  release_index,
@@ -155,6 +156,12 @@ module qru_colbuf_ctrl (
         walk_pointer <= head;
         walk_left    <= offset_q;
       end
+      else if (evict) begin
+        head         <= head + 5'd1;
+        count        <= count - 6'd1;
+        walk_pointer <= head;
+        walk_left    <= 5'd1;
+      end
       else begin
         if (commit)
           count <= count + 6'd1;
@@ -225,5 +232,7 @@ module qru_colbuf_ctrl (
     commit |-> !walking);
   commit_or_take : assert property (@(posedge clk) disable iff (reset)
     !(commit && take));
+  evict_when_full : assert property (@(posedge clk) disable iff (reset)
+    evict |-> (awaiting_full && !walking && !commit && !take));
 
 endmodule

@@ -50,9 +50,6 @@ module qru_ingress (
   localparam logic [1:0] TARGET_R = 2'd1;
   localparam logic [1:0] TARGET_C = 2'd2;
 
-  localparam logic [1:0] COLUMN_SKIP  = 2'd0;
-  localparam logic [1:0] COLUMN_DROP  = 2'd1;
-  localparam logic [1:0] COLUMN_STAGE = 2'd2;
 
   // The sequencer holds its pulses through a stall, so each counts once
   logic take_event;
@@ -241,6 +238,7 @@ module qru_ingress (
   logic        place_ready;
   logic [4:0]  free_place;
   logic        awaiting_full;
+  logic        evict;
   logic        alloc;
   logic        release_place;
   logic        column_commit;
@@ -254,7 +252,7 @@ module qru_ingress (
   logic        factor_commit;
 
   logic [11:0] packet_tone;
-  logic [1:0]  column_mode;
+  logic        column_staged;
   logic [4:0]  column_place;
   logic        header_in_range;
 
@@ -266,6 +264,7 @@ module qru_ingress (
     .place_ready      (place_ready),
     .free_place       (free_place),
     .awaiting_full    (awaiting_full),
+    .evict            (evict),
     .alloc            (alloc),
     .release_place    (release_place),
     .release_index    (column_place),
@@ -364,6 +363,7 @@ module qru_ingress (
   always_comb begin
     pop              = 1'b0;
     search           = 1'b0;
+    evict            = 1'b0;
     alloc            = 1'b0;
     release_place    = 1'b0;
     column_commit    = 1'b0;
@@ -377,7 +377,7 @@ module qru_ingress (
       if (bad_now || malformed_end) begin
         pop = 1'b1;
         release_place = head_last & (beat_type == PKT_COLUMN) & (index != 7'd0)
-                      & (column_mode == COLUMN_STAGE);
+                      & column_staged;
       end
       else begin
         case (beat_type)
@@ -401,15 +401,20 @@ module qru_ingress (
 
           PKT_COLUMN : begin
             if (index == 7'd0) begin
-              if (!header_in_range || awaiting_full) begin
+              // With 32 columns awaiting, the oldest gives up its place, so
+              // that columns whose factors never come cannot block the buffer
+              if (!header_in_range) begin
                 pop = 1'b1;
+              end
+              else if (awaiting_full) begin
+                evict = 1'b1;
               end
               else if (place_ready) begin
                 pop   = 1'b1;
                 alloc = 1'b1;
               end
             end
-            else if (column_mode != COLUMN_STAGE) begin
+            else if (!column_staged) begin
               pop = 1'b1;
             end
             else if (write_free) begin
@@ -433,12 +438,7 @@ module qru_ingress (
     if (pop && (index == 7'd0)) begin
       packet_tone <= head_data[11:0];
       if (beat_type == PKT_COLUMN) begin
-        if (!header_in_range)
-          column_mode <= COLUMN_SKIP;
-        else if (awaiting_full)
-          column_mode <= COLUMN_DROP;
-        else
-          column_mode <= COLUMN_STAGE;
+        column_staged <= header_in_range;
         column_place <= free_place;
       end
     end
@@ -500,7 +500,7 @@ module qru_ingress (
       else begin
         if (head_valid && (malformed_end || (good_end && (beat_type == PKT_CONFIG) && !config_valid)))
           pending_error <= 1'b1;
-        if (head_valid && good_end && (beat_type == PKT_COLUMN) && (column_mode == COLUMN_DROP))
+        if (evict)
           pending_dropped <= 1'b1;
       end
 

@@ -12,8 +12,8 @@ module qru_sram_256x64 (
   output logic [63:0] rdata
 );
 
-  // A frozen access must never reach the macro, so that a read waiting on
-  // rd_out is not overwritten by a repeat of the access behind it
+  // The port registers hold the next access through a stall, so the stall
+  // keeps it from the macro until the pipeline moves and it happens once
   logic macro_ce;
   logic macro_we;
 
