@@ -82,8 +82,10 @@ Each stands in signoff/pending with its figure (run 020):
   50 ps.
 * cell_count: 142,920 placed cells against the specification's estimate
   of about 49,000.
-* swap_cycles: the first swap of a tone takes 66 cycles at LANES = 4
-  against the specification's 32; every tone meets its budget.
+* swap_cycles: the first swap of a tone lengthens it by up to 125 cycles
+  at LANES = 4 and each later swap takes up to 42, against 32 a swap in
+  the schedule; every tone meets its budget, with a least margin of 3
+  cycles, (16, 1, 0) at 285 of 288.
 
 Closed in the release: the function (bench at LANES = 3 and 4, mutants,
 coverage, equivalence and gate-level simulation of the routed netlist),

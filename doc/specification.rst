@@ -320,19 +320,28 @@ Rows above t in final order     R row reads and writes                 none     
 u = Q x, column by column       4 (M-n) reads of the source bank       x[j]           4 (M-n) (6 (M-n))
 Q update, column by column      4 (M-n) reads of the source bank and   w[j]           4 (M-n) (6 (M-n))
                                 4 (M-n) writes of the result bank
-Givens coefficients             none                                   none           hidden
-Swap m, rows                    R row m-1 read, row m written          c, s           16 (24)
+Givens coefficients             none                                   none           10 to 17 before
+                                                                                      the first swap,
+                                                                                      at most 10 (2)
+                                                                                      before each
+                                                                                      later one
+Swap m, rows                    R row m-1 read, row m written          c, s           4 (4 - m div 4)
+                                                                                      (4 (6 - m div 3))
 Swap m, columns                 column m-1 read from the result bank,  c, s           16 (24)
                                 column m written to the source bank
 Carried row and column          row t and column t written             none           fill
 =============================== ====================================== ============== ===============
 
-Fills and drains of all passes together take at most 24 cycles, and the swap
-passes of consecutive swaps overlap their bank traffic, so that a tone takes
-at most 240 + 48 (n - t) cycles at four lanes and 360 + 72 (n - t) at three
-lanes. The budget scales with ``ceil(16/LANES) / 4``. A tone whose passes
-end in fewer than 224 cycles, and every tone passed through, holds the
-compute stage for 224 cycles (section 4.5).
+Fills and drains of all passes together take at most 24 cycles. The first
+swap starts only when the earlier passes have drained and its Givens
+coefficients are ready, so that it lengthens a tone by up to 125 cycles
+(128). Each later swap takes at most 42 cycles (50), its coefficients and
+rows included. A tone takes at most 240 + 48 (n - t) cycles at four lanes
+and 360 + 72 (n - t) at three lanes, with a least margin of 3 cycles, for
+(M, n, t) = (16, 1, 0) at four lanes. The budget scales with
+``ceil(16/LANES) / 4``. A tone whose passes end in fewer than 224 cycles,
+and every tone passed through, holds the compute stage for 224 cycles
+(section 4.5).
 
 4.2 Lanes
 ---------

@@ -30,7 +30,7 @@ causes, read from the cell list, are:
   row and column registers and the scalar unit's pipeline registers.
 * About 40 multipliers: 12 complex lane multipliers and the scalar unit's
   two inverse square roots, reciprocal and coefficient products.
-* Mapping for delay: ABC's delay script with no adder map gives about
+* Mapping: ABC's area script (``ABC_AREA = 1``), with no adder map, gives about
   22,000 XOR2, 24,000 AO21 and 21,000 NOR2 cells and 10,770 buffers, which
   the floorplan stage removes again.
 

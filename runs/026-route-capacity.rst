@@ -31,8 +31,9 @@ Brent-Kung (Yosys's own map)           113,266   23,102.2    15,383 12,533 3,869
 Brent-Kung, Booth multipliers          114,526   23,130.8    13,550 12,503 2,730  4,766
 ====================================== ========= =========== ====== ====== ====== ======
 
-ABC maps the whole netlist again for delay at the clock period, so the
-architecture chosen before it moves the count by 3% at most (Brent-Kung:
+ABC maps the whole netlist again with its area script, buffered and sized
+to the clock period, so the architecture chosen before it moves the count
+by 3% at most (Brent-Kung:
 -3.1% cells, -1.2% area). That does not change the lane array's wire by
 the amount that the router needs, and the synthesis stays as it is.
 None of the three netlists was placed.

@@ -145,8 +145,11 @@ Open, each listed in `signoff/pending`:
 * The cell count is about 2.9 times the specification's estimate of about
   49,000 placed cells (exact 40-bit accumulators, about 17,000 flops and
   about 40 multipliers).
-* The first swap of a tone takes 66 cycles at LANES 4 against the
-  specification's 32 (`swap_cycles`); every tone still meets its budget.
+* A tone's first swap lengthens it by up to 125 cycles at LANES 4 (128
+  at three) and each later swap takes up to 42 cycles (50), against the
+  32 (48) a swap of the plan's schedule (`swap_cycles`). Every tone meets
+  its budget, with a least margin of 3 cycles: (16, 1, 0) at 285 of 288
+  at LANES 4 (runs/030).
 
 ## Hand-off views
 
