@@ -413,10 +413,13 @@ def case_malformed():
 def case_colbuf():
     stream = Stream(5005)
     rng = stream.rng
-    comments = ["Columns 0 to 32 before factors 0: column 32 is dropped",
-                "Column 32 resent right after factors 0 is staged with 31 awaiting",
-                "A short column while 32 await raises PKT_ERROR only",
+    comments = ["Columns 0 to 32 before factors 0: column 32 displaces column 0, so tone 0 passes through",
+                "with COL_DROPPED",
+                "Column 32 resent right after factors 0 displaces column 1, since 32 still await",
+                "A short column while 32 await displaces column 2 and is dropped itself, so tone 1",
+                "raises COL_DROPPED and PKT_ERROR and tone 2 passes through",
                 "Factors 10 malformed: tone 11 discards column 10",
+                "Tone 32 takes the first column 32 and tone 33 discards the second",
                 "Tones 100 to 111 have columns four ahead, column 106 short"]
     stream.config(16, 6, 2)
     for tone in range(33):
@@ -447,6 +450,46 @@ def case_colbuf():
                 stream.column(k, 3)
         if k - ahead >= 100:
             stream.factors(k - ahead, 3)
+    return comments, stream.beats
+
+
+def stale_columns(stream, cut_factors):
+    """Columns of tones 0 to 31 that no factor packet takes, then a new configuration."""
+    stream.config(16, 5, 2)
+    for tone in range(32):
+        stream.column(tone, 5)
+        if cut_factors:
+            malformed_factor(stream, tone, 49)
+    stream.config(16, 9, 4)
+
+
+def case_colbuf_stale():
+    stream = Stream(9009)
+    comments = ["Columns 0 to 31 are never taken and fill the buffer with stale columns, then",
+                "tones 200 to 263 follow, each column right before its factors. The bench holds",
+                "the stream idle for 500 cycles before the second configuration.",
+                "Column 200 displaces column 0 and tone 200 discards columns 1 to 31, so it raises",
+                "COL_DROPPED and COL_DISCARD, and tones 200 to 263 are all updated"]
+    stale_columns(stream, False)
+    for tone in range(200, 264):
+        stream.column(tone, 9)
+        stream.factors(tone, 9)
+    return comments, stream.beats
+
+
+def case_colbuf_stale_cut():
+    stream = Stream(9010)
+    comments = ["Columns 0 to 31, each followed by its factor packet cut short at beat 49. The",
+                "bench holds the stream idle for 500 cycles before the second configuration.",
+                "Columns 200 to 231 then displace the stale columns one by one, each before a tone",
+                "of 300 to 331 that passes through with COL_DROPPED, and tone 300 also raises",
+                "PKT_ERROR. Tones 200 to 231 are all updated and discard nothing."]
+    stale_columns(stream, True)
+    for k in range(32):
+        stream.column(200 + k, 9)
+        stream.factors(300 + k, 9)
+    for tone in range(200, 232):
+        stream.factors(tone, 9)
     return comments, stream.beats
 
 
@@ -562,6 +605,8 @@ CASES = {
     "review": case_review,
     "malformed": case_malformed,
     "colbuf": case_colbuf,
+    "colbuf_stale": case_colbuf_stale,
+    "colbuf_stale_cut": case_colbuf_stale_cut,
     "pass_through": case_pass_through,
     "reset_a": case_reset_a,
     "reset_b": case_reset_b,
@@ -610,7 +655,7 @@ def summary(name, egress):
         count = sum((data >> (40 + bit)) & 1 for data in statuses)
         if count:
             seen.append(f"{flag}={count}")
-    return f"{name:12s} tones {len(statuses):3d}  swaps {swaps:4d}  flags {' '.join(seen) or 'none'}"
+    return f"{name:16s} tones {len(statuses):3d}  swaps {swaps:4d}  flags {' '.join(seen) or 'none'}"
 
 
 def main():

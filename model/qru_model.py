@@ -518,6 +518,8 @@ class QruStream:
     def feed(self, tuser, tlast, data):
         if self.packet is None:
             self.packet = dict(type=tuser, beats=[], mixed=False)
+            if tuser == PKT_COLUMN and not tlast:
+                self.displace(data & 0xFFF)
         packet = self.packet
         packet['beats'].append(data)
         if tuser != packet['type']:
@@ -550,16 +552,25 @@ class QruStream:
             self.pending.add(FLAG_PKT_ERROR)
             self.log.append(('bad config', fields))
 
+    # Column displacement
+    def displace(self, tone):
+        # Decided at the header beat, so the oldest column stays dropped even
+        # when the packet that displaced it later turns out malformed.
+        if not self.config['first'] <= tone <= self.config['last']:
+            return
+        if len(self.awaiting) < BUFFER_PLACES:
+            return
+        dropped = self.awaiting.pop(0)
+        self.pending.add(FLAG_COL_DROPPED)
+        self.log.append(('dropped', dropped['tone'], tone))
+
     # Column staging
     def take_column(self, words):
         tone = words[0] & 0xFFF
         if not self.config['first'] <= tone <= self.config['last']:
             self.log.append(('out of range', tone))
             return
-        if len(self.awaiting) >= BUFFER_PLACES:
-            self.pending.add(FLAG_COL_DROPPED)
-            self.log.append(('dropped', tone))
-            return
+        assert len(self.awaiting) < BUFFER_PLACES
         h = [value for data in words[1:] for value in unpack_beat(data)]
         self.awaiting.append(dict(tone=tone, h=h, m=self.config['m'], n=self.config['n'],
                                   t=self.config['t']))

@@ -214,17 +214,45 @@ def test_egress_framing_and_count():
     assert (model.status_word(0, 0, 0, 0, 0, set(), 65537) >> 48) == 1
 
 
-def test_drop_at_32_awaiting():
-    rng = random.Random(52)
-    beats = []
-    for tone in range(33):
+def stale_buffer(rng, config=None):
+    """Columns of tones 0 to 31, all awaiting factors."""
+    beats = gen_cases.config_packet(*config) if config else []
+    for tone in range(32):
         beats += column(rng, tone)
+    return beats
+
+
+def test_displace_oldest_at_32_awaiting():
+    rng = random.Random(52)
+    beats = stale_buffer(rng) + column(rng, 32)
     for tone in range(33):
         beats += tone_factors(rng, tone)
     result = statuses(beats)
-    assert flags_of(result[0]) == {model.FLAG_COL_DROPPED}
-    assert all(not flags_of(s) for s in result[1:32])
-    assert flags_of(result[32]) == {model.FLAG_NO_COLUMN}
+    assert flags_of(result[0]) == {model.FLAG_NO_COLUMN, model.FLAG_COL_DROPPED}
+    assert all(not flags_of(s) for s in result[1:])
+    assert fields(result[32])["m"] == 16
+
+
+def test_stale_columns_give_way():
+    rng = random.Random(62)
+    beats = stale_buffer(rng)
+    for k in range(32):
+        beats += column(rng, 200 + k) + tone_factors(rng, 300 + k)
+    for k in range(32):
+        beats += tone_factors(rng, 200 + k)
+    result = statuses(beats)
+    assert all(flags_of(s) == {model.FLAG_NO_COLUMN, model.FLAG_COL_DROPPED} for s in result[:32])
+    assert all(not flags_of(s) for s in result[32:])
+
+
+def test_displacement_then_discard():
+    rng = random.Random(63)
+    beats = stale_buffer(rng)
+    for tone in range(200, 203):
+        beats += column(rng, tone) + tone_factors(rng, tone)
+    result = statuses(beats)
+    assert flags_of(result[0]) == {model.FLAG_COL_DROPPED, model.FLAG_COL_DISCARD}
+    assert all(not flags_of(s) for s in result[1:])
 
 
 def test_hold_with_31_awaiting():
@@ -238,14 +266,60 @@ def test_hold_with_31_awaiting():
     assert all(not flags_of(s) for s in statuses(beats))
 
 
-def test_malformed_column_when_full_is_packet_error_only():
+def malformed_columns(rng, tone):
+    good = column(rng, tone)
+    return {
+        "early tlast": good[:3] + [(1, 1, 0)],
+        "tlast on beat 1": good[:1] + [(1, 1, 0)],
+        "missing tlast": [(1, 0, d) for _, _, d in good] + [(1, 1, 0)],
+        "type change": good[:2] + [(0, 0, 0)] + good[3:],
+        "type change on tlast": good[:4] + [(2, 1, 0)],
+    }
+
+
+@pytest.mark.parametrize("case", list(malformed_columns(random.Random(0), 40)))
+def test_malformed_column_after_good_header_displaces(case):
     rng = random.Random(54)
-    beats = []
-    for tone in range(32):
-        beats += column(rng, tone)
-    beats += column(rng, 40)[:3] + [(1, 1, 0)]
-    beats += tone_factors(rng, 0)
+    beats = stale_buffer(rng) + malformed_columns(rng, 40)[case]
+    beats += tone_factors(rng, 0) + tone_factors(rng, 1)
+    result = statuses(beats)
+    assert flags_of(result[0]) == {model.FLAG_NO_COLUMN, model.FLAG_PKT_ERROR, model.FLAG_COL_DROPPED}
+    assert flags_of(result[1]) == set()
+
+
+def test_header_with_tlast_displaces_nothing():
+    rng = random.Random(64)
+    beats = stale_buffer(rng) + [(1, 1, 40)] + tone_factors(rng, 0)
     assert flags_of(statuses(beats)[0]) == {model.FLAG_PKT_ERROR}
+
+
+def test_factor_header_then_column_beats_displaces_nothing():
+    rng = random.Random(65)
+    good = column(rng, 40)
+    beats = stale_buffer(rng) + [(0, 0, 40)] + good[1:] + tone_factors(rng, 0)
+    assert flags_of(statuses(beats)[0]) == {model.FLAG_PKT_ERROR}
+
+
+def test_out_of_range_column_displaces_nothing():
+    rng = random.Random(66)
+    beats = stale_buffer(rng, (16, 4, 1, 0, 31)) + column(rng, 40)
+    beats += malformed_columns(rng, 41)["early tlast"]
+    beats += tone_factors(rng, 0) + tone_factors(rng, 40)
+    result = statuses(beats)
+    assert flags_of(result[0]) == {model.FLAG_PKT_ERROR}
+    assert fields(result[0])["m"] == 16
+    assert flags_of(result[1]) == {model.FLAG_NO_COLUMN}
+
+
+def test_range_in_force_at_header():
+    rng = random.Random(67)
+    beats = stale_buffer(rng, (16, 4, 1, 0, 31)) + column(rng, 40)
+    beats += gen_cases.config_packet(16, 4, 1, 0, 4095) + column(rng, 41)
+    beats += tone_factors(rng, 0) + tone_factors(rng, 1) + tone_factors(rng, 41)
+    result = statuses(beats)
+    assert flags_of(result[0]) == {model.FLAG_NO_COLUMN, model.FLAG_COL_DROPPED}
+    assert flags_of(result[1]) == set()
+    assert flags_of(result[2]) == {model.FLAG_COL_DISCARD}
 
 
 def test_older_awaiting_columns_discarded():
