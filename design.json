@@ -36,6 +36,7 @@
       "+test=review",
       "+test=malformed",
       "+test=colbuf",
+      "+test=colbuf_stale",
       "+test=pass_through",
       "+test=reset",
       "+test=stall_reset"

@@ -130,7 +130,8 @@ A configuration packet sets the configuration for the column packets that
 follow it in the stream. A column packet whose tone index lies in the range
 first..last is staged in the column buffer together with a copy of the
 configuration. A column packet outside the range is not staged and raises no
-flag, so the factors of that tone pass through with NO_COLUMN.
+flag, even while 32 columns await, so the factors of that tone pass through
+with NO_COLUMN.
 
 A factor packet takes the oldest staged column with its tone index among those
 that await factors, and the tone is updated with that column and its
@@ -143,10 +144,15 @@ NO_COLUMN set, and no staged column is discarded.
 -----------------
 
 The column buffer holds 32 columns. A column occupies a place from its
-header beat until the tone that takes it starts its projection. A column
-packet that arrives while 32 staged columns await factors is dropped whole
-and the next tone raises COL_DROPPED. A column packet that arrives while fewer
-than 32 await factors but all 32 places are occupied is held, with
+header beat until the tone that takes it starts its projection, or until it
+is displaced. A column packet whose header beat arrives while 32 staged
+columns await factors displaces the oldest of them, which is dropped, and the
+next tone raises COL_DROPPED. The new column then takes the freed place and is
+staged as usual. The decision is made at the header beat, which must have
+tuser 1, tlast low and a tone index inside the range in force. A displacement
+stands even when the packet later turns out to be malformed, and COL_DROPPED
+is raised for no other reason. A column packet that arrives while fewer than
+32 await factors but all 32 places are occupied is held, with
 ``s_axis_tready`` low, until a place is freed. Because the factors of the
 occupying tones have already arrived, the place is always freed. Whether a
 column is dropped therefore depends on the stream order alone, never on
@@ -168,9 +174,10 @@ tuser changes within a packet                dropped up to and including tlast
 configuration field out of range             dropped, configuration unchanged
 ============================================ =================================
 
-A malformed column packet raises PKT_ERROR and never COL_DROPPED, even when
-the buffer is full. A dropped factor packet sends no tone. Its staged column
-is discarded when a later factor packet takes a later column.
+A malformed column packet is never staged. When its header beat displaced a
+column (section 4.2), the next tone raises COL_DROPPED as well as PKT_ERROR.
+A dropped factor packet sends no tone. Its staged column is discarded when a
+later factor packet takes a later column.
 
 4.4 Shared resources
 --------------------

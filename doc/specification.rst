@@ -664,8 +664,8 @@ nor cutting is applied.
 The Python model fixes every result. Its generator writes the bench's cases
 into tests/cases, and its own tests compare it with a floating-point QR
 update. The top-level bench plays the cases through the two stream ports
-and compares every egress beat. Its ten runs are listed below, and the
-sign-off bench holds all ten. Sign-off runs them at LANES = 3, and
+and compares every egress beat. Its eleven runs are listed below, and the
+sign-off bench holds all eleven. Sign-off runs them at LANES = 3, and
 ``make check-pass-through`` runs test=pass_through at LANES = 4.
 
 ======================== =====================================================
@@ -683,6 +683,9 @@ test=edges               zero tail, p[n] = 0, n = M-1, t = n, (15, 0), M = 2,
 test=review              the cover cases of the design review
 test=malformed           every malformed packet
 test=colbuf              the column buffer at and beyond its lead
+test=colbuf_stale        32 stale columns, whose factor packets never come
+                         or are cut short, displaced by later columns, with
+                         500 idle cycles before each later configuration
 test=pass_through        sustained stream in which runs of one, two, three
                          and five tones passed through, and a run of three
                          updated (2, 1, 1) tones, are each followed by three

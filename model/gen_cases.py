@@ -453,10 +453,10 @@ def case_colbuf():
     return comments, stream.beats
 
 
-def stale_columns(stream, cut_factors):
-    """Columns of tones 0 to 31 that no factor packet takes, then a new configuration."""
+def stale_columns(stream, first_tone, cut_factors):
+    """Columns of 32 tones from first_tone that no factor packet takes."""
     stream.config(16, 5, 2)
-    for tone in range(32):
+    for tone in range(first_tone, first_tone + 32):
         stream.column(tone, 5)
         if cut_factors:
             malformed_factor(stream, tone, 49)
@@ -465,30 +465,27 @@ def stale_columns(stream, cut_factors):
 
 def case_colbuf_stale():
     stream = Stream(9009)
-    comments = ["Columns 0 to 31 are never taken and fill the buffer with stale columns, then",
-                "tones 200 to 263 follow, each column right before its factors. The bench holds",
-                "the stream idle for 500 cycles before the second configuration.",
-                "Column 200 displaces column 0 and tone 200 discards columns 1 to 31, so it raises",
-                "COL_DROPPED and COL_DISCARD, and tones 200 to 263 are all updated"]
-    stale_columns(stream, False)
+    comments = ["The bench holds the stream idle for 500 cycles before every configuration but the first.",
+                "Columns 0 to 31 are never taken and fill the buffer. Tones 200 to 263 follow, each",
+                "column right before its factors. Column 200 displaces column 0 and tone 200 discards",
+                "columns 1 to 31, so it raises COL_DROPPED and COL_DISCARD, and every tone is updated.",
+                "Columns 400 to 431 are each followed by their factor packet cut short at beat 49.",
+                "Columns 500 to 511 then displace columns 400 to 411 one by one, each before a tone",
+                "of 600 to 611 that passes through with COL_DROPPED, and tone 600 also raises PKT_ERROR.",
+                "Tones 500 to 511 are updated and tone 500 discards columns 412 to 431."]
+
+    # Stale columns whose factors never come
+    stale_columns(stream, 0, False)
     for tone in range(200, 264):
         stream.column(tone, 9)
         stream.factors(tone, 9)
-    return comments, stream.beats
 
-
-def case_colbuf_stale_cut():
-    stream = Stream(9010)
-    comments = ["Columns 0 to 31, each followed by its factor packet cut short at beat 49. The",
-                "bench holds the stream idle for 500 cycles before the second configuration.",
-                "Columns 200 to 231 then displace the stale columns one by one, each before a tone",
-                "of 300 to 331 that passes through with COL_DROPPED, and tone 300 also raises",
-                "PKT_ERROR. Tones 200 to 231 are all updated and discard nothing."]
-    stale_columns(stream, True)
-    for k in range(32):
-        stream.column(200 + k, 9)
-        stream.factors(300 + k, 9)
-    for tone in range(200, 232):
+    # Stale columns whose factor packets are malformed
+    stale_columns(stream, 400, True)
+    for k in range(12):
+        stream.column(500 + k, 9)
+        stream.factors(600 + k, 9)
+    for tone in range(500, 512):
         stream.factors(tone, 9)
     return comments, stream.beats
 
@@ -606,7 +603,6 @@ CASES = {
     "malformed": case_malformed,
     "colbuf": case_colbuf,
     "colbuf_stale": case_colbuf_stale,
-    "colbuf_stale_cut": case_colbuf_stale_cut,
     "pass_through": case_pass_through,
     "reset_a": case_reset_a,
     "reset_b": case_reset_b,

@@ -39,6 +39,7 @@ module qru_tb;
   localparam int PACED_FROM      = 2;
   localparam int PASSED_RUNS     = 4;
   localparam int ARM_LIMIT       = 3000;
+  localparam int STALE_IDLE      = 500;
 
   // Cycles with s_axis_tready high and no beat offered before a reset. The
   // ingress then holds no beat, so only the reset could close the port in
@@ -119,6 +120,7 @@ module qru_tb;
   bit        passed_summary;
   bit        dip_check;
   bit        hold_check;
+  bit        stale_idle;
   int        errors;
 
   beat_t ingress_first[$];
@@ -140,6 +142,11 @@ module qru_tb;
 
   // Beats of other packets before each factor packet of the first stream
   int    factor_gap[$];
+
+  // Ingress held idle before these beats of the first stream
+  int    idle_index[$];
+  int    idle_next;
+  int    idle_left;
 
   function automatic int hex_value(input byte character);
     if (character >= "0" && character <= "9") return int'(character - "0");
@@ -270,6 +277,17 @@ module qru_tb;
     end
     $display("qru_tb: %s.in holds %0d factor packets, at most %0d beats of other packets between two", name,
              factor_gap.size(), widest);
+  endtask
+
+  // First beats of the configuration packets after the first
+  task automatic find_later_configs(ref beat_t beats[$]);
+    bit seen;
+    seen = 0;
+    for (int i = 0; i < beats.size(); i++) begin
+      if (beats[i][129:128] != qru_pkg::PKT_CONFIG || (i > 0 && !beats[i - 1][130])) continue;
+      if (seen) idle_index.push_back(i);
+      seen = 1;
+    end
   endtask
 
   // ===========================================================================
@@ -476,6 +494,7 @@ module qru_tb;
   int     egress_index;
   int     stream_number;
   int     mismatches;
+  int     status_mismatches;
   int     gap_remaining;
   int     low_remaining;
   int     burst_remaining;
@@ -614,6 +633,7 @@ module qru_tb;
     refused_ready      = 0;
     idle_ready         = 0;
     mismatches         = 0;
+    status_mismatches  = 0;
     errors             = 0;
     gap_remaining      = 0;
     low_remaining      = 0;
@@ -679,6 +699,7 @@ module qru_tb;
     passed_summary = 0;
     dip_check      = 0;
     hold_check     = 0;
+    stale_idle     = 0;
     stream_second  = '{0};
     second_case    = "";
     case (test_name)
@@ -711,6 +732,12 @@ module qru_tb;
         first_case   = "colbuf";
         ingress_gaps = 1;
         random_ready = 1;
+      end
+      "colbuf_stale": begin
+        first_case   = "colbuf_stale";
+        ingress_gaps = 1;
+        random_ready = 1;
+        stale_idle   = 1;
       end
       "pass_through": begin
         first_case     = "pass_through";
@@ -747,6 +774,7 @@ module qru_tb;
     load_beats({case_folder, "/", first_case, ".in"}, ingress_first, ok);
     load_beats({case_folder, "/", first_case, ".out"}, egress_first, ok);
     if (ok && test_name == "edges") append_stale_x_tones(ingress_first, egress_first);
+
     if (scenario != PLAIN) begin
       load_beats({case_folder, "/", second_case, ".in"}, ingress_second, ok);
       load_beats({case_folder, "/", second_case, ".out"}, egress_second, ok);
@@ -765,6 +793,21 @@ module qru_tb;
     $display("qru_tb: test %s, case %s%s, LANES %0d, seed %0d, period %0.3f ns", test_name, first_case,
              scenario == PLAIN ? "" : {" then ", second_case}, qru_pkg::LANES, seed, period_ns);
     if (ok && budget_check) find_gaps(ingress_first, first_case, ok);
+
+    // Idle ingress ahead of every configuration but the first
+    idle_next = 0;
+    idle_left = STALE_IDLE;
+    if (ok && stale_idle) begin
+      find_later_configs(ingress_first);
+      if (idle_index.size() == 0) begin
+        $display("ERROR: %s.in holds a single configuration packet", first_case);
+        ok = 0;
+      end else begin
+        $display("qru_tb: ingress idle for %0d cycles before each of %0d configuration packets of %s.in", STALE_IDLE,
+                 idle_index.size(), first_case);
+      end
+    end
+
     if (!ok) begin
       $display("BENCH FAIL");
       $finish;
@@ -855,9 +898,11 @@ module qru_tb;
 
     expected = egress_beat(egress_index);
     position = egress_index % TONE_BEATS;
+    // Status mismatches are reported past the limit too, since they name the tone and its flags
     if (got !== expected) begin
       mismatches++;
-      if (mismatches <= MAX_REPORTS) begin
+      if (position == STATUS_POSITION) status_mismatches++;
+      if (mismatches <= MAX_REPORTS || (position == STATUS_POSITION && status_mismatches <= MAX_REPORTS)) begin
         text = beat_differences(got, expected, position);
         $display("MISMATCH %s.out beat %0d (tone %0d, beat %0d, %s):%s", egress_case(), egress_index,
                  egress_index / TONE_BEATS, position, position_name(position), text.substr(0, text.len() - 2));
@@ -1017,6 +1062,14 @@ module qru_tb;
   // ===========================================================================
 
   function automatic bit ingress_pause();
+    if (!second && idle_next < idle_index.size() && ingress_index == idle_index[idle_next]) begin
+      if (idle_left > 0) begin
+        idle_left--;
+        return 1;
+      end
+      idle_next++;
+      idle_left = STALE_IDLE;
+    end
     if (!ingress_gaps) return 0;
     if (gap_remaining > 0) begin
       gap_remaining--;
@@ -1233,6 +1286,8 @@ module qru_tb;
                paced_start.size(), paced_worst, UNCONTENDED_CYCLES);
       if (paced_next != paced_start.size()) port_error("not every paced factor packet was taken");
     end
+    if (idle_next != idle_index.size())
+      port_error($sformatf("idle ingress held before %0d of %0d configuration packets", idle_next, idle_index.size()));
     if (random_ready)
       $display("qru_tb: %0d forced m_axis_tready dips, single-cycle dips with a beat waiting at %0d of %0d beat positions",
                ready_dips, $countones(dip_coverage), TONE_BEATS);

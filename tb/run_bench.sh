@@ -41,7 +41,8 @@ else
        rtl/qru_egress.sv rtl/qru_lzc.sv rtl/qru_invsqrt.sv rtl/qru_recip.sv rtl/qru_scalar.sv
        rtl/qru_lane.sv rtl/qru_lane_array.sv rtl/qru_sequencer.sv rtl/qru.sv)
   runs=("+test=workload" "+test=backpressure +seed=1" "+test=backpressure +seed=2" "+test=edges"
-        "+test=review" "+test=malformed" "+test=colbuf" "+test=pass_through" "+test=reset" "+test=stall_reset")
+        "+test=review" "+test=malformed" "+test=colbuf" "+test=colbuf_stale" "+test=pass_through" "+test=reset"
+        "+test=stall_reset")
 fi
 
 # One run instead of the sign-off list
