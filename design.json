@@ -31,7 +31,8 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=1 +kit_memories",
+      "+test=backpressure +seed=2 +kit_memories",
       "+test=edges",
       "+test=review",
       "+test=malformed",

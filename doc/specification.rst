@@ -664,8 +664,8 @@ nor cutting is applied.
 The Python model fixes every result. Its generator writes the bench's cases
 into tests/cases, and its own tests compare it with a floating-point QR
 update. The top-level bench plays the cases through the two stream ports
-and compares every egress beat. Its eleven runs are listed below, and the
-sign-off bench holds all eleven. Sign-off runs them at LANES = 3, and
+and compares every egress beat. Its twelve runs are listed below, and the
+sign-off bench holds all twelve. Sign-off runs them at LANES = 3, and
 ``make check-pass-through`` runs test=pass_through at LANES = 4.
 
 ======================== =====================================================
@@ -674,9 +674,14 @@ Run                      Contents
 test=workload            sustained stream, several configurations, with every
                          tone interval held to its budget and to the hold,
                          prints tone_budget_pct, gives the power activity
-test=backpressure        the workload under random m_axis_tready, two seeds,
-                         with every tone interval held to its budget net of
-                         the cycles in which the pipeline can be stalled
+test=backpressure        the workload under random m_axis_tready, with every
+                         tone interval held to its budget net of the cycles
+                         in which the pipeline can be stalled. Seed 1 runs
+                         with the default memory models, which hold rd_out.
+                         Seeds 1 and 2 also run with +kit_memories, under
+                         which rd_out is random after a cycle with ce_in low
+                         and gives the old word after a write, as in the
+                         platform's models.
 test=edges               zero tail, p[n] = 0, n = M-1, t = n, (15, 0), M = 2,
                          full-scale and saturating inputs, and the joining
                          indices and targets 10, 11, 13 and 14

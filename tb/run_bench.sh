@@ -40,9 +40,9 @@ else
        rtl/qru_sram_64x256.sv rtl/qru_bank_ctrl.sv rtl/qru_colbuf_ctrl.sv rtl/qru_ingress.sv
        rtl/qru_egress.sv rtl/qru_lzc.sv rtl/qru_invsqrt.sv rtl/qru_recip.sv rtl/qru_scalar.sv
        rtl/qru_lane.sv rtl/qru_lane_array.sv rtl/qru_sequencer.sv rtl/qru.sv)
-  runs=("+test=workload" "+test=backpressure +seed=1" "+test=backpressure +seed=2" "+test=edges"
-        "+test=review" "+test=malformed" "+test=colbuf" "+test=colbuf_stale" "+test=pass_through" "+test=reset"
-        "+test=stall_reset")
+  runs=("+test=workload" "+test=backpressure +seed=1" "+test=backpressure +seed=1 +kit_memories"
+        "+test=backpressure +seed=2 +kit_memories" "+test=edges" "+test=review" "+test=malformed" "+test=colbuf"
+        "+test=colbuf_stale" "+test=pass_through" "+test=reset" "+test=stall_reset")
 fi
 
 # One run instead of the sign-off list

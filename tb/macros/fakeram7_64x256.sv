@@ -23,14 +23,30 @@ module fakeram7_64x256 (
   input                       ce_in;
 
   reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+  reg            kit;
 
-  // A write and a disabled cycle both leave rd_out as it was
+  initial kit = $test$plusargs("kit_memories");
+
+  function automatic [BITS-1:0] noise();
+    for (int i = 0; i < BITS; i += 32)
+      noise[i +: 32] = $urandom;
+  endfunction
+
+  // By default a write and a disabled cycle both leave rd_out as it was.
+  // +kit_memories makes rd_out follow the platform's behavioural model, so a
+  // write cycle reads the old word and a disabled cycle leaves fresh random
+  // bits in place of its unknown value. The write itself stores wd_in in both
+  // modes, rather than the OR with the old word that the platform's model stores.
+  // The platform has only a black box for this macro, so the kit mode copies
+  // its fakeram_256x128 model.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
-      else
+      if (!we_in || kit)
         rd_out <= mem[addr_in];
+    end else if (kit) begin
+      rd_out <= noise();
     end
   end
 
