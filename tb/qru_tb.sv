@@ -774,7 +774,6 @@ module qru_tb;
     load_beats({case_folder, "/", first_case, ".in"}, ingress_first, ok);
     load_beats({case_folder, "/", first_case, ".out"}, egress_first, ok);
     if (ok && test_name == "edges") append_stale_x_tones(ingress_first, egress_first);
-
     if (scenario != PLAIN) begin
       load_beats({case_folder, "/", second_case, ".in"}, ingress_second, ok);
       load_beats({case_folder, "/", second_case, ".out"}, egress_second, ok);
