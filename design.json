@@ -31,11 +31,13 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=1 +kit_memories",
+      "+test=backpressure +seed=2 +kit_memories",
       "+test=edges",
       "+test=review",
       "+test=malformed",
       "+test=colbuf",
+      "+test=colbuf_stale",
       "+test=pass_through",
       "+test=reset",
       "+test=stall_reset"
