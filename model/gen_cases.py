@@ -420,7 +420,9 @@ def case_colbuf():
                 "raises COL_DROPPED and PKT_ERROR and tone 2 passes through",
                 "Factors 10 malformed: tone 11 discards column 10",
                 "Tone 32 takes the first column 32 and tone 33 discards the second",
-                "Tones 100 to 111 have columns four ahead, column 106 short"]
+                "Tones 100 to 111 have columns four ahead, column 106 short",
+                "Column 732 right after factors 700 waits for a place: 31 columns await and tone 700",
+                "still holds the place of the 32nd"]
     stream.config(16, 6, 2)
     for tone in range(33):
         stream.column(tone, 6)
@@ -450,6 +452,15 @@ def case_colbuf():
                 stream.column(k, 3)
         if k - ahead >= 100:
             stream.factors(k - ahead, 3)
+
+    # A column held for a place
+    stream.config(16, 2, 1)
+    for tone in range(700, 732):
+        stream.column(tone, 2)
+    stream.factors(700, 2)
+    stream.column(732, 2)
+    for tone in range(701, 733):
+        stream.factors(tone, 2)
     return comments, stream.beats
 
 
