@@ -67,11 +67,15 @@ that covers it. Bench runs are named by their plusargs (for example
      - A one-cycle stall during reads A, B, C: the macro performs C again
        and B on rd_out is overwritten.
      - high
-     - The stall gates ce_in and we_in at every wrapper. The memory models
-       hold rd_out while ce_in is low, and ingress writes wait during a stall.
+     - The stall gates ce_in and we_in at every wrapper, and ingress writes
+       wait during a stall. A word that reaches rd_out in a stalled cycle is
+       held in a register at once, since the macro's model makes rd_out
+       unknown after each cycle with ce_in low.
      - Random tready during projection and egress reads in
-       ``test=backpressure``; bank controller assertion that each issued read
-       is captured exactly once.
+       ``test=backpressure``, with memory models that make rd_out random
+       after each cycle with ce_in low (``+kit_memories``); bank controller
+       assertion that a pending read not arriving in a cycle arrived in a
+       stalled one.
    * - R6
      - A writeback and a read meet on one result macro: a late stall moves
        the read on, an early one repeats the conflict forever.
@@ -92,10 +96,13 @@ that covers it. Bench runs are named by their plusargs (for example
      - C(0) to C(32) before F(0): C(32) is back-pressured and F(0) can never
        arrive. A short column misaligns every later tone.
      - medium
-     - Column and factor packets carry a tone index. A full buffer drops, a
-       factor without a matching column passes through with NO_COLUMN.
-     - ``test=colbuf`` cases C(0) to C(32) before F(0) and a short column
-       among columns four tones ahead, with random tready and a watchdog.
+     - Column and factor packets carry a tone index. A column that arrives
+       while 32 await displaces the oldest, and a factor without a matching
+       column passes through with NO_COLUMN.
+     - ``test=colbuf`` cases C(0) to C(32) before F(0), a column held for a
+       place and a short column among columns four tones ahead, with random
+       tready and a watchdog; ``test=colbuf_stale``, 32 columns whose factors
+       never come or are cut short.
    * - R9
      - LANES = 3, M = 16, n = 0: four-row words meet three-row lane groups
        and the passes take about 464 cycles against 360.

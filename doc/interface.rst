@@ -112,9 +112,10 @@ SAT          40     a result was clamped (specification, section 2.2)
 ZERO_TAIL    41     the tail norm was zero and the identity reflection used
 NO_COLUMN    42     no staged column matched, the tone was passed through
 PKT_ERROR    43     a malformed packet was dropped since the previous tone
-COL_DROPPED  44     a column packet was dropped since the previous tone
+COL_DROPPED  44     an awaiting column was displaced since the previous tone
 COL_DISCARD  45     staged columns older than the matched one were discarded
-count        63:48  number of tones sent since reset, modulo 65536, from 0
+count        63:48  number of tones sent since reset, modulo 65536, 0 for the
+                    first tone after reset
 ============ ====== =========================================================
 
 "Since the previous tone" means between the previous factor packet that was
@@ -133,8 +134,8 @@ configuration. A column packet outside the range is not staged and raises no
 flag, even while 32 columns await, so the factors of that tone pass through
 with NO_COLUMN.
 
-A factor packet takes the oldest staged column with its tone index among those
-that await factors, and the tone is updated with that column and its
+A factor packet takes the oldest staged column with its tone index among the
+columns staged ahead of it in the stream that await factors, and the tone is updated with that column and its
 configuration. Staged columns that await factors and are older than the one
 taken are discarded, and the tone raises COL_DISCARD. When no staged column
 matches, the tone is passed through: its *Q* and *R* leave unchanged, with
@@ -176,8 +177,10 @@ configuration field out of range             dropped, configuration unchanged
 
 A malformed column packet is never staged. When its header beat displaced a
 column (section 4.2), the next tone raises COL_DROPPED as well as PKT_ERROR.
-A dropped factor packet sends no tone. Its staged column is discarded when a
-later factor packet takes a later column.
+A dropped factor packet sends no tone. Its staged column still awaits
+factors, so a later factor packet of its tone takes it. Until then it is
+discarded when a later factor packet takes a later column, or displaced as
+in section 4.2.
 
 4.4 Shared resources
 --------------------
@@ -254,6 +257,9 @@ passed through. The stream is sustained when all of the following hold:
   packet and the first beat of the next.
 * No column packet waits for a place (section 4.2), which holds while every
   column packet leads its factor packet by at most 24 tones.
+
+A tone is held to its budget when the conditions hold from the last beat of
+the previous factor packet to the last beat of its own.
 
 A dropped factor packet sends no tone, and its beats count among those
 between the factor packets before and after it. The tone whose factor packet

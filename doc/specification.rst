@@ -235,10 +235,11 @@ Every macro has one read-write port with a read latency of one cycle. Its
 address, write data, chip enable and write enable come from a port register
 in the bank controller, so that no path from the requesters' decode reaches
 a macro pin in the same cycle. The wrapper of each macro gates the chip
-enable and write enable with the stall, and the project's model of each
-macro holds ``rd_out`` in every cycle in which ``ce_in`` is low and in every
-write. Read data is registered right after the bank multiplexer, in the
-cycle in which it leaves the macro. A read requested in cycle c is therefore
+enable and write enable with the stall. Read data is registered right after
+the bank multiplexer, in the cycle in which it leaves the macro. In an
+unstalled cycle it goes to its read-data register, and in a stalled one to a
+hold register, whose copy the read-data register takes when the stall ends,
+because the macro's ``rd_out`` is unknown after a cycle with ``ce_in`` low. A read requested in cycle c is therefore
 in its read-data register in cycle c+3, not counting stalled cycles. The
 bank multiplexers take their selects from registered copies, one for each
 16-bit group of read data, and the egress word is formed from a west half

@@ -941,8 +941,8 @@ module qru_tb;
 
   // Cycles by which the passes of a tone without swaps end at the latest: the
   // passes of the pass table, with the turnaround and all fills and drains at
-  // their limits. A first swap takes longer than the table's two swap passes
-  // (66 cycles at four lanes), so tones with swaps get no such bound.
+  // their limits. A tone's first swap starts only once the earlier passes
+  // have drained, so tones with swaps get no such bound.
   function automatic int passes_bound(input int m, input int n);
     int slots;
     slots = (16 + qru_pkg::LANES - 1) / qru_pkg::LANES;
