@@ -51,18 +51,25 @@ module fakeram7_64x256 (
   end
 
   // The stall keeps a held access from the macro, so no access repeats in
-  // the next cycle. The bench's reset input arms the check, so that the state
-  // from before reset is not judged.
+  // the next cycle. Two idle cycles arm the check, so that the state from
+  // before reset is not judged.
+  reg                  armed;
   reg                  last_ce;
   reg                  last_we;
   reg [ADDR_WIDTH-1:0] last_addr;
   reg [BITS-1:0]       last_wd;
 
+  initial begin
+    armed   = 1'b0;
+    last_ce = 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (qru_tb.rst_n && ce_in && last_ce && we_in == last_we && addr_in == last_addr
+    if (armed && ce_in && last_ce && we_in == last_we && addr_in == last_addr
         && (!we_in || wd_in == last_wd))
       $error("%m: access to address %0d repeated in the next cycle", addr_in);
-    last_ce   <= ce_in && qru_tb.rst_n;
+    armed     <= armed || (!ce_in && !last_ce);
+    last_ce   <= ce_in;
     last_we   <= we_in;
     last_addr <= addr_in;
     last_wd   <= wd_in;
