@@ -6,7 +6,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 JOBS    ?= 8
 
-.PHONY: all cases test-model bench bench-lanes4 function ci signoff views clean
+.PHONY: all cases test-model bench bench-lanes4 swap-sweep function ci signoff views clean
 
 all: function
 
@@ -29,6 +29,10 @@ bench:
 
 bench-lanes4:
 	tb/run_bench.sh --lanes 4
+
+# Tone intervals of all 815 configurations at LANES 3 and 4, least margin by swaps
+swap-sweep:
+	$(PYTHON) model/swap_sweep.py
 
 function:
 	$(SIGNOFF) run signoff/qru.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function

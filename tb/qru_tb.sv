@@ -117,6 +117,7 @@ module qru_tb;
   bit        random_ready;
   bit        budget_check;
   bit        budget_figure;
+  bit        print_intervals;
   bit        passed_summary;
   bit        dip_check;
   bit        hold_check;
@@ -690,6 +691,7 @@ module qru_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    print_intervals = $test$plusargs("intervals");
 
     scenario       = PLAIN;
     ingress_gaps   = 0;
@@ -1029,6 +1031,9 @@ module qru_tb;
         worst_tone_by_passed[run]     = status_seen - 1;
       end
 
+      if (print_intervals)
+        $display("INTERVAL tone %0d (%0d, %0d, %0d) %0d cycles", status_seen - 1, int'(expected[20:16]),
+                 int'(expected[27:24]), int'(expected[31:28]), interval);
       if (hold_check) check_hold(status_seen - 1, interval, expected);
 
       if (status_seen - 1 < factor_gap.size() && factor_gap[status_seen - 1] == SUSTAINED_GAP_BEATS) begin
