@@ -638,11 +638,11 @@ sized so that the synthesized standard cells and the seven memories fill
 8,578.5 um2 of memories, so the core is 258.444 by 172.260 um (4,786 sites
 by 638 rows, 52.9% utilization) and the die 261.900 by 175.500 um. The
 outline is fixed at these dimensions, and the floorplan stage takes them as
-constants. The RTL is frozen at commit 344f807. Its synthesis (flow run
-r014) gives 116,908 cells with 14,794.7 um2 of standard cells, which with
-the memories fill 52.5% of the core. From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test, given in its
-commit message. The memories are placed from the data flow, as listed below.
+constants. The RTL was frozen at commit 344f807 and changed at commit
+6a5349a for two faults that failing tests showed. Its synthesis (flow run
+030) gives 119,853 cells with 15,183.8 um2 of standard cells, which with
+the memories fill 53.4% of the core. An RTL change needs a reason from a report, a
+review or a failing test, given in its commit message. The memories are placed from the data flow, as listed below.
 
 =================== =========================================================
 Memories            Place
@@ -664,8 +664,9 @@ banks, and the clock, reset and scan pins at the south centre.
 
 ``LANES`` is 3. At the first synthesis the block had 157,181 cells at four
 lanes and 154,283 at three, so three lanes come nearer the estimate of about
-49,000 placed cells. The frozen RTL synthesizes to 116,908 cells. The count is about 2.4 times the estimate because of the exact 40-bit
-accumulators, about 16,000 flops and about 40 multipliers. Neither padding
+49,000 placed cells. The RTL synthesizes to 119,853 cells (flow run 030).
+The count is about 2.4 times the estimate because of the exact 40-bit
+accumulators, about 17,000 flops and about 40 multipliers. Neither padding
 nor cutting is applied.
 
 10 Verification

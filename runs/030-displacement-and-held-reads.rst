@@ -1,0 +1,128 @@
+===============================================
+Run 030: column displacement and held read data
+===============================================
+
+Two faults of the frozen RTL changed data at the ports, and both are
+mended at their cause (commit 6a5349a). Run 030 builds every stage of the
+mended RTL from an empty build folder.
+
+Stale columns
+=============
+
+A column packet was dropped whenever 32 columns awaited factors, and the
+awaiting queue's head moved only when a factor packet took a column. Once
+all 32 awaiting columns belonged to tones whose factor packets never came,
+nothing removed them, and every later column was dropped until a reset.
+Now a column packet whose header beat is well formed and in range, and
+arrives while 32 columns await, displaces the oldest awaiting column
+(``evict`` from ingress to the column buffer control). The displaced
+column is dropped, its place freed by the discard walk, and the next tone
+raises COL_DROPPED. The header waits two cycles for the freed place. The
+model follows the same rule, and the interface specification, sections
+4.1 to 4.3, states it.
+
+Held read data
+==============
+
+The wrappers gate each macro's chip enable with the stall, and the read
+data registers loaded only in unstalled cycles, so a word that reached
+``rd_out`` in a stalled cycle waited on the macro's output for the whole
+stall. The platform's model of the memories makes ``rd_out`` unknown after
+every cycle with ``ce_in`` low. Now a register per read path (``arrived``)
+marks the cycle in which a word leaves its macro, a hold register takes the
+word when that cycle is stalled, and the read data register takes the held
+copy when the stall ends (bank controller). This adds 768 hold flops and
+their multiplexers. The assertions that ``rd_out`` stays unchanged through
+a stall are replaced by one that a pending read not arriving in a cycle
+arrived in a stalled one.
+
+Bench
+=====
+
+The bench gained ``test=colbuf_stale`` (32 stale columns, first with
+factor packets that never come, then with factor packets cut at beat 49)
+and memory models that, under ``+kit_memories``, read as the platform's
+(``rd_out`` random after a cycle with ``ce_in`` low, the old word on a
+write). The backpressure runs with seeds 1 and 2 use them, in place of the
+plain seed 2 run, since the bench has twelve runs at most. The ``colbuf``
+case sends column 732 right after factors 700, so that a column is still
+held for a place (254 cycles at LANES 3) under the displacement rule.
+
+Results of the bench with ``tb/run_bench.sh``, LANES 3 and 4 alike:
+
+========================================== ==================== ==============
+Run                                        RTL before (1a76e3a) Mended RTL
+========================================== ==================== ==============
+test=colbuf_stale                          fail, 5,168          pass
+                                           mismatches
+test=backpressure +seed=1 +kit_memories    fail at              pass
+                                           cqs_captured_once
+test=backpressure +seed=2 +kit_memories    fail at              pass
+                                           eq_captured_once
+test=colbuf (regenerated)                  fail                 pass
+other runs                                 pass                 pass
+========================================== ==================== ==============
+
+Every run of the list also passes with ``+kit_memories`` added, at both lane
+counts. The sign-off command's function group on commit 58218a6 passed:
+bench 15 of 15 items, coverage 99.95% of lines and 99.5% of branches,
+mutants 30 of 30 and 20 of 20. Its first run on the mended RTL left one
+survivor, the R bank wrapper's ``!stall`` stuck at 1, which repeats a held
+access at the macro while the pipeline is stalled and changes no output.
+The memory models now fail a run when an access repeats in the next cycle
+after two idle cycles have armed the check. With that mutant put in by
+hand, seven runs fail at LANES 3 (first ``u_rbank1``, address 198); the
+unmutated RTL passes every run, and with ``--random-init`` too.
+
+Swap cycles
+===========
+
+``make swap-sweep`` runs the bench on all 815 configurations, twice each,
+with a tone passed through before each updated tone and ``m_axis_tready``
+high. The least margins against the budget are 3 cycles at LANES 4 and 41
+at LANES 3, both at (16, 1, 0), at 285 of 288 and 391 of 432 cycles. Tone
+intervals of the configurations that show the swap passes:
+
+============== ============= =============
+(M, n, t)      LANES 4       LANES 3
+============== ============= =============
+(16, 15, 15)   224           224
+(16, 15, 14)   245           284
+(16, 15, 13)   277           328
+(16, 15, 1)    546           719
+(16, 15, 0)    588           769
+(4, 3, 0)      261           322
+(9, 8, 7)      224           248
+============== ============= =============
+
+A first swap with t large thus lengthens a tone by about 125 cycles at
+LANES 4 (245 against the 120 cycles of the passes of (16, 15, 15) by the
+schedule) and 128 at LANES 3, and the last of fifteen swaps takes 42 and
+50. A probe in a scratch copy of the sequencer (not kept) timed its swap
+states: 10 to 17 cycles of Givens coefficients before the first swap and
+at most 10 (LANES 4) or 2 (LANES 3) before each later one, rows 4 (4 - m
+div 4) and 4 (6 - m div 3), columns 16 and 24. The specification's table
+of passes now gives these figures.
+
+Flow
+====
+
+Run 030 ran ``make flow-cts`` with 4 threads, then the global route with
+8 and the detailed route with 8, from an empty build folder on commit
+6a5349a. Slack at SS in mode func with the flow's estimates, against run
+025 on the RTL before the mends:
+
+============================== ===================== =====================
+Stage                          Run 025               Run 030
+============================== ===================== =====================
+synthesized cells              116,908               119,853
+standard cell area             14,794.7 um2          15,183.8 um2
+scan flops                     16,980                17,760
+global placement               -80.7 ps, -5.09 ns    -76.5 ps, -1.38 ns
+after placement repair         +1.8 ps               +2.6 ps
+hold buffers at the tree       4,815                 947
+after the tree's repair        -58.0 ps, -6.68 ns    -3.5 ps, -0.02 ns
+hold after the tree, SS / FF   +12.4 / +9.9 ps       +10.2 / +9.2 ps
+design area after the tree     26,791 um2, 60%       27,326 um2, 61%
+tree stage                     486 s                 846 s
+============================== ===================== =====================

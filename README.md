@@ -38,14 +38,22 @@ SIGNOFF_ARGS=--record` ran on its build from a clean checkout of commit
 5af8beb, which adds only its views; the rows that name it come from that
 sign-off. The block is not signed off.
 
+Commit 6a5349a changed the RTL at two faults: a column packet that
+arrives while 32 columns await now displaces the oldest, and read data that
+leaves a memory in a stalled cycle is held in a register (runs/030). The
+layout figures of the table and its views come from runs 020 and 025, on
+the RTL before that change. Run 030 builds the changed RTL from an empty
+build folder (runs/030); the bench, coverage and mutant rows already come
+from the changed RTL.
+
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench, ten runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4, test=pass_through included | run 020 sign-off on 1b1c0ad, `make bench-lanes4` on 28c08d4 | closed |
-| Backpressure run bit-identical to unstalled | identical | identical, two seeds | `test=backpressure` | closed |
+| Bench, twelve runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4, test=colbuf_stale and test=pass_through included | sign-off's function group on 58218a6, `make bench-lanes4` on d3f5c86 | closed |
+| Backpressure run bit-identical to unstalled | identical | identical, three runs, two of them with memory models that read as the platform's | `test=backpressure` on d3f5c86 | closed |
 | Tone interval under sustained streaming | at most 100% of budget | 89.2% (LANES 3) and 94.6% (LANES 4) on the workload; 90.5% and 99.0% after tones passed through | `test=workload`, `test=pass_through` on 28c08d4 and run 020 (LANES 3) | closed |
 | Turnaround, last projection product to first broadcast | at most 24 cycles | 20 (LANES 3) | `make check-turnaround`, run 020 | closed |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 100% of control mutants | run 020 | closed |
-| Coverage | 90% of lines and branches | 99.95% lines, 99.49% branches | run 020 | closed |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 100% of control mutants | sign-off's function group on 58218a6 | closed |
+| Coverage | 90% of lines and branches | 99.95% lines, 99.5% branches | sign-off's function group on 58218a6 | closed |
 | Equivalence, gate-level simulation, crossings | pass | pass on the routed netlist, 20 of 20 gate-level runs | run 020 | closed |
 | Cell count | about 49,000 placed | 116,901 synthesized, 142,920 placed without taps and fillers (LANES 3), 18,735 of them hold buffers (runs/023); 132,318 at global route with 7,399 hold buffers once the scan chains are ordered by clock leaf (run 025, not routed to the end) | run 020, run 025 | open |
 | Setup at SS, func, 889 ps | WNS >= 0 | -19.8 ps, 5 endpoints, TNS -0.03 ns; TT +150.7 ps and FF +209.9 ps | run 025 sign-off on 5af8beb | open |
@@ -64,14 +72,16 @@ sign-off. The block is not signed off.
 | Antennas | clean | no antenna rule in the kit | run 020 | not applicable |
 
 The outline is fixed at die 261.900 by 175.500 um and core 258.444 by
-172.260 um, which the floorplan stage takes as constants. The frozen RTL's
-synthesis (run 014, repeated in run 019) has 14,794.7 um2 of standard
-cells, which with the 8,578.5 um2 of memories fill 52.5% of the core.
+172.260 um, which the floorplan stage takes as constants. The RTL's
+synthesis (run 030) has 15,183.8 um2 of standard cells, which with the
+8,578.5 um2 of memories fill 53.4% of the core (run 025 on the RTL before
+the change: 14,794.7 um2, 52.5%).
 
 ## Closed and open
 
 Closed: the specification and model, the whole RTL at full size with
-LANES = 3, frozen at commit 344f807, the bench and its ten runs, mutants
+LANES = 3, frozen at commit 344f807 and changed at commit 6a5349a for
+two faults (runs/030), the bench and its twelve runs, mutants
 and coverage, the constraints of both modes, the fixed outline, macro and
 pin placement, power grid, reserved M7 tracks and scan chains, the stall
 as one register with its buffer tree, and global route without overflow.
