@@ -125,4 +125,25 @@ after the tree's repair        -58.0 ps, -6.68 ns    -3.5 ps, -0.02 ns
 hold after the tree, SS / FF   +12.4 / +9.9 ps       +10.2 / +9.2 ps
 design area after the tree     26,791 um2, 60%       27,326 um2, 61%
 tree stage                     486 s                 846 s
+first global route             -89.0 ps, -22.71 ns   -36.9 ps, -2.76 ns
+                               1,237,606 um          1,337,660 um
+slew and capacitance repair    982 buffers in 516    1,726 buffers in 928
+                               nets                  nets
+setup after repair             -11.7 ps, 63          -10.1 ps, 37
+                               endpoints             endpoints
+hold buffers at global route   --                    1,689
+second global route            --                    1,332,830 um
+end of the stage, setup        -12.1 ps, -0.23 ns    -12.9 ps, -0.30 ns
+end of the stage, hold SS / FF +36.9 / +14.3 ps      +29.8 / +10.4 ps
+cells, taps excluded           132,318               136,383
+design area                    27,210 um2            27,886 um2, 63%
+global route stage             --                    8,022 s
 ============================== ===================== =====================
+
+Both global routes of run 030 needed more than 50 extra iterations: after
+the first 50 the router took the non-default rule off clock nets of the
+lane array (GRT-0273) and cleared the overflow within 10 to 50 more, so the
+first route took 37 minutes and the second 30. The mended RTL's route has
+8% more wire than run 025's first route. Run 025's figures at the end of
+the stage came from the incremental route after repair, run 030's from
+every net routed again (runs/026).
