@@ -239,17 +239,18 @@ enable and write enable with the stall. Read data is registered right after
 the bank multiplexer, in the cycle in which it leaves the macro. In an
 unstalled cycle it goes to its read-data register, and in a stalled one to a
 hold register, whose copy the read-data register takes when the stall ends,
-because the macro's ``rd_out`` is unknown after a cycle with ``ce_in`` low. A read requested in cycle c is therefore
-in its read-data register in cycle c+3, not counting stalled cycles. The
-bank multiplexers take their selects from registered copies, one for each
-16-bit group of read data, and the egress word is formed from a west half
-(u_qbank0, u_qbank1) and an east half (u_qbank2, u_qbank3) that meet at its
-register, so that read data crosses the die once. Write words are chosen by
-registered one-hot selects in the lane array, and a compute write of R
-reaches the R port register two cycles after its word select leaves the
-sequencer. An R read of compute waits while such a write holds the port.
-Ingress writes pass through a two-entry queue, and a tone's descriptor is
-queued one cycle after the grant of its last word.
+because the macro's ``rd_out`` is unknown after a cycle with ``ce_in`` low.
+A read requested in cycle c is therefore in its read-data register in cycle
+c+3, not counting stalled cycles. The bank multiplexers take their selects
+from registered copies, one for each 16-bit group of read data, and the
+egress word is formed from a west half (u_qbank0, u_qbank1) and an east half
+(u_qbank2, u_qbank3) that meet at its register, so that read data crosses
+the die once. Write words are chosen by registered one-hot selects in the
+lane array, and a compute write of R reaches the R port register two cycles
+after its word select leaves the sequencer. An R read of compute waits while
+such a write holds the port. Ingress writes pass through a two-entry queue,
+and a tone's descriptor is queued one cycle after the grant of its last
+word.
 
 3.2 Address maps
 ----------------
