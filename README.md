@@ -106,6 +106,14 @@ that name run 025 come from its sign-off: SIGNOFF FAIL qru (not signed off):
 24 passed; failed: electrical (only for the pending row, since removed);
 open: routing, drc, lvs, slack.
 
+Run 030 (runs/030) builds the changed RTL from an empty build folder with
+the flow inputs of commit 6a5349a. Through global route it reads setup
+-12.9 ps and -0.30 ns at SS with the global route's parasitics, hold +29.8
+ps at SS and +10.4 ps at FF, no overflow, 136,383 cells and 63%
+utilization; its detailed route was running when this was written. The
+changed RTL's layout has not been signed off, so the layout rows of the
+table describe the RTL before the change.
+
 Open, each listed in `signoff/pending`:
 
 * Detailed routing does not converge in a session. The router's first
