@@ -147,3 +147,33 @@ first route took 37 minutes and the second 30. The mended RTL's route has
 8% more wire than run 025's first route. Run 025's figures at the end of
 the stage came from the incremental route after repair, run 030's from
 every net routed again (runs/026).
+
+The detailed route ran on 10 threads, with 23 GB of swap added to the
+machine as a guard, since run 025's route peaked within 2 GB of its
+memory. The first pass took 82 minutes at a peak of 42.0 GB by the
+router's count and left 52,728 markers (run 025: 56,308; probe p4 on run
+025's netlist routed again: 51,047):
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Cut Spacing          0      0      0      1      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0      0    695      0    667      0    845      0    495      0
+   EOL                  0      0   1712      0    472      0    683      0    362      0    116      0     15
+   Metal Spacing      329      0    886      0   2744      0   1518      0   1211      0   2648      0    730
+   Recheck             23      0   5139      0   3630      0   1339      0    535      0    288      0     71
+   Short                0      4   2171     89    863     34   1447     68    549     97   1759     47    384
+   eolKeepOut           0      0  10659      0   1642      0   3448      0   1611      0    630      0     72
+
+Against run 025's first pass, M5 and M6 have fewer markers (M6 spacing
+2,648 against 3,562, M6 shorts 1,759 against 3,036), as probe p4 showed
+for the full reroute, and M2 and M3 more (M2 end-of-line keep-out 10,659
+against 9,507, M3 spacing 2,744 against 1,958).
+
+Open and unchecked
+==================
+
+* ``signoff validate`` reads ``signoff/pending`` as TOML and stops at its
+  first row, so the narrowed keys of the pending list were checked against
+  the item names that ``signoff help`` and the early run's report give,
+  not by the command.
