@@ -55,7 +55,7 @@ from the changed RTL.
 | Mutants caught | 85% of 30, 70% of 20 | 100% and 100% of control mutants | sign-off's function group on 58218a6 | closed |
 | Coverage | 90% of lines and branches | 99.95% lines, 99.5% branches | sign-off's function group on 58218a6 | closed |
 | Equivalence, gate-level simulation, crossings | pass | pass on the routed netlist, 20 of 20 gate-level runs | run 020 | closed |
-| Cell count | about 49,000 placed | 116,901 synthesized, 142,920 placed without taps and fillers (LANES 3), 18,735 of them hold buffers (runs/023); 132,318 at global route with 7,399 hold buffers once the scan chains are ordered by clock leaf (run 025, not routed to the end) | run 020, run 025 | open |
+| Cell count | about 49,000 placed | 119,853 synthesized and 136,383 at global route without taps, 8,322 of them hold buffers (LANES 3) | run 030 | open |
 | Setup at SS, func, 889 ps | WNS >= 0 | -19.8 ps, 5 endpoints, TNS -0.03 ns; TT +150.7 ps and FF +209.9 ps | run 025 sign-off on 5af8beb | open |
 | Hold at SS, TT and FF | >= 0 | +34.1, +18.3 and +2.4 ps | run 025 sign-off on 5af8beb | closed |
 | Stall and broadcast nets single-cycle, no exception | met | no exception on either; the worst setup path starts at a broadcast operand register and misses by 19.8 ps | run 025 sign-off on 5af8beb | open |
@@ -160,7 +160,7 @@ Open, each listed in `signoff/pending`:
   checkout of commit 1b1c0ad (equal flow inputs by content stamps); its
   build began at the floorplan, with synthesis kept from run 019's empty
   build by its content stamp.
-* The cell count is about 2.9 times the specification's estimate of about
+* The cell count is about 2.8 times the specification's estimate of about
   49,000 placed cells (exact 40-bit accumulators, about 17,000 flops and
   about 40 multipliers).
 * A tone's first swap lengthens it by up to 125 cycles at LANES 4 (128
