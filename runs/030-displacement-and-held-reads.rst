@@ -170,6 +170,10 @@ Against run 025's first pass, M5 and M6 have fewer markers (M6 spacing
 for the full reroute, and M2 and M3 more (M2 end-of-line keep-out 10,659
 against 9,507, M3 spacing 2,744 against 1,958).
 
+Iteration 1 of the detailed route was still running, at 31,854 markers
+after 60% of its work and 71 minutes, when this record was last written.
+The ECO, fill, final stage, views and sign-off of run 030 have not run.
+
 Open and unchecked
 ==================
 
@@ -177,3 +181,8 @@ Open and unchecked
   first row, so the narrowed keys of the pending list were checked against
   the item names that ``signoff help`` and the early run's report give,
   not by the command.
+* Run 030 has no final database: the layout of the changed RTL is not
+  signed off, and the pending rows and the README's layout rows still give
+  runs 020 and 025 on the RTL before the change.
+* The DRC row of the pending list is not narrowed to rule names, because
+  the report of run 025's sign-off, which named them, was not kept.

@@ -110,9 +110,12 @@ Run 030 (runs/030) builds the changed RTL from an empty build folder with
 the flow inputs of commit 6a5349a. Through global route it reads setup
 -12.9 ps and -0.30 ns at SS with the global route's parasitics, hold +29.8
 ps at SS and +10.4 ps at FF, no overflow, 136,383 cells and 63%
-utilization; its detailed route was running when this was written. The
-changed RTL's layout has not been signed off, so the layout rows of the
-table describe the RTL before the change.
+utilization. Its detailed route's first pass left 52,728 markers (run
+025: 56,308), and iteration 1 was still running at the commit that gives
+these figures. The changed RTL's layout has no final database and has not
+been signed off, so the layout rows of the table and the views describe
+the RTL before the change; the ECO, fill, final stage, views and sign-off
+of run 030 are still to run (`make signoff` on its build).
 
 Open, each listed in `signoff/pending`:
 
