@@ -170,9 +170,28 @@ Against run 025's first pass, M5 and M6 have fewer markers (M6 spacing
 for the full reroute, and M2 and M3 more (M2 end-of-line keep-out 10,659
 against 9,507, M3 spacing 2,744 against 1,958).
 
-Iteration 1 of the detailed route was still running, at 31,854 markers
-after 60% of its work and 71 minutes, when this record was last written.
-The ECO, fill, final stage, views and sign-off of run 030 have not run.
+Iteration 1 took 129 minutes and left 13,057 markers (run 025: 11,052),
+and the route stage took 13,254 s at a peak of 45.6 GB for the process:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    443      0    382      0    136      0     30      0
+   EOL                  0    455      0    199      0    383      0     70      0     34      0      0
+   Metal Spacing      169    216      0   1361      0    676      0    322      0    275      0      1
+   Recheck              8    495      0    353      0     46      0      1      0      0      0      0
+   Short                0    451     16    392      8    595     13    117      2     70      1      2
+   eolKeepOut           0   2208      0    666      0   1959      0    366      0    132      0      3
+
+Against run 025 after iteration 1, M2 has more markers (end-of-line
+keep-out 2,208 against 1,635), M3 spacing 1,361 against 978, and M5 and
+M6 fewer. With the flow's extraction of the routed database, setup at SS
+read -33.0 ps and -0.16 ns before the ECO, and -1.7 ps on one endpoint
+after its 19 threshold-voltage swaps (run 025: 52 swaps); hold +31.9 ps at
+SS and +11.6 ps at FF. Fill followed. The final stage was running when
+this record was last written; views and sign-off of run 030 have not
+run.
 
 Open and unchecked
 ==================
@@ -181,8 +200,8 @@ Open and unchecked
   first row, so the narrowed keys of the pending list were checked against
   the item names that ``signoff help`` and the early run's report give,
   not by the command.
-* Run 030 has no final database: the layout of the changed RTL is not
-  signed off, and the pending rows and the README's layout rows still give
-  runs 020 and 025 on the RTL before the change.
+* Run 030 has not been signed off: the layout of the changed RTL has
+  only the flow's own figures, and the pending rows and the README's
+  layout rows still give runs 020 and 025 on the RTL before the change.
 * The DRC row of the pending list is not narrowed to rule names, because
   the report of run 025's sign-off, which named them, was not kept.

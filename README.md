@@ -110,12 +110,14 @@ Run 030 (runs/030) builds the changed RTL from an empty build folder with
 the flow inputs of commit 6a5349a. Through global route it reads setup
 -12.9 ps and -0.30 ns at SS with the global route's parasitics, hold +29.8
 ps at SS and +10.4 ps at FF, no overflow, 136,383 cells and 63%
-utilization. Its detailed route's first pass left 52,728 markers (run
-025: 56,308), and iteration 1 was still running at the commit that gives
-these figures. The changed RTL's layout has no final database and has not
-been signed off, so the layout rows of the table and the views describe
-the RTL before the change; the ECO, fill, final stage, views and sign-off
-of run 030 are still to run (`make signoff` on its build).
+utilization. Its detailed route left 52,728 markers after the first pass
+and 13,057 after iteration 1 (run 025: 56,308 and 11,052). With the
+flow's extraction of the routed database, setup at SS read -33.0 ps
+before the ECO and -1.7 ps on one endpoint after its 19 threshold-voltage
+swaps, hold +31.9 ps at SS and +11.6 ps at FF. The changed RTL's layout
+has not been signed off, so the layout rows of the table and the views
+describe the RTL before the change; the views and sign-off of run 030 are
+still to run (`make signoff` on its build).
 
 Open, each listed in `signoff/pending`:
 
