@@ -11,8 +11,8 @@ vectoring group.
 
 ![routed qru](doc/images/qru_routed.png)
 
-Frozen RTL after iteration 1 of the detailed route, with the ECO's
-threshold-voltage swaps, filled (flow run qru, runs/020): Q source banks
+The RTL of commit 6a5349a after iteration 1 of the detailed route, with
+the ECO's threshold-voltage swaps, filled (run 030, runs/030): Q source banks
 west, result banks east, R banks at the north centre and the column
 buffer south-west of the lanes. The picture is drawn by
 flow/scripts/image.tcl at 0.8 um a pixel (`FLOW_IMAGE_RESOLUTION=0.8`).
