@@ -189,9 +189,28 @@ keep-out 2,208 against 1,635), M3 spacing 1,361 against 978, and M5 and
 M6 fewer. With the flow's extraction of the routed database, setup at SS
 read -33.0 ps and -0.16 ns before the ECO, and -1.7 ps on one endpoint
 after its 19 threshold-voltage swaps (run 025: 52 swaps); hold +31.9 ps at
-SS and +11.6 ps at FF. Fill followed. The final stage was running when
-this record was last written; views and sign-off of run 030 have not
-run.
+SS and +11.6 ps at FF. Fill and the final stage followed.
+
+``signoff run signoff/qru.toml --only slack,electrical,clocks`` then ran on
+run 030's final database from commit 4202418 (870 s for the first two):
+
+============================== ===================== =====================
+Sign-off                       Run 025               Run 030
+============================== ===================== =====================
+setup at SS, func              -19.8 ps, 5           -1.7 ps, 1 of 36,705
+                               endpoints             endpoints
+setup at TT / FF               +150.7 / +209.9 ps    +117.4 / +183.9 ps
+hold at SS / TT / FF           +34.1 / +18.3 /       +31.9 / +20.4 /
+                               +2.4 ps               +11.6 ps
+slew over the limit, SS        none                  225 pins, worst
+                                                     0.908 ns
+============================== ===================== =====================
+
+The slack check was OPEN (only setup/func/SS, under its pending row) and
+the electrical check FAILED on slew at every corner in both modes, worst at
+place18561/A; its cause was not traced. The clocks check had not ended
+when this record was last written, and the views and the other checks of
+the sign-off have not run.
 
 Open and unchecked
 ==================

@@ -56,13 +56,13 @@ from the changed RTL.
 | Coverage | 90% of lines and branches | 99.95% lines, 99.5% branches | sign-off's function group on 58218a6 | closed |
 | Equivalence, gate-level simulation, crossings | pass | pass on the routed netlist, 20 of 20 gate-level runs | run 020 | closed |
 | Cell count | about 49,000 placed | 119,853 synthesized and 136,383 at global route without taps, 8,322 of them hold buffers (LANES 3) | run 030 | open |
-| Setup at SS, func, 889 ps | WNS >= 0 | -19.8 ps, 5 endpoints, TNS -0.03 ns; TT +150.7 ps and FF +209.9 ps | run 025 sign-off on 5af8beb | open |
-| Hold at SS, TT and FF | >= 0 | +34.1, +18.3 and +2.4 ps | run 025 sign-off on 5af8beb | closed |
-| Stall and broadcast nets single-cycle, no exception | met | no exception on either; the worst setup path starts at a broadcast operand register and misses by 19.8 ps | run 025 sign-off on 5af8beb | open |
+| Setup at SS, func, 889 ps | WNS >= 0 | -1.7 ps, 1 of 36,705 endpoints; TT +117.4 ps and FF +183.9 ps | run 030, sign-off's slack check on 4202418 | open |
+| Hold at SS, TT and FF | >= 0 | +31.9, +20.4 and +11.6 ps | run 030, sign-off's slack check on 4202418 | closed |
+| Stall and broadcast nets single-cycle, no exception | met | no exception on either; the one setup miss is inside lane 0 | run 030, sign-off's slack check on 4202418 | closed |
 | Register clock skew | at most 50 ps at SS (plan) | 60.0 ps at SS with the flow's extraction of the final database (own check; run 020: 97.2 ps); 42.0 ps estimated at global route | run 025 (runs/024) | open |
 | Port register skew | at most 44.45 ps | 37.2 ps at SS, 24.6 TT, 16.0 FF | run 020 | closed |
 | Clock slew | at most 60 ps | 34.0 ps at TT | run 020 | closed |
-| Slew and capacitance | within the Liberty limits | pass at every corner (run 020: 45 pins over at SS) | run 025 sign-off on 5af8beb | closed |
+| Slew and capacitance | within the Liberty limits | slew over 320 ps at 225 pins at SS, 139 at TT and 116 at FF, worst 0.908 ns at place18561/A; capacitance passes (run 025: pass) | run 030, sign-off's electrical check on 4202418 | open |
 | SLVT share | at most 28% of cells | 14.45% (20,651 of 142,920) after the ECO | run 020 | closed |
 | Outline and utilization | die 261.900 by 175.500 um, at most 70% | fixed die; 52.5% synthesized, 63.5% routed | runs/014, run 020 | closed |
 | Static IR drop | at most 3% a rail | 2.24% VDD, 2.12% VSS, an estimate, since the SRAMs draw the specification's estimated power | run 020 | closed |
@@ -116,8 +116,12 @@ flow's extraction of the routed database, setup at SS read -33.0 ps
 before the ECO and -1.7 ps on one endpoint after its 19 threshold-voltage
 swaps, hold +31.9 ps at SS and +11.6 ps at FF. The changed RTL's layout
 has not been signed off, so the layout rows of the table and the views
-describe the RTL before the change; the views and sign-off of run 030 are
-still to run (`make signoff` on its build).
+describe the RTL before the change, except the setup, hold and slew rows.
+Those come from `signoff run signoff/qru.toml --only slack,electrical,clocks`
+on run 030's final database from commit 4202418: slack OPEN (setup at SS
+-1.7 ps on one endpoint, every other item passes), electrical FAIL (slew
+over the limit at 225 pins at SS, cause not yet traced). The views and the
+whole sign-off of run 030 are still to run (`make signoff` on its build).
 
 Open, each listed in `signoff/pending`:
 
