@@ -154,9 +154,10 @@ Open, each listed in `signoff/pending`:
   it removes them: the lane array's wire is the cause. Other
   adder maps (Brent-Kung, Booth) change the synthesized cell count by 3%
   at most.
-* Setup at SS misses by 19.8 ps on 5 endpoints after the ECO in run
-  025's sign-off (run 020: 76.4 ps on 58), from the broadcast operand
-  register to lane 2's product registers.
+* Setup at SS misses by 1.7 ps on one endpoint after the ECO in run
+  030's slack check (run 025: 19.8 ps on 5), inside lane 0.
+* Slew is over the 320 ps limit at 225 pins at SS on run 030's routed
+  database (worst 0.908 ns at place18561/A); the cause is not yet traced.
 * Register clock skew at SS is 60.0 ps with routed parasitics in run 025
   against the plan's 50 ps (own check on the flow's extraction; run 020:
   97.2 ps; 42.0 ps estimated at global route). Port register skew is
