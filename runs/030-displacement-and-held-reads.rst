@@ -208,9 +208,14 @@ slew over the limit, SS        none                  225 pins, worst
 
 The slack check was OPEN (only setup/func/SS, under its pending row) and
 the electrical check FAILED on slew at every corner in both modes, worst at
-place18561/A; its cause was not traced. The clocks check had not ended
-when this record was last written, and the views and the other checks of
-the sign-off have not run.
+place18561/A; its cause was not traced. The clocks check passed 10 of 10
+items (1,388 s). The verdict of the partial run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL qru (not signed off): 1 passed; failed: electrical; open: slack; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The views and the other checks of the sign-off have not run on run 030.
 
 Open and unchecked
 ==================
