@@ -94,7 +94,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT 
 fi
 echo "scan_flush: built in $(( $(date +%s) - start )) s"
 
-"$out/obj/scan_flush_tb" +verilator+seed+7 +verilator+rand+reset+2 > "$out/run.log" 2>&1
+"$out/obj/scan_flush_tb" +verilator+seed+7 +verilator+rand+reset+2 +scan_shift > "$out/run.log" 2>&1
 status=$?
 grep -E '^(chain|SCAN_FLUSH)' "$out/run.log"
 verdict=$(grep '^SCAN_FLUSH ' "$out/run.log" | tail -1)

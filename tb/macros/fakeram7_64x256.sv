@@ -52,20 +52,24 @@ module fakeram7_64x256 (
 
   // The stall keeps a held access from the macro, so no access repeats in
   // the next cycle. Two idle cycles arm the check, so that the state from
-  // before reset is not judged.
+  // before reset is not judged. In scan shift the memories' inputs follow
+  // the shifted bits rather than the stall, so the scan flush bench turns the
+  // check off with +scan_shift.
   reg                  armed;
   reg                  last_ce;
   reg                  last_we;
   reg [ADDR_WIDTH-1:0] last_addr;
   reg [BITS-1:0]       last_wd;
+  reg                  judged;
 
   initial begin
+    judged  = !$test$plusargs("scan_shift");
     armed   = 1'b0;
     last_ce = 1'b1;
   end
 
   always @(posedge clk) begin
-    if (armed && ce_in && last_ce && we_in == last_we && addr_in == last_addr
+    if (judged && armed && ce_in && last_ce && we_in == last_we && addr_in == last_addr
         && (!we_in || wd_in == last_wd))
       $error("%m: access to address %0d repeated in the next cycle", addr_in);
     armed     <= armed || (!ce_in && !last_ce);
