@@ -127,10 +127,9 @@ The IR drop limit is the specification's, 3% of the supply on each rail. The
 memories' power in the analysis is the specification's estimate: 3.0 mW per
 256x128 macro, 1.8 mW per 256x64 macro and 2.5 mW per 64x256 macro, 18.1 mW
 for the seven. IR drop figures are therefore estimates. With these feed
-points the static drop of run 020 was 2.24% on VDD, worst at u_rbank1, and
-2.12% on VSS, worst at u_rbank0 (run 016: 2.24% and 2.11%). The block draws
-86.8 mW on the bench's workload at TT in run 020, an estimate that rests
-on the memories' power figures.
+points the static drop of run 030 was 2.24% on VDD and 2.11% on VSS, both
+worst at u_rbank1. The block draws 86.8 mW on the bench's workload at TT in
+run 030, an estimate that rests on the memories' power figures.
 
 5 Clock
 =======
@@ -146,38 +145,37 @@ at the slow corner, so that the memory clock pins and the port registers
 arrive with the registers. Port budgets count from the mean clock arrival at
 the registers.
 
-The table gives the clock arrival at the registers of the frozen RTL's
-block after iteration 1 of its detailed route and the ECO (runs/020), from
+The table gives the clock arrival at the registers of the block after
+iteration 1 of its detailed route and the ECO (run 030, runs/030), from
 the clock port, with extracted parasitics and the derates of the
 constraints, as checks/clock_tree.tcl reports it.
 
 ====== =========== =========== =========== ==============
 Corner Minimum, ps Mean, ps    Maximum, ps SRAM pins, ps
 ====== =========== =========== =========== ==============
-SS     446.5       490.0       543.7       468.5 to 499.5
-TT     345.4       375.5       422.8       357.6 to 380.5
-FF     290.5       311.5       355.3       293.3 to 315.5
+SS     441.3       482.8       511.0       473.8 to 489.5
+TT     339.5       358.7       382.1       351.4 to 362.6
+FF     272.8       287.6       308.0       279.8 to 288.9
 ====== =========== =========== =========== ==============
 
-The port registers lie within 40.1 ps of the register mean at SS, 26.5 ps
-at TT and 17.2 ps at FF (own check; the sign-off command reads 37.2, 24.6
-and 16.0 ps against its reference register; the limit is 44.45 ps). The
-register skew of 97.2 ps at SS misses the plan's 50 ps, and the route is
+The port registers lie within 20.3 ps of the register mean at SS, 16.5 ps
+at TT and 14.4 ps at FF (own check; the sign-off command reads 19.6, 15.8
+and 13.7 ps against its reference register; the limit is 44.45 ps). The
+register skew of 69.8 ps at SS misses the plan's 50 ps, and the route is
 not finished, so the block's clock latency is not final.
 
 Port timing
 -----------
 
 The port budgets of the qru interface specification, section 5, are judged
-with the register paths. In run 020 setup passes at TT and FF; at SS 58
-endpoints miss, and the worst paths in the sign-off report run from the
-broadcast operand registers to the lanes' product registers. The port
-paths were not read out on their own in runs 019 and 020; in run 016 every output
-budget passed, the least output slack at SS being 146.4 ps on
-``s_axis_tready`` from the west reset register. In the timing models of
-run 020, the clock-to-output delay of ``m_axis_tvalid`` at the smallest
-load of the table is 585.6 ps at SS, 440.9 ps at TT and 358.6 ps at FF,
-the clock tree's latency included. These figures rest on the memories'
+with the register paths. In run 030 setup passes at TT and FF; at SS one
+endpoint misses by 1.7 ps, inside lane 0. Every output budget passes, the
+least output setup slack at SS being 207.6 ps on ``m_axis_tdata[123]``
+from its egress register, and the least output hold slack at FF 39.2 ps
+on ``scan_out[3]`` (sign-off's slack check). In the timing models of run
+030, the clock-to-output delay of ``m_axis_tvalid`` at the smallest load
+of the table is 607.2 ps at SS, 446.2 ps at TT and 352.5 ps at FF, the
+clock tree's latency included. These figures rest on the memories'
 typical-only timing views and an unfinished route, and are estimates.
 
 6 Reset and scan at the ports
@@ -259,7 +257,7 @@ The LEF and the three timing models are kept in the folder views/, where
 sign-off checks that they equal the ones just built. ``make views-update``
 copies them there from build/views, and refuses a final database that was
 not made from a detail-routed one. The timing models kept there were built
-by commit 1b1c0ad from the final database of run 020, whose route stopped
+by commit 7c8be51 from the final database of run 030, whose route stopped
 after iteration 1, and the LEF built from it equals the one of commit
 fe8d03c, so they are not those of a signed-off block. ``make check-m7`` checks the LEF against the reserved tracks
 (section 3), and ``make check-m7-selftest`` shows that the check fails on a

@@ -107,10 +107,10 @@ of passes now gives these figures.
 Flow
 ====
 
-Run 030 ran ``make flow-cts`` with 4 threads, then the global route with
-8 and the detailed route with 8, from an empty build folder on commit
-6a5349a. Slack at SS in mode func with the flow's estimates, against run
-025 on the RTL before the mends:
+Run 030 ran ``make flow-cts`` with 4 threads, then the global route with 8
+and the detailed route with 6, by their logs, from an empty build folder
+on commit 6a5349a. Slack at SS in mode func with the flow's estimates,
+against run 025 on the RTL before the mends:
 
 ============================== ===================== =====================
 Stage                          Run 025               Run 030
@@ -148,7 +148,7 @@ first route took 37 minutes and the second 30. The mended RTL's route has
 the stage came from the incremental route after repair, run 030's from
 every net routed again (runs/026).
 
-The detailed route ran on 10 threads, with 23 GB of swap added to the
+The detailed route ran on 6 threads, with 23 GB of swap added to the
 machine as a guard, since run 025's route peaked within 2 GB of its
 memory. The first pass took 82 minutes at a peak of 42.0 GB by the
 router's count and left 52,728 markers (run 025: 56,308; probe p4 on run
@@ -215,17 +215,113 @@ items (1,388 s). The verdict of the partial run:
 
    SIGNOFF FAIL qru (not signed off): 1 passed; failed: electrical; open: slack; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-The views and the other checks of the sign-off have not run on run 030.
+The views and the other checks of the sign-off ran next (below).
+
+Whole sign-off
+==============
+
+``make views`` wrote the views from run 030's final database (the
+Liberty of all three corners changed, the LEF did not), commit 7c8be51
+added them, and ``make signoff SIGNOFF_ARGS=--record`` ran on the build
+from that clean checkout, with 6 jobs, in 3,700 s to its verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN qru (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Slack, electrical and clocks read as in the partial run above. The other
+figures, against run 020's sign-off on the RTL before the mends:
+
+============================== ===================== =====================
+Sign-off                       Run 020               Run 030
+============================== ===================== =====================
+bench, coverage, mutants       pass                  15 of 15, 99.95% /
+                                                     99.5%, 100% / 100%
+gate-level runs                20 of 20              24 of 24
+equivalence                    pass                  pass, 17,760
+                                                     registers
+synthesized cells              --                    119,846
+placed cells                   --                    136,383, 62.6%
+routing check                  7,146 rule hits, 839  10,980 rule hits in
+                               shorts                34 rule and layer
+                                                     items, 1,489 shorts,
+                                                     no open
+DRC, deck windows              463 hits, 11 rules    1,105 hits, 13 rules
+                                                     in 98 of 486 windows
+LVS                            389 shorts            594 shorts, no open
+IR drop VDD / VSS              2.24% / 2.12%         2.24% / 2.11%
+power at TT, workload          86.8 mW               86.8 mW
+port register skew, SS         37.2 ps               19.6 ps
+clock slew, TT                 34.0 ps               26.6 ps
+============================== ===================== =====================
+
+The DRC items and their hits, all inside the deck's windows:
+
+.. code-block:: text
+
+   M4.S.2 404, M4.AUX.3 188, M4.S.1 180, V4.S.1-2-3 115, M5.S.2 76,
+   V5.S.1-2-3 63, M6.S.2 36, V6.S.1-2-3 21, V3.S.2 13, V3.S.1 4,
+   M3.W.1 2, M5.AUX.3 2, M3.S.6 1
+
+Most of them lie between 158 and 182 um across and 127 and 137 um up,
+where the sampled windows meet the lane array's east edge. The V6 hits
+are between the router's own VIA67 cuts (final.def), not in the grid's
+via arrays. The routing check's largest items are end-of-line keep-out
+on M2 (2,208) and M4 (1,969), M3 spacing (1,088), M4 shorts (596) and
+M2 shorts (451).
+
+The own checks of the same ``make signoff``:
+
+============================== =====================================
+Check                          Run 030
+============================== =====================================
+four_state                     pass at LANES 3 and 4
+turnaround                     20 cycles over 532 tones, pass
+pass_through, LANES 4          99.0% of the budget, pass
+scan_trace                     8 chains of 2,220 flops, pass
+scan_flush                     fail, see below
+clock_tree                     register skew 69.8 ps at SS (42.6 TT,
+                               35.2 FF), fail against 50 ps; port
+                               registers 27.5 ps at SS
+vt_mix                         13.08% SLVT, pass
+m7_reserved                    2,728 of 2,728 block tracks closed,
+                               pass
+utilization                    62.3%, pass
+============================== =====================================
+
+The scan flush failed on the memory models' check that no access repeats
+in the next cycle (the column buffer's fakeram7_64x256 at address 50, at
+time 11405000 of the flush run). That check, added with the held reads, states
+what the stall guarantees in functional mode; in scan shift the memories'
+inputs follow the shifted bits. The models now skip it under
+``+scan_shift``, which only the flush bench passes (commit 95e2bbe), and
+every bench run still judges it: ``make check-scan`` then passed on run
+030's routed netlist, and the twelve bench runs at LANES 3 passed.
+
+Slew
+====
+
+The 225 slew misses sit on 111 nets. Read from the final DEF, net18562
+(placement's BUFx3 driving place18561/A) runs 313 um of wire, 64 um on
+M2, 101 on M3, 77 on M4 and 70 on M5, between pins 121 um apart, and
+carries 54 fF; u_banks.eq_west[86] runs 252 um for 94 um. Most of the
+111 nets run east to west between 83 and 135 um up, across the lane
+array's crowded window, and the detailed router took them round it.
+The repair at global route works from the global route's guides, which
+do not show those detours. The slew is the wire's own RC, so a driver of the other
+threshold voltage cannot mend it; a buffer part way along can, which
+needs a route of the nets it splits.
 
 Open and unchecked
 ==================
 
 * ``signoff validate`` reads ``signoff/pending`` as TOML and stops at its
-  first row, so the narrowed keys of the pending list were checked against
-  the item names that ``signoff help`` and the early run's report give,
-  not by the command.
-* Run 030 has not been signed off: the layout of the changed RTL has
-  only the flow's own figures, and the pending rows and the README's
-  layout rows still give runs 020 and 025 on the RTL before the change.
-* The DRC row of the pending list is not narrowed to rule names, because
-  the report of run 025's sign-off, which named them, was not kept.
+  first row (SIGNOFF ERROR, expected '=' after a key), so the pending
+  file is read only by ``signoff run``. Its rows are now narrowed to the
+  failing items of this sign-off's report, one row an item; the slew row
+  keeps ``slew/*``, since all six slew items fail and no other item
+  has that name.
+* The DRC deck ran on 98 of the die's 486 windows, so its figures are a
+  sample; other windows may hold other rules.
+* The register clock skew and the layout's routing, DRC and LVS items are
+  open, as listed in ``signoff/pending``.

@@ -45,7 +45,9 @@ stage, and its DRC column gives the first pass on a probe database of run
 025's netlist routed the same way. Run 030 builds the RTL changed at
 commit 6a5349a from an empty build folder; its WNS, TNS and hold (at FF)
 are the flow's extraction after the ECO, its DRC column the router's
-markers after iteration 1, and its cell area the global route stage's.
+markers after iteration 1, and its cell area the global route stage's;
+its sign-off row gives sign-off's figures, the DRC column being the rule
+hits of its routing check and the cell area the standard cells'.
 Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
@@ -84,4 +86,5 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 028   c9475cb            global route -40.1     -4.35       --        0          --         --              026
 029   72b3b2b            global route -21.0     -0.49       +14.3     0          51,047     27,210          026
 030   6a5349a            ECO          -1.7      -0.00       +11.6     0          13,057     27,886          030
+030   7c8be51            sign-off     -1.7      -0.00       +11.6     0          10,980     19,145          030
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
