@@ -195,8 +195,19 @@ $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/$(FLOW_ROUTED).stamp $(FLOW_SCRIPTS)/eco.
 	$(call flow_stamped,$(call flow_session,eco,5_3_eco_repair,FLOW_ROUTED=$(FLOW_ROUTED)) \
 	  && $(call flow_session,eco_apply,5_3_eco,FLOW_ROUTED=$(FLOW_ROUTED)),$(FLOW_DIR)/5_3_eco.odb,--value $(FLOW_ROUTED))
 
+# Slew repair by new buffers on the ECO's database, with its extraction
+# (flow/scripts/eco_buffers.tcl), then a detailed route of their nets and
+# two more router iterations on the whole block (flow/scripts/eco_route.tcl).
+$(FLOW_DIR)/5_4_eco_buffers.stamp: $(FLOW_DIR)/5_3_eco.stamp $(FLOW_SCRIPTS)/eco_buffers.tcl \
+    $(FLOW_SCRIPTS)/wire_check.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,eco_buffers,5_4_eco_buffers)
+
+$(FLOW_DIR)/5_5_eco_route.stamp: $(FLOW_DIR)/5_4_eco_buffers.stamp $(FLOW_SCRIPTS)/eco_route.tcl \
+    $(FLOW_SCRIPTS)/wire_check.tcl $(FLOW_SETTINGS) FORCE
+	$(call flow_stage,eco_route,5_5_eco_route)
+
 FLOW_ECO ?= 1
-FLOW_FILL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_3_eco,$(FLOW_ROUTED))
+FLOW_FILL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_5_eco_route,$(FLOW_ROUTED))
 $(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/$(FLOW_FILL_FROM).stamp $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stamped,$(call flow_session,fill,5_route,FLOW_FILL_FROM=$(FLOW_FILL_FROM)) \
 	  && $(call flow_image,5_route),$(FLOW_DIR)/5_route.odb,--value $(FLOW_FILL_FROM))
