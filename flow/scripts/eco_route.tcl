@@ -5,8 +5,8 @@
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 source $::env(FLOW_ROOT)/flow/scripts/wire_check.tcl
-# Ten threads, as run 030's route: the router holds about 45 GB there, so
-# nothing else runs beside this stage.
+# Ten threads. Run 030's route stage held 45.6 GB on six, so nothing else
+# runs beside this stage.
 set_thread_count 10
 # The router's last iteration
 set eco_route_end_iteration 2
