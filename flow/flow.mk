@@ -198,6 +198,10 @@ $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/$(FLOW_ROUTED).stamp $(FLOW_SCRIPTS)/eco.
 # Slew repair by new buffers on the ECO's database, with its extraction
 # (flow/scripts/eco_buffers.tcl), then a detailed route of their nets and
 # two more router iterations on the whole block (flow/scripts/eco_route.tcl).
+# On run 030's database (run 031, runs/031) it took sign-off's slew misses
+# at SS from 225 pins to 65, but setup at SS from -1.7 to -12.3 ps and the
+# router's markers from 13,057 to 13,738, in 2.6 hours, so the default flow
+# leaves it out and make runs it only with FLOW_SLEW_ECO=1.
 $(FLOW_DIR)/5_4_eco_buffers.stamp: $(FLOW_DIR)/5_3_eco.stamp $(FLOW_SCRIPTS)/eco_buffers.tcl \
     $(FLOW_SCRIPTS)/wire_check.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,eco_buffers,5_4_eco_buffers)
@@ -207,7 +211,9 @@ $(FLOW_DIR)/5_5_eco_route.stamp: $(FLOW_DIR)/5_4_eco_buffers.stamp $(FLOW_SCRIPT
 	$(call flow_stage,eco_route,5_5_eco_route)
 
 FLOW_ECO ?= 1
-FLOW_FILL_FROM = $(if $(filter 1,$(FLOW_ECO)),5_5_eco_route,$(FLOW_ROUTED))
+FLOW_SLEW_ECO ?= 0
+FLOW_ECO_LAST = $(if $(filter 1,$(FLOW_SLEW_ECO)),5_5_eco_route,5_3_eco)
+FLOW_FILL_FROM = $(if $(filter 1,$(FLOW_ECO)),$(FLOW_ECO_LAST),$(FLOW_ROUTED))
 $(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/$(FLOW_FILL_FROM).stamp $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stamped,$(call flow_session,fill,5_route,FLOW_FILL_FROM=$(FLOW_FILL_FROM)) \
 	  && $(call flow_image,5_route),$(FLOW_DIR)/5_route.odb,--value $(FLOW_FILL_FROM))

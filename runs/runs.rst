@@ -47,7 +47,10 @@ commit 6a5349a from an empty build folder; its WNS, TNS and hold (at FF)
 are the flow's extraction after the ECO, its DRC column the router's
 markers after iteration 1, and its cell area the global route stage's;
 its sign-off row gives sign-off's figures, the DRC column being the rule
-hits of its routing check and the cell area the standard cells'.
+hits of its routing check and the cell area the standard cells'. Run 031
+tries the slew ECO on run 030's database; its WNS, TNS and hold (at FF)
+come from sign-off's slack check, its DRC column from the router's
+markers after iteration 2.
 Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
@@ -87,4 +90,5 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 029   72b3b2b            global route -21.0     -0.49       +14.3     0          51,047     27,210          026
 030   6a5349a            ECO          -1.7      -0.00       +11.6     0          13,057     27,886          030
 030   7c8be51            sign-off     -1.7      -0.00       +11.6     0          10,980     19,145          030
+031   4352c2f            slew ECO     -12.3     -0.01       +8.4      --         13,738     --              031
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

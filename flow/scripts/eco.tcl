@@ -46,9 +46,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir
 # threshold voltage share their layout apart from the implant, so a swap
 # needs no route, no legalization and no new extraction: the wires and the
 # parasitics read above stay valid, and the GDS is written anew from the
-# swapped database. Hold repair is left to the route stage's repair; slew
-# repair, which needs new cells and a route of their nets, is the next
-# stage's (eco_buffers.tcl and eco_route.tcl).
+# swapped database. Hold and slew repair, which need new cells, are left to
+# the route stage's repair, and slew repair also to the optional slew ECO
+# (eco_buffers.tcl and eco_route.tcl, FLOW_SLEW_ECO=1 in flow.mk).
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]

@@ -3,9 +3,10 @@
 # ==============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
-# The ECO's routed database, or with FLOW_ECO=0 the route stage's (flow.mk)
-if {![info exists ::env(FLOW_FILL_FROM)] || $::env(FLOW_FILL_FROM) ni {5_5_eco_route 5_2_reroute 5_2_detail_route}} {
-  error "fill: FLOW_FILL_FROM must name 5_5_eco_route, 5_2_reroute or 5_2_detail_route"
+# The ECO's database (with FLOW_SLEW_ECO=1 the slew ECO's route), or with
+# FLOW_ECO=0 the route stage's (flow.mk)
+if {![info exists ::env(FLOW_FILL_FROM)] || $::env(FLOW_FILL_FROM) ni {5_3_eco 5_5_eco_route 5_2_reroute 5_2_detail_route}} {
+  error "fill: FLOW_FILL_FROM must name 5_3_eco, 5_5_eco_route, 5_2_reroute or 5_2_detail_route"
 }
 load_stage $::env(FLOW_FILL_FROM)
 

@@ -102,13 +102,20 @@ Open, each listed in `signoff/pending`:
   net18562 runs 313 um of wire between pins 121 um apart and carries
   54 fF, so the slew at place18561/A is the wire's own RC (runs/030). The
   route stage's repair at global route cannot see those detours, and the
-  ECO stage swaps threshold voltages only.
+  ECO stage swaps threshold voltages only. An optional slew ECO
+  (`FLOW_SLEW_ECO=1`: buffers on the routed database, the route of their
+  nets and two more router iterations) took the misses to 65 pins on run
+  030's database, but setup at SS to -12.3 ps and the router's markers
+  to 13,738, in 2.6 hours (run 031, runs/031), so the default flow leaves
+  it out.
 * Register clock skew at SS is 69.8 ps against the plan's 50 ps (own
   check on the flow's extraction); sign-off's clocks check, which has no
   register skew limit, reads 66.8 ps.
 * The ECO stage (flow/scripts/eco.tcl and eco_apply.tcl) swaps cells to
   their twin of the other threshold voltage only, which keeps every wire,
-  and checks that no wire is lost.
+  and checks that no wire is lost. The optional slew ECO
+  (flow/scripts/eco_buffers.tcl and eco_route.tcl) adds cells and routes
+  their nets.
 * The cell count is about 2.8 times the specification's estimate of about
   49,000 placed cells (exact 40-bit accumulators, about 17,000 flops and
   about 40 multipliers).
