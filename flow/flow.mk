@@ -176,7 +176,8 @@ $(FLOW_DIR)/5_2_detail_route.stamp: $(FLOW_DIR)/5_1_global_route.stamp $(FLOW_SC
 # The route stage stops after iteration 1. The reroute stage takes up its
 # database and routes again only the nets that its markers name, keeping the
 # wires of every other net (flow/scripts/reroute.tcl, runs/018).
-$(FLOW_DIR)/5_2_reroute.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS)/reroute.tcl $(FLOW_SETTINGS) FORCE
+$(FLOW_DIR)/5_2_reroute.stamp: $(FLOW_DIR)/5_2_detail_route.stamp $(FLOW_SCRIPTS)/reroute.tcl \
+    $(FLOW_SCRIPTS)/route_wired.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,reroute,5_2_reroute)
 
 # ECO on the rerouted database with its extracted parasitics, by
@@ -207,7 +208,7 @@ $(FLOW_DIR)/5_4_eco_buffers.stamp: $(FLOW_DIR)/5_3_eco.stamp $(FLOW_SCRIPTS)/eco
 	$(call flow_stage,eco_buffers,5_4_eco_buffers)
 
 $(FLOW_DIR)/5_5_eco_route.stamp: $(FLOW_DIR)/5_4_eco_buffers.stamp $(FLOW_SCRIPTS)/eco_route.tcl \
-    $(FLOW_SCRIPTS)/wire_check.tcl $(FLOW_SETTINGS) FORCE
+    $(FLOW_SCRIPTS)/route_wired.tcl $(FLOW_SCRIPTS)/wire_check.tcl $(FLOW_SETTINGS) FORCE
 	$(call flow_stage,eco_route,5_5_eco_route)
 
 FLOW_ECO ?= 1

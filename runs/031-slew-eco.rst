@@ -28,7 +28,12 @@ Two stages follow the threshold-voltage ECO (flow/flow.mk):
 Both ran by hand on a copy of run 030's ``5_3_eco`` database with the
 scripts of commit 4352c2f, in a scratch folder, and their databases were
 then taken into the build (``FLOW_ADOPT=1``). Commit 997ef9f changed a
-comment in each of eco.tcl and eco_route.tcl after they ran.
+comment in each of eco.tcl and eco_route.tcl after they ran, and a later
+commit moved eco_route.tcl's guide and route lines, with the reroute
+stage's equal lines, into flow/scripts/route_wired.tcl. That file ran on
+run 031's ``5_4_eco_buffers`` database with the router and the antenna
+check stubbed: 289 nets to route and 135,936 kept, and 13,738 markers
+counted from run 031's report, as in the run.
 
 Figures
 =======

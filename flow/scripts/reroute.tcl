@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+source $::env(FLOW_ROOT)/flow/scripts/route_wired.tcl
 set_thread_count $detail_route_threads
 load_stage 5_2_detail_route
 file mkdir $flow_dir/reports
@@ -15,15 +16,10 @@ set block [ord::get_db_block]
 # The route stage stops after iteration 1 (route.tcl). This script takes up
 # its database and routes again only the nets that its markers name.
 #
-# The router routes a net from its guides when the net has guides, and keeps
-# the wires of a net that has none: on the platform's gcd example (a scratch
-# test outside this flow, runs/018) a database with guides on every net had
-# all its wires assigned to tracks again, while one whose wired nets had lost
-# their guides routed only the 22 nets without wires and kept the other 409.
-# Here the wires of each net named in a marker are destroyed, so that both
-# nets of a spacing or short marker are routed again from their global-route
+# The wires of each net named in a marker are destroyed, so that both nets
+# of a spacing or short marker are routed again from their global-route
 # guides, and every other net loses its guides, so that the router keeps its
-# wires.
+# wires (route_wired.tcl).
 #
 # Run 018 ran this script by hand with the router's own end of 64
 # iterations: after iterations 0 to 4 its markers were 43,965 / 6,681 /
@@ -66,35 +62,8 @@ foreach name [dict keys $marker_nets] {
 if {$missing > 0} { error "reroute: $missing nets of the route stage's markers are not in the database" }
 puts "reroute: $markers_read markers of the route stage name [dict size $marker_nets] nets; $ripped of them lost their wires"
 
-set kept 0
-set to_route 0
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    if {[llength [$net getGuides]] == 0} {
-      incr unguided
-      if {$unguided <= 10} { puts "reroute: net [$net getName] has neither wires nor guides" }
-    }
-    incr to_route
-  }
-}
-if {$unguided > 0} { error "reroute: $unguided signal nets have neither wires nor guides" }
-puts "reroute: $to_route nets to route, $kept nets keep their wires"
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-detailed_route -output_drc $flow_dir/reports/5_2_reroute_drc.rpt -droute_end_iter $reroute_end_iteration \
-  -drc_report_iter_step 5 -verbose 1
-set antennas [check_antennas -report_file $flow_dir/reports/5_2_reroute_antennas.rpt]
-set markers 0
-if {[file exists $flow_dir/reports/5_2_reroute_drc.rpt]} {
-  set channel [open $flow_dir/reports/5_2_reroute_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-}
-puts "reroute: $markers routing violations, $antennas antenna violations after the reroute"
+keep_wires reroute
+route_to_iteration reroute 5_2_reroute $reroute_end_iteration 5
 global_connect
 save_stage 5_2_reroute
 
