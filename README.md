@@ -111,11 +111,6 @@ Open, each listed in `signoff/pending`:
 * Register clock skew at SS is 69.8 ps against the plan's 50 ps (own
   check on the flow's extraction); sign-off's clocks check, which has no
   register skew limit, reads 66.8 ps.
-* The ECO stage (flow/scripts/eco.tcl and eco_apply.tcl) swaps cells to
-  their twin of the other threshold voltage only, which keeps every wire,
-  and checks that no wire is lost. The optional slew ECO
-  (flow/scripts/eco_buffers.tcl and eco_route.tcl) adds cells and routes
-  their nets.
 * The cell count is about 2.8 times the specification's estimate of about
   49,000 placed cells (exact 40-bit accumulators, about 17,000 flops and
   about 40 multipliers).
@@ -124,12 +119,17 @@ Open, each listed in `signoff/pending`:
   32 (48) a swap of the plan's schedule (`swap_cycles`). Every tone meets
   its budget, with a least margin of 3 cycles: (16, 1, 0) at 285 of 288
   at LANES 4 (runs/030).
-* The scan flush check (`make check-scan`) failed in run 030's
-  `make signoff`: the memory models' check that no access repeats in the
-  next cycle, which holds in functional mode, fired in scan shift, where
-  the memories' inputs follow the shifted bits. The bench now turns that
-  check off in shift with `+scan_shift`; the flush then passes on run
-  030's routed netlist (commit 95e2bbe).
+
+The ECO stage (flow/scripts/eco.tcl and eco_apply.tcl) swaps cells to
+their twin of the other threshold voltage only, which keeps every wire,
+and checks that no wire is lost; the optional slew ECO
+(flow/scripts/eco_buffers.tcl and eco_route.tcl) adds cells and routes
+their nets. The scan flush check (`make check-scan`) failed in run 030's
+`make signoff` on the memory models' check that no access repeats in the
+next cycle, which holds in functional mode but not in scan shift, where
+the memories' inputs follow the shifted bits. The flush bench now turns
+that check off with `+scan_shift` (commit 95e2bbe), and the flush then
+passed on run 030's routed netlist.
 
 ## Hand-off views
 
