@@ -322,6 +322,12 @@ Open and unchecked
   keeps ``slew/*``, since all six slew items fail and no other item
   has that name.
 * The DRC deck ran on 98 of the die's 486 windows, so its figures are a
-  sample; other windows may hold other rules.
+  sample. A review draw of other windows on the same GDS (``signoff run
+  signoff/qru.toml --only drc --seed 2``, 844 s) found 844 hits in 13
+  rules: 11 of the 13 rules above, and two that the sign-off's draw did
+  not meet, M6.S.1 (2 hits, at 131.76, 142.37 um) and V3.W.1 (1 hit, at
+  126.26, 124.75 um). They have no pending row, since a row must have a
+  failing item in the run that it serves, and would fail a sign-off whose
+  draw met them.
 * The register clock skew and the layout's routing, DRC and LVS items are
   open, as listed in ``signoff/pending``.

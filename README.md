@@ -86,7 +86,10 @@ Open, each listed in `signoff/pending`:
   13,057 after iteration 1 (129 minutes), at a peak of 45.6 GB, so the
   route stage stops there. Those markers give sign-off's routing rule
   hits and shorts, its DRC hits and its LVS shorts, which `signoff/pending`
-  lists item by item. The markers gather in the lane array, whose
+  lists item by item. The DRC deck samples 98 of the die's 486 windows;
+  a review draw of others (`--seed 2`) also met rules M6.S.1 and V3.W.1,
+  which have no row since sign-off's own draw does not meet them
+  (runs/030). The markers gather in the lane array, whose
   global-route guides fill about 75% of the raw tracks of M2 to M7 in its
   40 um square at (120, 80) um (runs/013, runs/019). Cell padding, layer
   derates and routing every net again after repair moved markers between
