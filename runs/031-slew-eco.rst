@@ -67,9 +67,14 @@ iteration 2                    --                    13,738 (50 min)
    eolKeepOut           0   2232      0    651      0   1934      0    378      0    129      0      3
 
 Against run 030 after iteration 1, metal spacing rose most, on M1 from
-169 to 530 and on M2 from 216 to 1,420; where these lie against the new
-cells was not traced. Shorts rose from 1,667 to 1,795, the rechecks (903)
-are gone, and the other kinds changed by under 4%.
+169 to 530 and on M2 from 216 to 1,420. Read from the two marker reports,
+361 of the 530 on M1 and 1,258 of the 1,420 on M2 name a clock net
+(run 030: 0 and 62), most of them with VSS or VDD, and only 44 and 133
+lie within 1.5 um of a new cell. So the new spacing markers come mostly
+from clock wires that the route stage had left, judged anew by the second
+router session; whether by the clock nets' non-default rule was not
+traced. Shorts rose from 1,667 to 1,795, the rechecks (903) are gone, and
+the other kinds changed by under 4%.
 
 Fill, the final stage and the GDS followed, and ``signoff run
 signoff/qru.toml --only slack,electrical`` ran on that final database:
@@ -108,6 +113,6 @@ Open and unchecked
 
 * Only the slack and electrical checks of sign-off ran on run 031; its
   routing, DRC and LVS were read from the router alone.
-* With the slew ECO in the flow, a threshold-voltage swap after it, a
-  repair that sees the routed detours of the new nets, and the cause of
-  the added M1 and M2 spacing markers are not yet tried or traced.
+* With the slew ECO in the flow, a threshold-voltage swap after it and a
+  repair that sees the routed detours of the new nets are not yet tried,
+  and the cause of the added clock-net spacing markers is not traced.
