@@ -68,9 +68,9 @@ iteration 2                    --                    13,738 (50 min)
 
 Against run 030 after iteration 1, metal spacing rose most, on M1 from
 169 to 530 and on M2 from 216 to 1,420. Read from the two marker reports,
-361 of the 530 on M1 and 1,258 of the 1,420 on M2 name a clock net
-(run 030: 0 and 62), most of them with VSS or VDD, and only 44 and 133
-lie within 1.5 um of a new cell. So the new spacing markers come mostly
+361 of the 530 on M1 and 1,258 of the 1,420 on M2 name a clock net, and
+308 and 894 name VSS or VDD (run 030: 0 and 62 clock, 0 and 15 supply),
+while only 44 and 133 lie within 1.5 um of a new cell. So the new spacing markers come mostly
 from clock wires that the route stage had left, judged anew by the second
 router session; whether by the clock nets' non-default rule was not
 traced. Shorts rose from 1,667 to 1,795, the rechecks (903) are gone, and
