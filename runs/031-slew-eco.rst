@@ -72,8 +72,9 @@ Against run 030 after iteration 1, metal spacing rose most, on M1 from
 308 and 894 name VSS or VDD (run 030: 0 and 62 clock, 0 and 15 supply),
 while only 44 and 133 lie within 1.5 um of a new cell. So the new spacing markers come mostly
 from clock wires that the route stage had left, judged anew by the second
-router session; whether by the clock nets' non-default rule was not
-traced. Shorts rose from 1,667 to 1,795, the rechecks (903) are gone, and
+router session. The route stage's database and the buffer stage's both
+give 696 nets a non-default rule, so the rules' assignment did not
+change; the cause was not traced further. Shorts rose from 1,667 to 1,795, the rechecks (903) are gone, and
 the other kinds changed by under 4%.
 
 Fill, the final stage and the GDS followed, and ``signoff run
