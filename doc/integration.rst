@@ -191,15 +191,15 @@ drive ``rst_n`` from any register of the clock within its 150 ps input
 budget. The memories keep their contents over reset.
 
 Scan shift runs on ``clk`` with ``scan_en`` high, at the 10 ns period of mode
-shift with every scan port at 40% of the period. The 16,988 flops lie in
-eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of 2,123 flops
-(chains 0, 2, 4 and 6) and 2,124 flops (chains 1, 3, 5 and 7), stitched in
-order of placement at global placement and ordered again by clock leaf
-after the clock tree, so that about three links in four join two flops of
-one leaf (runs/023). The scan flop
-SDFHx1 has only an inverting output, so each chain inverts at every flop,
-and the chip's patterns must allow for it, as the block's own scan shift
-check (``make check-scan``) does on the final netlist.
+shift with every scan port at 40% of the period. The 17,760 flops lie in
+eight chains of 2,220 flops each, from ``scan_in[i]`` to ``scan_out[i]``,
+stitched in order of placement at global placement and ordered again by
+clock leaf after the clock tree (runs/024), so that 12,806 of the 17,752
+links join two flops of one leaf (run 030). The scan flop SDFHx1 has only
+an inverting output, so each chain inverts at every flop; with 2,220 flops
+a chain as a whole does not invert. The chip's patterns must allow for the
+inversion between flops, as the block's own scan shift check
+(``make check-scan``) does on the final netlist.
 Every clock gate takes ``scan_en`` on its test enable, so every flop shifts.
 ``scan_en`` is held at 0 in mode func, where the scan ports carry no budget
 of the interface; the block's own constraints give them 356 ps in and out.

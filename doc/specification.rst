@@ -731,5 +731,6 @@ runs also fail when their case holds a malformed packet or more than 68
 beats of other packets between two factor packets.
 
 RTL assertions check the turnaround bound, the tone hold and its held
-cycles, one grant per memory per cycle, that each issued read is captured
-exactly once and the register-only write data selects.
+cycles, one grant per memory per cycle, on each of the six read paths that a
+pending read that did not arrive in the present cycle arrived in a stalled
+one, and the register-only write data selects.

@@ -79,8 +79,10 @@ Swap cycles
 
 ``make swap-sweep`` runs the bench on all 815 configurations, twice each,
 with a tone passed through before each updated tone and ``m_axis_tready``
-high. The least margins against the budget are 3 cycles at LANES 4 and 41
-at LANES 3, both at (16, 1, 0), at 285 of 288 and 391 of 432 cycles. Tone
+high. The least margins against the budget are 3 cycles at LANES 4, at
+(16, 1, 0) with 285 of 288 cycles, and 39 at LANES 3, at (16, 0, 0) with 321
+of 360 cycles; with swaps, the least margin at LANES 3 is 41 cycles, at
+(16, 1, 0) with 391 of 432. Tone
 intervals of the configurations that show the swap passes:
 
 ============== ============= =============
