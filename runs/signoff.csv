@@ -9,8 +9,8 @@ qru,excepted_endpoints,0
 qru,exceptions,2
 qru,hold_slack_ns,0.011642
 qru,period_ns,0.889
-qru,power_mw,86.7884
-qru,setup_slack_ns,-0.001741
+qru,power_mw,86.7926
+qru,setup_slack_ns,0.002231
 qru,synth_cells,119846
 qru,timed_endpoints,73692
 qru,wire_length_um,1.07997e+06
