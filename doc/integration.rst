@@ -127,9 +127,9 @@ The IR drop limit is the specification's, 3% of the supply on each rail. The
 memories' power in the analysis is the specification's estimate: 3.0 mW per
 256x128 macro, 1.8 mW per 256x64 macro and 2.5 mW per 64x256 macro, 18.1 mW
 for the seven. IR drop figures are therefore estimates. With these feed
-points the static drop of run 030 was 2.24% on VDD and 2.11% on VSS, both
+points the static drop of run 032 was 2.24% on VDD and 2.11% on VSS, both
 worst at u_rbank1. The block draws 86.8 mW on the bench's workload at TT in
-run 030, an estimate that rests on the memories' power figures.
+run 032, an estimate that rests on the memories' power figures.
 
 5 Clock
 =======
@@ -146,9 +146,9 @@ arrive with the registers. Port budgets count from the mean clock arrival at
 the registers.
 
 The table gives the clock arrival at the registers of the block after
-iteration 1 of its detailed route and the ECO (run 030, runs/030), from
-the clock port, with extracted parasitics and the derates of the
-constraints, as checks/clock_tree.tcl reports it.
+iteration 1 of its detailed route and the ECO (run 032, runs/032, on run
+030's route), from the clock port, with extracted parasitics and the
+derates of the constraints, as checks/clock_tree.tcl reports it.
 
 ====== =========== =========== =========== ==============
 Corner Minimum, ps Mean, ps    Maximum, ps SRAM pins, ps
@@ -168,12 +168,12 @@ Port timing
 -----------
 
 The port budgets of the qru interface specification, section 5, are judged
-with the register paths. In run 030 setup passes at TT and FF; at SS one
-endpoint misses by 1.7 ps, inside lane 0. Every output budget passes, the
+with the register paths. In run 032 setup passes at every corner, by
+2.2 ps at SS, 126.7 ps at TT and 189.3 ps at FF. Every output budget passes, the
 least output setup slack at SS being 207.6 ps on ``m_axis_tdata[123]``
 from its egress register, and the least output hold slack at FF 39.2 ps
 on ``scan_out[3]`` (sign-off's slack check). In the timing models of run
-030, the clock-to-output delay of ``m_axis_tvalid`` at the smallest load
+032, the clock-to-output delay of ``m_axis_tvalid`` at the smallest load
 of the table is 607.2 ps at SS, 446.2 ps at TT and 352.5 ps at FF, the
 clock tree's latency included. These figures rest on the memories'
 typical-only timing views and an unfinished route, and are estimates.
@@ -257,8 +257,8 @@ The LEF and the three timing models are kept in the folder views/, where
 sign-off checks that they equal the ones just built. ``make views-update``
 copies them there from build/views, and refuses a final database that was
 not made from a detail-routed one. The timing models kept there were built
-by commit 7c8be51 from the final database of run 030, whose route stopped
-after iteration 1, and the LEF built from it equals the one of commit
-fe8d03c, so they are not those of a signed-off block. ``make check-m7`` checks the LEF against the reserved tracks
+by commit b50a6a3 from the final database of run 032, whose route (run
+030's) stopped after iteration 1, and the LEF built from it equals the one
+of commit fe8d03c, so they are not those of a signed-off block. ``make check-m7`` checks the LEF against the reserved tracks
 (section 3), and ``make check-m7-selftest`` shows that the check fails on a
 LEF that blocks one.

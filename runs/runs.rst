@@ -50,7 +50,10 @@ its sign-off row gives sign-off's figures, the DRC column being the rule
 hits of its routing check and the cell area the standard cells'. Run 031
 tries the slew ECO on run 030's database; its WNS, TNS and hold (at FF)
 come from sign-off's slack check, its DRC column from the router's
-markers after iteration 2.
+markers after iteration 2. Run 032 takes run 030's routed database
+through the ECO that also swaps registers and slew drivers; its rows read
+as run 030's, the DRC column of the ECO row being run 030's router
+markers, since no wire changed.
 Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
@@ -91,4 +94,6 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 030   6a5349a            ECO          -1.7      -0.00       +11.6     0          13,057     27,886          030
 030   7c8be51            sign-off     -1.7      -0.00       +11.6     0          10,980     19,145          030
 031   4352c2f            slew ECO     -12.3     -0.01       +8.4      --         13,738     --              031
+032   9e72a7b            ECO          +2.2      0.00        +11.6     0          13,057     27,886          032
+032   b50a6a3, 7b8310a   sign-off     +2.2      0.00        +11.6     0          10,980     19,145          032
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

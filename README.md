@@ -12,7 +12,8 @@ vectoring group.
 ![routed qru](doc/images/qru_routed.png)
 
 The RTL of commit 6a5349a after iteration 1 of the detailed route, with
-the ECO's threshold-voltage swaps, filled (run 030, runs/030): Q source banks
+the ECO's threshold-voltage swaps, filled (run 030, runs/030; the ECO of
+run 032 changes no wire, so the picture stands for it too): Q source banks
 west, result banks east, R banks at the north centre and the column
 buffer south-west of the lanes. The picture is drawn by
 flow/scripts/image.tcl at 0.8 um a pixel (`FLOW_IMAGE_RESOLUTION=0.8`).
@@ -21,43 +22,45 @@ flow/scripts/image.tcl at 0.8 um a pixel (`FLOW_IMAGE_RESOLUTION=0.8`).
 
 The table gives each target against its latest measurement, with the run
 that made it (records in `runs/`). Run 030 built every stage from an empty
-build folder with the flow inputs of commit 6a5349a, and `make signoff
-SIGNOFF_ARGS=--record` then ran on its build from a clean checkout of
-commit 7c8be51, which adds only its views. Its verdict:
-SIGNOFF OPEN qru (not signed off): 24 passed; open: routing, drc, lvs,
-slack, electrical; not applicable: frozen, antenna, levels, faults, record.
-The own checks that followed in the same `make signoff` passed, but for
-the register clock skew and the scan flush (see below). The figures of
-this README come from that sign-off and those checks unless the table
-names another run. The block is not signed off. Commit 1b1c0ad is release
+build folder with the flow inputs of commit 6a5349a. Run 032 took its
+routed database through the ECO of commit 9e72a7b, which also swaps
+registers and slew-missing drivers to their SLVT twins, and on to fill,
+the final database and the views (commit b50a6a3). `make signoff
+SIGNOFF_ARGS=--record` on commit b50a6a3 and `signoff run signoff/qru.toml
+--record` on commit 7b8310a, which only removes the pending row of the
+setup miss that run 032 mends, then ran on that build. The verdict of the
+second: SIGNOFF OPEN qru (not signed off): 25 passed; open: routing, drc, lvs, electrical; not applicable: frozen, antenna, levels, faults, record.
+The own checks of the first passed, but for the register clock skew
+(see below). The figures of this README come from those runs unless the
+table names another run. The block is not signed off. Commit 1b1c0ad is release
 1.0 (tag `v1.0`; see the qru release 1.0 notes), on the RTL before the
 two mends of commit 6a5349a.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench, twelve runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4, test=colbuf_stale and test=pass_through included | sign-off's function group on 7c8be51, `make bench-lanes4` on d3f5c86 | closed |
+| Bench, twelve runs, bit-exact against the model | BENCH PASS | pass at LANES 3 and 4, test=colbuf_stale and test=pass_through included | sign-off's function group on b50a6a3, `make bench-lanes4` on d3f5c86 | closed |
 | Backpressure run bit-identical to unstalled | identical | identical, three runs, two of them with memory models that read as the platform's | `test=backpressure` on d3f5c86 | closed |
-| Tone interval under sustained streaming | at most 100% of budget | 89.2% (LANES 3) and 94.6% (LANES 4) on the workload; 90.5% and 99.0% after tones passed through | sign-off and `make check-pass-through` on 7c8be51; LANES 4 workload on 28c08d4 | closed |
-| Turnaround, last projection product to first broadcast | at most 24 cycles | 20 (LANES 3), over 532 tones of the twelve runs | `make check-turnaround` on 7c8be51 | closed |
-| Mutants caught | 85% of 30, 70% of 20 | 100% and 100% of control mutants | sign-off's function group on 7c8be51 | closed |
-| Coverage | 90% of lines and branches | 99.95% lines, 99.5% branches | sign-off's function group on 7c8be51 | closed |
-| Equivalence, gate-level simulation, crossings | pass | pass on the routed netlist, 24 of 24 gate-level runs (twelve on the synthesized and twelve on the routed netlist) | run 030 | closed |
+| Tone interval under sustained streaming | at most 100% of budget | 89.2% (LANES 3) and 94.6% (LANES 4) on the workload; 90.5% and 99.0% after tones passed through | sign-off and `make check-pass-through` on b50a6a3; LANES 4 workload on 28c08d4 | closed |
+| Turnaround, last projection product to first broadcast | at most 24 cycles | 20 (LANES 3), over 532 tones of the twelve runs | `make check-turnaround` on b50a6a3 | closed |
+| Mutants caught | 85% of 30, 70% of 20 | 100% and 100% of control mutants | sign-off's function group on b50a6a3 | closed |
+| Coverage | 90% of lines and branches | 99.95% lines, 99.5% branches | sign-off's function group on b50a6a3 | closed |
+| Equivalence, gate-level simulation, crossings | pass | pass on the routed netlist, 24 of 24 gate-level runs (twelve on the synthesized and twelve on the routed netlist) | run 032 | closed |
 | Cell count | about 49,000 placed | 119,846 synthesized and 136,383 placed without taps, 8,322 of them hold buffers (LANES 3) | run 030 | open |
-| Setup at SS, func, 889 ps | WNS >= 0 | -1.7 ps, 1 of 36,705 endpoints; TT +117.4 ps and FF +183.9 ps | run 030 | open |
-| Hold at SS, TT and FF | >= 0 | +31.9, +20.4 and +11.6 ps | run 030 | closed |
-| Stall and broadcast nets single-cycle, no exception | met | no exception on either; the one setup miss is inside lane 0 | run 030 | closed |
-| Register clock skew | at most 50 ps at SS (plan) | 69.8 ps at SS, 42.6 ps at TT, 35.2 ps at FF (own check with the flow's extraction) | run 030 | open |
-| Port register skew | at most 44.45 ps | 19.6 ps at SS, 15.8 TT, 13.7 FF | run 030 | closed |
-| Clock slew | at most 60 ps | 26.6 ps at TT | run 030 | closed |
-| Slew and capacitance | within the Liberty limits | slew over 320 ps at 225 pins at SS, 139 at TT and 116 at FF, worst 0.908 ns at place18561/A; capacitance passes | run 030 | open |
-| SLVT share | at most 28% of cells | 13.08% (17,840 of 136,383) | run 030 | closed |
-| Outline and utilization | die 261.900 by 175.500 um, at most 70% | fixed die; 53.4% synthesized, 62.6% routed | runs/014, run 030 | closed |
-| Static IR drop | at most 3% a rail | 2.24% VDD, 2.11% VSS, an estimate, since the SRAMs draw the specification's estimated power | run 030 | closed |
-| Power on the workload at TT | reported | 86.8 mW, an estimate resting on the SRAMs' estimated power | run 030 | reported |
-| Routing layers and reserved tracks | M1 to M7, every third M7 track free | no net above M7 (sign-off); reserved M7 tracks clear in the database and the LEF (own check) | run 030 | closed |
-| Routing, DRC, LVS | clean | route stopped after iteration 1 with 13,057 router markers; sign-off's routing check finds 10,980 rule hits in 34 rule and layer items and 1,489 shorts, no open; 1,105 deck hits in 13 rules in the 98 of 486 windows that the deck ran on; 594 LVS shorts, no open | run 030 | open |
-| Scan chains flushed | pass | 8 chains of 2,220 flops traced in the routed netlist; the flush simulation passes once the memory models' access check is off in shift (see below) | run 030 | closed |
-| Antennas | clean | no antenna rule in the kit | run 030 | not applicable |
+| Setup at SS, func, 889 ps | WNS >= 0 | +2.2 ps; TT +126.7 ps and FF +189.3 ps | run 032 | closed |
+| Hold at SS, TT and FF | >= 0 | +31.9, +20.4 and +11.6 ps | run 032 | closed |
+| Stall and broadcast nets single-cycle, no exception | met | no exception on either | run 032 | closed |
+| Register clock skew | at most 50 ps at SS (plan) | 69.8 ps at SS, 42.6 ps at TT, 35.2 ps at FF (own check with the flow's extraction) | run 032 | open |
+| Port register skew | at most 44.45 ps | 19.6 ps at SS, 15.8 TT, 13.7 FF | run 032 | closed |
+| Clock slew | at most 60 ps | 26.6 ps at TT | run 032 | closed |
+| Slew and capacitance | within the Liberty limits | slew over 320 ps at 180 pins at SS, 128 at TT and 109 at FF, worst 0.890 ns at place18561/A; capacitance passes | run 032 | open |
+| SLVT share | at most 28% of cells | 13.16% (17,944 of 136,383) | run 032 | closed |
+| Outline and utilization | die 261.900 by 175.500 um, at most 70% | fixed die; 53.4% synthesized, 62.6% routed | runs/014, run 032 | closed |
+| Static IR drop | at most 3% a rail | 2.24% VDD, 2.11% VSS, an estimate, since the SRAMs draw the specification's estimated power | run 032 | closed |
+| Power on the workload at TT | reported | 86.8 mW, an estimate resting on the SRAMs' estimated power | run 032 | reported |
+| Routing layers and reserved tracks | M1 to M7, every third M7 track free | no net above M7 (sign-off); reserved M7 tracks clear in the database and the LEF (own check) | run 032 | closed |
+| Routing, DRC, LVS | clean | route stopped after iteration 1 with 13,057 router markers; sign-off's routing check finds 10,980 rule hits in 34 rule and layer items and 1,489 shorts, no open; 1,105 deck hits in 13 rules in the 98 of 486 windows that the deck ran on; 594 LVS shorts, no open | route of run 030, sign-off of run 032 | open |
+| Scan chains flushed | pass | 8 chains of 2,220 flops traced in the routed netlist and flushed | run 032 | closed |
+| Antennas | clean | no antenna rule in the kit | run 032 | not applicable |
 
 The outline is fixed at die 261.900 by 175.500 um and core 258.444 by
 172.260 um, which the floorplan stage takes as constants. The RTL's
@@ -74,10 +77,10 @@ in a register; runs/030), the bench and its twelve runs, mutants and
 coverage, the constraints of both modes, the fixed outline, macro and pin
 placement, power grid, reserved M7 tracks and scan chains, the stall as
 one register with its buffer tree, and global route without overflow. In
-run 030's sign-off the logic checks, equivalence and gate-level
+run 032's sign-off the logic checks, equivalence and gate-level
 simulation of the routed netlist, parasitics, port register skew, clock
-slew, setup at TT and FF, hold at every corner, capacitance, IR drop,
-power, the grid and the committed hand-off views passed.
+slew, setup and hold at every corner, capacitance, IR drop, power, the
+grid and the committed hand-off views passed.
 
 Open, each listed in `signoff/pending`:
 
@@ -94,18 +97,22 @@ Open, each listed in `signoff/pending`:
   40 um square at (120, 80) um (runs/013, runs/019). Cell padding, layer
   derates and routing every net again after repair moved markers between
   layers more than they removed them (runs/019, runs/026): the lane
-  array's wire is the cause, and the fix needs fewer wires through it,
-  for example each lane's entries and operand picks kept inside the lane.
+  array's wire is the cause. Of the routed wire in its hot window, 97%
+  belongs to nets with a cell in the window, which holds the lanes'
+  operand files, their datapaths and the selection into the Q banks'
+  write data (runs/032), so steering other nets round it frees little;
+  the fix needs less logic or fewer file bits in the lane array itself.
   The reroute stage (flow/scripts/reroute.tcl, `FLOW_REROUTE=1`) took
   the router to 1,577 markers after four more iterations (run 018), but
   takes about five hours, so the default flow leaves it out.
-* Setup at SS misses by 1.7 ps on one endpoint inside lane 0.
-* Slew is over the 320 ps limit at 225 pins at SS. The nets are those
+* Slew is over the 320 ps limit at 180 pins at SS. The nets are those
   that the detailed router took round the lane array's crowded window:
   net18562 runs 313 um of wire between pins 121 um apart and carries
   54 fF, so the slew at place18561/A is the wire's own RC (runs/030). The
-  route stage's repair at global route cannot see those detours, and the
-  ECO stage swaps threshold voltages only. An optional slew ECO
+  route stage's repair at global route cannot see those detours. The ECO
+  stage swaps the drivers of such nets to their SLVT twin, which took
+  the pins over the limit from 225 to 180 (run 032, runs/032); the rest
+  are beyond any driver. An optional slew ECO
   (`FLOW_SLEW_ECO=1`: buffers on the routed database, the route of their
   nets and two more router iterations) took the misses to 65 pins on run
   030's database, but setup at SS to -12.3 ps and the router's markers
@@ -125,21 +132,23 @@ Open, each listed in `signoff/pending`:
 
 The ECO stage (flow/scripts/eco.tcl and eco_apply.tcl) swaps cells to
 their twin of the other threshold voltage only, which keeps every wire,
-and checks that no wire is lost; the optional slew ECO
-(flow/scripts/eco_buffers.tcl and eco_route.tcl) adds cells and routes
-their nets. The scan flush check (`make check-scan`) failed in run 030's
-`make signoff` on the memory models' check that no access repeats in the
-next cycle, which holds in functional mode but not in scan shift, where
-the memories' inputs follow the shifted bits. The flush bench now turns
-that check off with `+scan_shift` (commit 95e2bbe), and the flush then
-passed on run 030's routed netlist.
+and checks that no wire is lost: gates on setup paths to 2 ps of slack
+at SS, then the scan flops of endpoints still short of that, which the
+resizer leaves alone, then the drivers of nets over the slew limit, each
+swap kept only if it gains without lowering setup or hold below its
+floor (runs/032). The optional slew ECO (flow/scripts/eco_buffers.tcl
+and eco_route.tcl) adds cells and routes their nets. The scan flush
+bench turns off the memory models' check that no access repeats in the
+next cycle under `+scan_shift` (commit 95e2bbe), since in shift the
+memories' inputs follow the shifted bits.
 
 ## Hand-off views
 
 `make views` builds GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and
 the SDC of both modes into build/views. The three Liberty files in views/
-were built from run 030's final database (route after iteration 1, ECO,
-fill) by commit 7c8be51, and the LEF, unchanged since, by commit fe8d03c;
+were built from run 032's final database (run 030's route after iteration
+1, run 032's ECO, fill) by commit b50a6a3, and the LEF, unchanged since,
+by commit fe8d03c;
 they describe a block that is not signed off. The qru integration notes
 list each view.
 
