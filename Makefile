@@ -47,7 +47,7 @@ include flow/flow.mk
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: test-model function flow-ci
+ci: test-model check-short-edge-gaps-selftest function flow-ci
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -6,13 +6,15 @@ QRU_ODB     ?= build/flow/qru/final.odb
 QRU_NETLIST ?= build/flow/qru/final.v
 QRU_SPEF    ?= $(patsubst %.odb,%.spef,$(QRU_ODB))
 QRU_LEF     ?= build/views/qru.lef
+QRU_GDS     ?= build/flow/qru/final.gds
 OPENROAD    ?= openroad
 
 .PHONY: checks check-four-state check-turnaround check-scan check-clock-tree check-vt check-m7 \
   check-utilization check-turnaround-selftest check-utilization-selftest check-clock-tree-selftest \
-  check-m7-selftest check-pass-through
+  check-m7-selftest check-pass-through check-short-edge-gaps check-short-edge-gaps-selftest
 
-checks: check-four-state check-turnaround check-pass-through check-scan check-clock-tree check-vt check-m7 check-utilization
+checks: check-four-state check-turnaround check-pass-through check-scan check-clock-tree check-vt check-m7 check-utilization \
+  check-short-edge-gaps
 
 # -----------------------------------------------------------------------------
 # RTL
@@ -48,6 +50,12 @@ check-m7:
 
 check-utilization:
 	QRU_ODB=$(QRU_ODB) $(OPENROAD) -no_init -no_splash -exit checks/utilization.tcl
+
+# Gaps under 18 nm on M1 to M3 of the whole GDS, short edges included, which
+# the flow's deck drops; gaps at short edges under the larger line-end values
+# are printed too (checks/short_edge_gaps.py)
+check-short-edge-gaps:
+	python3 checks/short_edge_gaps.py $(QRU_GDS) --out build/checks/short_edge_gaps
 
 # -----------------------------------------------------------------------------
 # Checks on known-bad inputs, each of which must fail
@@ -95,3 +103,15 @@ check-m7-selftest:
 	if $(OPENROAD) -python -exit checks/m7_reserved.py $(QRU_ODB) $(CHECKS_BAD)/m7_reserved.lef \
 	  > $(CHECKS_BAD)/m7_reserved.log 2>&1; then echo "m7_reserved accepted a LEF that blocks a reserved track"; false; fi
 	grep "^FAIL\|on the track" $(CHECKS_BAD)/m7_reserved.log
+
+# Known layouts: two wires 18 nm apart pass; a stub's tip 15 nm from a wire's
+# side, a short edge against a long one, fails. Needs no build.
+check-short-edge-gaps-selftest:
+	mkdir -p $(CHECKS_BAD)
+	python3 checks/short_edge_gaps_spoil.py $(CHECKS_BAD)/short_edge_gaps
+	python3 checks/short_edge_gaps.py $(CHECKS_BAD)/short_edge_gaps/clean.gds \
+	  > $(CHECKS_BAD)/short_edge_gaps_clean.log 2>&1 \
+	  || { cat $(CHECKS_BAD)/short_edge_gaps_clean.log; echo "short_edge_gaps refused two wires 18 nm apart"; false; }
+	if python3 checks/short_edge_gaps.py $(CHECKS_BAD)/short_edge_gaps/bad.gds \
+	  > $(CHECKS_BAD)/short_edge_gaps_bad.log 2>&1; then echo "short_edge_gaps accepted a 15 nm gap at a short edge"; false; fi
+	grep "^FAIL short_edge_gaps: 1 gaps under 18 nm" $(CHECKS_BAD)/short_edge_gaps_bad.log

@@ -60,7 +60,7 @@ flow_image = cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) FL
 flow_stage = $(call flow_stamped,$(call flow_session,$(1),$(2)),$(FLOW_DIR)/$(2).odb)
 
 .PHONY: FORCE flow-synth flow-floorplan flow-place flow-check flow-check-selftest flow-cts flow-grt flow-route \
-  flow-final flow-gds flow-ci flow-clean views views-update power-sources
+  flow-final flow-gds flow-drc flow-ci flow-clean views views-update power-sources
 
 FORCE:
 
@@ -244,6 +244,28 @@ $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.stamp $(FLOW_PLATFORM)/KLayout/asap7.ly
 	    -rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt \
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/final_gds.log 2>&1 \
 	  || { tail -20 logs/final_gds.log; exit 1; }; tail -4 logs/final_gds.log,$(FLOW_DIR)/final.gds)
+
+# ------------------------------------------------------------------------------
+# The flow's DRC deck on the whole die
+# ------------------------------------------------------------------------------
+
+# Sign-off runs the flow's KLayout deck on a draw of the die's 10 um windows
+# (98 of 486), so most of the die goes unread in any one sign-off. This report
+# runs the same deck on the whole GDS and counts its markers by rule
+# (reports/drc_die.txt), for the record; it judges nothing. Gaps at short
+# edges on M1 to M3, which the deck's spacing rules drop, are measured by
+# make check-short-edge-gaps.
+FLOW_DRC_DECK = $(FLOW_PLATFORM)/drc/asap7.lydrc
+
+flow-drc: $(FLOW_DIR)/drc.stamp
+
+$(FLOW_DIR)/drc.stamp: $(FLOW_DIR)/gds.stamp $(FLOW_DRC_DECK) $(FLOW_SCRIPTS)/drc_summary.py FORCE
+	$(call flow_stamped,cd $(FLOW_DIR) && mkdir -p reports \
+	  && $(FLOW_TIME) klayout -b -r $(FLOW_DRC_DECK) -rd in_gds=final.gds \
+	    -rd report_file=reports/drc_die.lyrdb > logs/drc_die.log 2>&1 \
+	  && python3 $(FLOW_SCRIPTS)/drc_summary.py reports/drc_die.lyrdb > reports/drc_die.txt \
+	  || { tail -20 logs/drc_die.log; cat reports/drc_die.txt; exit 1; }; \
+	  tail -1 logs/drc_die.log; cat reports/drc_die.txt,$(FLOW_DIR)/reports/drc_die.lyrdb)
 
 # ------------------------------------------------------------------------------
 # IR feed points

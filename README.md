@@ -171,15 +171,17 @@ list each view.
 
 The project needs OpenROAD, OpenROAD-flow-scripts with the ASAP7 platform
 (`FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout,
-Python 3 with numpy and pytest, and the installed `signoff` command, which is
+Python 3 with numpy, pytest and the klayout module, and the installed `signoff` command, which is
 the project's sign-off. Only SIGNOFF PASS is signed off.
 
 ## Use
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants, flow through global placement, the floorplan and scan check and the early sign-off run |
+| `make ci` | the test command: model tests, the self-test of the short-edge gap check, bench, coverage and mutants, flow through global placement, the floorplan and scan check and the early sign-off run |
 | `make bench` / `make bench-lanes4` | the bench at three and four lanes |
 | `make cases` | regenerates tests/cases from the model |
 | `make signoff` | the whole flow from a clean checkout to GDS, then sign-off and the own checks |
 | `make views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC for integration |
+| `make flow-drc` | the flow's KLayout DRC deck on the whole die of the final GDS, markers counted by rule (a report; sign-off judges DRC) |
+| `make check-short-edge-gaps` | gaps under 18 nm on M1 to M3 of the final GDS, short edges included, which the deck's spacing rules drop |
