@@ -251,17 +251,22 @@ $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.stamp $(FLOW_PLATFORM)/KLayout/asap7.ly
 
 # Sign-off runs the flow's KLayout deck on a draw of the die's 10 um windows
 # (98 of 486), so most of the die goes unread in any one sign-off. This report
-# runs the same deck on the whole GDS and counts its markers by rule
-# (reports/drc_die.txt), for the record; it judges nothing. Gaps at short
-# edges on M1 to M3, which the deck's spacing rules drop, are measured by
-# make check-short-edge-gaps.
+# runs the same deck on the whole die, on a copy of the GDS with the layers
+# from M1 up (flow/scripts/drc_layers.py; the front-end layers lie inside the
+# kit's cells only), and counts its markers by rule (reports/drc_die.txt), for
+# the record; it judges nothing. It is slow: on run 033's tree-stage layout it
+# had not ended after 2 h 21 min (runs/033). Gaps at short edges on M1 to M3,
+# which the deck's spacing rules drop, are measured by make
+# check-short-edge-gaps in minutes.
 FLOW_DRC_DECK = $(FLOW_PLATFORM)/drc/asap7.lydrc
 
 flow-drc: $(FLOW_DIR)/drc.stamp
 
-$(FLOW_DIR)/drc.stamp: $(FLOW_DIR)/gds.stamp $(FLOW_DRC_DECK) $(FLOW_SCRIPTS)/drc_summary.py FORCE
+$(FLOW_DIR)/drc.stamp: $(FLOW_DIR)/gds.stamp $(FLOW_DRC_DECK) $(FLOW_SCRIPTS)/drc_layers.py \
+    $(FLOW_SCRIPTS)/drc_summary.py FORCE
 	$(call flow_stamped,cd $(FLOW_DIR) && mkdir -p reports \
-	  && $(FLOW_TIME) klayout -b -r $(FLOW_DRC_DECK) -rd in_gds=final.gds \
+	  && python3 $(FLOW_SCRIPTS)/drc_layers.py final.gds reports/drc_die.gds \
+	  && $(FLOW_TIME) klayout -b -r $(FLOW_DRC_DECK) -rd in_gds=reports/drc_die.gds \
 	    -rd report_file=reports/drc_die.lyrdb > logs/drc_die.log 2>&1 \
 	  && python3 $(FLOW_SCRIPTS)/drc_summary.py reports/drc_die.lyrdb > reports/drc_die.txt \
 	  || { tail -20 logs/drc_die.log; cat reports/drc_die.txt; exit 1; }; \
