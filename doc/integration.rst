@@ -234,6 +234,18 @@ set, so the three SPEF files hold the same extraction. The kit has no layout
 of the memories, so their cells in the GDS are empty and the memory layouts
 are merged at the chip.
 
+The GDS is not clean. The detailed route stops after its first iteration
+and leaves the router's markers, which sign-off's routing, DRC and LVS
+checks count (``signoff/pending``, runs/030). Sign-off's DRC deck reads 98
+of the die's 486 windows of 10 um, so its counts are a sample, and by its
+rule text it drops every M1 to M3 spacing marker that touches an edge of
+another length class than its rule's, so a gap between a short edge and
+a long one goes unreported. ``make check-short-edge-gaps`` measures gaps
+under 18 nm on M1 to M3 over the whole GDS: it finds none in the
+tree-stage layout of run 033 (cells, grid and pins, runs/033) and has not
+yet run on a routed GDS. The chip's DRC of the merged layout should read
+the whole block.
+
 Each timing model is written in an OpenROAD session with its corner alone,
 because with several corners loaded every model takes the slow corner's
 clock-to-output delay. A model gives every port with its direction and

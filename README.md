@@ -32,7 +32,10 @@ setup miss that run 032 mends, then ran on that build. The verdict of the
 second: SIGNOFF OPEN qru (not signed off): 25 passed; open: routing, drc, lvs, electrical; not applicable: frozen, antenna, levels, faults, record.
 The own checks of the first passed, but for the register clock skew
 (see below). The figures of this README come from those runs unless the
-table names another run. The block is not signed off. Commit 1b1c0ad is release
+table names another run. Run 033 builds every stage again from an empty
+build folder with the same flow inputs (commit 0ba4020); through the
+global route stage its figures equal run 030's, and it adds the check of
+gaps at short edges (runs/033). The block is not signed off. Commit 1b1c0ad is release
 1.0 (tag `v1.0`; see the qru release 1.0 notes), on the RTL before the
 two mends of commit 6a5349a.
 
@@ -59,6 +62,7 @@ two mends of commit 6a5349a.
 | Power on the workload at TT | reported | 86.8 mW, an estimate resting on the SRAMs' estimated power | run 032 | reported |
 | Routing layers and reserved tracks | M1 to M7, every third M7 track free | no net above M7 (sign-off); reserved M7 tracks clear in the database and the LEF (own check) | run 032 | closed |
 | Routing, DRC, LVS | clean | route stopped after iteration 1 with 13,057 router markers; sign-off's routing check finds 10,980 rule hits in 34 rule and layer items and 1,489 shorts, no open; 1,105 deck hits in 13 rules in the 98 of 486 windows that the deck ran on; 594 LVS shorts, no open | route of run 030, sign-off of run 032 | open |
+| Gaps under 18 nm at short edges, M1 to M3, whole die | none (the kit's rules) | none in the tree-stage layout; not yet measured on a routed GDS | `make check-short-edge-gaps`, run 033 | open |
 | Scan chains flushed | pass | 8 chains of 2,220 flops traced in the routed netlist and flushed | run 032 | closed |
 | Antennas | clean | no antenna rule in the kit | run 032 | not applicable |
 
@@ -89,10 +93,7 @@ Open, each listed in `signoff/pending`:
   13,057 after iteration 1 (129 minutes), at a peak of 45.6 GB, so the
   route stage stops there. Those markers give sign-off's routing rule
   hits and shorts, its DRC hits and its LVS shorts, which `signoff/pending`
-  lists item by item. The DRC deck samples 98 of the die's 486 windows;
-  a review draw of others (`--seed 2`) also met rules M6.S.1 and V3.W.1,
-  which have no row since sign-off's own draw does not meet them
-  (runs/030). The markers gather in the lane array, whose
+  lists item by item. The markers gather in the lane array, whose
   global-route guides fill about 75% of the raw tracks of M2 to M7 in its
   40 um square at (120, 80) um (runs/013, runs/019). Cell padding, layer
   derates and routing every net again after repair moved markers between
@@ -105,6 +106,21 @@ Open, each listed in `signoff/pending`:
   The reroute stage (flow/scripts/reroute.tcl, `FLOW_REROUTE=1`) took
   the router to 1,577 markers after four more iterations (run 018), but
   takes about five hours, so the default flow leaves it out.
+* Sign-off's DRC does not see the whole layout, two items with a reason
+  that starts with 'tool:' in `signoff/pending`. Its deck reads 98 of the
+  die's 486 windows: a review draw of others (`--seed 2`) met rules
+  M6.S.1 and V3.W.1 beyond sign-off's own draw (runs/030), and the
+  flow's deck on the whole die (`make flow-drc`) had not ended after
+  2 h 21 min on the interconnect of the tree-stage layout (run 033,
+  runs/033), so no whole-die figure of its rules exists. And by its rule
+  text the deck drops every M1 to M3 spacing marker that touches an edge
+  of another length class, so a gap between a short edge and a long one
+  goes unreported however narrow. `make check-short-edge-gaps` stands
+  in: it fails on any gap under 18 nm on M1 to M3 of the whole GDS. It
+  finds none in the tree-stage layout (cells, grid, pins) and has not
+  yet run on a routed GDS; on the flow's gcd design after the router's
+  first pass alone it found two such gaps, both in the router's own
+  markers (runs/033).
 * Slew is over the 320 ps limit at 180 pins at SS. The nets are those
   that the detailed router took round the lane array's crowded window:
   net18562 runs 313 um of wire between pins 121 um apart and carries
