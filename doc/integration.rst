@@ -237,14 +237,18 @@ are merged at the chip.
 The GDS is not clean. The detailed route stops after its first iteration
 and leaves the router's markers, which sign-off's routing, DRC and LVS
 checks count (``signoff/pending``, runs/030). Sign-off's DRC deck reads 98
-of the die's 486 windows of 10 um, so its counts are a sample, and by its
-rule text it drops every M1 to M3 spacing marker that touches an edge of
-another length class than its rule's, so a gap between a short edge and
-a long one goes unreported. ``make check-short-edge-gaps`` measures gaps
-under 18 nm on M1 to M3 over the whole GDS: it finds none in the
-tree-stage layout of run 033 (cells, grid and pins, runs/033) and has not
-yet run on a routed GDS. The chip's DRC of the merged layout should read
-the whole block.
+of the die's 486 windows of 10 um, so its counts are a sample: the same
+rules run over the whole die (``make flow-drc``) give 2,289 markers in 15
+rules on the final GDS of run 033, M6.S.1 and V3.W.1 among them, against
+1,105 in 13 rules in sign-off's draw. By its rule text the deck also drops
+every M1 to M3 spacing marker that touches an edge of another length
+class than its rule's, so a gap between a short edge and a long one goes
+unreported; ``make check-short-edge-gaps`` measures gaps under 18 nm on M1
+to M3 over the whole GDS and finds 1,418 (169 on M1, 161 on M2, 1,088 on
+M3). Each of these markers and gaps lies inside a marker of the detailed
+router's own check, so they are wires of the unfinished route, not of the
+cells, the grid or the pins (runs/033). The chip's DRC of the merged
+layout should read the whole block.
 
 Each timing model is written in an OpenROAD session with its corner alone,
 because with several corners loaded every model takes the slow corner's

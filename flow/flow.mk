@@ -251,26 +251,34 @@ $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.stamp $(FLOW_PLATFORM)/KLayout/asap7.ly
 
 # Sign-off runs the flow's KLayout deck on a draw of the die's 10 um windows
 # (98 of 486), so most of the die goes unread in any one sign-off. This report
-# runs the same deck on the whole die, on a copy of the GDS with the layers
+# runs the same rules on the whole die, on a copy of the GDS with the layers
 # from M1 up (flow/scripts/drc_layers.py; the front-end layers lie inside the
 # kit's cells only), and counts its markers by rule (reports/drc_die.txt), for
-# the record; it judges nothing. It is slow: on run 033's tree-stage layout it
-# had not ended after 2 h 21 min (runs/033). Gaps at short edges on M1 to M3,
-# which the deck's spacing rules drop, are measured by make
-# check-short-edge-gaps in minutes.
+# the record; it judges nothing. The deck as shipped runs in deep mode on one
+# core and had not ended after 2 h 21 min on run 033's tree-stage layout, so
+# the report runs a run-time copy that is flat in 20 um tiles on
+# FLOW_DRC_THREADS threads (flow/scripts/drc_tiled.py, three lines changed, no
+# rule): 45 minutes and 6.3 GB on run 033's final GDS (runs/033). Every
+# marker is listed in reports/drc_die_places.txt, which
+# flow/scripts/drc_places.py holds against the router's markers. Gaps at
+# short edges on M1 to M3, which the deck's spacing rules drop, are measured
+# by make check-short-edge-gaps.
 FLOW_DRC_DECK = $(FLOW_PLATFORM)/drc/asap7.lydrc
+FLOW_DRC_THREADS ?= 6
 
 flow-drc: $(FLOW_DIR)/drc.stamp
 
 $(FLOW_DIR)/drc.stamp: $(FLOW_DIR)/gds.stamp $(FLOW_DRC_DECK) $(FLOW_SCRIPTS)/drc_layers.py \
-    $(FLOW_SCRIPTS)/drc_summary.py FORCE
+    $(FLOW_SCRIPTS)/drc_tiled.py $(FLOW_SCRIPTS)/drc_summary.py FORCE
 	$(call flow_stamped,cd $(FLOW_DIR) && mkdir -p reports \
 	  && python3 $(FLOW_SCRIPTS)/drc_layers.py final.gds reports/drc_die.gds \
-	  && $(FLOW_TIME) klayout -b -r $(FLOW_DRC_DECK) -rd in_gds=reports/drc_die.gds \
+	  && python3 $(FLOW_SCRIPTS)/drc_tiled.py $(FLOW_DRC_DECK) reports/drc_die.lydrc --threads $(FLOW_DRC_THREADS) \
+	  && $(FLOW_TIME) klayout -b -r reports/drc_die.lydrc -rd in_gds=reports/drc_die.gds \
 	    -rd report_file=reports/drc_die.lyrdb > logs/drc_die.log 2>&1 \
-	  && python3 $(FLOW_SCRIPTS)/drc_summary.py reports/drc_die.lyrdb > reports/drc_die.txt \
+	  && python3 $(FLOW_SCRIPTS)/drc_summary.py reports/drc_die.lyrdb \
+	    --list reports/drc_die_places.txt > reports/drc_die.txt \
 	  || { tail -20 logs/drc_die.log; cat reports/drc_die.txt; exit 1; }; \
-	  tail -1 logs/drc_die.log; cat reports/drc_die.txt,$(FLOW_DIR)/reports/drc_die.lyrdb)
+	  tail -1 logs/drc_die.log; cat reports/drc_die.txt,$(FLOW_DIR)/reports/drc_die.lyrdb,--value $(FLOW_DRC_THREADS))
 
 # ------------------------------------------------------------------------------
 # IR feed points

@@ -6,7 +6,7 @@ Sign-off's DRC runs the flow's KLayout deck on a draw of the die's 10 um
 windows, 98 of 486, and a review draw of other windows on run 030's GDS
 (``--seed 2``) met rules M6.S.1 and V3.W.1 beyond the sign-off's own draw
 (runs/030). The deck's spacing rules on M1, M2 and M3 also leave out a
-class of gap. Run 033 adds a check of that class over the whole die, tries
+class of gap. Run 033 adds a check of that class over the whole die, runs
 the deck on the whole die, and builds every stage again from an empty
 build folder with the flow inputs of commit 0ba4020, which equal those of
 run 032.
@@ -45,6 +45,9 @@ gcd, router's first pass only  M3    2        14       0        2
 run 033's tree stage           M1    0        73,488   18,758   37,030
 run 033's tree stage           M2    0        0        0        0
 run 033's tree stage           M3    0        0        0        0
+run 033's final GDS            M1    169      135,037  18,519   72,948
+run 033's final GDS            M2    161      0        0        732
+run 033's final GDS            M3    1,088    5,938    0        1,914
 ============================== ===== ======== ======== ======== ========
 
 The gcd rows are ORFS's own gcd design on this platform, built by the
@@ -61,24 +64,116 @@ kit's cells, their placement or the grid. The check's self-test (two
 wires 18 nm apart pass, a stub's tip 15 nm from a wire's side fails)
 runs in ``make ci``.
 
+The routed GDS
+==============
+
+The final GDS of run 033 (``build/flow/qru/final.gds``, below) has 1,418
+gaps under 18 nm: 169 on M1, 161 on M2 and 1,088 on M3, the rows above.
+A GDS streamed from the route stage's own database
+(``5_2_detail_route.odb``), before the ECO and fill, gives the same
+counts, so neither adds such a gap.
+
+Each of the 1,418 lies inside a marker of the router's last iteration
+(``reports/5_2_route_drc.rpt``, 13,057 markers), by
+``flow/scripts/drc_places.py build/checks/short_edge_gaps/places.txt
+build/flow/qru/reports/5_2_route_drc.rpt``:
+
+===== ======== ==========================================================
+Layer Gaps     Router markers that hold them
+===== ======== ==========================================================
+M1    169      Metal Spacing 169
+M2    161      Metal Spacing 161, Lef58EolKeepOut 161,
+               Lef58SpacingEndOfLine 92, Short 3
+M3    1,088    Metal Spacing 1,088, Lef58EolKeepOut 201,
+               Lef58SpacingEndOfLine 146, Short 5, Recheck 1
+===== ======== ==========================================================
+
+A gap lies in several markers where they overlap. The M1 and M3 counts
+equal the Metal_Spacing hits on M1 (169) and M3 (1,088) of sign-off's
+routing check in ``signoff/pending``; on M2 the check has 164.
+
+Ten places at which the final GDS of commit 0ba4020, run 032's layout,
+breaks the kit's rules M1.S.1 (2), M3.S.1 (5), M6.S.1, V3.W.1 and M2.S.1
+are listed in runs/033-places.txt. Run 033's route, ECO and sign-off DRC
+give run 032's figures (below), and each of the ten places lies inside a router marker
+with no widening of the markers' boxes (``--class listed --near 0``):
+the two M1 places in Metal Spacing markers, the M2 place in Metal Spacing
+and Lef58EolKeepOut, the five M3 places in Metal Spacing (two also in
+Lef58EolKeepOut and two in Lef58SpacingEndOfLine), the M6 place in Metal
+Spacing and the V3 place in a Cut Short marker. Every one of them is
+therefore a wire that the route stage leaves unfinished after iteration
+1, and is counted among the routing check's items in ``signoff/pending``;
+none comes from the cells, the grid or the pins.
+
 The deck on the whole die
 =========================
 
 ``make flow-drc`` runs the flow's deck on the whole final GDS and counts
-its markers by rule (flow/scripts/drc_summary.py). Tried on run 033's
-tree-stage GDS:
+its markers by rule (flow/scripts/drc_summary.py). As shipped, the deck
+sets tiles of 1 mm and then KLayout's deep mode, which turns tiling off,
+and runs on one core. Tried on run 033's tree-stage GDS:
 
 * on the whole GDS, the deck's front-end rules held 18 GB for 30 minutes
-  on one core without reaching a metal rule, and the run was stopped;
+  without reaching a metal rule, and the run was stopped;
 * on a copy with the layers from M1 up (flow/scripts/drc_layers.py,
   commit 9fe4809), the M1 spacing rules took about 7 minutes each, and
   the rules of V1's enclosure in M1 had not ended 2 h 21 min after the
   start, at 8 GB. The run was stopped then, so that the detailed router,
   which peaks near 46 GB, had the memory.
 
-The deck runs its rules in KLayout's deep mode, on one core. No
-whole-die figure of the deck's rules exists, on this run or an earlier
-one.
+``make flow-drc`` now runs a run-time copy of the deck that differs in
+three lines and no rule (flow/scripts/drc_tiled.py): tiles of 20 um with
+the deck's own 1 um border, no deep mode, and six threads. On the
+interconnect copy of run 033's final GDS it ended in 2,705 s (12,909 s of
+CPU) at a peak of 6.3 GB, with 170,199 markers in 27 of the deck's 258
+rules. Of these, 167,910 lie in the 12 rules that stock blocks break too
+and sign-off does not judge (V4.M5.AUX.2 55,604, V5.M6.AUX.2 45,424,
+V2.M3.AUX.2 23,773, M1.S.2 18,505, M4.S.5 16,981 and seven more). The
+other 2,289 lie in 15 rules that sign-off judges:
+
+============ =========== =========== ===========
+Rule         Whole die   Sign-off,   Sign-off,
+                         default     ``--seed 3``
+                         draw        draw
+============ =========== =========== ===========
+M4.S.2       766         404         248
+M4.AUX.3     458         188         132
+M4.S.1       412         180         126
+V4.S.1-2-3   226         115         70
+M5.S.2       140         76          54
+V5.S.1-2-3   136         63          39
+M6.S.2       68          36          20
+V6.S.1-2-3   30          21          7
+V3.S.2       22          13          3
+M6.S.1       12          0           2
+V3.S.1       7           4           1
+M5.AUX.3     6           2           0
+M3.W.1       4           2           0
+M3.S.6       1           1           0
+V3.W.1       1           0           0
+Total        2,289       1,105       702
+============ =========== =========== ===========
+
+The sign-off columns are signoff 1.6d's counts on the same GDS (above),
+each on 98 of the 486 windows. Among the whole die's markers are the
+M6.S.1 marker at (119.708, 158.560) um and the V3.W.1 marker at
+(126.258, 124.752) um of runs/033-places.txt. The deck reports no M1.S.1,
+M2.S.1 or M3.S.1 marker anywhere on the die, which is the drop at short
+edges that the check above measures.
+
+Each of the 2,289 markers in the judged rules lies inside a marker of the
+router's iteration 1 on its layer, within 0.05 um (``drc_summary.py
+reports/drc_die.lyrdb --list reports/drc_die_places.txt``, then
+``drc_places.py reports/drc_die_places.txt reports/5_2_route_drc.rpt
+--class RULE`` for each rule): end-of-line keep-out and spacing markers
+for M4.S.2, M5.S.2 and M6.S.2, shorts for M4.AUX.3 and M5.AUX.3, metal
+spacing for M4.S.1 and M6.S.1, the cut spacing table for the V3 to V6
+spacing rules, a cut short for V3.W.1, end-of-line keep-out and shorts
+for M3.W.1 and a recheck marker for M3.S.6. So every marker that
+sign-off would judge anywhere on the die is a wire of the unfinished
+route, as every gap under 18 nm is. Tiling can split a marker at a
+tile's edge; the counts are the report's and were not deduplicated. The
+report judges nothing, and no item of ``signoff/pending`` rests on it.
 
 Rebuild
 =======
@@ -90,3 +185,32 @@ stage gave run 030's figures: 1,337,660 um of wire at the first global
 route and 1,332,830 um at the second, -12.9 ps and -0.30 ns of setup at
 its end, hold +29.8 ps at SS and +10.4 ps at FF, and 27,886 um2 of design
 area (63%).
+
+The route stage (6 router threads) then took 14,119 s at a peak of
+45.8 GB: its router's first pass left 52,728 markers after 89 minutes and
+iteration 1 left 13,057 after another 45, run 030's counts. The ECO
+stage swapped 123 cells in 310 s and its extraction gave +2.2 ps of setup
+at SS, 0.0 ns of TNS, hold +31.9 ps at SS and +11.6 ps at FF: run 032's
+figures. Fill (533,602 filler cells), the final stage and the GDS
+followed.
+
+Sign-off's DRC drawn again
+==========================
+
+``signoff run signoff/qru.toml --only drc`` with signoff 1.6d on run
+033's final GDS, each with its own ``--out`` and four cores (about 24
+minutes each):
+
+* with the default draw, the same 13 failing rule items and hit counts
+  as run 032's sign-off, each matching its row in ``signoff/pending``
+  (SIGNOFF PARTIAL);
+* with ``--seed 3``, 11 failing rule items in another 98 windows: ten
+  rules of the pending list with other counts, and M6.S.1, 2 hits at
+  (170.90, 126.56) um, which the default draw does not meet (SIGNOFF
+  FAIL, since M6.S.1 has no pending row).
+
+Neither draw reports M1.S.1, M2.S.1, M3.S.1 or V3.W.1, though the
+short-edge check finds 1,418 gaps under 18 nm over the die; the deck's
+note says that 54,731 (default draw) and 49,882 (``--seed 3``) markers
+lie in rules that stock blocks break too and are not judged. The two
+'tool:' rows of ``signoff/pending`` therefore stand with this version.

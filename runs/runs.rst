@@ -55,8 +55,9 @@ through the ECO that also swaps registers and slew drivers; its rows read
 as run 030's, the DRC column of the ECO row being run 030's router
 markers, since no wire changed. Run 033 builds every stage again from an
 empty build folder with run 032's flow inputs and adds the check of gaps
-at short edges; its row is its global route stage's, WNS and TNS at the
-stage's end, hold at FF.
+at short edges and the whole-die DRC report; its row reads as run 032's
+ECO row (the flow's extraction after the ECO, hold at FF, the router's
+markers after iteration 1).
 Each run has a record of its own in this folder.
 
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========
@@ -99,5 +100,5 @@ e1    3f1d370            global route -545.7    -260.9      --        0         
 031   4352c2f            slew ECO     -12.3     -0.01       +8.4      --         13,738     --              031
 032   9e72a7b            ECO          +2.2      0.00        +11.6     0          13,057     27,886          032
 032   b50a6a3, 7b8310a   sign-off     +2.2      0.00        +11.6     0          10,980     19,145          032
-033   0ba4020            global route -12.9     -0.30       +10.4     0          --         27,886          033
+033   0ba4020            ECO          +2.2      0.00        +11.6     0          13,057     27,886          033
 ===== ================== ============ ========= =========== ========= ========== ========== =============== ========

@@ -33,9 +33,9 @@ second: SIGNOFF OPEN qru (not signed off): 25 passed; open: routing, drc, lvs, e
 The own checks of the first passed, but for the register clock skew
 (see below). The figures of this README come from those runs unless the
 table names another run. Run 033 builds every stage again from an empty
-build folder with the same flow inputs (commit 0ba4020); through the
-global route stage its figures equal run 030's, and it adds the check of
-gaps at short edges (runs/033). The block is not signed off. Commit 1b1c0ad is release
+build folder with the same flow inputs (commit 0ba4020); its route, ECO
+and sign-off DRC give the figures of runs 030 and 032, and it adds the
+check of gaps at short edges (runs/033). The block is not signed off. Commit 1b1c0ad is release
 1.0 (tag `v1.0`; see the qru release 1.0 notes), on the RTL before the
 two mends of commit 6a5349a.
 
@@ -61,8 +61,8 @@ two mends of commit 6a5349a.
 | Static IR drop | at most 3% a rail | 2.24% VDD, 2.11% VSS, an estimate, since the SRAMs draw the specification's estimated power | run 032 | closed |
 | Power on the workload at TT | reported | 86.8 mW, an estimate resting on the SRAMs' estimated power | run 032 | reported |
 | Routing layers and reserved tracks | M1 to M7, every third M7 track free | no net above M7 (sign-off); reserved M7 tracks clear in the database and the LEF (own check) | run 032 | closed |
-| Routing, DRC, LVS | clean | route stopped after iteration 1 with 13,057 router markers; sign-off's routing check finds 10,980 rule hits in 34 rule and layer items and 1,489 shorts, no open; 1,105 deck hits in 13 rules in the 98 of 486 windows that the deck ran on; 594 LVS shorts, no open | route of run 030, sign-off of run 032 | open |
-| Gaps under 18 nm at short edges, M1 to M3, whole die | none (the kit's rules) | none in the tree-stage layout; not yet measured on a routed GDS | `make check-short-edge-gaps`, run 033 | open |
+| Routing, DRC, LVS | clean | route stopped after iteration 1 with 13,057 router markers; sign-off's routing check finds 10,980 rule hits in 34 rule and layer items and 1,489 shorts, no open; 1,105 deck hits in 13 rules in the 98 of 486 windows that the deck ran on, 2,289 in 15 rules over the whole die (`make flow-drc`, run 033); 594 LVS shorts, no open | route of run 030, sign-off of run 032 | open |
+| Gaps under 18 nm at short edges, M1 to M3, whole die | none (the kit's rules) | 1,418 in the final GDS (169 on M1, 161 on M2, 1,088 on M3), each inside a marker of the unfinished route; none in the tree-stage layout | `make check-short-edge-gaps`, run 033 | open |
 | Scan chains flushed | pass | 8 chains of 2,220 flops traced in the routed netlist and flushed | run 032 | closed |
 | Antennas | clean | no antenna rule in the kit | run 032 | not applicable |
 
@@ -108,19 +108,23 @@ Open, each listed in `signoff/pending`:
   takes about five hours, so the default flow leaves it out.
 * Sign-off's DRC does not see the whole layout, two items with a reason
   that starts with 'tool:' in `signoff/pending`. Its deck reads 98 of the
-  die's 486 windows: a review draw of others (`--seed 2`) met rules
-  M6.S.1 and V3.W.1 beyond sign-off's own draw (runs/030), and the
-  flow's deck on the whole die (`make flow-drc`) had not ended after
-  2 h 21 min on the interconnect of the tree-stage layout (run 033,
-  runs/033), so no whole-die figure of its rules exists. And by its rule
-  text the deck drops every M1 to M3 spacing marker that touches an edge
-  of another length class, so a gap between a short edge and a long one
-  goes unreported however narrow. `make check-short-edge-gaps` stands
-  in: it fails on any gap under 18 nm on M1 to M3 of the whole GDS. It
-  finds none in the tree-stage layout (cells, grid, pins) and has not
-  yet run on a routed GDS; on the flow's gcd design after the router's
-  first pass alone it found two such gaps, both in the router's own
-  markers (runs/033).
+  die's 486 windows. `make flow-drc` runs the same rules on the whole die
+  (flat, in 20 um tiles, 45 minutes): on run 033's final GDS it gives
+  2,289 markers in the 15 rules that sign-off judges, against 1,105 in 13
+  rules in sign-off's own draw and 702 in 11 with `--seed 3`; M6.S.1
+  (12) and V3.W.1 (1) are among them, which sign-off's own draw does not
+  meet. And by its rule text the deck drops every M1 to M3 spacing
+  marker that touches an edge of another length class, so a gap between
+  a short edge and a long one goes unreported however narrow; signoff
+  1.6d, with its default seed and `--seed 3`, reports no M1.S.1, M2.S.1
+  or M3.S.1. `make check-short-edge-gaps` stands in: it fails on any gap
+  under 18 nm on M1 to M3 of the whole GDS, and finds 1,418 in the final
+  GDS (169 on M1, 161 on M2, 1,088 on M3) and none in the tree-stage
+  layout (cells, grid, pins). Every one of those gaps and of the 2,289
+  deck markers, and each of ten places at which the final GDS breaks
+  M1.S.1, M2.S.1, M3.S.1, M6.S.1 and V3.W.1 (runs/033-places.txt), lies
+  inside a marker of the router's iteration 1: they are wires of the
+  unfinished route above, which the router's own check marks (runs/033).
 * Slew is over the 320 ps limit at 180 pins at SS. The nets are those
   that the detailed router took round the lane array's crowded window:
   net18562 runs 313 um of wire between pins 121 um apart and carries
