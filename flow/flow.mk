@@ -258,7 +258,7 @@ $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.stamp $(FLOW_PLATFORM)/KLayout/asap7.ly
 # core and had not ended after 2 h 21 min on run 033's tree-stage layout, so
 # the report runs a run-time copy that is flat in 20 um tiles on
 # FLOW_DRC_THREADS threads (flow/scripts/drc_tiled.py, three lines changed, no
-# rule): 45 minutes and 6.3 GB on run 033's final GDS (runs/033). Every
+# rule): 45 minutes and 6.9 GB on run 033's final GDS (runs/033). Every
 # marker is listed in reports/drc_die_places.txt, which
 # flow/scripts/drc_places.py holds against the router's markers. Gaps at
 # short edges on M1 to M3, which the deck's spacing rules drop, are measured
@@ -273,8 +273,8 @@ $(FLOW_DIR)/drc.stamp: $(FLOW_DIR)/gds.stamp $(FLOW_DRC_DECK) $(FLOW_SCRIPTS)/dr
 	$(call flow_stamped,cd $(FLOW_DIR) && mkdir -p reports \
 	  && python3 $(FLOW_SCRIPTS)/drc_layers.py final.gds reports/drc_die.gds \
 	  && python3 $(FLOW_SCRIPTS)/drc_tiled.py $(FLOW_DRC_DECK) reports/drc_die.lydrc --threads $(FLOW_DRC_THREADS) \
-	  && $(FLOW_TIME) klayout -b -r reports/drc_die.lydrc -rd in_gds=reports/drc_die.gds \
-	    -rd report_file=reports/drc_die.lyrdb > logs/drc_die.log 2>&1 \
+	  && $(FLOW_TIME) klayout -b -r reports/drc_die.lydrc -rd in_gds=$(FLOW_DIR)/reports/drc_die.gds \
+	    -rd report_file=$(FLOW_DIR)/reports/drc_die.lyrdb > logs/drc_die.log 2>&1 \
 	  && python3 $(FLOW_SCRIPTS)/drc_summary.py reports/drc_die.lyrdb \
 	    --list reports/drc_die_places.txt > reports/drc_die.txt \
 	  || { tail -20 logs/drc_die.log; cat reports/drc_die.txt; exit 1; }; \

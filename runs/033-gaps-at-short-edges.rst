@@ -124,8 +124,8 @@ and runs on one core. Tried on run 033's tree-stage GDS:
 ``make flow-drc`` now runs a run-time copy of the deck that differs in
 three lines and no rule (flow/scripts/drc_tiled.py): tiles of 20 um with
 the deck's own 1 um border, no deep mode, and six threads. On the
-interconnect copy of run 033's final GDS it ended in 2,705 s (12,909 s of
-CPU) at a peak of 6.3 GB, with 170,199 markers in 27 of the deck's 258
+interconnect copy of run 033's final GDS it ended in 2,668 s (13,884 s of
+CPU) at a peak of 6.9 GB, beside the reroute below, with 170,199 markers in 27 of the deck's 258
 rules. Of these, 167,910 lie in the 12 rules that stock blocks break too
 and sign-off does not judge (V4.M5.AUX.2 55,604, V5.M6.AUX.2 45,424,
 V2.M3.AUX.2 23,773, M1.S.2 18,505, M4.S.5 16,981 and seven more). The
@@ -174,6 +174,26 @@ sign-off would judge anywhere on the die is a wire of the unfinished
 route, as every gap under 18 nm is. Tiling can split a marker at a
 tile's edge; the counts are the report's and were not deduplicated. The
 report judges nothing, and no item of ``signoff/pending`` rests on it.
+
+The reroute stage
+=================
+
+Every marker above lies inside a marker of the router's iteration 1, so
+they all wait on the route. The reroute stage (flow/scripts/reroute.tcl,
+``make build/flow/qru/5_2_reroute.stamp``, six router threads) was started
+on run 033's route, beside the DRC runs above. It destroyed the wires of
+the 5,549 nets named in the route stage's 13,057 markers and kept those
+of the other 130,560 nets. Its router's log:
+
+========================= ============ ================================
+Step                      Markers      Router's elapsed time
+========================= ============ ================================
+first pass                64,066       92 min (peak 41.9 GB)
+iteration 1               not ended    --
+========================= ============ ================================
+
+The router writes its database only at its end, after iteration 6, so no
+GDS of the reroute exists yet and none of the figures above is of it.
 
 Rebuild
 =======

@@ -203,5 +203,5 @@ the project's sign-off. Only SIGNOFF PASS is signed off.
 | `make cases` | regenerates tests/cases from the model |
 | `make signoff` | the whole flow from a clean checkout to GDS, then sign-off and the own checks |
 | `make views` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC for integration |
-| `make flow-drc` | the flow's KLayout DRC deck on the whole die of the final GDS, markers counted by rule (a report; sign-off judges DRC) |
+| `make flow-drc` | the flow's KLayout DRC rules on the whole die of the final GDS, flat in 20 um tiles (a run-time copy of the deck), markers counted by rule and listed by place (a report; sign-off judges DRC) |
 | `make check-short-edge-gaps` | gaps under 18 nm on M1 to M3 of the final GDS, short edges included, which the deck's spacing rules drop |
