@@ -247,8 +247,11 @@ unreported; ``make check-short-edge-gaps`` measures gaps under 18 nm on M1
 to M3 over the whole GDS and finds 1,418 (169 on M1, 161 on M2, 1,088 on
 M3). Each of these markers and gaps lies inside a marker of the detailed
 router's own check, so they are wires of the unfinished route, not of the
-cells, the grid or the pins (runs/033). The chip's DRC of the merged
-layout should read the whole block.
+cells, the grid or the pins (runs/033). The check also prints gaps at
+short edges under the line-end values of 25, 27 and 31 nm, which it does
+not judge: on M3 there are 5,938 under 25 nm and 1,914 under 31 nm, most
+outside the router's markers, so the router's rules allow them. The chip's
+DRC of the merged layout should read the whole block.
 
 Each timing model is written in an OpenROAD session with its corner alone,
 because with several corners loaded every model takes the slow corner's

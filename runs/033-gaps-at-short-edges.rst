@@ -92,6 +92,30 @@ A gap lies in several markers where they overlap. The M1 and M3 counts
 equal the Metal_Spacing hits on M1 (169) and M3 (1,088) of sign-off's
 routing check in ``signoff/pending``; on M2 the check has 164.
 
+The line-end classes, which the check prints and does not judge (its
+header gives the reason: the kit's cells and the stock gcd route break
+them), mostly lie outside the router's markers, so the router's rules
+allow them and a converged route need not remove them:
+
+===== ======== ======== ====================================
+Layer Class    Gaps     Inside a router marker (same command,
+                        ``--class CLASS``)
+===== ======== ======== ====================================
+M1    s2_25    135,037  0
+M1    s3_27    18,519   0
+M1    s45_31   72,948   259
+M2    s45_31   732      717
+M3    s2_25    5,938    994
+M3    s45_31   1,914    200
+===== ======== ======== ====================================
+
+The tree-stage layout has none of them on M2 and M3, so those on M2 and
+M3 come from the route: on M3 most are gaps of 21 nm between a short edge
+and a long one (under S.2's 25 nm) and of 27 nm between two 18 nm line
+ends (under S.4-5's 31 nm). By the kit's rule text these break M3.S.2 and
+M3.S.4-5; neither sign-off's deck nor the router reports them. They are
+listed as misses in ``signoff/pending`` (row ``drc_short_edges``).
+
 Ten places at which the final GDS of commit 0ba4020, run 032's layout,
 breaks the kit's rules M1.S.1 (2), M3.S.1 (5), M6.S.1, V3.W.1 and M2.S.1
 are listed in runs/033-places.txt. Run 033's route, ECO and sign-off DRC

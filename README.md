@@ -125,6 +125,11 @@ Open, each listed in `signoff/pending`:
   M1.S.1, M2.S.1, M3.S.1, M6.S.1 and V3.W.1 (runs/033-places.txt), lies
   inside a marker of the router's iteration 1: they are wires of the
   unfinished route above, which the router's own check marks (runs/033).
+  The check also prints, and does not judge, gaps at short edges under
+  the larger line-end values (the kit's cells and the stock gcd route
+  break them): on M3, 5,938 under S.2's 25 nm and 1,914 under S.4-5's
+  31 nm, most of them outside the router's markers, so the router's own
+  rules allow them and a converged route need not remove them.
 * Slew is over the 320 ps limit at 180 pins at SS. The nets are those
   that the detailed router took round the lane array's crowded window:
   net18562 runs 313 um of wire between pins 121 um apart and carries
