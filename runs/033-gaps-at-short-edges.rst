@@ -210,14 +210,21 @@ the 5,549 nets named in the route stage's 13,057 markers and kept those
 of the other 130,560 nets. Its router's log:
 
 ========================= ============ ================================
-Step                      Markers      Router's elapsed time
+Step                      Markers      Router's elapsed time, as logged
 ========================= ============ ================================
-first pass                64,066       92 min (peak 41.9 GB)
-iteration 1               not ended    --
+first pass                64,066       1:32:07 (peak 41.9 GB)
+iteration 1               10,593       2:05:35 (peak 44.0 GB)
+iteration 2               not ended    --
 ========================= ============ ================================
 
-The router writes its database only at its end, after iteration 6, so no
-GDS of the reroute exists yet and none of the figures above is of it.
+By the wall clock, iteration 1 ended 3 h 46 min after the stage's start
+(pin access included). Its 10,593 markers are 19% fewer than the route
+stage's 13,057, and are of the same kinds: metal spacing 3,455,
+end-of-line keep-out 3,340, shorts 1,992, cut spacing 623, end-of-line
+spacing 658 and rechecks 524, most on M2 to M4. The router writes its
+database only at its end, after iteration 6, which at this pace lies
+beyond the working session, so no GDS of the reroute exists and none of
+the figures above is of it.
 
 Rebuild
 =======

@@ -105,7 +105,9 @@ Open, each listed in `signoff/pending`:
   the fix needs less logic or fewer file bits in the lane array itself.
   The reroute stage (flow/scripts/reroute.tcl, `FLOW_REROUTE=1`) took
   the router to 1,577 markers after four more iterations (run 018), but
-  takes about five hours, so the default flow leaves it out.
+  takes about five hours, so the default flow leaves it out. On run 033's
+  route it left 10,593 markers after its iteration 1, 3 h 46 min after
+  its start (runs/033).
 * Sign-off's DRC does not see the whole layout, two items with a reason
   that starts with 'tool:' in `signoff/pending`. Its deck reads 98 of the
   die's 486 windows. `make flow-drc` runs the same rules on the whole die
