@@ -210,15 +210,16 @@ the 5,549 nets named in the route stage's 13,057 markers and kept those
 of the other 130,560 nets. Its router's log:
 
 ========================= ============ ================================
-Step                      Markers      Router's elapsed time, as logged
+Step                      Markers      Step's elapsed time, as logged
 ========================= ============ ================================
 first pass                64,066       1:32:07 (peak 41.9 GB)
 iteration 1               10,593       2:05:35 (peak 44.0 GB)
-iteration 2               not ended    --
+iteration 2               7,158        1:30:56 (peak 44.0 GB)
+iteration 3               not ended    --
 ========================= ============ ================================
 
 By the wall clock, iteration 1 ended 3 h 46 min after the stage's start
-(pin access included). Its 10,593 markers are 19% fewer than the route
+(pin access included) and iteration 2 at 5 h 17 min. Iteration 1's 10,593 markers are 19% fewer than the route
 stage's 13,057, and are of the same kinds: metal spacing 3,455,
 end-of-line keep-out 3,340, shorts 1,992, cut spacing 623, end-of-line
 spacing 658 and rechecks 524, most on M2 to M4. The router writes its

@@ -106,8 +106,8 @@ Open, each listed in `signoff/pending`:
   The reroute stage (flow/scripts/reroute.tcl, `FLOW_REROUTE=1`) took
   the router to 1,577 markers after four more iterations (run 018), but
   takes about five hours, so the default flow leaves it out. On run 033's
-  route it left 10,593 markers after its iteration 1, 3 h 46 min after
-  its start (runs/033).
+  route it left 10,593 markers after its iteration 1 and 7,158 after
+  iteration 2, 5 h 17 min after its start, and had not ended (runs/033).
 * Sign-off's DRC does not see the whole layout, two items with a reason
   that starts with 'tool:' in `signoff/pending`. Its deck reads 98 of the
   die's 486 windows. `make flow-drc` runs the same rules on the whole die
